@@ -1,0 +1,160 @@
+Pekan-DCB design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits and mode changes, and the budgets. Each row
+below is a case that failed under the plan as first written, with its fix
+and the test or run that covers it. Rows R12 to R17 were found in the plan's
+line sequencing after the first findings had been fixed. The Pekan-DCB
+design specification and interface specification hold every fix.
+
+The test names are runs of the top-level testbench (``+test=NAME``). The
+floorplan check is ``tests/check_floorplan.py``, which runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The host cannot see ``ref_sof``, so about one field in a thousand
+       starts during a burst of coefficient writes and runs with a mix of old
+       and new edges. The core also read multi-bit shadows of the ring domain
+       directly, and a ring reset loaded reset values into the next field.
+     - Serious
+     - A COMMIT register with request and acknowledge through ``dcb_sync``.
+       Shadows are held while a commit is pending, and a ring reset clears
+       only the pending request.
+     - ``commit``, ``reset_ring``, the crossing check of the sign-off run
+   * - R2
+     - Line 0 of each field was prepared during the last line of the previous
+       field with the old set, so a moving layer's first line used old
+       edges, a line length change cut line 0, and in 1080i line 0 used the
+       old parity.
+     - Serious
+     - The write side takes the committed set when it prepares line 0 of the
+       next field, and the parity is checked against ``ref_field``.
+     - ``fields``
+   * - R3
+     - A partition had one scan input and output for two clock domains, so
+       the ring flops were left off the chains or a chain mixed domains. The
+       top's scan ports had no budget and were unconstrained.
+     - Serious
+     - Two chains per level, chain 0 for ``ring_clk``, a lockup latch per
+       chain at each partition's east edge, and 16 ns budgets in mode shift.
+     - Scan shift simulation at both levels, early sign-off run in mode shift
+   * - R4
+     - The reset stage flops feeding each partition were scan flops after the
+       ``test_mode`` bypass, so shifting a 0 through them cleared whole
+       partitions.
+     - Serious
+     - A ``test_mode`` multiplexer is the last element of every reset path.
+     - Scan shift simulation, which checks that no reset pin moves
+   * - R5
+     - Metal1 rails and TopMetal2 both run east to west, so a TopMetal2 grid
+       alone reached no row of the top's own regions, and a feed at the north
+       and south edges carried no current.
+     - Serious
+     - Vertical Metal4 or TopMetal1 straps join the rails to TopMetal2 in the
+       top's areas, and the supply enters at the TopMetal2 strap ends on the
+       west and east edges.
+     - Floorplan check at the top, grid and IR drop checks of the top's
+       sign-off run
+   * - R6
+     - A line that ended early at beat 700 of 960 showed words 700 to 959
+       from a line two lines before, wherever coverage was set.
+     - Moderate
+     - Each bank keeps its word count, and later words are transparent with a
+       sticky status bit.
+     - ``lines``
+   * - R7
+     - With a straight chain and one multiplier per channel, a layer at
+       Y = 940 and K = 512 over a matte at K = 0 gave Y = 502, and
+       anti-aliased edges darkened after the box average.
+     - Moderate
+     - The chain and the output are shaped, and each partition shapes its
+       layer once per pixel.
+     - ``matte``, reference model tests
+   * - R8
+     - A layer pixel with K = 0 still won the depth test and wrote its depth,
+       so a farther layer of a later engine vanished there.
+     - Moderate
+     - A subsample is not selected when the layer's key is 0.
+     - ``matte``, reference model tests
+   * - R9
+     - The partition budgets had no hold term, so no partition padded its
+       inputs, and about 0.08 ns of fast-corner margin was left for skew
+       between two partitions' clock trees.
+     - Moderate
+     - A separate minimum input delay in the partition budgets, and a top
+       clock tree that balances the partitions' registers within 100 ps at
+       every corner.
+     - Flat hold in all four placed contexts at both corners, the skew script
+   * - R10
+     - An SRAM's ``VDD!`` covers only 38.8 um next to its pin edge, so a
+       regular 75.6 um strap pitch hit a given SRAM about half the time, and
+       one miss fails all four instances.
+     - Moderate
+     - The macro grid places at least two straps of each supply across each
+       SRAM's supply shapes, found by a query of the placed pins.
+     - Floorplan check at the partition, grid, macro and LVS checks of the
+       partition's sign-off run
+   * - R11
+     - The cell ceiling of 32,000 lets a partition twice the estimate pass
+       the limits while it starts at 65 % utilization.
+     - Moderate
+     - No change, because synthesis settings alone move the count by half.
+       ``SUBSAMPLES`` is set for the count nearest 16,000, the floorplan
+       check holds 52 % start utilization, and the outline becomes an area
+       goal at RTL freeze.
+     - Floorplan check
+   * - R12
+     - The write side kept its own line counter and parity and never
+       realigned to the raster. After a ``clk`` reset an interlaced stream
+       could run on the wrong parity for good, and after an early
+       ``ref_sof`` every line was prepared with an offset.
+     - Serious
+     - Preparation follows the chain's line count, and the parity comes from
+       ``ref_field`` as sampled at the last ``ref_sof``.
+     - ``fields``
+   * - R13
+     - The plan gave no rule for a late line, so a bank could hold the video
+       of one line and the masks of another.
+     - Serious
+     - The due line advances at every chain ``sol``. A late line is merged
+       as transparent, its stream is discarded through TLAST, and the next
+       bank takes the next due line.
+     - ``lines``
+   * - R14
+     - A stream that resumed in mid-field after a ``clk`` reset had no rule
+       and could be written as the wrong line.
+     - Moderate
+     - At line 0 the writer discards beats until TUSER, and a TUSER beat on
+       another line waits until line 0 is due.
+     - ``lines``
+   * - R15
+     - A ring reset between the two takes of a set (write side, then chain
+       source at ``ref_sof``) gave the chain and the layers different sets.
+     - Serious
+     - The whole set, the chain source's part included, is copied into
+       ``clk`` registers at the first take. The shadows have no reset.
+     - ``commit``
+   * - R16
+     - Four writers and the setup engine had no common point at which to
+       take a set, so partitions could prepare one line with different sets.
+     - Serious
+     - Only the setup engine takes the set. Line number and length travel in
+       each line's header word, and a writer accepts a line only after its
+       header.
+     - ``commit``
+   * - R17
+     - A line completed just before its start could not reach C1 in time.
+     - Moderate
+     - Ready is sampled once at ``sol`` and needs the prefetch registers
+       full. The port deadline D is published in the interface
+       specification.
+     - ``lines``

@@ -1,0 +1,405 @@
+Pekan-DCB interface specification
+=================================
+
+This document gives what you can see at the ports and registers of the top
+``pekan_dcb`` and of the partition ``dcb_layer``, fully enough to verify
+from. Pixel values, coverage, depth and the resolve follow the Pekan-DCB
+design specification, section Arithmetic, and the line sequencing follows
+its section Raster and line sequencing. Widths are given for
+``SUBSAMPLES`` = 4 (S). Every port is synchronous to ``clk`` unless the
+tables say otherwise.
+
+Top ports
+---------
+
+======================== ===== ===== ====== ===========================================
+Port                     Dir   Width Edge   Timing
+======================== ===== ===== ====== ===========================================
+``clk``                  in    1     south  10 ns in mode func, 40 ns in mode shift
+``ring_clk``             in    1     south  40 ns, asynchronous to ``clk``
+``rst_n``                in    1     south  asynchronous assertion, active low
+``ring_rst_n``           in    1     south  asynchronous assertion, active low
+``scan_en``              in    1     south  1 in mode shift
+``test_mode``            in    1     south  1 in mode shift
+``scan_in``              in    2     west   16 ns in mode shift
+``scan_out``             out   2     east   16 ns in mode shift
+``layer<n>_tdata``       in    64    west   5.0 ns, n = 0 to 3
+``layer<n>_tvalid``      in    1     west   5.0 ns
+``layer<n>_tuser``       in    1     west   5.0 ns
+``layer<n>_tlast``       in    1     west   5.0 ns
+``layer<n>_tready``      out   1     west   5.0 ns
+``ref_sol``              in    1     west   5.0 ns
+``ref_sof``              in    1     west   5.0 ns
+``ref_field``            in    1     west   5.0 ns
+``pix_tdata``            out   30    east   4.0 ns
+``pix_tvalid``           out   1     east   4.0 ns
+``pix_tuser``            out   1     east   4.0 ns
+``pix_tlast``            out   1     east   4.0 ns
+``ring_in_data``         in    8     west   18 ns on ``ring_clk``
+``ring_in_frame``        in    1     west   18 ns on ``ring_clk``
+``ring_out_data``        out   8     east   18 ns on ``ring_clk``
+``ring_out_frame``       out   1     east   18 ns on ``ring_clk``
+======================== ===== ===== ====== ===========================================
+
+The timing column is the external input or output delay in mode func,
+except for the scan ports. Every port is driven by an ``sg13g2_buf_2`` and
+loaded with 20 fF. Chain 0 of the scan ports holds the ``ring_clk`` flops,
+chain 1 the ``clk`` flops.
+
+Partition ports
+---------------
+
+=========================== ===== ===== ====== ===========================================
+Port                        Dir   Width Edge   Use
+=========================== ===== ===== ====== ===========================================
+``clk``, ``ring_clk``       in    1     south  clocks
+``rst_n``, ``ring_rst_n``   in    1     south  synchronized resets from the top
+``scan_en``, ``test_mode``  in    1     south  test controls
+``scan_in``                 in    2     west   scan chain inputs
+``scan_out``                out   2     east   scan chain outputs, 0 in the RTL
+``chain_in_data``           in    184   west   chain sample
+``chain_in_valid``          in    1     west   chain control
+``chain_in_sof``            in    1     west   chain control
+``chain_in_sol``            in    1     west   chain control
+``chain_in_eol``            in    1     west   chain control
+``chain_out_*``             out   as in east   the same five ports, outgoing
+``vid_in_tdata``            in    256   west   four input slots, slot j at ``[64*j +: 64]``
+``vid_in_tvalid``           in    4     west   one bit per input slot
+``vid_in_tuser``            in    4     west   one bit per input slot
+``vid_in_tlast``            in    4     west   one bit per input slot
+``vid_in_tready``           out   4     west   one bit per input slot
+``vid_out_tdata``           out   192   east   three output slots
+``vid_out_tvalid``          out   3     east   one bit per output slot
+``vid_out_tuser``           out   3     east   one bit per output slot
+``vid_out_tlast``           out   3     east   one bit per output slot
+``vid_out_tready``          in    3     east   one bit per output slot
+``setup_in_valid``          in    1     west   setup word valid
+``setup_in_hop``            in    2     west   partitions still to pass
+``setup_in_index``          in    6     west   word index
+``setup_in_data``           in    32    west   word data
+``setup_out_*``             out   as in east   the same four ports, outgoing
+``ring_in_data``            in    8     west   ``ring_clk``
+``ring_in_frame``           in    1     west   ``ring_clk``
+``ring_out_data``           out   8     east   ``ring_clk``
+``ring_out_frame``          out   1     east   ``ring_clk``
+=========================== ===== ===== ====== ===========================================
+
+Each west port has its east partner at the same height. Input slot j > 0
+passes to output slot j - 1, and slot 0 is the partition's own layer. Every
+chain, video, setup, ring and scan port has an external delay of 6.0 ns at
+the late edge, which leaves 4.0 ns inside the partition, and a separate
+minimum delay for hold.
+
+Video input
+-----------
+
+A layer stream is an AXI4-Stream of 64-bit beats. A beat transfers in a
+cycle in which ``tvalid`` and ``tready`` are both 1. The source must hold
+``tvalid`` and the beat until the transfer. ``tready`` is registered, and a
+two-entry skid buffer stands at each station.
+
+========== =============================================
+Bits       Content
+========== =============================================
+[9:0]      Y of the even pixel
+[19:10]    Cb of the even pixel
+[29:20]    K of the even pixel
+[39:30]    Y of the odd pixel
+[49:40]    Cr of the odd pixel
+[59:50]    K of the odd pixel
+[63:60]    ignored
+========== =============================================
+
+A line of L pixels has L/2 beats. TLAST is 1 on the last beat of each line,
+and TUSER is 1 on the first beat of line 0 of a field. The values are
+straight fill and key. Layer n enters at ``layer<n>_`` and reaches input
+slot 0 of ``u_layer<n>``.
+
+Writer rules
+~~~~~~~~~~~~
+
+The writer of each partition holds the header of its write bank (enable,
+line d, length), a ``synced`` flag, the stream's line number and a
+``filled`` flag, which is set when the writer has finished line d and is
+cleared when the next header arrives. For the beat at the head of slot 0,
+the first rule that applies decides.
+
+==== ======================================== =================================================
+Rule Condition                                Outcome
+==== ======================================== =================================================
+1    in reset, or no header since the reset   not accepted (``tready`` 0)
+2    header disabled                          accepted and discarded, ``synced`` cleared
+3    ``filled``                               not accepted until the next header
+4    TUSER, d = 0                             starts line 0 at word 0, stream line 0, ``synced`` set
+5    TUSER, d not 0                           not accepted until a header with line 0 arrives,
+                                              ``tuser_misplaced`` set unless the stream line
+                                              is above d
+6    not ``synced``                           accepted and discarded, ``resync_discard`` set
+7    d = 0 and stream line not 0              accepted and discarded, ``resync_discard`` set
+8    stream line < d                          accepted and discarded through TLAST (late line),
+                                              stream line + 1 at TLAST
+9    stream line = d                          beat k written to word k while k < length/2,
+                                              later beats discarded through TLAST with
+                                              ``long_line`` set. At TLAST the word count is
+                                              the number of beats written, ``short_line`` is set
+                                              if it is below length/2, the stream line advances
+                                              and ``filled`` is set
+10   stream line > d                          not accepted until the next header
+==== ======================================== =================================================
+
+The video of a bank is complete when TLAST is accepted or length/2 words
+are written, whichever comes first. A new header clears the bank's word
+count and flags. In normal operation slot 0 accepts the beats of line n + 1
+only after the header of line n + 1 has arrived, which happens after the
+chain start of line n.
+
+Port deadline
+~~~~~~~~~~~~~
+
+The TLAST beat of line n must be accepted at slot 0 of the partition at
+least D cycles before the ``sol`` of line n reaches that partition's C0
+stage. The value of D comes from the RTL.
+
+================================ ========================================= =======
+Figure                           Definition                                Cycles
+================================ ========================================= =======
+D                                TLAST of line n at slot 0 to ``sol`` of   (RTL)
+                                 line n at C0 of the same partition
+Video latency to ``u_layer<n>``  ``layer<n>_`` port to slot 0 of           (RTL)
+                                 ``u_layer<n>``
+Chain latency to ``u_layer<n>``  edge that samples ``ref_sol`` to C0 of    2 + 4n
+                                 ``u_layer<n>``
+================================ ========================================= =======
+
+At the top ports, TLAST of line n must therefore be accepted at
+``layer<n>_`` at least D plus the video latency minus the chain latency
+cycles before the edge that samples the ``ref_sol`` of line n.
+
+Raster reference
+----------------
+
+``ref_sol`` is a pulse of one cycle at the start of each line. ``ref_sof``
+and ``ref_field`` are read only in a cycle with ``ref_sol``. ``ref_sof``
+marks line 0 of a field and ``ref_field`` gives its parity (0 for the top
+field). The period from ``ref_sol`` to ``ref_sol`` must be at least the line
+length plus 256 cycles.
+
+Output pixels
+-------------
+
+``pix_tvalid`` is 1 for each output pixel, and the pixels of a line come in
+consecutive cycles. ``pix_tdata`` holds Y in [9:0], C in [19:10] and K in
+[29:20], shaped. C is Cb at even x and Cr at odd x. ``pix_tuser`` is 1 with
+the first pixel of line 0 of a field and ``pix_tlast`` with the last pixel
+of every line. There is no backpressure. The latency from ``ref_sol`` to
+the first pixel of its line is given in the design specification, section
+Pipeline and latency.
+
+Sample chain
+------------
+
+Between partitions the chain carries one pixel in each cycle with
+``chain_*_valid`` at 1 and never stalls. Subsample s occupies
+``chain_*_data[46*s +: 46]``, with Y in [9:0], C in [19:10], K in [29:20]
+and Z in [45:30] of the slice. ``chain_*_sol`` and ``chain_*_eol`` mark the
+first and the last pixel of every line, and ``chain_*_sof`` the first pixel
+of line 0 of a field. A partition delays the chain by exactly four cycles.
+
+Setup bus
+---------
+
+A word transfers in each cycle with ``setup_*_valid`` at 1. A partition
+takes the words with hop 0 and passes the others east with the hop count
+reduced by one, through one register stage at each edge. The top sends the
+words of layer n with hop n. For each line and layer the words come in the
+order of this table, and the header is always the last.
+
+=============== ========================================================================
+Index           Data
+=============== ========================================================================
+0x00 + 8e + s   intercept ``I(e, s)`` for edge e = 0 to 3 and subsample s = 0 to S - 1
+0x20 + e        step ``8 * a_e``
+0x24            ``zline = zc + zy * yf``
+0x25            ``zx``
+0x26            header, see below
+=============== ========================================================================
+
+======= =============================================
+Bits    Header field
+======= =============================================
+[31]    layer enable
+[30]    parity of the prepared field
+[26:16] field line number l (0 to 2047)
+[11:0]  line length in pixels
+======= =============================================
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` through six nodes, west to east: node 0 in the
+top's west region, nodes 1 to 4 in ``u_layer0`` to ``u_layer3``, and node 5
+in the east region. Each node adds one cycle, so a byte leaves
+``ring_out_`` 6 ``ring_clk`` cycles after it enters ``ring_in_``.
+
+A frame is exactly 6 consecutive bytes with ``ring_*_frame`` at 1. Frames
+may follow each other without a gap, because each node counts bytes modulo 6
+while the frame bit is 1 and restarts when it is 0.
+
+====== ================================================================
+Byte   Content
+====== ================================================================
+0      [7] write, [6] done, [5:3] 0, [2:0] hop
+1      register address
+2 to 5 data, least significant byte first
+====== ================================================================
+
+A node that sees byte 0 with done at 0 executes the frame if hop is 0, and
+forwards it with done set to 1. Otherwise it forwards the frame with the hop
+count reduced by one. A frame with done at 1 passes unchanged. A frame with
+hop 6 or 7 passes every node and leaves with hop 0 or 1 and done at 0.
+
+A read replaces bytes 2 to 5 with the register value as it was when the node
+held byte 1. A write takes effect after byte 5, and a frame cut short
+writes nothing. Unknown addresses read 0 and ignore writes.
+
+Register map
+------------
+
+Node 0, the top's west node:
+
+======== ============== ============ ==================================================================
+Address  Name           Access       Fields
+======== ============== ============ ==================================================================
+0x00     ID             RO           0x0DCB0000 + S
+0x01     COMMIT         W, R         write [0] = 1 requests a commit, read [0] = commit pending
+0x02     STATUS         RO           [0] commit pending, [1] ``parity_error``, [2] ``ref_overrun``,
+                                     [15:8] refused write count, saturating at 255
+0x03     STATUS_CLEAR   W            [1] and [2] clear those sticky bits, [8] clears the refused count
+0x04     RASTER         RW shadow    [11:0] line length (even, 2 to 2048, [0] ignored),
+                                     [26:16] line count (1 to 2047), [31] interlace
+0x05     MATTE_YK       RW shadow    [9:0] Y, [25:16] K
+0x06     MATTE_C        RW shadow    [9:0] Cb, [25:16] Cr
+0x07     SCRATCH        RW           no function, for ring tests
+0x10+    LAYER n        RW shadow    16 registers per layer at 0x10 + 16n + i, n = 0 to 3
+======== ============== ============ ==================================================================
+
+Layer registers, offset i from 0x10 + 16n:
+
+========== ===================== =================================
+Offset i   Name                  Content
+========== ===================== =================================
+0          CONTROL               [0] enable
+1 + 3e     EDGE<e>_A             a of edge e = 0 to 3, signed
+2 + 3e     EDGE<e>_B             b of edge e, signed
+3 + 3e     EDGE<e>_C             c of edge e, signed
+13         ZC                    zc, signed
+14         ZX                    zx, signed
+15         ZY                    zy, signed
+========== ===================== =================================
+
+Nodes 1 to 4, one in each partition:
+
+======== ============== ======== ===============================================
+Address  Name           Access   Fields
+======== ============== ======== ===============================================
+0x00     ID             RO       0x0DCB1000
+0x02     STATUS         RO       [0] ``late_line``, [1] ``short_line``,
+                                 [2] ``long_line``, [3] ``tuser_misplaced``,
+                                 [4] ``resync_discard``
+0x03     STATUS_CLEAR   W        [4:0] clear the matching sticky bits
+0x07     SCRATCH        RW       no function, for ring tests
+======== ============== ======== ===============================================
+
+Node 5, the top's east node, has ID (0x00, RO, 0x0DCB5000) and SCRATCH
+(0x07, RW).
+
+Shadow registers return the value last written. They hold no value until
+written after power-up, because they have no reset. The sticky bits of
+STATUS belong to the ``clk`` domain and are read through a synchronizer.
+A read of STATUS at least 8 ``ring_clk`` cycles after a STATUS_CLEAR shows
+the cleared bits at 0, unless their condition has occurred again since.
+
+Conflicts and special cases
+---------------------------
+
+The table gives the outcome wherever two requests meet on one register,
+bank or stream, and the order wherever it is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Ring write during a pending commit
+     - A write to a shadow register or to COMMIT is refused and adds one to the
+       refused count. The frame leaves with done at 1. Writes to other
+       registers and every read are executed.
+   * - Commit that straddles ``ref_sof``
+     - The set is taken at a line-0 preparation, which starts at the chain
+       start of the last line of a field. A request that reaches ``clk`` near
+       that point is taken there or one field later, so the order is free, but
+       every field runs with one whole set. Pending stays 1 until the set is
+       taken. Shadow writes without a commit never change the running field.
+   * - Full write bank
+     - The writer holds ``tready`` at 0 (rule 3 or 10) until the next header,
+       which arrives within 200 cycles after the next chain line start. No beat
+       is lost.
+   * - Ring access during a ``clk`` reset
+     - Frames pass and execute as usual. STATUS of node 0 shows pending as
+       before and its sticky bits at 0, and STATUS of nodes 1 to 4 reads 0. A
+       commit written during the reset stays pending and is taken at the first
+       line start after the reset. A STATUS_CLEAR has no effect beyond the
+       reset.
+   * - Ring reset during a pending commit
+     - The request is cleared. If the setup engine has not yet taken the set,
+       the commit is cancelled and the active set is unchanged. If it has, the
+       whole set stays taken, the chain source's part included. Which of the
+       two happens is free. Pending can read 1 for a few ``ring_clk`` cycles
+       after the reset while the acknowledge falls. Wait until it reads 0, then
+       write and commit a whole set.
+   * - Late line
+     - At its ``sol`` the line is merged as transparent, the banks do not swap
+       and ``late_line`` is set. When the next header arrives, the rest of the
+       late stream is discarded through TLAST (rule 8) and the bank takes the
+       next line. Video and masks always belong to one line.
+   * - Early TLAST
+     - The word count is the number of beats written and ``short_line`` is set.
+       Pixels from word count times 2 on are merged as transparent.
+   * - Long line
+     - Beats past length/2 are discarded through TLAST and ``long_line`` is
+       set. The line itself is merged normally.
+   * - Misplaced TUSER
+     - The beat waits until a header with line 0 arrives and
+       ``tuser_misplaced`` is set. The lines that come due meanwhile are
+       transparent with ``late_line``. Line 0 of the next field is merged.
+   * - Stream resumes mid-field after a ``clk`` reset
+     - ``tready`` is 0 during the reset and until the first header. Until a
+       commit is taken every layer is disabled and all beats are discarded.
+       Then beats before the first accepted TUSER are discarded with
+       ``resync_discard``. Lines of the first field after the commit can be
+       transparent. From the next field start on every line is merged.
+   * - ``ref_sol`` during an active line
+     - It is ignored with its ``ref_sof`` and ``ref_field``, and
+       ``ref_overrun`` is set. The current line completes and the ignored pulse
+       is not a line start.
+   * - Early ``ref_sof``
+     - The line counter becomes 0 and the chain source loads its part of the
+       active set. Line 0 is transparent in every enabled partition, with
+       ``late_line``, because its bank holds another line. The setup engine
+       prepares line 1 at this line start. A pending commit waits for the next
+       line-0 preparation. A stream that restarts its field with TUSER waits by
+       rule 5 until then, so its lines stay transparent for the rest of this
+       field.
+   * - Parity mismatch
+     - ``parity_error`` is set. Line 0 of the field is merged as it was
+       prepared, for the other parity. Lines from 1 on and the next field use
+       the sampled ``ref_field``.
+   * - Status clear and status set meet
+     - Whether the bit reads 1 or 0 afterwards is free.
+   * - Access just after a reset
+     - A reset ends for the logic 3 cycles of its clock after the port is
+       released. A ring frame that starts within 4 ``ring_clk`` cycles after
+       ``ring_rst_n`` rises can be lost, and so can a ``ref_sol`` within 4
+       ``clk`` cycles after ``rst_n`` rises. Video ports show the end of a
+       reset by ``tready``.

@@ -1,0 +1,572 @@
+# Pekan-DCB reference model
+
+from dataclasses import dataclass, field
+
+MASK32 = 0xFFFFFFFF
+SUB_W = 46
+NODES = 6
+EDGES = 4
+LAYERS = 4
+Z_BACKGROUND = 65535
+PIPELINE_LATENCY = 20
+
+# subsample offsets in eighths of a pixel, row-major
+SUB_OFFSETS = {
+    2: ((2, 2), (6, 6)),
+    3: ((1, 2), (5, 1), (3, 6)),
+    4: ((2, 2), (6, 2), (2, 6), (6, 6)),
+    5: ((2, 2), (6, 2), (4, 4), (2, 6), (6, 6)),
+    6: ((1, 2), (4, 1), (7, 2), (1, 6), (4, 7), (7, 6)),
+}
+
+# setup word indices
+SETUP_INTERCEPT = 0x00
+SETUP_STEP = 0x20
+SETUP_ZLINE = 0x24
+SETUP_ZX = 0x25
+SETUP_HEADER = 0x26
+
+# node 0 registers
+REG_ID = 0x00
+REG_COMMIT = 0x01
+REG_STATUS = 0x02
+REG_STATUS_CLEAR = 0x03
+REG_RASTER = 0x04
+REG_MATTE_YK = 0x05
+REG_MATTE_C = 0x06
+REG_SCRATCH = 0x07
+REG_LAYER_BASE = 0x10
+
+# identification values
+ID_TOP_WEST = 0x0DCB0000
+ID_LAYER = 0x0DCB1000
+ID_TOP_EAST = 0x0DCB5000
+
+# node 0 status bits
+STATUS_COMMIT_PENDING = 1 << 0
+STATUS_PARITY_ERROR = 1 << 1
+STATUS_REF_OVERRUN = 1 << 2
+STATUS_REFUSED_LSB = 8
+
+# partition sticky status bits
+LATE_LINE = 1 << 0
+SHORT_LINE = 1 << 1
+LONG_LINE = 1 << 2
+TUSER_MISPLACED = 1 << 3
+RESYNC_DISCARD = 1 << 4
+
+
+def u32(value):
+    return value & MASK32
+
+
+def s32(value):
+    value &= MASK32
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def clamp10(value):
+    return 0 if value < 0 else 1023 if value > 1023 else value
+
+
+def check_subsamples(subsamples):
+    if subsamples not in SUB_OFFSETS:
+        raise ValueError(f"subsamples must be 2..6, got {subsamples}")
+    return SUB_OFFSETS[subsamples]
+
+
+# Key arithmetic
+
+def kk(key):
+    return key + (key >> 9)
+
+
+def inv(key):
+    return 1024 - kk(key)
+
+
+def shape(value, key, offset):
+    """Shape value by key about offset; Python >> floors like an arithmetic shift."""
+    return offset + (((value - offset) * kk(key) + 512) >> 10)
+
+
+def shape_pixel(y, c, k):
+    return shape(y, k, 64), shape(c, k, 512), k
+
+
+def blend(layer, sample, depth):
+    """Blend straight layer pixel (Y, C, K) over a shaped chain subsample (Y, C, K, Z)."""
+    y, c, k = layer
+    in_y, in_c, in_k, _ = sample
+    ys, cs, _ = shape_pixel(y, c, k)
+    weight = inv(k)
+    out_y = clamp10(ys + (((in_y - 64) * weight + 512) >> 10))
+    out_c = clamp10(cs + (((in_c - 512) * weight + 512) >> 10))
+    out_k = clamp10(k + ((in_k * weight + 512) >> 10))
+    return out_y, out_c, out_k, depth
+
+
+def selected(covered, key, depth, in_depth):
+    return bool(covered) and key != 0 and depth < in_depth
+
+
+def merge_pixel(samples, layer, mask, depth):
+    """Merge one layer pixel into one chain pixel (list of S subsamples)."""
+    result = []
+    for s, sample in enumerate(samples):
+        if selected((mask >> s) & 1, layer[2], depth, sample[3]):
+            result.append(blend(layer, sample, depth))
+        else:
+            result.append(tuple(sample))
+    return result
+
+
+def resolve_pixel(samples):
+    """Box average of S subsamples into the 30-bit pix_tdata word."""
+    count = len(samples)
+    half = count // 2
+    y = (sum(sample[0] for sample in samples) + half) // count
+    c = (sum(sample[1] for sample in samples) + half) // count
+    k = (sum(sample[2] for sample in samples) + half) // count
+    return (k << 20) | (c << 10) | y
+
+
+def split_pixel(word):
+    return word & 0x3FF, (word >> 10) & 0x3FF, (word >> 20) & 0x3FF
+
+
+# Coefficient sets
+
+@dataclass
+class LayerSet:
+    enable: bool = False
+    a: list = field(default_factory=lambda: [0] * EDGES)
+    b: list = field(default_factory=lambda: [0] * EDGES)
+    c: list = field(default_factory=lambda: [0] * EDGES)
+    zc: int = 0
+    zx: int = 0
+    zy: int = 0
+
+
+@dataclass
+class ActiveSet:
+    """Raster, matte and the four layers' coefficients; the reset value is all zero."""
+    line_length: int = 0
+    line_count: int = 0
+    interlace: bool = False
+    matte_y: int = 0
+    matte_cb: int = 0
+    matte_cr: int = 0
+    matte_k: int = 0
+    layers: list = field(default_factory=lambda: [LayerSet() for _ in range(LAYERS)])
+
+    def register_writes(self):
+        """Ring writes (address, data) to node 0 that load this set into the shadows."""
+        writes = [
+            (REG_RASTER, raster_word(self.line_length, self.line_count, self.interlace)),
+            (REG_MATTE_YK, (self.matte_k << 16) | self.matte_y),
+            (REG_MATTE_C, (self.matte_cr << 16) | self.matte_cb),
+        ]
+        for n, layer in enumerate(self.layers):
+            writes.append((layer_reg(n, 0), int(layer.enable)))
+            for e in range(EDGES):
+                writes.append((layer_reg(n, 1 + 3 * e), u32(layer.a[e])))
+                writes.append((layer_reg(n, 2 + 3 * e), u32(layer.b[e])))
+                writes.append((layer_reg(n, 3 + 3 * e), u32(layer.c[e])))
+            writes.append((layer_reg(n, 13), u32(layer.zc)))
+            writes.append((layer_reg(n, 14), u32(layer.zx)))
+            writes.append((layer_reg(n, 15), u32(layer.zy)))
+        return writes
+
+    @classmethod
+    def from_registers(cls, registers):
+        """Build a set from a node 0 register image {address: value}; missing ones read 0."""
+        def get(address):
+            return registers.get(address, 0) & MASK32
+
+        raster = get(REG_RASTER)
+        result = cls(
+            line_length=raster & 0xFFE,
+            line_count=(raster >> 16) & 0x7FF,
+            interlace=bool(raster >> 31),
+            matte_y=get(REG_MATTE_YK) & 0x3FF,
+            matte_k=(get(REG_MATTE_YK) >> 16) & 0x3FF,
+            matte_cb=get(REG_MATTE_C) & 0x3FF,
+            matte_cr=(get(REG_MATTE_C) >> 16) & 0x3FF,
+        )
+        for n, layer in enumerate(result.layers):
+            layer.enable = bool(get(layer_reg(n, 0)) & 1)
+            for e in range(EDGES):
+                layer.a[e] = s32(get(layer_reg(n, 1 + 3 * e)))
+                layer.b[e] = s32(get(layer_reg(n, 2 + 3 * e)))
+                layer.c[e] = s32(get(layer_reg(n, 3 + 3 * e)))
+            layer.zc = s32(get(layer_reg(n, 13)))
+            layer.zx = s32(get(layer_reg(n, 14)))
+            layer.zy = s32(get(layer_reg(n, 15)))
+        return result
+
+
+# Edges and depth
+
+def frame_line(line, parity, interlace):
+    return 2 * line + parity if interlace else line
+
+
+def edge_value(layer, e, x8, y8):
+    return u32(layer.a[e] * x8 + layer.b[e] * y8 + layer.c[e])
+
+
+def coverage(layer, x, yf, subsamples=4):
+    """Coverage mask (bit s for subsample s) of pixel x on frame line yf."""
+    mask = 0
+    for s, (dx, dy) in enumerate(check_subsamples(subsamples)):
+        x8 = 8 * x + dx
+        y8 = 8 * yf + dy
+        if all(not (edge_value(layer, e, x8, y8) >> 31) for e in range(EDGES)):
+            mask |= 1 << s
+    return mask
+
+
+def depth_from_acc(zacc):
+    zacc = u32(zacc)
+    return 0 if zacc >> 31 else (zacc >> 15) & 0xFFFF
+
+
+def depth(layer, x, yf):
+    return depth_from_acc(layer.zc + layer.zy * yf + layer.zx * x)
+
+
+# Setup engine words
+
+def header_word(enable, parity, line, length):
+    return (int(enable) << 31) | (int(parity) << 30) | ((line & 0x7FF) << 16) | (length & 0xFFF)
+
+
+def decode_header(word):
+    return {
+        "enable": bool((word >> 31) & 1),
+        "parity": (word >> 30) & 1,
+        "line": (word >> 16) & 0x7FF,
+        "length": word & 0xFFF,
+    }
+
+
+def setup_words(layer, line, parity, interlace, length, subsamples=4):
+    """Words (index, data) of one layer's line in bus order, header last."""
+    offsets = check_subsamples(subsamples)
+    yf = frame_line(line, parity, interlace)
+    words = []
+    for e in range(EDGES):
+        for s, (dx, dy) in enumerate(offsets):
+            words.append((SETUP_INTERCEPT + 8 * e + s, edge_value(layer, e, dx, 8 * yf + dy)))
+    for e in range(EDGES):
+        words.append((SETUP_STEP + e, u32(8 * layer.a[e])))
+    words.append((SETUP_ZLINE, u32(layer.zc + layer.zy * yf)))
+    words.append((SETUP_ZX, u32(layer.zx)))
+    words.append((SETUP_HEADER, header_word(layer.enable, parity, line, length)))
+    return words
+
+
+def walk_line(words, subsamples=4):
+    """Masks and depths of a line by accumulation from its setup words, as the walker does."""
+    table = dict(words)
+    header = decode_header(table[SETUP_HEADER])
+    edges = [[table[SETUP_INTERCEPT + 8 * e + s] for s in range(subsamples)] for e in range(EDGES)]
+    steps = [table[SETUP_STEP + e] for e in range(EDGES)]
+    zacc = table[SETUP_ZLINE]
+    zx = table[SETUP_ZX]
+    masks = []
+    depths = []
+    for _ in range(header["length"]):
+        mask = 0
+        for s in range(subsamples):
+            if all(not (edges[e][s] >> 31) for e in range(EDGES)):
+                mask |= 1 << s
+        masks.append(mask)
+        depths.append(depth_from_acc(zacc))
+
+        # advance one pixel
+        edges = [[u32(value + steps[e]) for value in edges[e]] for e in range(EDGES)]
+        zacc = u32(zacc + zx)
+    return masks, depths
+
+
+# Line sequencing
+
+def prep_line(chain_line, line_count):
+    """Line that the setup engine prepares at the chain start of chain_line (None before any ref_sof)."""
+    if chain_line is None:
+        return 0
+    return 0 if chain_line + 1 >= line_count else chain_line + 1
+
+
+def prep_parity(prepared_line, interlace, field_now):
+    if prepared_line == 0:
+        return int(not field_now) if interlace else 0
+    return int(field_now)
+
+
+def writer_outcome(beats, length):
+    """Word count and short/long status after a line of `beats` beats ends with TLAST."""
+    words = (length & 0xFFE) // 2
+    status = 0
+    if beats < words:
+        status |= SHORT_LINE
+    if beats > words:
+        status |= LONG_LINE
+    return min(beats, words), status
+
+
+# Line merge
+
+@dataclass
+class PreparedLine:
+    """One layer's line as held in a bank: video, word count, header copy, masks and depths."""
+    video: list
+    word_count: int
+    enable: bool
+    line: int
+    length: int
+    masks: list
+    depths: list
+
+
+def prepare_line(layer, line, parity, interlace, length, video, word_count=None, subsamples=4):
+    length &= 0xFFE
+    yf = frame_line(line, parity, interlace)
+    if word_count is None:
+        word_count = min(len(video), length) // 2
+    return PreparedLine(
+        video=list(video),
+        word_count=word_count,
+        enable=layer.enable,
+        line=line,
+        length=length,
+        masks=[coverage(layer, x, yf, subsamples) for x in range(length)],
+        depths=[depth(layer, x, yf) for x in range(length)],
+    )
+
+
+def merge_line(chain, prepared, ready, due_line=None):
+    """Merge a prepared layer line into the chain pixels of one line.
+
+    A line that is not ready, disabled, or prepared for another line than
+    due_line passes unchanged, and so do pixels at or past the header length
+    or in a word at or past the word count.
+    """
+    active = ready and prepared.enable
+    if due_line is not None and prepared.line != due_line:
+        active = False
+    result = []
+    for x, samples in enumerate(chain):
+        if not active or x >= prepared.length or x // 2 >= prepared.word_count:
+            result.append([tuple(sample) for sample in samples])
+            continue
+        if x >= len(prepared.video):
+            raise ValueError(f"word count {prepared.word_count} exceeds the {len(prepared.video)} video pixels")
+        result.append(merge_pixel(samples, prepared.video[x], prepared.masks[x], prepared.depths[x]))
+    return result
+
+
+def chain_source_line(active, subsamples=4):
+    """Background matte pixels of one line, each a list of S (Y, C, K, Z) subsamples."""
+    check_subsamples(subsamples)
+    y = shape(active.matte_y, active.matte_k, 64)
+    cb = shape(active.matte_cb, active.matte_k, 512)
+    cr = shape(active.matte_cr, active.matte_k, 512)
+    line = []
+    for x in range(active.line_length & 0xFFE):
+        sample = (y, cb if x % 2 == 0 else cr, active.matte_k, Z_BACKGROUND)
+        line.append([sample] * subsamples)
+    return line
+
+
+@dataclass
+class LineResult:
+    """Expected pix_ beats (tdata, tuser, tlast) and each layer's new sticky bits."""
+    beats: list
+    status: list
+
+
+def expected_line(active, line, parity, layer_video, ready, word_counts=None,
+                  subsamples=4, chain_set=None):
+    """Expected output of one field line.
+
+    active is the set that prepared the line; chain_set, when given, is the
+    chain source's set (line length and matte). layer_video holds each
+    layer's straight pixels (Y, C, K) of the line, ready and word_counts one
+    entry per layer (a word count of None means the whole line was written).
+    """
+    source = chain_set if chain_set is not None else active
+    chain = chain_source_line(source, subsamples)
+    status = []
+    for n in range(LAYERS):
+        count = None if word_counts is None else word_counts[n]
+        layer = active.layers[n]
+        prepared = prepare_line(layer, line, parity, active.interlace, active.line_length,
+                                layer_video[n], count, subsamples)
+        chain = merge_line(chain, prepared, ready[n])
+        bits = 0
+        if layer.enable and not ready[n]:
+            bits |= LATE_LINE
+        if layer.enable and ready[n] and prepared.word_count < prepared.length // 2:
+            bits |= SHORT_LINE
+        status.append(bits)
+    last = len(chain) - 1
+    beats = [(resolve_pixel(samples), int(line == 0 and x == 0), int(x == last))
+             for x, samples in enumerate(chain)]
+    return LineResult(beats=beats, status=status)
+
+
+# Video beats
+
+def encode_beat(pixel0, pixel1):
+    """Two straight pixels (Y, C, K) into a 64-bit beat; pixel 0 carries Cb, pixel 1 Cr."""
+    y0, c0, k0 = pixel0
+    y1, c1, k1 = pixel1
+    return (y0 | (c0 << 10) | (k0 << 20) | (y1 << 30) | (c1 << 40) | (k1 << 50))
+
+
+def decode_beat(beat):
+    return ((beat & 0x3FF, (beat >> 10) & 0x3FF, (beat >> 20) & 0x3FF),
+            ((beat >> 30) & 0x3FF, (beat >> 40) & 0x3FF, (beat >> 50) & 0x3FF))
+
+
+def line_beats(pixels, line):
+    """Beats (tdata, tuser, tlast) of a whole line of pixels; TUSER on line 0's first beat."""
+    if len(pixels) % 2:
+        raise ValueError("a line carries an even number of pixels")
+    count = len(pixels) // 2
+    return [(encode_beat(pixels[2 * k], pixels[2 * k + 1]), int(line == 0 and k == 0), int(k == count - 1))
+            for k in range(count)]
+
+
+# Chain samples
+
+def encode_chain(samples):
+    word = 0
+    for s, (y, c, k, z) in enumerate(samples):
+        word |= (y | (c << 10) | (k << 20) | (z << 30)) << (SUB_W * s)
+    return word
+
+
+def decode_chain(word, subsamples=4):
+    samples = []
+    for s in range(subsamples):
+        part = word >> (SUB_W * s)
+        samples.append((part & 0x3FF, (part >> 10) & 0x3FF, (part >> 20) & 0x3FF, (part >> 30) & 0xFFFF))
+    return samples
+
+
+# Mask and depth SRAM words
+
+def encode_md_word(mask0, depth0, mask1, depth1, subsamples=4):
+    low = mask0 | (depth0 << subsamples)
+    high = mask1 | (depth1 << subsamples)
+    return low | (high << 32)
+
+
+def decode_md_word(word, subsamples=4):
+    low = word & MASK32
+    high = word >> 32
+    select = (1 << subsamples) - 1
+    return (low & select, (low >> subsamples) & 0xFFFF, high & select, (high >> subsamples) & 0xFFFF)
+
+
+# Register ring
+
+def layer_reg(layer, index):
+    return REG_LAYER_BASE + 16 * layer + index
+
+
+def is_shadow(address):
+    return REG_RASTER <= address <= REG_MATTE_C or layer_reg(0, 0) <= address <= layer_reg(3, 15)
+
+
+def raster_word(line_length, line_count, interlace):
+    return (int(interlace) << 31) | ((line_count & 0x7FF) << 16) | (line_length & 0xFFF)
+
+
+def ring_frame(write, hop, address, data=0, done=False):
+    return [(int(write) << 7) | (int(done) << 6) | (hop & 7), address & 0xFF] + \
+        [(data >> (8 * i)) & 0xFF for i in range(4)]
+
+
+def ring_read_frame(hop, address):
+    return ring_frame(False, hop, address)
+
+
+def ring_write_frame(hop, address, data):
+    return ring_frame(True, hop, address, data)
+
+
+def decode_ring_frame(frame):
+    if len(frame) != 6:
+        raise ValueError(f"a ring frame is 6 bytes, got {len(frame)}")
+    return {
+        "write": bool(frame[0] >> 7),
+        "done": bool((frame[0] >> 6) & 1),
+        "hop": frame[0] & 7,
+        "address": frame[1],
+        "data": frame[2] | (frame[3] << 8) | (frame[4] << 16) | (frame[5] << 24),
+    }
+
+
+def ring_output(frame, read_value=0):
+    """Frame as it leaves ring_out_ after passing nodes 0 to 5.
+
+    read_value is what the addressed node returns for a read.
+    """
+    fields = decode_ring_frame(frame)
+    if fields["done"]:
+        return list(frame)
+    if fields["hop"] < NODES:
+        data = fields["data"] if fields["write"] else read_value
+        return ring_frame(fields["write"], 0, fields["address"], data, done=True)
+    return ring_frame(fields["write"], fields["hop"] - NODES, fields["address"], fields["data"])
+
+
+class TopRegisters:
+    """Ring side of node 0; the caller says whether a commit is pending at each access."""
+
+    def __init__(self, subsamples=4):
+        self.subsamples = subsamples
+        self.shadows = {}
+        self.scratch = 0
+        self.refused = 0
+
+    def reset(self):
+        # shadows have no reset
+        self.scratch = 0
+        self.refused = 0
+
+    def write(self, address, data, pending):
+        """Apply a write; return False when it is refused."""
+        if pending and (is_shadow(address) or address == REG_COMMIT):
+            self.refused = min(self.refused + 1, 255)
+            return False
+        if is_shadow(address):
+            self.shadows[address] = data & MASK32
+        elif address == REG_SCRATCH:
+            self.scratch = data & MASK32
+        elif address == REG_STATUS_CLEAR and data & (1 << 8):
+            self.refused = 0
+        return True
+
+    def read(self, address, pending=False, sticky=0):
+        """Read value; sticky holds the parity_error and ref_overrun bits."""
+        if address == REG_ID:
+            return ID_TOP_WEST + self.subsamples
+        if address == REG_COMMIT:
+            return int(pending)
+        if address == REG_STATUS:
+            return int(pending) | (sticky & (STATUS_PARITY_ERROR | STATUS_REF_OVERRUN)) | \
+                (self.refused << STATUS_REFUSED_LSB)
+        if address == REG_SCRATCH:
+            return self.scratch
+        if is_shadow(address):
+            return self.shadows.get(address, 0)
+        return 0
+
+    def active_set(self):
+        return ActiveSet.from_registers(self.shadows)

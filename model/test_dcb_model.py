@@ -1,0 +1,402 @@
+# Reference model tests
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dcb_model as m
+
+
+def full_layer(z, enable=True):
+    # zero edges give E = 0 everywhere, which counts as covered
+    return m.LayerSet(enable=enable, zc=z << 15)
+
+
+def flat_set(length, matte=(64, 512, 512, 0)):
+    y, cb, cr, k = matte
+    return m.ActiveSet(line_length=length, line_count=4, matte_y=y, matte_cb=cb, matte_cr=cr, matte_k=k)
+
+
+def pixel_word(y, c, k):
+    return (k << 20) | (c << 10) | y
+
+
+def unshape(value, key, offset):
+    return offset + (value - offset) * 1024 / m.kk(key)
+
+
+def test_key_scale():
+    assert [m.kk(k) for k in (0, 1, 511, 512, 1023)] == [0, 1, 511, 513, 1024]
+    assert m.inv(1023) == 0
+    assert m.inv(0) == 1024
+
+
+def test_shape_rounding():
+    # (940 - 64) * 513 + 512 = 449900, floor(449900 / 1024) = 439
+    assert m.shape(940, 512, 64) == 503
+
+    # -64 * 513 + 512 = -32320 floors to -32, not -31
+    assert m.shape(0, 512, 64) == 32
+
+    # 88 * 513 + 512 = 45656, floor(45656 / 1024) = 44
+    assert m.shape(600, 512, 512) == 556
+
+    for value in range(1024):
+        assert m.shape(value, 1023, 64) == value
+        assert m.shape(value, 1023, 512) == value
+        assert m.shape(value, 0, 64) == 64
+
+
+def test_clamp():
+    assert m.clamp10(-3) == 0
+    assert m.clamp10(1024) == 1023
+    assert m.clamp10(700) == 700
+
+
+def test_opaque_layer():
+    active = flat_set(4, matte=(200, 400, 600, 1023))
+    active.layers[0] = full_layer(1000)
+    video = [(700, 300, 1023), (700, 800, 1023)] * 2
+    result = m.expected_line(active, 1, 0, [video, [], [], []], [True, False, False, False])
+    words = [beat[0] for beat in result.beats]
+    assert words == [pixel_word(700, 300, 1023), pixel_word(700, 800, 1023)] * 2
+    assert result.status == [0, 0, 0, 0]
+
+
+def test_transparent_layer():
+    # K = 0 is never selected, even when nearer than the matte
+    active = flat_set(4, matte=(200, 400, 600, 1023))
+    active.layers[0] = full_layer(1)
+    video = [(900, 100, 0)] * 4
+    result = m.expected_line(active, 1, 0, [video, [], [], []], [True, False, False, False])
+    assert [beat[0] for beat in result.beats] == [pixel_word(200, 400, 1023), pixel_word(200, 600, 1023)] * 2
+
+
+def test_translucent_over_transparent_matte():
+    active = flat_set(2, matte=(16, 700, 300, 0))
+
+    # full cover gives the shaped layer: Y 503, C 556, K 512 + (0 * 511 + 512 >> 10) = 512
+    active.layers[0] = full_layer(500)
+    video = [(940, 600, 512), (940, 600, 512)]
+    result = m.expected_line(active, 2, 0, [video, [], [], []], [True, False, False, False])
+    assert result.beats[0][0] == pixel_word(503, 556, 512)
+
+    # left half of pixel 0: E = 4 - x8 covers dx = 2, not dx = 6
+    active.layers[0].a[0] = -1
+    active.layers[0].c[0] = 4
+    result = m.expected_line(active, 2, 0, [video, [], [], []], [True, False, False, False])
+    y, c, k = m.split_pixel(result.beats[0][0])
+
+    # Y (503 + 64 + 503 + 64 + 2) / 4, C (556 + 512 + 556 + 512 + 2) / 4, K (1024 + 2) / 4
+    assert (y, c, k) == (284, 534, 256)
+    assert unshape(y, k, 64) >= 936
+    assert result.beats[1][0] == pixel_word(64, 512, 0)
+
+
+def test_keyed_hole():
+    active = flat_set(4)
+    active.layers[0] = full_layer(100)
+    active.layers[1] = full_layer(200)
+    near = [(300, 500, 1023), (300, 500, 0), (300, 500, 1023), (300, 500, 1023)]
+    far = [(800, 520, 1023)] * 4
+    result = m.expected_line(active, 1, 0, [near, far, [], []], [True, True, False, False])
+    assert [beat[0] for beat in result.beats] == [
+        pixel_word(300, 500, 1023),
+        pixel_word(800, 520, 1023),
+        pixel_word(300, 500, 1023),
+        pixel_word(300, 500, 1023),
+    ]
+
+
+def test_depth_order():
+    active = flat_set(2)
+
+    # nearer later layer wins
+    active.layers[0] = full_layer(100)
+    active.layers[2] = full_layer(50)
+    first = [(300, 500, 1023)] * 2
+    second = [(800, 520, 1023)] * 2
+    result = m.expected_line(active, 1, 0, [first, [], second, []], [True, False, True, False])
+    assert result.beats[0][0] == pixel_word(800, 520, 1023)
+
+    # equal depth keeps the earlier layer
+    active.layers[2] = full_layer(100)
+    result = m.expected_line(active, 1, 0, [first, [], second, []], [True, False, True, False])
+    assert result.beats[0][0] == pixel_word(300, 500, 1023)
+
+
+def test_coverage_and_depth_by_hand():
+    layer = m.LayerSet(enable=True, zc=100 << 15, zx=1 << 15)
+    layer.a[0] = -1
+    layer.c[0] = 16
+
+    # x8 = 10 and 14 give E = 6 and 2, x8 = 18 and 22 go negative
+    assert [m.coverage(layer, x, 0) for x in range(3)] == [0b1111, 0b1111, 0]
+    assert [m.depth(layer, x, 0) for x in range(3)] == [100, 101, 102]
+
+    # negative accumulator clamps to 0, bit 30 down gives 65535
+    assert m.depth_from_acc(-1) == 0
+    assert m.depth_from_acc(0x7FFFFFFF) == 0xFFFF
+
+
+def test_setup_words_by_hand():
+    layer = m.LayerSet(enable=True, zc=7, zx=9, zy=11)
+    layer.a[0], layer.b[0], layer.c[0] = 3, 5, 7
+    words = dict(m.setup_words(layer, 2, 0, False, 1920))
+    assert len(words) == 4 * 4 + 4 + 3
+
+    # a * dx + b * (8 * yf + dy) + c at yf = 2
+    assert words[0x00] == 3 * 2 + 5 * 18 + 7
+    assert words[0x03] == 3 * 6 + 5 * 22 + 7
+    assert words[0x20] == 24
+    assert words[0x24] == 7 + 11 * 2
+    assert words[0x25] == 9
+    assert words[0x26] == (1 << 31) | (2 << 16) | 1920
+
+    # interlaced line 2 of the bottom field is frame line 5
+    words = dict(m.setup_words(layer, 2, 1, True, 1920))
+    assert words[0x00] == 3 * 2 + 5 * 42 + 7
+    assert words[0x24] == 7 + 11 * 5
+    assert m.decode_header(words[0x26]) == {"enable": True, "parity": 1, "line": 2, "length": 1920}
+
+    # bus order ends with the header
+    assert m.setup_words(layer, 0, 0, False, 64)[-1][0] == m.SETUP_HEADER
+
+
+def test_walker_matches_direct():
+    generator = random.Random(7)
+    for trial in range(60):
+        subsamples = 2 + trial % 5
+        interlace = bool(trial % 2)
+        layer = m.LayerSet(enable=True)
+        for e in range(m.EDGES):
+            layer.a[e] = m.s32(generator.getrandbits(32))
+            layer.b[e] = m.s32(generator.getrandbits(32))
+            layer.c[e] = m.s32(generator.getrandbits(32))
+        layer.zc = m.s32(generator.getrandbits(32))
+        layer.zx = m.s32(generator.getrandbits(32))
+        layer.zy = m.s32(generator.getrandbits(32))
+
+        # small slopes as well, so that masks are mixed
+        if trial % 3 == 0:
+            for e in range(m.EDGES):
+                layer.a[e] = generator.randint(-64, 64)
+                layer.b[e] = generator.randint(-64, 64)
+        line = generator.randrange(2048)
+        parity = generator.randrange(2)
+        length = 2 * generator.randint(1, 48)
+        words = m.setup_words(layer, line, parity, interlace, length, subsamples)
+        masks, depths = m.walk_line(words, subsamples)
+        yf = m.frame_line(line, parity, interlace)
+        assert masks == [m.coverage(layer, x, yf, subsamples) for x in range(length)]
+        assert depths == [m.depth(layer, x, yf) for x in range(length)]
+
+
+def test_walker_full_line():
+    layer = m.LayerSet(enable=True, zc=-5000, zx=4099, zy=-3)
+    layer.a = [1, -1, 0, 0]
+    layer.b = [0, 0, 1, -1]
+    layer.c = [-8 * 300, 8 * 1700, -8 * 100, 8 * 900]
+    words = m.setup_words(layer, 539, 1, True, 2048)
+    masks, depths = m.walk_line(words)
+    assert len(masks) == 2048
+    yf = m.frame_line(539, 1, True)
+    assert masks == [m.coverage(layer, x, yf) for x in range(2048)]
+    assert depths == [m.depth(layer, x, yf) for x in range(2048)]
+
+
+def test_resolve_rounding():
+    def luma(values):
+        return m.resolve_pixel([(v, 0, 0, 0) for v in values]) & 0x3FF
+
+    # half rounds up, anything less rounds down
+    assert luma([0, 0, 1, 1]) == 1
+    assert luma([0, 0, 0, 1]) == 0
+    assert luma([0, 0, 1]) == 0
+    assert luma([0, 1, 1]) == 1
+    assert luma([0, 1]) == 1
+    assert luma([1, 1, 1, 0, 0]) == 1
+    assert luma([1, 1, 0, 0, 0]) == 0
+    assert luma([1023] * 6) == 1023
+    assert m.resolve_pixel([(1, 2, 3, 0), (2, 3, 4, 0)]) == pixel_word(2, 3, 4)
+
+
+def test_line_rules():
+    active = flat_set(8)
+    active.layers[0] = full_layer(100)
+    video = [(700, 300, 1023)] * 8
+    opaque = pixel_word(700, 300, 1023)
+    matte = pixel_word(64, 512, 0)
+
+    # not ready: transparent and late
+    result = m.expected_line(active, 0, 0, [video, [], [], []], [False] * 4)
+    assert [beat[0] for beat in result.beats] == [matte] * 8
+    assert result.status[0] == m.LATE_LINE
+
+    # two words written: pixels from word 2 on are transparent
+    result = m.expected_line(active, 0, 0, [video, [], [], []], [True] * 4, word_counts=[2, 0, 0, 0])
+    assert [beat[0] for beat in result.beats] == [opaque] * 4 + [matte] * 4
+    assert result.status == [m.SHORT_LINE, 0, 0, 0]
+
+    # flags on line 0
+    assert [beat[1:] for beat in result.beats] == [(1, 0)] + [(0, 0)] * 6 + [(0, 1)]
+
+    # a disabled layer is transparent and never late
+    active.layers[0].enable = False
+    result = m.expected_line(active, 3, 0, [video, [], [], []], [False] * 4)
+    assert [beat[0] for beat in result.beats] == [matte] * 8
+    assert result.status == [0, 0, 0, 0]
+    assert result.beats[0][1] == 0
+
+
+def test_merge_limits():
+    layer = full_layer(100)
+    chain = m.chain_source_line(flat_set(8))
+    video = [(700, 300, 1023)] * 8
+    prepared = m.prepare_line(layer, 5, 0, False, 4, video)
+
+    # pixels at or past the header length pass
+    merged = m.merge_line(chain, prepared, True)
+    assert [pixel[0][0] for pixel in merged] == [700] * 4 + [64] * 4
+
+    # header for another line than the due one
+    merged = m.merge_line(chain, prepared, True, due_line=6)
+    assert merged == chain
+
+    # a word count past the pixels given is a caller error
+    prepared = m.prepare_line(layer, 5, 0, False, 8, video[:4], word_count=4)
+    try:
+        m.merge_line(chain, prepared, True)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("word count past the video was accepted")
+
+
+def test_chain_source():
+    assert m.chain_source_line(flat_set(0)) == []
+    active = flat_set(7, matte=(940, 600, 300, 512))
+    line = m.chain_source_line(active)
+    assert len(line) == 6
+    assert line[0] == [(503, 556, 512, 65535)] * 4
+    assert line[1][0][1] == m.shape(300, 512, 512)
+
+
+def test_writer_outcome():
+    assert m.writer_outcome(960, 1920) == (960, 0)
+    assert m.writer_outcome(700, 1920) == (700, m.SHORT_LINE)
+    assert m.writer_outcome(1000, 1920) == (960, m.LONG_LINE)
+
+
+def test_sequencing():
+    assert m.prep_line(None, 540) == 0
+    assert m.prep_line(538, 540) == 539
+    assert m.prep_line(539, 540) == 0
+    assert m.prep_line(0, 1) == 0
+    assert m.prep_parity(0, True, 0) == 1
+    assert m.prep_parity(0, True, 1) == 0
+    assert m.prep_parity(0, False, 1) == 0
+    assert m.prep_parity(7, True, 1) == 1
+
+
+def test_encodings():
+    beat = m.encode_beat((1, 2, 3), (4, 5, 6))
+    assert beat == 1 | 2 << 10 | 3 << 20 | 4 << 30 | 5 << 40 | 6 << 50
+    assert m.decode_beat(beat | 0xF << 60) == ((1, 2, 3), (4, 5, 6))
+
+    beats = m.line_beats([(1, 2, 3)] * 6, 0)
+    assert [(tuser, tlast) for _, tuser, tlast in beats] == [(1, 0), (0, 0), (0, 1)]
+    assert m.line_beats([(1, 2, 3)] * 2, 1)[0][1:] == (0, 1)
+
+    samples = [(1, 2, 3, 65535), (1023, 0, 1023, 0), (5, 6, 7, 8), (9, 10, 11, 12)]
+    word = m.encode_chain(samples)
+    assert word >> 184 == 0
+    assert (word >> 30) & 0xFFFF == 65535
+    assert (word >> 46) & 0x3FF == 1023
+    assert m.decode_chain(word) == samples
+
+    md = m.encode_md_word(0b1010, 0x1234, 0b0101, 0xFFFF)
+    assert md == 0b1010 | 0x1234 << 4 | 0b0101 << 32 | 0xFFFF << 36
+    assert m.decode_md_word(md) == (0b1010, 0x1234, 0b0101, 0xFFFF)
+    assert m.decode_md_word(m.encode_md_word(0x3F, 7, 0x15, 9, 6), 6) == (0x3F, 7, 0x15, 9)
+
+    assert m.raster_word(1920, 540, True) == 0x8000_0000 | 540 << 16 | 1920
+
+
+def test_ring_frames():
+    assert m.ring_read_frame(2, 0x07) == [0x02, 0x07, 0, 0, 0, 0]
+    assert m.ring_output(m.ring_read_frame(2, 0x07), 0x12345678) == [0x40, 0x07, 0x78, 0x56, 0x34, 0x12]
+
+    frame = m.ring_write_frame(0, 0x04, 0x80400780)
+    assert frame == [0x80, 0x04, 0x80, 0x07, 0x40, 0x80]
+    assert m.ring_output(frame) == [0xC0, 0x04, 0x80, 0x07, 0x40, 0x80]
+
+    # past node 5 a frame keeps travelling, done stays 0
+    assert m.ring_output(m.ring_read_frame(7, 0x00)) == [0x01, 0x00, 0, 0, 0, 0]
+
+    # a done frame passes unchanged
+    done = [0x40, 0x02, 1, 2, 3, 4]
+    assert m.ring_output(done, 99) == done
+    assert m.decode_ring_frame(done)["data"] == 0x04030201
+
+
+def test_register_map():
+    assert m.layer_reg(0, 0) == 0x10
+    assert m.layer_reg(1, 1 + 3 * 2 + 1) == 0x28
+    assert m.layer_reg(3, 15) == 0x4F
+    assert [a for a in range(0x60) if m.is_shadow(a)] == [4, 5, 6] + list(range(0x10, 0x50))
+
+    active = flat_set(1920, matte=(16, 128, 896, 1023))
+    active.interlace = True
+    active.line_count = 540
+    active.layers[2].enable = True
+    active.layers[2].a = [-1, 2, -3, 4]
+    active.layers[2].zy = -77
+    registers = dict(active.register_writes())
+    assert len(registers) == 3 + 4 * 16
+    assert registers[m.layer_reg(2, 1)] == 0xFFFFFFFF
+    assert m.ActiveSet.from_registers(registers) == active
+
+
+def test_top_registers():
+    node = m.TopRegisters()
+    assert node.read(m.REG_ID) == 0x0DCB0004
+    assert node.write(m.REG_RASTER, 0x1234, pending=False)
+    assert not node.write(m.REG_RASTER, 0x5678, pending=True)
+    assert not node.write(m.REG_COMMIT, 1, pending=True)
+    assert node.write(m.REG_SCRATCH, 0xA5, pending=True)
+    assert node.read(m.REG_RASTER) == 0x1234
+    assert node.read(m.REG_STATUS, pending=True, sticky=m.STATUS_PARITY_ERROR) == 0x203
+
+    # count saturates, clear and ring reset both zero it, shadows stay
+    for _ in range(300):
+        node.write(m.REG_MATTE_YK, 0, pending=True)
+    assert node.read(m.REG_STATUS) >> 8 == 255
+    node.write(m.REG_STATUS_CLEAR, 0x100, pending=False)
+    assert node.read(m.REG_STATUS) == 0
+    node.write(m.REG_MATTE_YK, 1, pending=True)
+    node.reset()
+    assert node.read(m.REG_STATUS) == 0
+    assert node.read(m.REG_SCRATCH) == 0
+    assert node.read(m.REG_RASTER) == 0x1234
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+        else:
+            print(f"pass {name}")
+    print(f"{len(tests) - failed} of {len(tests)} model tests pass")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
