@@ -21,9 +21,11 @@ module dcb_ring_port (
   logic [7:0]  out_next;
   logic        first_byte;
   logic        take_frame;
+  logic [1:0]  data_byte;
 
   assign first_byte = in_frame && byte_count == 3'd0;
   assign take_frame = first_byte && !in_data[6] && in_data[2:0] == 3'd0;
+  assign data_byte = 2'(byte_count - 3'd2);
 
   // offer the address byte to the register block as it passes
   assign read_addr = in_data;
@@ -62,7 +64,7 @@ module dcb_ring_port (
         out_next[2:0] = in_data[2:0] - 3'd1;
       end
     end else if (executing && !is_write && byte_count >= 3'd2) begin
-      out_next = read_hold[8 * (byte_count - 3'd2) +: 8];
+      out_next = read_hold[8 * data_byte +: 8];
     end
   end
 
@@ -90,7 +92,7 @@ module dcb_ring_port (
         read_hold <= read_data;
       end
       if (executing && is_write && in_frame && byte_count >= 3'd2) begin
-        write_data[8 * (byte_count - 3'd2) +: 8] <= in_data;
+        write_data[8 * data_byte +: 8] <= in_data;
       end
     end
   end

@@ -1,0 +1,153 @@
+// Video writer
+
+module dcb_video_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // slot 0 beat after the input station
+  input  logic [59:0] head_data,
+  input  logic        head_user,
+  input  logic        head_last,
+  input  logic        head_valid,
+  output logic        head_ready,
+  output logic        open,
+
+  // header of the write bank
+  input  logic        header_load,
+  input  logic        header_load_first,
+  input  logic        header_enable,
+  input  logic [10:0] header_line,
+  input  logic [10:0] header_words,
+  input  logic        swap,
+
+  // write bank port
+  output logic        write_valid,
+  output logic [9:0]  write_addr,
+  output logic [59:0] write_data,
+  output logic        video_done,
+  output logic [10:0] video_words,
+
+  // sticky status events
+  output logic        short_event,
+  output logic        long_event,
+  output logic        tuser_event,
+  output logic        resync_event
+);
+
+  logic        synced;
+  logic        awaiting_first;
+  logic        bank_open;
+  logic [10:0] stream_line;
+  logic [10:0] written;
+  logic        tracking;
+  logic        ahead;
+  logic        room;
+  logic        hold;
+  logic        write;
+  logic        first_beat;
+  logic        take;
+  logic        line_end;
+  logic [10:0] count_after;
+
+  assign tracking = synced && !awaiting_first;
+  assign ahead = tracking && stream_line > header_line;
+  assign room = bank_open && !video_done && written < header_words;
+
+  // classify the beat at the head of slot 0
+  always_comb begin
+    hold = 1'b0;
+    write = 1'b0;
+    first_beat = 1'b0;
+    tuser_event = 1'b0;
+    resync_event = 1'b0;
+    long_event = 1'b0;
+    if (!open) begin
+      hold = 1'b1;
+    end else if (head_user && header_line != 11'd0) begin
+      hold = 1'b1;
+      tuser_event = head_valid && header_enable && !ahead;
+    end else if (!header_enable) begin
+      // drop every beat of a disabled line
+    end else if (head_user) begin
+      first_beat = 1'b1;
+      write = bank_open && !video_done && header_words != 11'd0;
+    end else if (!tracking) begin
+      resync_event = head_valid;
+    end else if (stream_line == header_line) begin
+      write = room;
+      long_event = head_valid && written >= header_words;
+    end else if (ahead) begin
+      hold = 1'b1;
+    end
+  end
+
+  assign head_ready = !hold;
+  assign take = head_valid && !hold;
+
+  // pass the beat to the write bank
+  assign write_valid = take && write;
+  assign write_addr = first_beat ? 10'd0 : written[9:0];
+  assign write_data = head_data;
+
+  // close the line at TLAST and flag it when short
+  assign line_end = take && head_last && header_enable && (first_beat || (tracking && stream_line == header_line));
+  assign count_after = write ? {1'b0, write_addr} + 11'd1 : written;
+  assign short_event = line_end && room && count_after < header_words;
+
+  // open the input after the first header
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+    end else if (header_load) begin
+      open <= 1'b1;
+    end
+  end
+
+  // track the stream's line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      awaiting_first <= 1'b0;
+      stream_line <= 11'd0;
+    end else begin
+      if (take && !header_enable) begin
+        synced <= 1'b0;
+      end else if (take && first_beat) begin
+        synced <= 1'b1;
+        awaiting_first <= 1'b0;
+        stream_line <= {10'd0, head_last};
+      end else if (take && head_last && tracking) begin
+        stream_line <= stream_line + 11'd1;
+      end
+      if (header_load && header_load_first) begin
+        awaiting_first <= 1'b1;
+      end
+    end
+  end
+
+  // count the words of the write bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_open <= 1'b0;
+      written <= 11'd0;
+      video_done <= 1'b0;
+    end else if (header_load) begin
+      bank_open <= 1'b1;
+      written <= 11'd0;
+      video_done <= 1'b0;
+    end else if (swap) begin
+      bank_open <= 1'b0;
+      video_done <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        written <= count_after;
+      end
+      if (bank_open && (count_after == header_words || line_end)) begin
+        video_done <= 1'b1;
+      end
+    end
+  end
+
+  assign video_words = written;
+
+endmodule
