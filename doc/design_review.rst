@@ -110,8 +110,10 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - No change, because synthesis settings alone move the count by half.
        ``SUBSAMPLES`` is set for the count nearest 16,000, the floorplan
        check holds 52 % start utilization, and the outline becomes an area
-       goal at RTL freeze.
-     - Floorplan check
+       goal at RTL freeze. The first synthesis at the slow corner gave
+       15,336 cells at S = 3, 17,965 at S = 4 and 20,935 at S = 5, so S
+       is 3.
+     - Floorplan check, first synthesis of the partition
    * - R12
      - The write side kept its own line counter and parity and never
        realigned to the raster. After a ``clk`` reset an interlaced stream

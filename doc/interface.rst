@@ -5,9 +5,9 @@ This document gives what you can see at the ports and registers of the top
 ``pekan_dcb`` and of the partition ``dcb_layer``, fully enough to verify
 from. Pixel values, coverage, depth and the resolve follow the Pekan-DCB
 design specification, section Arithmetic, and the line sequencing follows
-its section Raster and line sequencing. Widths are given for
-``SUBSAMPLES`` = 4 (S). Every port is synchronous to ``clk`` unless the
-tables say otherwise.
+its section Raster and line sequencing. A width that follows
+``SUBSAMPLES`` (S) is given as a formula with its value for the design's
+S = 3. Every port is synchronous to ``clk`` unless the tables say otherwise.
 
 Top ports
 ---------
@@ -49,40 +49,40 @@ chain 1 the ``clk`` flops.
 Partition ports
 ---------------
 
-=========================== ===== ===== ====== ===========================================
-Port                        Dir   Width Edge   Use
-=========================== ===== ===== ====== ===========================================
-``clk``, ``ring_clk``       in    1     south  clocks
-``rst_n``, ``ring_rst_n``   in    1     south  synchronized resets from the top
-``scan_en``, ``test_mode``  in    1     south  test controls
-``scan_in``                 in    2     west   scan chain inputs
-``scan_out``                out   2     east   scan chain outputs, 0 in the RTL
-``chain_in_data``           in    184   west   chain sample
-``chain_in_valid``          in    1     west   chain control
-``chain_in_sof``            in    1     west   chain control
-``chain_in_sol``            in    1     west   chain control
-``chain_in_eol``            in    1     west   chain control
-``chain_out_*``             out   as in east   the same five ports, outgoing
-``vid_in_tdata``            in    256   west   four input slots, slot j at ``[64*j +: 64]``
-``vid_in_tvalid``           in    4     west   one bit per input slot
-``vid_in_tuser``            in    4     west   one bit per input slot
-``vid_in_tlast``            in    4     west   one bit per input slot
-``vid_in_tready``           out   4     west   one bit per input slot
-``vid_out_tdata``           out   192   east   three output slots
-``vid_out_tvalid``          out   3     east   one bit per output slot
-``vid_out_tuser``           out   3     east   one bit per output slot
-``vid_out_tlast``           out   3     east   one bit per output slot
-``vid_out_tready``          in    3     east   one bit per output slot
-``setup_in_valid``          in    1     west   setup word valid
-``setup_in_hop``            in    2     west   partitions still to pass
-``setup_in_index``          in    6     west   word index
-``setup_in_data``           in    32    west   word data
-``setup_out_*``             out   as in east   the same four ports, outgoing
-``ring_in_data``            in    8     west   ``ring_clk``
-``ring_in_frame``           in    1     west   ``ring_clk``
-``ring_out_data``           out   8     east   ``ring_clk``
-``ring_out_frame``          out   1     east   ``ring_clk``
-=========================== ===== ===== ====== ===========================================
+=========================== ===== ========== ====== ===========================================
+Port                        Dir   Width      Edge   Use
+=========================== ===== ========== ====== ===========================================
+``clk``, ``ring_clk``       in    1          south  clocks
+``rst_n``, ``ring_rst_n``   in    1          south  synchronized resets from the top
+``scan_en``, ``test_mode``  in    1          south  test controls
+``scan_in``                 in    2          west   scan chain inputs
+``scan_out``                out   2          east   scan chain outputs, 0 in the RTL
+``chain_in_data``           in    46S = 138  west   chain sample, ``[137:0]``
+``chain_in_valid``          in    1          west   chain control
+``chain_in_sof``            in    1          west   chain control
+``chain_in_sol``            in    1          west   chain control
+``chain_in_eol``            in    1          west   chain control
+``chain_out_*``             out   as in      east   the same five ports, outgoing
+``vid_in_tdata``            in    256        west   four input slots, slot j at ``[64*j +: 64]``
+``vid_in_tvalid``           in    4          west   one bit per input slot
+``vid_in_tuser``            in    4          west   one bit per input slot
+``vid_in_tlast``            in    4          west   one bit per input slot
+``vid_in_tready``           out   4          west   one bit per input slot
+``vid_out_tdata``           out   192        east   three output slots
+``vid_out_tvalid``          out   3          east   one bit per output slot
+``vid_out_tuser``           out   3          east   one bit per output slot
+``vid_out_tlast``           out   3          east   one bit per output slot
+``vid_out_tready``          in    3          east   one bit per output slot
+``setup_in_valid``          in    1          west   setup word valid
+``setup_in_hop``            in    2          west   partitions still to pass
+``setup_in_index``          in    6          west   word index
+``setup_in_data``           in    32         west   word data
+``setup_out_*``             out   as in      east   the same four ports, outgoing
+``ring_in_data``            in    8          west   ``ring_clk``
+``ring_in_frame``           in    1          west   ``ring_clk``
+``ring_out_data``           out   8          east   ``ring_clk``
+``ring_out_frame``          out   1          east   ``ring_clk``
+=========================== ===== ========== ====== ===========================================
 
 Each west port has its east partner at the same height. Input slot j > 0
 passes to output slot j - 1, and slot 0 is the partition's own layer. Every
@@ -199,7 +199,8 @@ Sample chain
 ------------
 
 Between partitions the chain carries one pixel in each cycle with
-``chain_*_valid`` at 1 and never stalls. Subsample s occupies
+``chain_*_valid`` at 1 and never stalls. ``chain_*_data`` is 46S bits
+wide (``[137:0]`` for S = 3), and subsample s occupies
 ``chain_*_data[46*s +: 46]``, with Y in [9:0], C in [19:10], K in [29:20]
 and Z in [45:30] of the slice. ``chain_*_sol`` and ``chain_*_eol`` mark the
 first and the last pixel of every line, and ``chain_*_sof`` the first pixel
@@ -212,12 +213,13 @@ A word transfers in each cycle with ``setup_*_valid`` at 1. A partition
 takes the words with hop 0 and passes the others east with the hop count
 reduced by one, through one register stage at each edge. The top sends the
 words of layer n with hop n. For each line and layer the words come in the
-order of this table, and the header is always the last.
+order of this table, and the header is always the last. A line of one layer
+is 4S + 7 words, which is 19 words for S = 3.
 
 =============== ========================================================================
 Index           Data
 =============== ========================================================================
-0x00 + 8e + s   intercept ``I(e, s)`` for edge e = 0 to 3 and subsample s = 0 to S - 1
+0x00 + 8e + s   intercept ``I(e, s)`` for edge e = 0 to 3 and subsample s = 0 to S - 1 (0 to 2)
 0x20 + e        step ``8 * a_e``
 0x24            ``zline = zc + zy * yf``
 0x25            ``zx``
@@ -270,7 +272,7 @@ Node 0, the top's west node:
 ======== ============== ============ ==================================================================
 Address  Name           Access       Fields
 ======== ============== ============ ==================================================================
-0x00     ID             RO           0x0DCB0000 + S
+0x00     ID             RO           0x0DCB0000 + S, which reads 0x0DCB0003
 0x01     COMMIT         W, R         write [0] = 1 requests a commit, read [0] = commit pending
 0x02     STATUS         RO           [0] commit pending, [1] ``parity_error``, [2] ``ref_overrun``,
                                      [15:8] refused write count, saturating at 255

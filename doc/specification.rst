@@ -27,15 +27,17 @@ The package ``dcb_pkg`` holds the parameters that both levels share.
 =============== ======= ===================================================
 Parameter       Value   Meaning
 =============== ======= ===================================================
-``SUBSAMPLES``  4       subsamples per pixel (S), accepted from 2 to 6
+``SUBSAMPLES``  3       subsamples per pixel (S), accepted from 2 to 6
 ``SUB_W``       46      bits per subsample
-``CHAIN_W``     184     chain width, ``SUB_W * SUBSAMPLES``
+``CHAIN_W``     138     chain width, ``SUB_W * SUBSAMPLES``
 ``SCAN_CHAINS`` 2       scan chains (M) at each level
 =============== ======= ===================================================
 
-Every width in this document is given for S = 4. The subsample offsets
+S sets the size of the partition and was chosen after the first synthesis
+(see section Partition outline). Widths that follow S are given in this
+document as a formula with their value for S = 3. The subsample offsets
 inside a pixel are given in eighths of a pixel, in row-major order of the
-subsample index s.
+subsample index s. The design uses the row for S = 3.
 
 === =================================================
 S   Offsets (dx, dy) for s = 0, 1, ...
@@ -52,7 +54,8 @@ Sample chain
 
 A chain sample is one pixel, and the chain carries one sample in each valid
 cycle. It never stalls, because neither a partition nor the output can hold
-it back. Subsample s occupies bits ``[46*s +: 46]`` of the chain data.
+it back. Subsample s occupies bits ``[46*s +: 46]`` of the chain data,
+so the chain is 46S bits wide (138 bits, ``[137:0]``, for S = 3).
 
 ===== ======= ===================================================
 Field Bits    Meaning
@@ -118,8 +121,14 @@ The chain source fills every subsample of pixel x with the background matte::
     Z = 65535
 
 The resolve computes each channel V of Y, C and K as
-``floor((sum of V over s + floor(S/2)) / S)``, which rounds half up. The
-output word is ``pix_tdata = {K, C, Y}``.
+``floor((sum of V over s + floor(S/2)) / S)``, which rounds to the nearest
+value, and half up when S is even. For S = 3 this is
+``floor((sum + 1) / 3)``, so a remainder of 1 rounds down and a remainder of
+2 rounds up. For example, a layer at Y = 940 and K = 512 that covers
+subsamples 0 and 2 of a pixel over a matte at K = 0 gives the subsample
+values Y = 503, 64, 503 and K = 512, 0, 512. The sums 1070 and 1024 resolve
+to Y = floor(1071 / 3) = 357 and K = floor(1025 / 3) = 341. The output word
+is ``pix_tdata = {K, C, Y}``.
 
 Edges and depth
 ---------------
@@ -260,8 +269,8 @@ Reset synchronizers one per clock domain, feeding every level
 =================== =========================================================
 
 The setup engine sends, for each layer, 4S intercepts, four steps, zline, zx
-and the header last, which is 23 words at S = 4. A word for layer n leaves
-the top with hop count n.
+and the header last, which is 4S + 7 words, or 19 at S = 3. A word for
+layer n leaves the top with hop count n.
 
 Memories
 --------
@@ -280,14 +289,16 @@ Bank               Instances Content
 A bank holds one whole line of up to 2048 pixels. A mask/depth word holds
 the even pixel in its low half and the odd pixel in its high half.
 
-============================ =====================
-Bits                         Content
-============================ =====================
-``[S-1:0]``                  mask of the even pixel
-``[S+15:S]``                 depth of the even pixel
-``[32+S-1:32]``              mask of the odd pixel
-``[32+S+15:32+S]``           depth of the odd pixel
-============================ =====================
+============================ ============== ========================
+Bits                         S = 3          Content
+============================ ============== ========================
+``[S-1:0]``                  ``[2:0]``      mask of the even pixel
+``[S+15:S]``                 ``[18:3]``     depth of the even pixel
+``[32+S-1:32]``              ``[34:32]``    mask of the odd pixel
+``[32+S+15:32+S]``           ``[50:35]``    depth of the odd pixel
+============================ ============== ========================
+
+The other bits are written as 0 and ignored on read.
 
 Read data are valid after the clock edge that reads them and hold until the
 next read. At the slow corner they arrive 7.3 to 7.5 ns after the clock, so
@@ -415,6 +426,23 @@ outline, the partition needs (0.35 + 1.056) / 0.52 = 2.70 mm2. At a height
 of 1.5 times the width this gives 1342 x 2014 um, so the outline is
 1340 x 2010 um (2.693 mm2, 52.2 %).
 
+The cell count grows with S, because the chain, the merge, the blend and the
+mask/depth word all scale with it. S is therefore set after the first
+synthesis of the partition to the value whose count comes nearest the
+16,000-cell estimate. The first synthesis, at the slow corner, gave these
+counts:
+
+===== =============== ======================
+S     Partition cells Difference to 16,000
+===== =============== ======================
+3     15,336          -664 (-4.2 %)
+4     17,965          +1,965 (+12.3 %)
+5     20,935          +4,935 (+30.8 %)
+===== =============== ======================
+
+S was set to 3, the nearest. Because its count lies below the estimate, the
+outline derived above stands.
+
 The SRAMs are rotated by 90 degrees into the four corners, so each stands
 336.46 um wide and 784.48 um tall with its pin edge facing a central spine.
 The video pair is in the north, the mask/depth pair in the south.
@@ -433,17 +461,17 @@ across a channel are straight. The merge and blend are placed where the band
 crosses the spine. ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
 ``scan_en`` and ``test_mode`` enter on the south edge.
 
-================ ======================================= =====
+================ ======================================= ================
 Edge             Pins                                    Count
-================ ======================================= =====
-West             chain 188, video 272, setup 41,         512
-                 ring 9, scan 2
-East             chain 188, video 204, setup 41,         444
-                 ring 9, scan 2
-================ ======================================= =====
+================ ======================================= ================
+West             chain 46S + 4 = 142, video 272,         46S + 328 = 466
+                 setup 41, ring 9, scan 2
+East             chain 46S + 4 = 142, video 204,         46S + 260 = 398
+                 setup 41, ring 9, scan 2
+================ ======================================= ================
 
 The horizontal layers Metal3 and Metal5 have a track pitch of 0.48 um, so
-each offers about 833 tracks across the 400 um band. The 512 west pins take
+each offers about 833 tracks across the 400 um band. The 466 west pins take
 less than a third of the 1666 tracks of the two layers.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and
@@ -509,7 +537,8 @@ SRAM read path, slow corner    10 - 7.5 data - 0.4 derate - 0.3 uncertainty = 1.
 Skew between partitions        100 ps between registers at every corner
 Static IR drop                 3 % per rail in all. The drops of the two levels add, so
                                the partition and the top hold 1.5 % each
-Cells                          16,000 per partition and 12,000 in the top (estimates)
+Cells                          16,000 per partition and 12,000 in the top (estimates).
+                               The first synthesis gave 15,336 per partition at S = 3
 ============================== ============================================================
 
 The top's own port budgets are listed in the interface specification,

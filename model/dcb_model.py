@@ -3,6 +3,7 @@
 from dataclasses import dataclass, field
 
 MASK32 = 0xFFFFFFFF
+SUBSAMPLES = 3
 SUB_W = 46
 NODES = 6
 EDGES = 4
@@ -216,7 +217,7 @@ def edge_value(layer, e, x8, y8):
     return u32(layer.a[e] * x8 + layer.b[e] * y8 + layer.c[e])
 
 
-def coverage(layer, x, yf, subsamples=4):
+def coverage(layer, x, yf, subsamples=SUBSAMPLES):
     """Coverage mask (bit s for subsample s) of pixel x on frame line yf."""
     mask = 0
     for s, (dx, dy) in enumerate(check_subsamples(subsamples)):
@@ -251,7 +252,7 @@ def decode_header(word):
     }
 
 
-def setup_words(layer, line, parity, interlace, length, subsamples=4):
+def setup_words(layer, line, parity, interlace, length, subsamples=SUBSAMPLES):
     """Words (index, data) of one layer's line in bus order, header last."""
     offsets = check_subsamples(subsamples)
     yf = frame_line(line, parity, interlace)
@@ -267,7 +268,7 @@ def setup_words(layer, line, parity, interlace, length, subsamples=4):
     return words
 
 
-def walk_line(words, subsamples=4):
+def walk_line(words, subsamples=SUBSAMPLES):
     """Masks and depths of a line by accumulation from its setup words, as the walker does."""
     table = dict(words)
     header = decode_header(table[SETUP_HEADER])
@@ -331,7 +332,7 @@ class PreparedLine:
     depths: list
 
 
-def prepare_line(layer, line, parity, interlace, length, video, word_count=None, subsamples=4):
+def prepare_line(layer, line, parity, interlace, length, video, word_count=None, subsamples=SUBSAMPLES):
     length &= 0xFFE
     yf = frame_line(line, parity, interlace)
     if word_count is None:
@@ -368,7 +369,7 @@ def merge_line(chain, prepared, ready, due_line=None):
     return result
 
 
-def chain_source_line(active, subsamples=4):
+def chain_source_line(active, subsamples=SUBSAMPLES):
     """Background matte pixels of one line, each a list of S (Y, C, K, Z) subsamples."""
     check_subsamples(subsamples)
     y = shape(active.matte_y, active.matte_k, 64)
@@ -389,7 +390,7 @@ class LineResult:
 
 
 def expected_line(active, line, parity, layer_video, ready, word_counts=None,
-                  subsamples=4, chain_set=None):
+                  subsamples=SUBSAMPLES, chain_set=None):
     """Expected output of one field line.
 
     active is the set that prepared the line; chain_set, when given, is the
@@ -450,7 +451,7 @@ def encode_chain(samples):
     return word
 
 
-def decode_chain(word, subsamples=4):
+def decode_chain(word, subsamples=SUBSAMPLES):
     samples = []
     for s in range(subsamples):
         part = word >> (SUB_W * s)
@@ -460,13 +461,13 @@ def decode_chain(word, subsamples=4):
 
 # Mask and depth SRAM words
 
-def encode_md_word(mask0, depth0, mask1, depth1, subsamples=4):
+def encode_md_word(mask0, depth0, mask1, depth1, subsamples=SUBSAMPLES):
     low = mask0 | (depth0 << subsamples)
     high = mask1 | (depth1 << subsamples)
     return low | (high << 32)
 
 
-def decode_md_word(word, subsamples=4):
+def decode_md_word(word, subsamples=SUBSAMPLES):
     low = word & MASK32
     high = word >> 32
     select = (1 << subsamples) - 1
@@ -529,7 +530,7 @@ def ring_output(frame, read_value=0):
 class TopRegisters:
     """Ring side of node 0; the caller says whether a commit is pending at each access."""
 
-    def __init__(self, subsamples=4):
+    def __init__(self, subsamples=SUBSAMPLES):
         self.subsamples = subsamples
         self.shadows = {}
         self.scratch = 0

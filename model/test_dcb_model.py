@@ -1,10 +1,14 @@
 # Reference model tests
 
 import random
+import re
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
+MODEL_DIR = Path(__file__).resolve().parent
+PACKAGE = MODEL_DIR.parent / "rtl" / "dcb_pkg.sv"
+
+sys.path.insert(0, str(MODEL_DIR))
 
 import dcb_model as m
 
@@ -83,14 +87,25 @@ def test_translucent_over_transparent_matte():
     result = m.expected_line(active, 2, 0, [video, [], [], []], [True, False, False, False])
     assert result.beats[0][0] == pixel_word(503, 556, 512)
 
-    # left half of pixel 0: E = 4 - x8 covers dx = 2, not dx = 6
+    # left half of pixel 0 at S = 4: E = 4 - x8 covers dx = 2, not dx = 6
     active.layers[0].a[0] = -1
     active.layers[0].c[0] = 4
-    result = m.expected_line(active, 2, 0, [video, [], [], []], [True, False, False, False])
+    result = m.expected_line(active, 2, 0, [video, [], [], []], [True, False, False, False],
+                             subsamples=4)
     y, c, k = m.split_pixel(result.beats[0][0])
 
     # Y (503 + 64 + 503 + 64 + 2) / 4, C (556 + 512 + 556 + 512 + 2) / 4, K (1024 + 2) / 4
     assert (y, c, k) == (284, 534, 256)
+    assert unshape(y, k, 64) >= 936
+    assert result.beats[1][0] == pixel_word(64, 512, 0)
+
+    # same edge at S = 3 covers dx = 1 and dx = 3, not dx = 5
+    result = m.expected_line(active, 2, 0, [video, [], [], []], [True, False, False, False],
+                             subsamples=3)
+    y, c, k = m.split_pixel(result.beats[0][0])
+
+    # Y (503 + 64 + 503 + 1) / 3, C (556 + 512 + 556 + 1) / 3, K (512 + 0 + 512 + 1) / 3
+    assert (y, c, k) == (357, 541, 341)
     assert unshape(y, k, 64) >= 936
     assert result.beats[1][0] == pixel_word(64, 512, 0)
 
@@ -132,8 +147,11 @@ def test_coverage_and_depth_by_hand():
     layer.a[0] = -1
     layer.c[0] = 16
 
-    # x8 = 10 and 14 give E = 6 and 2, x8 = 18 and 22 go negative
-    assert [m.coverage(layer, x, 0) for x in range(3)] == [0b1111, 0b1111, 0]
+    # at S = 4, x8 = 10 and 14 give E = 6 and 2, x8 = 18 and 22 go negative
+    assert [m.coverage(layer, x, 0, 4) for x in range(3)] == [0b1111, 0b1111, 0]
+
+    # at S = 3, x8 = 9, 13 and 11 give E = 7, 3 and 5, x8 = 17 to 21 go negative
+    assert [m.coverage(layer, x, 0, 3) for x in range(3)] == [0b111, 0b111, 0]
     assert [m.depth(layer, x, 0) for x in range(3)] == [100, 101, 102]
 
     # negative accumulator clamps to 0, bit 30 down gives 65535
@@ -141,10 +159,33 @@ def test_coverage_and_depth_by_hand():
     assert m.depth_from_acc(0x7FFFFFFF) == 0xFFFF
 
 
+def test_coverage_three_subsamples():
+    layer = m.LayerSet(enable=True)
+    assert m.SUB_OFFSETS[3] == ((1, 2), (5, 1), (3, 6))
+
+    # E = 3 - x8 at dx = 1, 5, 3 gives 2, -2 and 0, and 0 counts as covered
+    layer.a[0], layer.c[0] = -1, 3
+    assert m.coverage(layer, 0, 0, 3) == 0b101
+
+    # E = 2 - y8 at dy = 2, 1, 6 gives 0, 1 and -4
+    layer.a[0], layer.b[0], layer.c[0] = 0, -1, 2
+    assert m.coverage(layer, 0, 0, 3) == 0b011
+
+    # E = y8 - 3 gives -1, -2 and 3 on frame line 0, all positive on line 1
+    layer.b[0], layer.c[0] = 1, -3
+    assert m.coverage(layer, 0, 0, 3) == 0b100
+    assert m.coverage(layer, 0, 1, 3) == 0b111
+
+    # one pixel to the right, E = 12 - x8 at x8 = 9, 13, 11 gives 3, -1 and 1
+    layer.b[0] = 0
+    layer.a[0], layer.c[0] = -1, 12
+    assert [m.coverage(layer, x, 0, 3) for x in range(3)] == [0b111, 0b101, 0]
+
+
 def test_setup_words_by_hand():
     layer = m.LayerSet(enable=True, zc=7, zx=9, zy=11)
     layer.a[0], layer.b[0], layer.c[0] = 3, 5, 7
-    words = dict(m.setup_words(layer, 2, 0, False, 1920))
+    words = dict(m.setup_words(layer, 2, 0, False, 1920, 4))
     assert len(words) == 4 * 4 + 4 + 3
 
     # a * dx + b * (8 * yf + dy) + c at yf = 2
@@ -156,10 +197,21 @@ def test_setup_words_by_hand():
     assert words[0x26] == (1 << 31) | (2 << 16) | 1920
 
     # interlaced line 2 of the bottom field is frame line 5
-    words = dict(m.setup_words(layer, 2, 1, True, 1920))
+    words = dict(m.setup_words(layer, 2, 1, True, 1920, 4))
     assert words[0x00] == 3 * 2 + 5 * 42 + 7
     assert words[0x24] == 7 + 11 * 5
     assert m.decode_header(words[0x26]) == {"enable": True, "parity": 1, "line": 2, "length": 1920}
+
+    # three intercepts per edge at S = 3, offsets (1,2) (5,1) (3,6)
+    words = dict(m.setup_words(layer, 2, 0, False, 1920, 3))
+    assert len(words) == 4 * 3 + 4 + 3
+    assert words[0x00] == 3 * 1 + 5 * 18 + 7
+    assert words[0x01] == 3 * 5 + 5 * 17 + 7
+    assert words[0x02] == 3 * 3 + 5 * 22 + 7
+    assert 0x03 not in words and 0x0B not in words
+
+    # the design sends 4S + 7 words per layer and line
+    assert len(m.setup_words(layer, 0, 0, False, 64)) == 4 * m.SUBSAMPLES + 7
 
     # bus order ends with the header
     assert m.setup_words(layer, 0, 0, False, 64)[-1][0] == m.SETUP_HEADER
@@ -222,6 +274,16 @@ def test_resolve_rounding():
     assert luma([1023] * 6) == 1023
     assert m.resolve_pixel([(1, 2, 3, 0), (2, 3, 4, 0)]) == pixel_word(2, 3, 4)
 
+    # S = 3 adds 1 before the divide: a remainder of 1 rounds down, 2 rounds up
+    assert luma([100, 100, 101]) == 100
+    assert luma([100, 101, 101]) == 101
+    assert luma([1023, 1023, 1022]) == 1023
+
+    # Y (503 + 64 + 503 + 1) / 3 = 357, C (556 + 512 + 556 + 1) / 3 = 541,
+    # K (512 + 0 + 512 + 1) / 3 = 341
+    samples = [(503, 556, 512, 9), (64, 512, 0, 65535), (503, 556, 512, 9)]
+    assert m.resolve_pixel(samples) == pixel_word(357, 541, 341)
+
 
 def test_line_rules():
     active = flat_set(8)
@@ -280,7 +342,7 @@ def test_chain_source():
     active = flat_set(7, matte=(940, 600, 300, 512))
     line = m.chain_source_line(active)
     assert len(line) == 6
-    assert line[0] == [(503, 556, 512, 65535)] * 4
+    assert line[0] == [(503, 556, 512, 65535)] * m.SUBSAMPLES
     assert line[1][0][1] == m.shape(300, 512, 512)
 
 
@@ -310,16 +372,39 @@ def test_encodings():
     assert [(tuser, tlast) for _, tuser, tlast in beats] == [(1, 0), (0, 0), (0, 1)]
     assert m.line_beats([(1, 2, 3)] * 2, 1)[0][1:] == (0, 1)
 
+    # four subsamples fill 184 bits
     samples = [(1, 2, 3, 65535), (1023, 0, 1023, 0), (5, 6, 7, 8), (9, 10, 11, 12)]
     word = m.encode_chain(samples)
     assert word >> 184 == 0
     assert (word >> 30) & 0xFFFF == 65535
     assert (word >> 46) & 0x3FF == 1023
-    assert m.decode_chain(word) == samples
+    assert m.decode_chain(word, 4) == samples
 
-    md = m.encode_md_word(0b1010, 0x1234, 0b0101, 0xFFFF)
+    # three subsamples fill 138 bits, the last Z at [137:122]
+    word = m.encode_chain(samples[:2] + [(0, 0, 0, 65535)])
+    assert word.bit_length() == 138
+    assert (word >> 122) == 65535
+    assert m.decode_chain(word, 3) == samples[:2] + [(0, 0, 0, 65535)]
+
+    # the design's chain word is 46 * S bits
+    word = m.encode_chain([(1023, 1023, 1023, 65535)] * m.SUBSAMPLES)
+    assert word == (1 << (46 * m.SUBSAMPLES)) - 1
+    assert len(m.decode_chain(word)) == m.SUBSAMPLES
+
+    # S = 4 mask and depth word
+    md = m.encode_md_word(0b1010, 0x1234, 0b0101, 0xFFFF, 4)
     assert md == 0b1010 | 0x1234 << 4 | 0b0101 << 32 | 0xFFFF << 36
-    assert m.decode_md_word(md) == (0b1010, 0x1234, 0b0101, 0xFFFF)
+    assert m.decode_md_word(md, 4) == (0b1010, 0x1234, 0b0101, 0xFFFF)
+
+    # S = 3 puts the depths at [18:3] and [50:35]
+    md = m.encode_md_word(0b101, 0x1234, 0b011, 0xFFFF, 3)
+    assert md == 0b101 | 0x1234 << 3 | 0b011 << 32 | 0xFFFF << 35
+    assert md >> 51 == 0
+    assert m.decode_md_word(md, 3) == (0b101, 0x1234, 0b011, 0xFFFF)
+
+    # the design's mask is S bits wide
+    full = (1 << m.SUBSAMPLES) - 1
+    assert m.decode_md_word(m.encode_md_word(full, 0, 0, 0xFFFF)) == (full, 0, 0, 0xFFFF)
     assert m.decode_md_word(m.encode_md_word(0x3F, 7, 0x15, 9, 6), 6) == (0x3F, 7, 0x15, 9)
 
     assert m.raster_word(1920, 540, True) == 0x8000_0000 | 540 << 16 | 1920
@@ -361,8 +446,10 @@ def test_register_map():
 
 
 def test_top_registers():
+    assert m.TopRegisters(4).read(m.REG_ID) == 0x0DCB0004
+    assert m.TopRegisters(3).read(m.REG_ID) == 0x0DCB0003
     node = m.TopRegisters()
-    assert node.read(m.REG_ID) == 0x0DCB0004
+    assert node.read(m.REG_ID) == 0x0DCB0000 + m.SUBSAMPLES
     assert node.write(m.REG_RASTER, 0x1234, pending=False)
     assert not node.write(m.REG_RASTER, 0x5678, pending=True)
     assert not node.write(m.REG_COMMIT, 1, pending=True)
@@ -381,6 +468,20 @@ def test_top_registers():
     assert node.read(m.REG_STATUS) == 0
     assert node.read(m.REG_SCRATCH) == 0
     assert node.read(m.REG_RASTER) == 0x1234
+
+
+def package_subsamples():
+    text = PACKAGE.read_text()
+    match = re.search(r"localparam\s+int\s+SUBSAMPLES\s*=\s*(\d+)\s*;", text)
+    if match is None:
+        raise AssertionError(f"no SUBSAMPLES in {PACKAGE}")
+    return int(match.group(1))
+
+
+def test_subsamples_match_package():
+    assert m.SUBSAMPLES == package_subsamples(), \
+        f"model has {m.SUBSAMPLES} subsamples, the RTL package {package_subsamples()}"
+    m.check_subsamples(m.SUBSAMPLES)
 
 
 def main():

@@ -3,7 +3,7 @@
 package dcb_pkg;
 
   // subsample count and chain widths
-  localparam int SUBSAMPLES = 4;
+  localparam int SUBSAMPLES = 3;
   localparam int SUB_W = 46;
   localparam int CHAIN_W = SUB_W * SUBSAMPLES;
   localparam int SCAN_CHAINS = 2;
@@ -19,7 +19,7 @@ package dcb_pkg;
   localparam int IN_SLOTS = 4;
   localparam int OUT_SLOTS = 3;
   localparam int SETUP_INDEX_W = 6;
-  localparam int SETUP_HEADER = 6'h26;
+  localparam int SETUP_HEADER = 38;
 
   // subsample offsets in eighths of a pixel, row-major
   function automatic logic [2:0] sub_dx(input int s);
