@@ -52,7 +52,7 @@ module dcb_skid_buffer #(
     if (load_out) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!load_out && accept) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
