@@ -48,9 +48,10 @@ module dcb_video_stations
     vid_in_tready[0] = in_ready[0] && open;
   end
 
-  // input stations at the west edge
+  // ignore beat bits [63:60]
   assign unused_bits = ^{vid_in_tdata[BEAT_W*3 + 60 +: 4], vid_in_tdata[BEAT_W*2 + 60 +: 4], vid_in_tdata[BEAT_W + 60 +: 4], vid_in_tdata[60 +: 4]};
 
+  // input stations at the west edge
   for (genvar n = 0; n < IN_SLOTS; n++) begin : g_in
     assign in_beat[n] = {vid_in_tlast[n], vid_in_tuser[n], vid_in_tdata[BEAT_W*n +: 60]};
 
