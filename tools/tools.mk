@@ -1,0 +1,46 @@
+# Tool commands and their own options
+
+TOOL_THREADS := 4
+KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SLOW_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Synthesis: gatesyn runs tools/synth.tcl on SYNTH_* from the environment
+SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
+
+# Layout: laypnr runs an OpenROAD Tcl script and exits
+PNR = laypnr -threads $(TOOL_THREADS) -exit
+
+# Equivalence: reference by gatesyn, proof by eqcheck, in EQ_DIR
+# eqcheck refuses inputs in its own folder and paths through links, so the job runs in the
+# real folder with its inputs one level down.
+define equivalence
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
+	  $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) --threads $(TOOL_THREADS) \
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL)
+	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_REMOVE_PORTS)
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(EQ_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQ_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $(EQ_GOLDEN_X)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(EQ_CONSTANTS)}"; \
+	  echo "reset: {$(EQ_RESETS)}"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > result.txt 2>&1; \
+	  status=$$?; tail -5 result.txt; exit $$status
+endef
+comma := ,
