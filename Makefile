@@ -1,0 +1,199 @@
+# Pekan-DCB build
+
+SHELL := bash
+.DELETE_ON_ERROR:
+.PHONY: all ci synth synth-layer synth-top layer-floorplan layer-scan layer-pdn layer-lef \
+	layer-views layer-place layer-def layer-picture layer-equiv layer-check layer-floorplan-check \
+	signoff-early FORCE
+FORCE:
+
+all: layer-place layer-views
+
+include tools/tools.mk
+
+SRAM_LEF := $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+# RTL of each level
+COMMON_RTL := rtl/dcb_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+LAYER_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/layer/*.sv))
+TOP_RTL ?= $(COMMON_RTL) rtl/layer/dcb_layer.sv $(sort $(wildcard rtl/top/*.sv))
+
+# Redo a stage only when the content of its inputs or its settings change
+# The stamp holds the inputs' checksums and the settings. It is rewritten, and so
+# becomes newer than the stage's results, only when that text changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Synthesis
+SYNTH_DIR := build/synth
+
+synth: synth-layer synth-top
+synth-layer: $(SYNTH_DIR)/dcb_layer/netlist.v
+synth-top: $(SYNTH_DIR)/pekan_dcb/netlist.v
+
+$(SYNTH_DIR)/stamps/dcb_layer.sha: STAMP_SETTINGS = $(LAYER_RTL)
+$(SYNTH_DIR)/stamps/dcb_layer.sha: tools/synth.tcl constraints/dcb_layer_func.sdc \
+		constraints/dcb_layer_ports.sdc $(LAYER_RTL) FORCE
+	$(stamp)
+
+$(SYNTH_DIR)/stamps/pekan_dcb.sha: STAMP_SETTINGS = $(TOP_RTL)
+$(SYNTH_DIR)/stamps/pekan_dcb.sha: tools/synth.tcl constraints/pekan_dcb_func.sdc \
+		constraints/pekan_dcb_ports.sdc $(TOP_RTL) FORCE
+	$(stamp)
+
+$(SYNTH_DIR)/dcb_layer/netlist.v: $(SYNTH_DIR)/stamps/dcb_layer.sha
+	@rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_TOP=dcb_layer SYNTH_OUT=$(@D) SYNTH_BLACKBOX="" SYNTH_SOURCES="$(LAYER_RTL)" \
+	  SYNTH_SDC=constraints/dcb_layer_func.sdc $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "cells|missed|met" $(@D)/synth.log | tail -3
+	@python3 tools/count_cells.py $(@D)/cells.rpt --budget 16000
+
+$(SYNTH_DIR)/pekan_dcb/netlist.v: $(SYNTH_DIR)/stamps/pekan_dcb.sha
+	@rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_TOP=pekan_dcb SYNTH_OUT=$(@D) SYNTH_BLACKBOX="dcb_layer" SYNTH_SOURCES="$(TOP_RTL)" \
+	  SYNTH_SDC=constraints/pekan_dcb_func.sdc $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "cells|missed|met" $(@D)/synth.log | tail -3
+	@python3 tools/count_cells.py $(@D)/cells.rpt --budget 12000
+
+# Layer partition layout
+LAYER_DIR := build/layer
+LAYER_NETLIST ?= $(SYNTH_DIR)/dcb_layer/netlist.v
+include flow/layer/config.mk
+
+export FLOW_DIR := flow/layer
+export LAYER_SDC := constraints/dcb_layer_func.sdc
+export LAYER_NETLIST
+LAYER_SDC_FILES := constraints/dcb_layer_func.sdc constraints/dcb_layer_ports.sdc
+LAYER_COMMON := flow/layer/setup.tcl $(LAYER_SDC_FILES)
+
+layer-floorplan: $(LAYER_DIR)/1_floorplan.odb
+layer-scan: $(LAYER_DIR)/2_scan.odb
+layer-pdn: $(LAYER_DIR)/3_pdn.odb
+layer-lef: $(LAYER_DIR)/views/dcb_layer.lef
+layer-views: $(LAYER_DIR)/views/dcb_layer.lef $(foreach corner,slow typ fast,$(LAYER_DIR)/views/dcb_layer_$(corner).lib)
+layer-place: $(LAYER_DIR)/4_place.odb $(LAYER_DIR)/reports/place.rpt
+layer-def: $(LAYER_DIR)/4_place.def
+layer-picture: $(LAYER_DIR)/reports/place.png
+
+$(LAYER_DIR)/stamps/floorplan.sha: flow/layer/floorplan.py flow/layer/floorplan.tcl $(LAYER_COMMON) \
+		$(LAYER_NETLIST) $(SRAM_LEF) FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/scan.sha: flow/layer/scan_swap.tcl $(LAYER_COMMON) $(LAYER_DIR)/1_floorplan.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/pdn.sha: flow/layer/pdn.tcl $(LAYER_COMMON) $(LAYER_DIR)/2_scan.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/place.sha: STAMP_SETTINGS = density $(LAYER_PLACE_DENSITY)
+$(LAYER_DIR)/stamps/place.sha: flow/layer/place.tcl flow/layer/config.mk $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/report.sha: flow/layer/report.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/lef.sha: flow/layer/views.tcl $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb FORCE
+	$(stamp)
+
+# Run one layout stage: script, input database, output database, settings, log name
+define layer_stage
+	@mkdir -p $(LAYER_DIR)/logs
+	STAGE_IN=$(2) STAGE_ODB=$(3) $(4) $(PNR) flow/layer/$(1).tcl > $(LAYER_DIR)/logs/$(or $(5),$(1)).log 2>&1 \
+	  || { tail -20 $(LAYER_DIR)/logs/$(or $(5),$(1)).log; exit 1; }
+	@python3 tools/check_log.py $(LAYER_DIR)/logs/$(or $(5),$(1)).log
+endef
+
+$(LAYER_DIR)/1_floorplan.odb: $(LAYER_DIR)/stamps/floorplan.sha
+	@mkdir -p $(LAYER_DIR)/floorplan
+	python3 flow/layer/floorplan.py --netlist $(LAYER_NETLIST) --sram-lef $(SRAM_LEF) \
+	  --tcl $(LAYER_DIR)/floorplan/floorplan.tcl --json $(LAYER_DIR)/floorplan/floorplan.json
+	$(call layer_stage,floorplan,,$@,LAYER_FLOORPLAN_TCL=$(LAYER_DIR)/floorplan/floorplan.tcl)
+	@grep "^floorplan:" $(LAYER_DIR)/logs/floorplan.log | tail -2
+
+$(LAYER_DIR)/2_scan.odb: $(LAYER_DIR)/stamps/scan.sha
+	$(call layer_stage,scan_swap,$(LAYER_DIR)/1_floorplan.odb,$@)
+	@grep "^scan:" $(LAYER_DIR)/logs/scan_swap.log
+
+$(LAYER_DIR)/3_pdn.odb: $(LAYER_DIR)/stamps/pdn.sha
+	$(call layer_stage,pdn,$(LAYER_DIR)/2_scan.odb,$@)
+	@grep "^grid:" $(LAYER_DIR)/logs/pdn.log | tail -1
+
+$(LAYER_DIR)/4_place.odb: $(LAYER_DIR)/stamps/place.sha
+	$(call layer_stage,place,$(LAYER_DIR)/3_pdn.odb,$@)
+
+$(LAYER_DIR)/reports/place.rpt: $(LAYER_DIR)/stamps/report.sha
+	@mkdir -p $(@D)
+	$(call layer_stage,report,$(LAYER_DIR)/4_place.odb,,REPORT_DIR=$(@D))
+	@{ grep -E "^(timing|cells):" $(LAYER_DIR)/logs/report.log; grep -E "^Total +[0-9]" $(LAYER_DIR)/logs/report.log | sed "s/^/congestion: /"; } | tee $@
+
+$(LAYER_DIR)/views/dcb_layer.lef: $(LAYER_DIR)/stamps/lef.sha
+	@mkdir -p $(@D)
+	$(call layer_stage,views,$(LAYER_DIR)/3_pdn.odb,,LAYER_LEF=$@)
+
+# Timing views of the placed partition, one session for each corner
+$(LAYER_DIR)/stamps/view.sha: flow/layer/timing_view.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/views/dcb_layer_%.lib: $(LAYER_DIR)/stamps/view.sha
+	@mkdir -p $(@D)
+	$(call layer_stage,timing_view,$(LAYER_DIR)/4_place.odb,,LAYER_CORNER=$* LAYER_LIB=$@,timing_view_$*)
+
+# DEF of the placed partition, for the early sign-off run and pictures
+$(LAYER_DIR)/4_place.def: $(LAYER_DIR)/4_place.odb
+	$(call layer_stage,write_def,$<,,DEF_OUT=$@)
+
+$(LAYER_DIR)/1_floorplan.def: $(LAYER_DIR)/1_floorplan.odb
+	$(call layer_stage,write_def,$<,,DEF_OUT=$@,write_floorplan_def)
+
+$(LAYER_DIR)/reports/place.png: $(LAYER_DIR)/4_place.def
+	@mkdir -p $(@D)
+	DEF_IN=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/layer/picture.tcl \
+	  > $(LAYER_DIR)/logs/picture.log 2>&1 || { tail -5 $(LAYER_DIR)/logs/picture.log; exit 1; }
+
+# Placement, its DEF and its equivalence, as each landing checks them
+layer-check: layer-place layer-def layer-equiv
+
+# Hold the placed partition to its floorplan and scan targets
+layer-floorplan-check: $(LAYER_DIR)/4_place.def $(LAYER_DIR)/1_floorplan.def
+	python3 tests/check_floorplan.py --level partition --def $(LAYER_DIR)/4_place.def \
+	  --floorplan-def $(LAYER_DIR)/1_floorplan.def \
+	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --lef $(SRAM_LEF) --settings $(LAYER_DIR)/floorplan/floorplan.json --settings flow/layer/place.tcl
+
+# Equivalence of the placed netlist with the RTL, scan held off
+$(LAYER_DIR)/4_place.v: $(LAYER_DIR)/4_place.odb
+	$(call layer_stage,write_netlist,$<,,NETLIST_OUT=$@)
+
+layer-equiv: EQ_DIR = $(LAYER_DIR)/equiv
+layer-equiv: EQ_TOP = dcb_layer
+layer-equiv: EQ_RTL = $(LAYER_RTL)
+layer-equiv: EQ_NETLIST = $(LAYER_DIR)/4_place.v
+layer-equiv: EQ_STAGES = $(SYNTH_DIR)/dcb_layer/stages
+layer-equiv: EQ_REMOVE_PORTS = scan_out
+layer-equiv: EQ_CLOCKS = clk ring_clk
+layer-equiv: EQ_CONSTANTS = scan_en: 0
+layer-equiv: EQ_RESETS = rst_n: 0, ring_rst_n: 0
+layer-equiv: EQ_RESET_CYCLES = 4
+# The ring port's read past the end of its word is x in the RTL, so an x of the
+# reference may take any value.
+layer-equiv: EQ_GOLDEN_X = dont_care
+layer-equiv: EQ_WALL_S = 1800
+layer-equiv: $(LAYER_DIR)/4_place.v
+	$(equivalence)
+
+-include flow/top/top.mk
+
+# Early sign-off of both levels, on the placed partition and the placed top
+signoff-early: $(LAYER_DIR)/4_place.def top-place
+	signoff run signoff/dcb_layer.toml --early $(LAYER_DIR)/4_place.def
+	signoff run signoff/pekan_dcb.toml --early $(TOP_RESULTS)/place.def
+
+# Checks of every landing
+ci: layer-check layer-floorplan-check check-floorplan signoff-early
+	signoff run signoff/pekan_dcb.toml --only lock,design,bench
+	python3 -m pytest -q tests model

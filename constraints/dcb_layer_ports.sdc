@@ -1,0 +1,44 @@
+# Layer partition port budgets
+
+source /opt/signoff/sdc.tcl
+
+# Budget, one set for every instance
+# Late edge: 6.0 ns outside leaves 4.0 ns of the 10 ns period inside each partition.
+# Early edge: the fastest sg13g2_dfrbpq_1 clock-to-Q of the fast Liberty is 0.106 ns
+# (1 fF, 19 ps clock slew), 0.100 ns after the 5 % early derate. Less the 0.100 ns
+# allowed for skew between partitions, the neighbour's data can come 0.0 ns after the
+# mean clock arrival, so every partition pads its own inputs for hold.
+set outside_max 6.0
+set outside_min 0.0
+
+# Port environment
+# Timing views leave the driver out, which would otherwise be counted into every arc.
+if {![info exists ::env(LAYER_CORNER)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Core clock interfaces
+set core_clock [at_mean_arrival clk]
+set core_inputs [get_ports {chain_in_* vid_in_tdata* vid_in_tvalid* vid_in_tuser* vid_in_tlast* vid_out_tready* setup_in_* rst_n scan_in[1]}]
+set core_outputs [get_ports {chain_out_* vid_out_tdata* vid_out_tvalid* vid_out_tuser* vid_out_tlast* vid_in_tready* setup_out_* scan_out[1]}]
+set_input_delay {*}$core_clock -max $outside_max $core_inputs
+set_input_delay {*}$core_clock -min $outside_min $core_inputs
+set_output_delay {*}$core_clock -max $outside_max $core_outputs
+set_output_delay {*}$core_clock -min [expr {-$outside_min}] $core_outputs
+
+# Register ring interfaces
+set ring_clock [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[0]}]
+set ring_outputs [get_ports {ring_out_* scan_out[0]}]
+set_input_delay {*}$ring_clock -max $outside_max $ring_inputs
+set_input_delay {*}$ring_clock -min $outside_min $ring_inputs
+set_output_delay {*}$ring_clock -max $outside_max $ring_outputs
+set_output_delay {*}$ring_clock -min [expr {-$outside_min}] $ring_outputs
+
+# Test controls
+# scan_en and test_mode are timed against clk like any input, so that the scan
+# enables get a buffer tree and the layout flow has no untimed endpoint.
+set_input_delay {*}$core_clock -max $outside_max [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min $outside_min [get_ports {scan_en test_mode}]

@@ -1,0 +1,52 @@
+# Top port budgets
+
+source /opt/signoff/sdc.tcl
+
+# Port environment
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Layer video buses and raster reference, west edge
+set core_clock [at_mean_arrival clk]
+set west_inputs [get_ports {layer*_tdata* layer*_tvalid layer*_tuser layer*_tlast ref_*}]
+set_input_delay {*}$core_clock -max 5.0 $west_inputs
+set_input_delay {*}$core_clock -min 0.0 $west_inputs
+set_output_delay {*}$core_clock -max 5.0 [get_ports layer*_tready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports layer*_tready]
+
+# Output pixel stream, east edge
+set_output_delay {*}$core_clock -max 4.0 [get_ports pix_*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports pix_*]
+
+# Register ring, in on the west edge and out on the east edge
+set ring_clock [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_clock -max 18.0 [get_ports ring_in_*]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$ring_clock -max 18.0 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out_*]
+
+# Scan chains, chain 0 on ring_clk and chain 1 on clk
+set_input_delay {*}$ring_clock -max 16.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ring_clock -max 16.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_clock -max 16.0 [get_ports {scan_in[1]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$core_clock -max 16.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[1]}]
+
+# Test controls, south edge
+# scan_en and test_mode are timed against clk. Arriving at 2.0 ns, they leave 4.0 ns
+# for their trees along the south channel ahead of the partitions' 6.0 ns budget.
+set_input_delay {*}$core_clock -max 2.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
+
+# Asynchronous resets, south edge
+# Each reset is asserted at any time. It is released through its synchronizer, or in
+# test mode straight from the port to every flop while the clocks run at 40 ns. The
+# raw reset keeps a bound of half that period across the die and loses its hold check.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Assertion of an asynchronous reset has no hold requirement.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,21 @@
+# Layer partition placement
+
+source $::env(FLOW_DIR)/setup.tcl
+open_stage $::env(STAGE_IN)
+
+# Route signals on Metal2 to Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Buffer every port, since each port that switches needs a buffer of its own
+buffer_ports -inputs -outputs
+
+# Place
+global_placement -timing_driven -density $::env(LAYER_PLACE_DENSITY) -random_seed 1
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fan-out, which also builds the scan enable tree
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $::env(STAGE_ODB)
