@@ -44,3 +44,6 @@ define equivalence
 	  status=$$?; tail -5 result.txt; exit $$status
 endef
 comma := ,
+
+# Simulation: four-state, with the kit's SRAM model in its functional form
+SIMULATE_4STATE = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1
