@@ -188,12 +188,4 @@ layer-equiv: $(LAYER_DIR)/4_place.v
 
 -include flow/top/top.mk
 
-# Early sign-off of both levels, on the placed partition and the placed top
-signoff-early: $(LAYER_DIR)/4_place.def top-place
-	signoff run signoff/dcb_layer.toml --early $(LAYER_DIR)/4_place.def
-	signoff run signoff/pekan_dcb.toml --early $(TOP_RESULTS)/place.def
-
-# Checks of every landing
-ci: layer-check layer-floorplan-check check-floorplan signoff-early
-	signoff run signoff/pekan_dcb.toml --only lock,design,bench
-	python3 -m pytest -q tests model
+include tests/tests.mk

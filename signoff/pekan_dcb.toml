@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan and the chains are stitched after placement"
+
+# The hardened partition, placed four times
+[[macro]]
+name = "dcb_layer"
+lef = "build/layer/views/dcb_layer.lef"

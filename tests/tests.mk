@@ -1,0 +1,62 @@
+# Checks of every landing
+
+.PHONY: ci model-test xprop xprop-fault bench-signoff early-signoff floorplan-selftest
+
+CI_DIR := build/ci
+SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XPROP_SOURCES = $(1)/rtl/dcb_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/layer/*.sv $(1)/rtl/top/*.sv \
+	tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) tests/xprop/pekan_dcb_xprop_tb.sv
+
+# Reference model
+model-test:
+	python3 model/test_dcb_model.py
+
+# Control outputs known after reset, in four states
+xprop:
+	@mkdir -p $(CI_DIR)
+	$(SIMULATE_4STATE) $(call XPROP_SOURCES,.) --top pekan_dcb_xprop_tb > $(CI_DIR)/xprop.log 2>&1 \
+	  || { tail -12 $(CI_DIR)/xprop.log; exit 1; }
+	@grep -E "^xprop:|XPROP" $(CI_DIR)/xprop.log
+
+# Show the same check failing on a reset that was left out
+xprop-fault:
+	@rm -rf $(CI_DIR)/xprop-fault && mkdir -p $(CI_DIR)/xprop-fault
+	cp -r rtl $(CI_DIR)/xprop-fault/
+	cd $(CI_DIR)/xprop-fault && patch -s -p1 < $(CURDIR)/tests/faults/xprop_lost_reset.patch
+	@if $(SIMULATE_4STATE) $(call XPROP_SOURCES,$(CI_DIR)/xprop-fault) --top pekan_dcb_xprop_tb \
+	    > $(CI_DIR)/xprop-fault.log 2>&1; then \
+	  echo "xprop-fault: the check passed a design with a lost reset"; exit 1; \
+	else \
+	  grep -q "XPROP FAIL" $(CI_DIR)/xprop-fault.log || { tail -12 $(CI_DIR)/xprop-fault.log; exit 1; }; \
+	  echo "xprop-fault: the check failed as it must"; \
+	fi
+
+# Testbench on the RTL at both levels
+bench-signoff:
+	signoff run signoff/pekan_dcb.toml --only lock,design,bench --out $(CI_DIR)/signoff-pekan_dcb
+	signoff run signoff/dcb_layer.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
+
+# Constraints of each level before routing
+early-signoff: $(LAYER_DIR)/4_place.def $(LAYER_DIR)/views/dcb_layer.lef $(SYNTH_DIR)/pekan_dcb/netlist.v
+	signoff run signoff/dcb_layer.toml --early $(LAYER_DIR)/4_place.def --out $(CI_DIR)/early-dcb_layer
+	signoff run signoff/pekan_dcb.toml --early $(SYNTH_DIR)/pekan_dcb/netlist.v --out $(CI_DIR)/early-pekan_dcb
+
+# Floorplan check, and its own test on broken inputs
+floorplan-selftest:
+	python3 -m pytest -q tests/test_check_floorplan.py
+
+# Every step, with a count of passes and failures at the end
+CI_STEPS := model-test xprop xprop-fault bench-signoff layer-check layer-floorplan-check \
+	floorplan-selftest synth-top early-signoff
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: failed steps:$${missed:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
