@@ -1,0 +1,219 @@
+# Floorplan check on good and broken designs
+
+import os
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "floorplan"
+CHECK = ROOT / "tests" / "check_floorplan.py"
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+KIT_LEFS = [KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef", KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
+SRAM_LEF = KIT / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
+
+LEVELS = {
+    "partition": {
+        "def": CASES / "partition.def",
+        "lefs": KIT_LEFS + [SRAM_LEF, CASES / "blocks.lef"],
+        "settings": [CASES / "partition_settings.json", CASES / "partition_place.tcl"],
+    },
+    "top": {
+        "def": CASES / "top.def",
+        "lefs": KIT_LEFS + [CASES / "blocks.lef"],
+        "settings": [ROOT / "flow" / "top" / "config.mk", ROOT / "flow" / "top" / "place.tcl"],
+    },
+}
+
+# Each break: level, file that it patches (def or a settings index), replacements, rule that fails
+BREAKS = {
+    'partition_chain_broken': ('partition', 'def', [
+        ('( u_lockup1 Q ) ( PIN scan_out[1] )',
+         '( u_lockup1 Q )'),
+    ], 'scan'),
+    'partition_chain_domain': ('partition', 'def', [
+        ('- ring_clk ( PIN ring_clk ) ( u_ring_node.f0 CLK )',
+         '- ring_clk ( PIN ring_clk )'),
+        ('( u_clkbuf X ) ( u_writer.f1 CLK )',
+         '( u_clkbuf X ) ( u_ring_node.f0 CLK ) ( u_writer.f1 CLK )'),
+    ], 'scan'),
+    'partition_chain_plain_flop': ('partition', 'def', [
+        ('u_writer.f2 sg13g2_sdfrbpq_1',
+         'u_writer.f2 sg13g2_dfrbpq_1'),
+        ('( u_writer.f1 Q ) ( u_writer.f2 SCD )',
+         '( u_writer.f1 Q )'),
+        (' ( u_writer.f2 SCE )',
+         ''),
+    ], 'scan'),
+    'partition_chain_split': ('partition', 'def', [
+        ('( u_writer.f2 Q ) ( u_lockup1 D )',
+         '( u_writer.f2 Q ) ( u_lockup1 D ) ( u_ring_node.f0 SCD )'),
+    ], 'scan'),
+    'partition_grid_layer': ('partition', 'def', [
+        ('NEW TopMetal1 2200 + SHAPE STRIPE ( 650000',
+         'NEW Metal3 2200 + SHAPE STRIPE ( 650000'),
+    ], 'routing layers'),
+    'partition_keepout_cell': ('partition', 'def', [
+        ('u_logic_0 test_cluster + PLACED ( 420000 300000 )',
+         'u_logic_0 test_cluster + PLACED ( 330000 300000 )'),
+    ], 'keep-outs'),
+    'partition_keepout_row': ('partition', 'def', [
+        ('ROW ROW_band_0 CoreSite 9600 808920',
+         'ROW ROW_band_0 CoreSite 9600 800000'),
+    ], 'keep-outs'),
+    'partition_pin_partner': ('partition', 'def', [
+        ('+ PLACED ( 1339560 1001280 ) N',
+         '+ PLACED ( 1339560 1001700 ) N'),
+    ], 'pin partners'),
+    'partition_pin_partner_layer': ('partition', 'def', [
+        ('+ LAYER Metal5 ( -600 -150 ) ( 600 150 )\n        + PLACED ( 1339560',
+         '+ LAYER Metal3 ( -600 -150 ) ( 600 150 )\n        + PLACED ( 1339560'),
+    ], 'pin partners'),
+    'partition_pin_side': ('partition', 'def', [
+        ('+ PLACED ( 1339560 1003800 ) N',
+         '+ PLACED ( 670000 1003800 ) N'),
+    ], 'pin sides'),
+    'partition_signal_layer': ('partition', 1, [
+        ('-signal Metal2-Metal5',
+         '-signal Metal2-TopMetal1'),
+    ], 'routing layers'),
+    'partition_sram_facing': ('partition', 'def', [
+        ('+ FIXED ( 994100 1215140 ) E',
+         '+ FIXED ( 994100 1215140 ) W'),
+    ], 'macro orientation'),
+    'partition_sram_half': ('partition', 'def', [
+        ('u_vbuf0_sram',
+         'u_mdbuf2_sram'),
+    ], 'macro orientation'),
+    'partition_utilization': ('partition', 'def', [
+        ('    - u_logic_1 test_cluster + PLACED ( 420000 1400000 ) N ;\n',
+         ''),
+    ], 'utilization'),
+    'top_channel_strap': ('top', 'def', [
+        ('      NEW TopMetal1 4000 + SHAPE STRIPE ( 579200 11340 ) ( 579200 355320 )\n',
+         ''),
+    ], 'supply'),
+    'top_feed_whole_strap': ('top', 'def', [
+        ('+ LAYER TopMetal2 ( 1098600 -5000 ) ( 1100600 5000 )',
+         '+ LAYER TopMetal2 ( -1000 -5000 ) ( 1100600 5000 )'),
+    ], 'supply'),
+    'top_east_feed': ('top', 'def', [
+        ('+ FIXED ( 1100600 40000 ) N',
+         '+ FIXED ( 1000 60000 ) N'),
+    ], 'supply'),
+    'top_keepout_blockage': ('top', 'def', [
+        ('    - PLACEMENT RECT ( 346880 48920 ) ( 555040 359320 ) ;\n',
+         ''),
+    ], 'keep-outs'),
+    'top_partition_blockage': ('top', 'def', [
+        ('    - LAYER TopMetal1 RECT ( 591360 52920 ) ( 791520 355320 ) ;\n',
+         ''),
+    ], 'routing layers'),
+    'top_partition_mirrored': ('top', 'def', [
+        ('u_layer1 dcb_layer + FIXED ( 350880 52920 ) N',
+         'u_layer1 dcb_layer + FIXED ( 350880 52920 ) FN'),
+    ], 'macro orientation'),
+    'top_partition_order': ('top', 'def', [
+        ('u_layer1 dcb_layer + FIXED ( 350880',
+         'u_layer1 dcb_layer + FIXED ( 591360'),
+        ('u_layer2 dcb_layer + FIXED ( 591360',
+         'u_layer2 dcb_layer + FIXED ( 350880'),
+    ], 'macro orientation'),
+    'top_pin_partner': ('top', 'def', [
+        ('+ PLACED ( 600 203070 ) N',
+         '+ PLACED ( 600 203490 ) N'),
+    ], 'pin partners'),
+    'top_pin_side': ('top', 'def', [
+        ('+ PLACED ( 1101000 210000 ) N',
+         '+ PLACED ( 600 220000 ) N'),
+    ], 'pin sides'),
+    'top_plain_flop': ('top', 'def', [
+        ('u_resolve.r1 sg13g2_sdfrbpq_1',
+         'u_resolve.r1 sg13g2_dfrbpq_1'),
+        ('( u_resolve.r1 Q ) ( u_resolve.r1 SCD )',
+         '( u_resolve.r1 Q )'),
+    ], 'scan'),
+    'top_signal_layer': ('top', 0, [
+        ('export TOP_MAX_LAYER = TopMetal1',
+         'export TOP_MAX_LAYER = TopMetal2'),
+    ], 'routing layers'),
+    'top_signal_pin_layer': ('top', 'def', [
+        ('+ LAYER Metal3 ( -600 -100 ) ( 600 100 )\n        + PLACED ( 600 210000 )',
+         '+ LAYER TopMetal2 ( -600 -100 ) ( 600 100 )\n        + PLACED ( 600 210000 )'),
+    ], 'routing layers'),
+    'top_south_strap': ('top', 'def', [
+        ('      NEW TopMetal1 4000 + SHAPE STRIPE ( 690000 11340 ) ( 690000 48920 )\n',
+         ''),
+    ], 'supply'),
+}
+
+
+def run(level, design=None, settings=None):
+    case = LEVELS[level]
+    command = [sys.executable, str(CHECK), "--level", level, "--def", str(design or case["def"])]
+    for lef in case["lefs"]:
+        command += ["--lef", str(lef)]
+    for path in settings or case["settings"]:
+        command += ["--settings", str(path)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    return result
+
+
+@pytest.mark.parametrize("level", sorted(LEVELS))
+def test_good_design_passes(level):
+    result = run(level)
+    assert result.returncode == 0
+    assert "all rules pass" in result.stdout
+
+
+@pytest.mark.parametrize("name", sorted(BREAKS))
+def test_break_fails(name, tmp_path):
+    level, target, replacements, rule = BREAKS[name]
+    case = LEVELS[level]
+    source = case["def"] if target == "def" else case["settings"][target]
+    text = source.read_text()
+    for old, new in replacements:
+        assert text.count(old) == 1, f"{name}: the text to break is not found once in {source.name}"
+        text = text.replace(old, new)
+    broken = tmp_path / source.name
+    broken.write_text(text)
+    if target == "def":
+        result = run(level, design=broken)
+    else:
+        settings = list(case["settings"])
+        settings[target] = broken
+        result = run(level, settings=settings)
+    assert result.returncode == 1
+    assert f"FAIL {rule}:" in result.stdout
+
+
+def test_unreadable_design_fails(tmp_path):
+    text = LEVELS["top"]["def"].read_text()
+    cut = tmp_path / "cut.def"
+    cut.write_text(text[:text.index("COMPONENTS")])
+    result = run("top", design=cut)
+    assert result.returncode == 2
+    assert "ERROR" in result.stdout
+
+
+def test_missing_design_fails(tmp_path):
+    result = run("partition", design=tmp_path / "absent.def")
+    assert result.returncode == 2
+
+
+def test_unknown_master_fails(tmp_path):
+    text = LEVELS["partition"]["def"].read_text().replace("u_clkbuf sg13g2_buf_4", "u_clkbuf unknown_cell")
+    broken = tmp_path / "partition.def"
+    broken.write_text(text)
+    result = run("partition", design=broken)
+    assert result.returncode == 2
+
+
+def test_missing_setting_fails(tmp_path):
+    empty = tmp_path / "empty.mk"
+    empty.write_text("# no settings\n")
+    result = run("top", settings=[empty, ROOT / "flow" / "top" / "place.tcl"])
+    assert result.returncode == 2
