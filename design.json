@@ -76,12 +76,14 @@
       "+test=fields",
       "+test=lines",
       "+test=matte"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dcb_model.py",
   "macros": [
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "dcb_layer"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

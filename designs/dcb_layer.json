@@ -93,7 +93,8 @@
       "+test=lines",
       "+test=matte"
     ],
-    "instance": "dut.u_layer0"
+    "instance": "dut.u_layer0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dcb_model.py",

@@ -21,11 +21,9 @@ module dcb_ring_port (
   logic [7:0]  out_next;
   logic        first_byte;
   logic        take_frame;
-  logic [1:0]  data_byte;
 
   assign first_byte = in_frame && byte_count == 3'd0;
   assign take_frame = first_byte && !in_data[6] && in_data[2:0] == 3'd0;
-  assign data_byte = 2'(byte_count - 3'd2);
 
   // offer the address byte to the register block as it passes
   assign read_addr = in_data;
@@ -64,7 +62,7 @@ module dcb_ring_port (
         out_next[2:0] = in_data[2:0] - 3'd1;
       end
     end else if (executing && !is_write && byte_count >= 3'd2) begin
-      out_next = read_hold[8 * data_byte +: 8];
+      out_next = read_hold[7:0];
     end
   end
 
@@ -91,8 +89,13 @@ module dcb_ring_port (
         write_addr <= in_data;
         read_hold <= read_data;
       end
+
+      // shift the data bytes through, least significant first
+      if (executing && in_frame && byte_count >= 3'd2) begin
+        read_hold <= {8'd0, read_hold[31:8]};
+      end
       if (executing && is_write && in_frame && byte_count >= 3'd2) begin
-        write_data[8 * data_byte +: 8] <= in_data;
+        write_data <= {in_data, write_data[31:8]};
       end
     end
   end

@@ -369,7 +369,7 @@ module dcb_layer
   );
 
   // check the partition's four chain stages
-  chain_stages: assert property (@(posedge clk) chain_out_valid |-> $past(chain_in_valid, 4));
-  chain_starts: assert property (@(posedge clk) chain_out_sol |-> $past(chain_in_sol, 4));
+  chain_stages: assert property (@(posedge clk) disable iff (!rst_n) chain_out_valid |-> $past(chain_in_valid, 4));
+  chain_starts: assert property (@(posedge clk) disable iff (!rst_n) chain_out_sol |-> $past(chain_in_sol, 4));
 
 endmodule
