@@ -160,3 +160,13 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        full. The port deadline D is published in the interface
        specification.
      - ``lines``
+   * - R18
+     - A TUSER beat for line 0 that arrived while the write bank already
+       held a complete line 0, or after the swap and before the next
+       header, was taken and discarded with the rest of its line instead of
+       being held until the next header. In a field of one line every line
+       carries TUSER, so an engine that sent ahead lost its lines.
+     - Moderate
+     - Fixed: the writer holds such a beat until a fresh line-0 bank is
+       open, as it holds a TUSER beat on any other line.
+     - None yet: no run uses a field of one line (listed as a weakness)

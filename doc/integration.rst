@@ -1,7 +1,7 @@
 Pekan-DCB integration guide
 ===========================
 
-Pekan-DCB is a hard block of about 5.95 x 2.11 mm in IHP SG13G2. It takes
+Pekan-DCB is a hard block of about 5.94 x 2.08 mm in IHP SG13G2. It takes
 four layer streams from the transform engines on its west edge, a raster
 reference and the register ring, and sends one output pixel per clock to the
 output processor on its east edge. This guide gives what you need to place
@@ -53,6 +53,12 @@ power-up is undefined until the host writes them. The first access after a
 reset is described in the interface specification, section Conflicts and
 special cases.
 
+The first field after a ``clk`` reset can be partly transparent. Until
+the first ``ref_sof``, the block prepares line 0 at every line start, so a
+line 0 that an engine delivers early can be cleared again. In interlaced
+mode a raster that starts on the top field also sets ``parity_error`` once,
+so clear the status bits after the first field.
+
 Programming sequence
 --------------------
 
@@ -71,6 +77,10 @@ To load a new set of coefficients:
    write arrived while a commit was pending. Clear the count with
    STATUS_CLEAR bit 8 and load the whole set again.
 
+A read of a shadow register returns its defined fields and 0 in every other
+bit. Compare only those fields when you check a write, because RASTER
+bit 0, for example, always reads 0.
+
 A whole set is 67 writes. Back to back at 25 MHz the frames take about
 16 us, well within one field. You can write the shadows at any time,
 because a field only ever uses a committed set.
@@ -83,11 +93,14 @@ Video engines and raster
 ------------------------
 
 Each engine must honour ``tready``, set TUSER on the first beat of line 0
-and TLAST on the last beat of every line, and deliver each line before the
-port deadline given in the interface specification, section Port deadline.
-The raster reference must give a line period of at least the line length
-plus 256 cycles, which a 1080-line raster at 74.25 MHz meets with a wide
-margin.
+and TLAST on the last beat of every line, and deliver each line before its
+port deadline. The deadline is counted from the ``clk`` edge that samples
+the line's ``ref_sol``, and it is 6 cycles earlier for ``layer0_`` than for
+``layer3_``. The interface specification, section Port deadline, gives it
+for each port. An engine may send the next line as soon as ``tready``
+allows, because the block holds back beats that arrive early. The raster reference must
+give a line period of at least the line length plus 256 cycles, which a
+1080-line raster at 74.25 MHz meets with a wide margin.
 
 Scan
 ----
@@ -138,10 +151,16 @@ South    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
          ``test_mode``
 ======== ======================================================================
 
+The west pins lie between y = 910 um and 1207 um, and the east pins between
+910 um and 1000 um, on Metal3 and Metal5. ``clk`` and ``ring_clk`` enter
+near x = 3090 um on the south edge, and the resets and test controls near
+x = 169 um to 184 um. The LEF view gives the position of every pin.
+
 The block routes its signals up to TopMetal1. TopMetal2 carries its supply
-in straps that run east to west over the whole block. Connect VDD and VSS
-at the strap ends on the west and east edges of the block. Route no chip
-signal over the block.
+in straps 10 um wide at a 50 um pitch, one VDD and one VSS strap per pitch,
+which run east to west over the whole block. Connect VDD and VSS at the
+strap ends on the west and east edges of the block. Route no chip signal
+over the block.
 
 The block's static IR drop budget is 3 % of the supply per rail, measured
 from the TopMetal2 strap ends, of which 1.5 % is held inside the partitions

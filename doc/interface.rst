@@ -17,10 +17,10 @@ Port                     Dir   Width Edge   Timing
 ======================== ===== ===== ====== ===========================================
 ``clk``                  in    1     south  10 ns in mode func, 40 ns in mode shift
 ``ring_clk``             in    1     south  40 ns, asynchronous to ``clk``
-``rst_n``                in    1     south  asynchronous assertion, active low
-``ring_rst_n``           in    1     south  asynchronous assertion, active low
-``scan_en``              in    1     south  1 in mode shift
-``test_mode``            in    1     south  1 in mode shift
+``rst_n``                in    1     south  asynchronous, active low, 20 ns to every flop
+``ring_rst_n``           in    1     south  asynchronous, active low, 20 ns to every flop
+``scan_en``              in    1     south  2.0 ns, 1 in mode shift
+``test_mode``            in    1     south  2.0 ns, 1 in mode shift
 ``scan_in``              in    2     west   16 ns in mode shift
 ``scan_out``             out   2     east   16 ns in mode shift
 ``layer<n>_tdata``       in    64    west   5.0 ns, n = 0 to 3
@@ -42,9 +42,10 @@ Port                     Dir   Width Edge   Timing
 ======================== ===== ===== ====== ===========================================
 
 The timing column is the external input or output delay in mode func,
-except for the scan ports. Every port is driven by an ``sg13g2_buf_2`` and
-loaded with 20 fF. Chain 0 of the scan ports holds the ``ring_clk`` flops,
-chain 1 the ``clk`` flops.
+except for the scan ports. The reset bound applies in test mode, where the
+raw port drives every flop's reset while the clocks run at 40 ns. Every port
+is driven by an ``sg13g2_buf_2`` and loaded with 20 fF. Chain 0 of the scan
+ports holds the ``ring_clk`` flops, chain 1 the ``clk`` flops.
 
 Partition ports
 ---------------
@@ -87,8 +88,9 @@ Port                        Dir   Width      Edge   Use
 Each west port has its east partner at the same height. Input slot j > 0
 passes to output slot j - 1, and slot 0 is the partition's own layer. Every
 chain, video, setup, ring and scan port has an external delay of 6.0 ns at
-the late edge, which leaves 4.0 ns inside the partition, and a separate
-minimum delay for hold.
+the late edge, which leaves 4.0 ns inside the partition, and a minimum
+delay of 0.0 ns for hold. The derivation of both is in the design
+specification, section Budgets.
 
 Video input
 -----------
@@ -120,60 +122,80 @@ Writer rules
 
 The writer of each partition holds the header of its write bank (enable,
 line d, length), a ``synced`` flag, the stream's line number and a
-``filled`` flag, which is set when the writer has finished line d and is
-cleared when the next header arrives. For the beat at the head of slot 0,
-the first rule that applies decides.
+``waiting`` flag. ``waiting`` is set when a header of line 0 arrives and
+cleared when a TUSER beat starts line 0. The bank is open from its header
+until the banks swap. For the beat at the head of slot 0, the first rule
+that applies decides.
 
 ==== ======================================== =================================================
 Rule Condition                                Outcome
 ==== ======================================== =================================================
 1    in reset, or no header since the reset   not accepted (``tready`` 0)
-2    header disabled                          accepted and discarded, ``synced`` cleared
-3    ``filled``                               not accepted until the next header
-4    TUSER, d = 0                             starts line 0 at word 0, stream line 0, ``synced`` set
-5    TUSER, d not 0                           not accepted until a header with line 0 arrives,
-                                              ``tuser_misplaced`` set unless the stream line
-                                              is above d
-6    not ``synced``                           accepted and discarded, ``resync_discard`` set
-7    d = 0 and stream line not 0              accepted and discarded, ``resync_discard`` set
+2    TUSER, d not 0                           not accepted until a header with line 0 arrives,
+                                              also when the header is disabled.
+                                              ``tuser_misplaced`` is set if the header is
+                                              enabled, unless the stream has finished line d
+                                              (``synced``, not ``waiting``, stream line above d)
+3    header disabled                          accepted and discarded, ``synced`` cleared
+4    TUSER, d = 0, bank closed or complete    not accepted until the next header opens a
+                                              fresh bank
+4a   TUSER, d = 0, bank open                  starts line 0 with stream line 0, ``synced`` set
+                                              and ``waiting`` cleared, written to word 0
+5    not ``synced``, or ``waiting``           accepted and discarded, ``resync_discard`` set
+6    stream line = d                          written to the next word while the bank is open,
+                                              not complete and holds fewer than length/2 words.
+                                              A beat that finds length/2 words written is
+                                              discarded with ``long_line`` set. At TLAST the
+                                              word count is the number of beats written,
+                                              ``short_line`` is set if it is below length/2,
+                                              and the stream line advances
+7    stream line > d                          not accepted until the next header
 8    stream line < d                          accepted and discarded through TLAST (late line),
                                               stream line + 1 at TLAST
-9    stream line = d                          beat k written to word k while k < length/2,
-                                              later beats discarded through TLAST with
-                                              ``long_line`` set. At TLAST the word count is
-                                              the number of beats written, ``short_line`` is set
-                                              if it is below length/2, the stream line advances
-                                              and ``filled`` is set
-10   stream line > d                          not accepted until the next header
 ==== ======================================== =================================================
 
-The video of a bank is complete when TLAST is accepted or length/2 words
-are written, whichever comes first. A new header clears the bank's word
-count and flags. In normal operation slot 0 accepts the beats of line n + 1
-only after the header of line n + 1 has arrived, which happens after the
-chain start of line n.
+The video of a bank is complete when TLAST of line d is accepted or
+length/2 words are written, whichever comes first. Only the header word
+clears the bank's word count and flags. The other words of a line only load
+the edge walker, so they leave the bank's state alone whenever they arrive.
+In normal operation slot 0 accepts the beats of line n + 1 only after the
+header of line n + 1 has arrived, which happens after the chain start of
+line n. Until the first header after a reset, ``tready`` of input slot 0
+stays 0, while the other slots pass beats as usual.
 
 Port deadline
 ~~~~~~~~~~~~~
 
-The TLAST beat of line n must be accepted at slot 0 of the partition at
-least D cycles before the ``sol`` of line n reaches that partition's C0
-stage. The value of D comes from the RTL.
+The port deadline D is 7 cycles. A TLAST beat that slot 0 of a partition
+accepts on edge E is merged if the ``sol`` of its line is registered at the
+partition's C0 on edge E + 7 or later. If ``sol`` is registered on edge
+E + 6, the line is transparent and ``late_line`` is set. D assumes that the
+beat passes straight through the input station. A beat that waited in the
+station behind a held beat is written only when the hold releases, and the
+deadline then counts from that edge. The masks of the line are complete
+long before, at any line period that the raster reference allows.
 
-================================ ========================================= =======
-Figure                           Definition                                Cycles
-================================ ========================================= =======
-D                                TLAST of line n at slot 0 to ``sol`` of   (RTL)
-                                 line n at C0 of the same partition
-Video latency to ``u_layer<n>``  ``layer<n>_`` port to slot 0 of           (RTL)
-                                 ``u_layer<n>``
-Chain latency to ``u_layer<n>``  edge that samples ``ref_sol`` to C0 of    2 + 4n
-                                 ``u_layer<n>``
-================================ ========================================= =======
+A beat of layer n passes the top's input station, then the input and the
+output station of each partition before ``u_layer<n>``. Where no station
+holds it, it reaches slot 0 of ``u_layer<n>`` 1 + 2n edges after the top
+port accepts it. The chain's ``sol`` is registered at C0 of ``u_layer<n>``
+2 + 4n edges after the edge R that samples ``ref_sol`` (design
+specification, section Pipeline and latency). A TLAST beat accepted at
+``layer<n>_`` on edge T therefore merges its line if T + 1 + 2n + 7 is at
+most R + 2 + 4n, which is on edge R - 6 + 2n or earlier.
 
-At the top ports, TLAST of line n must therefore be accepted at
-``layer<n>_`` at least D plus the video latency minus the chain latency
-cycles before the edge that samples the ``ref_sol`` of line n.
+======= ===================== ===================== ====================================
+Layer   Port to slot 0        ``ref_sol`` to C0     TLAST accepted at ``layer<n>_``
+======= ===================== ===================== ====================================
+0       1 edge                2 edges               6 cycles before R or earlier
+1       3 edges               6 edges               4 cycles before R or earlier
+2       5 edges               10 edges              2 cycles before R or earlier
+3       7 edges               14 edges              on R or earlier
+======= ===================== ===================== ====================================
+
+The testbench's run ``lines`` delivers TLAST on this deadline and one cycle
+after it for layers 0 to 2. It checks that a line on the deadline is merged
+and that a line one cycle late is transparent.
 
 Raster reference
 ----------------
@@ -315,8 +337,10 @@ Address  Name           Access   Fields
 Node 5, the top's east node, has ID (0x00, RO, 0x0DCB5000) and SCRATCH
 (0x07, RW).
 
-Shadow registers return the value last written. They hold no value until
-written after power-up, because they have no reset. The sticky bits of
+Shadow registers store only the fields in the tables above. A read returns
+those fields as last written and 0 in every other bit, RASTER bit 0
+included, so CONTROL reads back only its enable bit. The shadows hold no
+value until written after power-up, because they have no reset. The sticky bits of
 STATUS belong to the ``clk`` domain and are read through a synchronizer.
 A read of STATUS at least 8 ``ring_clk`` cycles after a STATUS_CLEAR shows
 the cleared bits at 0, unless their condition has occurred again since.
@@ -344,9 +368,14 @@ bank or stream, and the order wherever it is free.
        every field runs with one whole set. Pending stays 1 until the set is
        taken. Shadow writes without a commit never change the running field.
    * - Full write bank
-     - The writer holds ``tready`` at 0 (rule 3 or 10) until the next header,
-       which arrives within 200 cycles after the next chain line start. No beat
-       is lost.
+     - The writer holds ``tready`` at 0 (rule 7, or rule 2 for a TUSER beat)
+       until the next header, which arrives within 200 cycles after the next
+       chain line start. No beat is lost.
+   * - Early TUSER for line 0
+     - A TUSER beat is held while the bank is closed or already holds a
+       complete line, and is taken when the next line-0 header opens a fresh
+       bank. A source that sends the next field's first line early, or every
+       line of a one-line field, therefore loses nothing.
    * - Ring access during a ``clk`` reset
      - Frames pass and execute as usual. STATUS of node 0 shows pending as
        before and its sticky bits at 0, and STATUS of nodes 1 to 4 reads 0. A
@@ -364,7 +393,10 @@ bank or stream, and the order wherever it is free.
      - At its ``sol`` the line is merged as transparent, the banks do not swap
        and ``late_line`` is set. When the next header arrives, the rest of the
        late stream is discarded through TLAST (rule 8) and the bank takes the
-       next line. Video and masks always belong to one line.
+       next line. If the late line is the last of its field, the next header
+       is of line 0, and the rest of the stream is discarded up to the next
+       TUSER with ``resync_discard`` set (rule 5). Video and masks always
+       belong to one line.
    * - Early TLAST
      - The word count is the number of beats written and ``short_line`` is set.
        Pixels from word count times 2 on are merged as transparent.
@@ -374,12 +406,18 @@ bank or stream, and the order wherever it is free.
    * - Misplaced TUSER
      - The beat waits until a header with line 0 arrives and
        ``tuser_misplaced`` is set. The lines that come due meanwhile are
-       transparent with ``late_line``. Line 0 of the next field is merged.
+       transparent with ``late_line``. Line 0 of the next field is merged. A
+       TUSER beat that follows the completed line d, as from a source that
+       runs ahead at the end of a field, waits in the same way but sets no
+       status bit.
    * - Stream resumes mid-field after a ``clk`` reset
      - ``tready`` is 0 during the reset and until the first header. Until a
        commit is taken every layer is disabled and all beats are discarded.
        Then beats before the first accepted TUSER are discarded with
-       ``resync_discard``. Lines of the first field after the commit can be
+       ``resync_discard``. Until the first ``ref_sof``, every line start
+       prepares line 0 again, and each new header of line 0 clears the write
+       bank, so a line 0 delivered before the last of these line starts is
+       lost. Lines of the first field after the commit can therefore be
        transparent. From the next field start on every line is merged.
    * - ``ref_sol`` during an active line
      - It is ignored with its ``ref_sof`` and ``ref_field``, and
@@ -391,12 +429,14 @@ bank or stream, and the order wherever it is free.
        ``late_line``, because its bank holds another line. The setup engine
        prepares line 1 at this line start. A pending commit waits for the next
        line-0 preparation. A stream that restarts its field with TUSER waits by
-       rule 5 until then, so its lines stay transparent for the rest of this
+       rule 2 until then, so its lines stay transparent for the rest of this
        field.
    * - Parity mismatch
      - ``parity_error`` is set. Line 0 of the field is merged as it was
        prepared, for the other parity. Lines from 1 on and the next field use
-       the sampled ``ref_field``.
+       the sampled ``ref_field``. The first interlaced field after a ``clk``
+       reset prepares line 0 for the bottom field, so a raster that starts on
+       the top field sets ``parity_error`` once.
    * - Status clear and status set meet
      - Whether the bit reads 1 or 0 afterwards is free.
    * - Access just after a reset

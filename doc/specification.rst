@@ -188,14 +188,24 @@ Prepared line                Parity in the header
 ============================ =======================================
 P = 0, interlaced            inverse of ``field_now``
 P = 0, progressive           0
-P > 0                        ``field_now``
+P > 0, either mode           ``field_now``
 ============================ =======================================
 
 ``field_now`` is ``ref_field`` as sampled at the last ``ref_sof``, and 0
-after a reset. At each ``ref_sof`` in interlaced mode, ``ref_field`` is
-compared with the parity of the most recent line-0 preparation, and a
-difference sets the sticky ``parity_error``. The next field realigns by
-itself, since each preparation derives its parity from the sampled field.
+after a reset. In progressive mode yf does not use the parity, so the bit
+that lines after line 0 carry there has no effect. At each ``ref_sof`` in
+interlaced mode, ``ref_field`` is compared with the parity of the most
+recent line-0 preparation, and a difference sets the sticky
+``parity_error``. The next field realigns by itself, since each preparation
+derives its parity from the sampled field.
+
+Two effects of a ``clk`` reset follow from these rules. Because
+``field_now`` starts at 0, the first interlaced field after the reset
+prepares line 0 with parity 1, and a raster that starts on the top field
+sets ``parity_error`` once. And until the first ``ref_sof``, every line start
+prepares line 0 again. Each new header of line 0 clears the write bank, so a
+line 0 that a source has already delivered is lost, and the first field
+after the reset can have transparent lines.
 
 A ``ref_sol`` that arrives while the chain source still emits a line is
 ignored together with the ``ref_sof`` and ``ref_field`` that come with it,
@@ -404,14 +414,18 @@ Edge      Register            Work before it
 20        R2                  divide and round into the ``pix_`` register
 ========= =================== ================================================
 
-The latency is 20 cycles, which leaves 4 cycles of the 24. A partition has
+The latency is 20 cycles, which leaves 4 cycles of the 24. The testbench
+measures it on every line of its workload run, and the sign-off run's bench
+check records it as ``bench_chain_latency_cycles`` = 20. A partition has
 exactly four stages, C0 at its west pins, C1 for the merge in one cycle, C2
 for the blend and C3 at its east pins. Its stage count may not grow, because
 four partitions multiply each added stage.
 
 Throughput is one pixel per clock over each line, because the chain never
 stalls and each partition reads its layer from a bank that was filled during
-the previous line.
+the previous line. The same bench check records
+``bench_pixels_per_kcycle`` = 1000, which is 1000 output pixels per 1000
+cycles from the first to the last pixel of each line.
 
 Floorplan
 ---------
@@ -443,23 +457,37 @@ S     Partition cells Difference to 16,000
 S was set to 3, the nearest. Because its count lies below the estimate, the
 outline derived above stands.
 
-The SRAMs are rotated by 90 degrees into the four corners, so each stands
-336.46 um wide and 784.48 um tall with its pin edge facing a central spine.
-The video pair is in the north, the mask/depth pair in the south.
+The built outline is 1340.16 x 2010.96 um, the derived outline rounded up to
+whole sites (0.48 um) and rows (3.78 um). The core is inset by 9.6 um at the
+west and east edges and by 11.34 um at the south and north edges, so that
+rows and tracks start on the die grid. The floorplan check counts the
+utilization as cells and SRAMs over the core (2.626 mm2). The floorplan
+stage (``make layer-floorplan``) reports 50.0 % with 0.257 mm2 of cells,
+and earlier syntheses of the same RTL gave up to 50.4 %, because the cell
+count moves by a few percent from one run to the next.
 
-=============== =================================== ==========
-Region          Derivation                          Size
-=============== =================================== ==========
-Spine           1340 - 2 x 336.46                   667 um wide, about 650 um inside the keep-outs
-Middle band     2010 - 2 x 784.48                   441 um tall, about 400 um inside the keep-outs
-=============== =================================== ==========
+The SRAMs are rotated by 90 degrees into the four corners of the core, so
+each stands 336.46 um wide and 784.48 um tall with its pin edge facing a
+central spine. The video pair is in the north, the mask/depth pair in the
+south. A keep-out of 20 um lines each SRAM's pin edge and one of 10 um its
+edge at the band.
+
+=============== ========================================== ==================================
+Region          Derivation                                 Size
+=============== ========================================== ==================================
+Spine           1340.16 - 2 x 9.6 inset - 2 x 336.46       648.0 um wide, 608 um inside the
+                                                           keep-outs
+Middle band     1988.28 core - 2 x 784.48, less 1.76 to    417.6 um tall, 397.6 um inside the
+                put the north SRAMs on a row               keep-outs
+=============== ========================================== ==================================
 
 The middle band runs from the west edge to the east edge and carries the
 chain, the feedthrough slots, the setup bus and the ring. All west and east
 pins lie in it, each west pin level with its east partner, so the wires
 across a channel are straight. The merge and blend are placed where the band
 crosses the spine. ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
-``scan_en`` and ``test_mode`` enter on the south edge.
+``scan_en`` and ``test_mode`` enter on the south edge below the spine, on
+Metal2 at a 4.8 um pitch.
 
 ================ ======================================= ================
 Edge             Pins                                    Count
@@ -468,58 +496,145 @@ West             chain 46S + 4 = 142, video 272,         46S + 328 = 466
                  setup 41, ring 9, scan 2
 East             chain 46S + 4 = 142, video 204,         46S + 260 = 398
                  setup 41, ring 9, scan 2
+South            clocks, resets and test controls        6
 ================ ======================================= ================
 
-The horizontal layers Metal3 and Metal5 have a track pitch of 0.48 um, so
-each offers about 833 tracks across the 400 um band. The 466 west pins take
-less than a third of the 1666 tracks of the two layers.
+The horizontal layers Metal3 and Metal5 have a track pitch of 0.42 um, so
+each offers about 946 tracks across the 397.6 um of the band. The edge pins
+alternate between the two layers, two pins to a slot of three tracks
+(1.26 um), so the 466 west pins take 293 um of the band, from y = 857.64 um
+to 1150.8 um. Video slot 0 lies at the north end of the group, nearest the
+video SRAMs.
 
-Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and
-the supply pins are on TopMetal1. The SRAMs' Metal4 supply pins run east to
-west once rotated, so TopMetal1 straps cross them with stacked vias. An
-SRAM's ``VDD!`` stripes cover only the 38.8 um next to its pin edge, so the
-macro grid places at least two straps of each supply across each SRAM's
-supply shapes, found by a query of the placed pins rather than by a regular
-pitch. If that grid cannot reach the SRAMs, the fallback is unrotated SRAMs
-in facing pairs.
+Signals route on Metal2 to Metal5. The power grid consists of Metal1 rails
+and TopMetal1 straps, and the straps are the supply pins. Metal5 carries no
+straps. It runs parallel to the Metal1 rails, so straps on it blocked the
+stacked vias from the rails to TopMetal1, and the grid stage stopped with
+PDN-0179. Metal5 is therefore left to the signals.
+
+TopMetal1 strap pairs, 2.2 um wide, run over the spine at a 50.4 um pitch.
+An SRAM's ``VDD!`` stripes cover only the 38.8 um next to its pin edge, so
+a regular pitch can miss them. The grid stage therefore finds the supply
+shapes by a query of each SRAM's placed pins and centres two strap pairs
+over the ``VDD!`` shapes and four over the ``VDDARRAY!`` shapes. The straps
+join the SRAMs' Metal4 supply pins, which run east to west once rotated,
+with stacked vias. The stage fails unless every ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` shape of every SRAM has at least two straps of its net joined to
+it. In the built grid (``make layer-pdn``) all 16 supply shapes, four per
+SRAM, have two straps or more, and VDD and VSS are fully connected. The rotated placement therefore
+stays, and the fallback of unrotated SRAMs in facing pairs is not needed.
 
 Die
 ~~~
 
-============================= ============================================= ========
+============================= ============================================= ==========
 Direction                     Derivation                                    Size
-============================= ============================================= ========
-West to east                  200 west region + 4 x 1340 partitions +       5950 um
-                              5 x 40 channels + 100 east region +
-                              2 x 45 edge margin
-South to north                40 south channel + 2010 + 2 x 30 margin       2110 um
-============================= ============================================= ========
+============================= ============================================= ==========
+West to east                  8.16 margin + 340.32 west region +            5938.56 um
+                              4 x 1340.16 partitions + 3 x 40.32 channels +
+                              100.32 east region + 8.16 margin
+South to north                11.34 margin + 41.58 south channel +          2075.22 um
+                              2010.96 + 11.34 margin
+============================= ============================================= ==========
 
-The west region holds the setup engine, the chain source, the input stations
-and the west ring node. The east region holds the resolve and the east ring
-node. A channel of 40 um separates each partition from its neighbours and
-from the two regions. The south channel carries the clock trunks, the resets
-and ``scan_en`` to each partition's south pins. Every partition is placed in
-orientation R0.
+The west region holds the setup engine, the chain source, the input
+stations, the west ring node and the reset synchronizers. Its width is
+derived from the top's own cells in the synthesized netlist, with every flop
+counted as a scan flop. The cells outside the resolve and the east node take
+0.411 mm2, which at 60 % density over the partition height needs 340.3 um.
+Of that, 336.3 um hold rows and 4 um form the keep-out to ``u_layer0``. The
+east region holds the resolve and the east ring node. Their cells need only
+15 um, so the east region takes its minimum of 100 um. A channel of 40.32 um
+separates neighbouring partitions, and the two regions reach to the 4 um
+keep-out of the outer partitions. The south channel, 41.58 um or 11 rows,
+carries the clock trunks, the resets and ``scan_en`` to each partition's
+south pins. The partitions stand at x = 348.48 + 1380.48k um and
+y = 52.92 um, all in orientation R0.
 
-The top routes signals up to TopMetal1. TopMetal2 carries the top's supply
-east to west over the whole die and joins the partitions' TopMetal1 pins. In
-the top's own areas (regions, channels and the south channel) vertical Metal4
-or TopMetal1 straps join the Metal1 rails to TopMetal2, because the rails and
-TopMetal2 both run east to west. The block is fed at the TopMetal2 strap ends
-on the west and east die edges.
+The top routes signals on Metal2 to TopMetal1, and it blocks TopMetal1 over
+the partitions, so that no top strap or wire crosses their grid. TopMetal2
+carries the supply in straps 10 um wide at a 50 um pitch, one VDD and one
+VSS strap per pitch, east to west over the whole die. They join the
+partitions' TopMetal1 straps, and their ends on the west and east die edges
+are the block's supply pins. In the top's own areas, vertical TopMetal1
+strap pairs (4 um wide, 4 um apart) join the Metal1 rails to TopMetal2,
+because the rails and TopMetal2 both run east to west. There is a pair about
+every 40 um in the end regions, one in each channel, and one about every
+100 um in the south channel under the partitions.
 
 Clocking
 ~~~~~~~~
 
-The top clock tree starts at ``clk`` on the south edge and runs along the
-south channel. It balances the partitions' registers, not their clock pins,
-using the insertion delay that each partition's timing views carry. The
-registers of any two partitions, and the top's boundary registers, are
-clocked within 100 ps of each other at every corner. Inside a partition the
-SRAM clock pins are fed from an earlier point of the tree than the
-surrounding registers, by about 0.5 ns. This helps both the read path and
-the hold at the SRAM inputs.
+The top clock tree starts at ``clk`` on the south edge below the middle
+channel and runs along the south channel. It balances the partitions'
+registers, not their clock pins, using the insertion delay that each
+partition's timing views carry. The registers of any two partitions, and the
+top's boundary registers, must be clocked within 100 ps of each other at
+every corner. The top's tree is not final, so this document gives no figure
+for it yet.
+
+Inside a partition the SRAM clock pins hang on a buffer of their own at the
+clock root, apart from the register tree. At the slow corner they are
+clocked about 1 ns before the registers. After the clock tree stage
+(``make layer-cts``) the registers see up to about 2.1 ns of latency and the
+SRAM ``A_CLK`` pins 1.05 ns. The early clock gives that time to the read path
+and adds it to the hold margin at the SRAM inputs, whose setup loses the
+same amount.
+
+Departures from the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan was first estimated before synthesis and layout. The built
+layout departs from that estimate as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 22 36
+
+   * - Item
+     - Estimated
+     - Built
+     - Reason
+   * - Partition outline
+     - 1340 x 2010 um
+     - 1340.16 x 2010.96 um
+     - whole sites and rows
+   * - Start utilization
+     - 52 % of the outline
+     - 50.0 % of the core
+     - the cells take 0.257 mm2 against the 0.35 mm2 estimated
+   * - Spine and band
+     - about 650 and 400 um inside the keep-outs
+     - 608 and 397.6 um
+     - core inset, 20 um keep-outs at the SRAM pin edges
+   * - Partition grid
+     - Metal5 and TopMetal1 straps
+     - TopMetal1 straps only
+     - Metal5 straps blocked the stacked vias from the rails (PDN-0179)
+   * - SRAM clock lead
+     - about 0.5 ns
+     - about 1 ns
+     - the SRAMs take their clock from their own buffer at the root
+   * - West region
+     - 200 um
+     - 340.3 um
+     - sized from the top's own cells as scan flops at 60 % density
+   * - Channels
+     - 5 x 40 um
+     - 3 x 40.32 um
+     - the regions reach to the partitions' keep-outs
+   * - Edge margins
+     - 45 um west and east, 30 um south and north
+     - 8.16 um and 11.34 um
+     - the grid has no ring, and the supply enters at the TopMetal2 strap ends
+   * - Top straps in its own areas
+     - Metal4 or TopMetal1
+     - TopMetal1
+     - the strap layer of the partitions' grid
+   * - Die
+     - 5950 x 2110 um
+     - 5938.56 x 2075.22 um
+     - the items above
 
 Budgets
 -------
@@ -530,15 +645,18 @@ Item                           Budget and derivation
 Partition ports, late edge     6.0 ns outside, 4.0 ns inside. A path between partitions has
                                4.0 ns in each and 2.0 ns for the channel, the 0.1 ns skew
                                between partitions and the 0.3 ns uncertainty (10 - 4.0 = 6.0)
-Partition ports, hold          minimum outside delay of the neighbour's fast clock-to-output
-                               less 0.1 ns skew, so each partition pads its own inputs
+Partition ports, hold          0.0 ns minimum outside delay. The fastest clock-to-output of an
+                               ``sg13g2_dfrbpq_1`` at the fast corner is 0.106 ns, or 0.100 ns
+                               after the 5 % early derate, less 0.100 ns for the skew between
+                               partitions. Each partition therefore pads its own inputs
 SRAM read path, slow corner    10 - 7.5 data - 0.4 derate - 0.3 uncertainty = 1.8 ns, about
                                1.5 ns after the capture register's setup time
 Skew between partitions        100 ps between registers at every corner
 Static IR drop                 3 % per rail in all. The drops of the two levels add, so
                                the partition and the top hold 1.5 % each
 Cells                          16,000 per partition and 12,000 in the top (estimates).
-                               The first synthesis gave 15,336 per partition at S = 3
+                               The first synthesis gave 15,336 per partition at S = 3, and
+                               ``make synth-top`` gives 14,427 cells of the top's own
 ============================== ============================================================
 
 The top's own port budgets are listed in the interface specification,

@@ -68,6 +68,9 @@ module dcb_video_writer (
       tuser_event = head_valid && header_enable && !ahead;
     end else if (!header_enable) begin
       // drop every beat of a disabled line
+    end else if (head_user && (!bank_open || video_done)) begin
+      // hold a field start until a fresh line-0 bank is open
+      hold = 1'b1;
     end else if (head_user) begin
       first_beat = 1'b1;
       write = bank_open && !video_done && header_words != 11'd0;
