@@ -35,6 +35,10 @@ HEADER_DONE = 220
 ENGINE_LEAD = 240
 OUTPUT_TAIL = 40
 
+# A held line is offered this long before the line start that prepares it,
+# so that it waits at the port for its header.
+HELD_LEAD = 100
+
 # Margins around events that the testbench cannot time to the cycle, such
 # as crossings. A run that puts an access inside one is refused.
 CROSSING = 12
@@ -73,6 +77,19 @@ OVERRUN = model.STATUS_REF_OVERRUN
 
 class CaseError(Exception):
     pass
+
+
+def neighbours(addresses):
+    """Addresses one bit away from any of the given ones, the given ones left out."""
+    return sorted({address ^ (1 << bit) for address in addresses for bit in range(8)} - set(addresses))
+
+
+# Decoded registers of the partitions; the east node has ID and SCRATCH only
+NODE_REGISTERS = (model.REG_ID, model.REG_STATUS, model.REG_STATUS_CLEAR, model.REG_SCRATCH)
+EAST_REGISTERS = (model.REG_ID, model.REG_SCRATCH)
+
+# Addresses that node 0 does not decode, next to those it does
+TOP_UNKNOWN = (0x08, 0x0F, 0x50, 0x5F, 0x60, 0x7F, 0x80, 0x83, 0x87, 0x90, 0xC4, 0xFF)
 
 
 def ring_edge(cycle):
@@ -133,7 +150,9 @@ class Delivery:
 
     kind is normal, short or long (TLAST at beat `beats`), late (sent after
     the line's own start), deadline (TLAST at the port `margin` cycles
-    before the port deadline, so a negative margin is late) or none.
+    before the port deadline, so a negative margin is late), held (sent
+    before its header, so that it is written as soon as the header comes)
+    or none.
     """
     kind: str = "normal"
     beats: int = 0
@@ -294,6 +313,44 @@ class Scenario:
         self.write(0, model.REG_STATUS_CLEAR, PARITY | OVERRUN | (1 << 8), cycle)
         for node in range(1, 5):
             self.write(node, model.REG_STATUS_CLEAR, 0x1F)
+
+    def sweep_registers(self, cycle=None, patterns=(0xA5C3_5A3C, 0x0F1E_2D4B)):
+        """Read back every register of every node, and the addresses next to them.
+
+        Each SCRATCH register is written with a pattern and its complement,
+        and then survives writes to the addresses one bit away from it.
+        Every layer is left enabled, so the shadows must hold enabled
+        layers when this runs, and no commit may be pending.
+        """
+        first, second = patterns
+        self.read(0, model.REG_ID, cycle)
+        for address in (model.REG_RASTER, model.REG_MATTE_YK, model.REG_MATTE_C):
+            self.read(0, address)
+        for n in range(LAYERS):
+            for index in range(16):
+                self.read(0, model.layer_reg(n, index))
+            self.write(0, model.layer_reg(n, 0), 0)
+            self.read(0, model.layer_reg(n, 0))
+            self.write(0, model.layer_reg(n, 0), 1)
+            self.read(0, model.layer_reg(n, 0))
+        for node in range(model.NODES):
+            pattern = first ^ (node * 0x0101_0101)
+            decoded = (NODE_REGISTERS if node <= 4 else EAST_REGISTERS) if node else ()
+            self.read(node, model.REG_ID)
+            for data in (pattern, ~pattern):
+                self.write(node, model.REG_SCRATCH, data)
+                self.read(node, model.REG_SCRATCH)
+            if node == 0:
+                unknown = TOP_UNKNOWN
+                aliases = (0x0F, 0x87)
+            else:
+                unknown = neighbours(decoded)
+                aliases = [address for address in neighbours([model.REG_SCRATCH]) if address not in decoded]
+            for address in aliases:
+                self.write(node, address, second ^ address)
+            self.read(node, model.REG_SCRATCH)
+            for address in unknown:
+                self.read(node, address)
 
     def expect_event(self, layer, bits, low, high):
         """A status event that the walk does not derive, such as a discard after a reset."""
@@ -637,8 +694,9 @@ class Simulation:
         start = {
             "late": next_edge + 300,
             "deadline": next_edge - port_deadline(n) - delivery.margin - count,
+            "held": edge - HELD_LEAD,
         }.get(delivery.kind, edge + ENGINE_LEAD)
-        if start < edge + HEADER_DONE:
+        if start < edge + HEADER_DONE and delivery.kind != "held":
             raise CaseError(f"{self.sc.name}: layer {n} line {line} starts before its header")
         span = count + delivery.pause_cycles
         if delivery.gap_every:
@@ -650,13 +708,13 @@ class Simulation:
         if delivery.kind == "deadline" and delivery.margin >= 0:
             bank.complete = True
             bank.word_count = count
-        elif delivery.kind in ("normal", "short", "long"):
+        elif delivery.kind in ("normal", "short", "long", "held"):
             if start + span + 40 > next_edge - 40:
                 raise CaseError(f"{self.sc.name}: layer {n} line {line} at {start} may miss its deadline")
             bank.complete = True
             bank.word_count, bits = model.writer_outcome(count, length)
             if bits:
-                self.event(start, start + span + 40, n + 1, bits)
+                self.event(max(start, edge), max(start, edge + HEADER_DONE) + span + 40, n + 1, bits)
 
     def next_ref_edge(self, ref):
         later = [other.cycle for other in self.sc.refs if other.cycle > ref.cycle and not other.stray]
@@ -762,9 +820,56 @@ def run_matte():
     extremes = [(900, 100, (1, 1022, 1023, 0, 511, 513)[x % 6]) for x in range(SMALL)]
     sc.program(opaque, sc.refs[1].cycle + 100, clear)
     sc.commit()
-    sc.field(4, deliveries={0: {0: Delivery(pixels=extremes)}, 3: NONE})
+    sc.field(4, deliveries={0: {0: Delivery(pixels=extremes)}})
+    sc.check_status(sc.refs[-1].cycle + 400)
+
+    # Depth ties: opaque full-frame layers whose depths meet on exact
+    # multiples of 2^15, with odd line depths and odd steps, so that the
+    # lowest bit of every depth word decides one pixel of each line.
+    ties = make_set(SMALL, 4, tie_layers(), matte=(500, 500, 500, 1023))
+    solid = [[(200 + 200 * n, 300 + 150 * n, 1023)] * SMALL for n in range(LAYERS)]
+    colours = {n: Delivery(pixels=solid[n]) for n in range(LAYERS)}
+    sc.program(ties, None, opaque)
+    sc.commit()
+    sc.field(4, deliveries={line: colours for line in range(4)})
+    sc.field(4, deliveries={line: colours for line in range(4)})
+
+    # Layers that start at line 1, and a line 2 of one beat that waits at
+    # the port for its header. The bank of line 2 held line 0, which no
+    # layer covers, so the masks of that word must come from the new walk.
+    edges = make_set(SMALL, 4, edge_layers(), matte=(300, 600, 400, 1023))
+    glass = [[(100 + 250 * n, 900 - 200 * n, 512)] * SMALL for n in range(LAYERS)]
+    panes = {n: Delivery(pixels=glass[n]) for n in range(LAYERS)}
+    early = {n: Delivery("held", beats=1, pixels=glass[n][:2]) for n in range(LAYERS)}
+    sc.program(edges, sc.refs[-4].cycle + 100, ties)
+    sc.commit()
+    sc.field(4, deliveries={line: colours for line in range(4)})
+    sc.field(4, deliveries={0: panes, 1: early, 2: panes, 3: panes})
+    sc.field(4, deliveries={line: panes for line in range(3)} | {3: NONE})
     sc.check_status(sc.refs[-1].cycle + 400)
     return sc
+
+
+def full_frame(zc, zx=0, zy=0):
+    return replace(quad([(-8, -8), (200, -8), (200, 40), (-8, 40)], 0), zc=zc, zx=zx, zy=zy)
+
+
+def tie_layers():
+    """Layer 0 at depth 20000, layer 1 falling through it at x = 51 + 2yf,
+    layer 2 level with it, and layer 3 rising through it at x = 21 + 2yf."""
+    level = 20000 << 15
+    step = 4097
+    return [
+        full_frame(level),
+        full_frame(level + 51 * step, -step, 2 * step),
+        full_frame(level),
+        full_frame(level - 21 * step, step, -2 * step),
+    ]
+
+
+def edge_layers():
+    """Four full-width layers from frame line 1 down, nearer from west to east."""
+    return [quad([(-8, 1), (200, 1), (200, 40), (-8, 40)], 4000 - 1000 * n) for n in range(LAYERS)]
 
 
 def run_reset_clk():
@@ -856,6 +961,9 @@ def run_reset_ring():
     ring_free = ring_cycle(sc.ring_free)
     sc.ring_reset(ring_free + 40, 40)
     sc.check_status(ring_free + 200)
+
+    # every register and its neighbours, now that no commit is pending
+    sc.sweep_registers()
     return sc
 
 
@@ -962,8 +1070,8 @@ def run_lines():
     # waits for the next line-0 header and becomes line 0 of the next field.
     held_pixels = random_pixels(sc.rng, SMALL)
     sc.field(6, deliveries={
-        1: {1: Delivery("short", beats=40)},
-        2: {2: Delivery("long", beats=70)},
+        1: {n: Delivery("short", beats=(40, 1, 63, 20)[n]) for n in range(LAYERS)},
+        2: {n: Delivery("long", beats=(70, 65, 90, 66)[n]) for n in range(LAYERS)},
         3: {0: Delivery("deadline", margin=0), 1: Delivery("deadline", margin=-1),
             2: Delivery("deadline", margin=0)},
         4: {0: Delivery("deadline", margin=-1), 1: Delivery("deadline", margin=0),
@@ -974,12 +1082,34 @@ def run_lines():
     sc.refs[-3].deliveries[3] = Raw([(held_at, model.line_beats(held_pixels, 0))])
     sc.expect_event(3, TUSER, held_at, held_at + 60)
 
-    # a late line followed by an on-time line, and layer 3 on its deadline
+    # A late line followed by an on-time line, and layer 3 on its deadline.
+    # Line 0 of the next field is short, so that its bank is not full when
+    # it is swapped out.
     sc.field(6, deliveries={1: {0: Delivery("late")}, 2: {3: Delivery("deadline", margin=-1)},
-                            3: {3: Delivery("deadline", margin=0)}})
+                            3: {3: Delivery("deadline", margin=0)},
+                            5: {n: Delivery("short", beats=50 + n) for n in range(LAYERS)}})
     sc.check_status(sc.refs[-3].cycle + 400)
     sc.clear_status()
     sc.check_status(sc.refs[-1].cycle + 100)
+
+    # Every source restarts its field just after line 0 has started, while
+    # the bank of line 0 has just been swapped out and the header of line 1
+    # has not yet come. The TUSER beat must wait for the next line-0 header,
+    # and the lines in between are late.
+    restart = [random_pixels(sc.rng, SMALL) for _ in range(LAYERS)]
+    sc.field(6, deliveries={line: {n: Raw([]) for n in range(LAYERS)} for line in range(1, 5)})
+    sc.refs[-1].deliveries = {n: Raw([], complete=True, pixels=restart[n]) for n in range(LAYERS)}
+    restart_at = sc.refs[-6].cycle
+    sc.refs[-6].deliveries = {n: Raw([(restart_at + 10 + 2 * n, model.line_beats(restart[n], 0))])
+                              for n in range(LAYERS)}
+    for n in range(LAYERS):
+        sc.expect_event(n, TUSER, restart_at, sc.refs[-1].cycle + HEADER_DONE)
+    sc.field(6)
+
+    # clear the same bits a second time
+    sc.check_status(sc.refs[-5].cycle + 100)
+    sc.clear_status()
+    sc.check_status(sc.refs[-3].cycle + 100)
 
     # A clk reset while the sources are in the middle of line 3. The
     # streams resume in the middle of the field and are discarded until
@@ -1001,6 +1131,10 @@ def run_lines():
         sc.expect_event(n, RESYNC, take, take + sc.period + ENGINE_LEAD + 200)
     sc.field(6, deliveries={5: NONE})
     sc.check_status(sc.refs[-1].cycle + 300)
+
+    # and a third time
+    sc.clear_status()
+    sc.check_status(sc.refs[-1].cycle + 700)
     return sc
 
 

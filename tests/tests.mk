@@ -32,9 +32,9 @@ xprop-fault:
 	  echo "xprop-fault: the check failed as it must"; \
 	fi
 
-# Testbench on the RTL at both levels
+# Testbench on the RTL at both levels, with its coverage and mutants
 bench-signoff:
-	signoff run signoff/pekan_dcb.toml --only lock,design,bench --out $(CI_DIR)/signoff-pekan_dcb
+	signoff run signoff/pekan_dcb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
 	signoff run signoff/dcb_layer.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
 
 # Constraints of each level before routing
