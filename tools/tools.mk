@@ -47,3 +47,9 @@ comma := ,
 
 # Simulation: four-state, with the kit's SRAM model in its functional form
 SIMULATE_4STATE = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1
+
+# Gate-level simulation: a netlist with the kit's cell models, timing left out
+SIMULATE_GATES = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads $(TOOL_THREADS)
+
+# Layout steps that take options of laypnr's own source these hooks
+export PNR_HOOKS := tools/pnr_hooks.tcl
