@@ -48,7 +48,7 @@ floorplan-selftest:
 
 # Every step, with a count of passes and failures at the end
 CI_STEPS := model-test xprop xprop-fault bench-signoff layer-check layer-floorplan-check \
-	floorplan-selftest synth-top early-signoff
+	floorplan-selftest checks-selftest synth-top early-signoff
 
 ci:
 	@passed=0; failed=0; missed=""; \
