@@ -189,3 +189,4 @@ layer-equiv: $(LAYER_DIR)/4_place.v
 -include flow/top/top.mk
 
 include tests/tests.mk
+include tests/checks.mk
