@@ -4,7 +4,8 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all ci synth synth-layer synth-top layer-floorplan layer-scan layer-pdn layer-lef \
 	layer-views layer-place layer-def layer-picture layer-equiv layer-check layer-floorplan-check \
-	signoff-early FORCE
+	layer-stitch layer-cts layer-groute layer-route layer-final layer-gds layer-final-report \
+	layer-routed-picture layer-final-netlist layer-signoff signoff-early FORCE
 FORCE:
 
 all: layer-place layer-views
@@ -97,7 +98,7 @@ $(LAYER_DIR)/stamps/place.sha: flow/layer/place.tcl flow/layer/config.mk $(LAYER
 $(LAYER_DIR)/stamps/report.sha: flow/layer/report.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/lef.sha: flow/layer/views.tcl $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb FORCE
+$(LAYER_DIR)/stamps/lef.sha: flow/layer/views.tcl $(LAYER_COMMON) $(LAYER_DIR)/9_final.odb FORCE
 	$(stamp)
 
 # Run one layout stage: script, input database, output database, settings, log name
@@ -133,15 +134,15 @@ $(LAYER_DIR)/reports/place.rpt: $(LAYER_DIR)/stamps/report.sha
 
 $(LAYER_DIR)/views/dcb_layer.lef: $(LAYER_DIR)/stamps/lef.sha
 	@mkdir -p $(@D)
-	$(call layer_stage,views,$(LAYER_DIR)/3_pdn.odb,,LAYER_LEF=$@)
+	$(call layer_stage,views,$(LAYER_DIR)/9_final.odb,,LAYER_LEF=$@)
 
-# Timing views of the placed partition, one session for each corner
-$(LAYER_DIR)/stamps/view.sha: flow/layer/timing_view.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
+# Timing views of the routed partition, one session for each corner
+$(LAYER_DIR)/stamps/view.sha: flow/layer/timing_view.tcl $(LAYER_COMMON) $(LAYER_DIR)/9_final.odb FORCE
 	$(stamp)
 
 $(LAYER_DIR)/views/dcb_layer_%.lib: $(LAYER_DIR)/stamps/view.sha
 	@mkdir -p $(@D)
-	$(call layer_stage,timing_view,$(LAYER_DIR)/4_place.odb,,LAYER_CORNER=$* LAYER_LIB=$@,timing_view_$*)
+	$(call layer_stage,timing_view,$(LAYER_DIR)/9_final.odb,,LAYER_CORNER=$* LAYER_LIB=$@,timing_view_$*)
 
 # DEF of the placed partition, for the early sign-off run and pictures
 $(LAYER_DIR)/4_place.def: $(LAYER_DIR)/4_place.odb
@@ -152,8 +153,95 @@ $(LAYER_DIR)/1_floorplan.def: $(LAYER_DIR)/1_floorplan.odb
 
 $(LAYER_DIR)/reports/place.png: $(LAYER_DIR)/4_place.def
 	@mkdir -p $(@D)
-	DEF_IN=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/layer/picture.tcl \
+	DEF_IN=$< PICTURE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -exit flow/layer/picture.tcl \
 	  > $(LAYER_DIR)/logs/picture.log 2>&1 || { tail -5 $(LAYER_DIR)/logs/picture.log; exit 1; }
+
+# Layer partition from placement to GDS
+LAYER_CHAINS := $(LAYER_DIR)/scan/chains.txt
+KIT_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REFS)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+KIT_LEFS := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+
+layer-stitch: $(LAYER_DIR)/5_stitch.odb
+layer-cts: $(LAYER_DIR)/6_cts.odb
+layer-groute: $(LAYER_DIR)/7_groute.odb
+layer-route: $(LAYER_DIR)/8_route.odb
+layer-final: $(LAYER_DIR)/9_final.odb
+layer-gds: $(LAYER_DIR)/9_final.gds
+layer-final-report: $(LAYER_DIR)/reports/final.rpt
+layer-final-netlist: $(LAYER_DIR)/9_final.v
+layer-routed-picture: $(LAYER_DIR)/reports/routed.png
+
+$(LAYER_DIR)/stamps/stitch.sha: flow/layer/scan_stitch.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/cts.sha: STAMP_SETTINGS = skew $(LAYER_CTS_SKEW) hold $(LAYER_HOLD_MARGIN)
+$(LAYER_DIR)/stamps/cts.sha: flow/layer/cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_stitch.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/groute.sha: STAMP_SETTINGS = hold $(LAYER_HOLD_MARGIN) setup limit $(LAYER_GROUTE_SETUP_LIMIT)
+$(LAYER_DIR)/stamps/groute.sha: flow/layer/groute.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/route.sha: STAMP_SETTINGS = time $(LAYER_ROUTE_SECONDS)
+$(LAYER_DIR)/stamps/route.sha: flow/layer/route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_groute.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/final.sha: flow/layer/final.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/gds.sha: flow/layer/gds.py $(LAYER_DIR)/9_final.def $(KIT_GDS) $(KIT_LEFS) FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/final_report.sha: flow/layer/final_report.tcl $(LAYER_COMMON) $(LAYER_DIR)/9_final.odb FORCE
+	$(stamp)
+
+# Stitch the scan chains by location, and write their order for the shift test
+$(LAYER_DIR)/5_stitch.odb: $(LAYER_DIR)/stamps/stitch.sha
+	@mkdir -p $(dir $(LAYER_CHAINS))
+	$(call layer_stage,scan_stitch,$(LAYER_DIR)/4_place.odb,$@,SCAN_CHAINS=$(LAYER_CHAINS))
+	@grep "^scan: chain" $(LAYER_DIR)/logs/scan_stitch.log
+
+$(LAYER_CHAINS): $(LAYER_DIR)/5_stitch.odb ;
+
+$(LAYER_DIR)/6_cts.odb: $(LAYER_DIR)/stamps/cts.sha
+	$(call layer_stage,cts,$(LAYER_DIR)/5_stitch.odb,$@)
+	@grep -E "^worst slack|^tns" $(LAYER_DIR)/logs/cts.log
+
+# Global route, which stops unless timing is nearly met
+$(LAYER_DIR)/7_groute.odb: $(LAYER_DIR)/stamps/groute.sha
+	$(call layer_stage,groute,$(LAYER_DIR)/6_cts.odb,$@,REPORT_DIR=$(LAYER_DIR)/reports)
+	@grep "^groute:" $(LAYER_DIR)/logs/groute.log
+
+$(LAYER_DIR)/8_route.odb: $(LAYER_DIR)/stamps/route.sha
+	$(call layer_stage,route,$(LAYER_DIR)/7_groute.odb,$@,REPORT_DIR=$(LAYER_DIR)/reports)
+	@grep -E "Number of violations|net violations" $(LAYER_DIR)/logs/route.log | tail -2
+
+$(LAYER_DIR)/9_final.odb: $(LAYER_DIR)/stamps/final.sha
+	$(call layer_stage,final,$(LAYER_DIR)/8_route.odb,$@,DEF_OUT=$(LAYER_DIR)/9_final.def)
+
+$(LAYER_DIR)/9_final.def: $(LAYER_DIR)/9_final.odb ;
+
+$(LAYER_DIR)/9_final.gds: $(LAYER_DIR)/stamps/gds.sha
+	python3 flow/layer/gds.py --def $(LAYER_DIR)/9_final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  $(addprefix --gds ,$(KIT_GDS)) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  --top dcb_layer --out $@
+
+$(LAYER_DIR)/reports/final.rpt: $(LAYER_DIR)/stamps/final_report.sha
+	@mkdir -p $(@D)
+	$(call layer_stage,final_report,$(LAYER_DIR)/9_final.odb,,REPORT_DIR=$(@D))
+	@grep "^final:" $(LAYER_DIR)/logs/final_report.log | tee $@
+
+$(LAYER_DIR)/9_final.v: $(LAYER_DIR)/9_final.odb
+	$(call layer_stage,write_netlist,$<,,NETLIST_OUT=$@,write_final_netlist)
+
+$(LAYER_DIR)/reports/routed.png: $(LAYER_DIR)/9_final.def
+	@mkdir -p $(@D)
+	DEF_IN=$< PICTURE=$@ PICTURE_WIDTH=500 QT_QPA_PLATFORM=offscreen openroad -exit flow/layer/picture.tcl \
+	  > $(LAYER_DIR)/logs/routed_picture.log 2>&1 || { tail -5 $(LAYER_DIR)/logs/routed_picture.log; exit 1; }
+
+# Full sign-off of the routed partition
+layer-signoff: $(LAYER_DIR)/9_final.gds $(LAYER_DIR)/reports/final.rpt
+	signoff run signoff/dcb_layer.toml --out $(LAYER_DIR)/signoff -j 8
 
 # Placement, its DEF and its equivalence, as each landing checks them
 layer-check: layer-place layer-def layer-equiv

@@ -33,3 +33,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan and the chains are stitched after placement"
+
+[files]
+synth = "build/synth/dcb_layer/netlist.v"
+def = "build/layer/9_final.def"
+gds = "build/layer/9_final.gds"
+
+# Each scan chain ends in a lockup latch on the falling clock phase
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the scan chains keep half a clock period of hold into the next partition's chain"
+
+# Bits 63 to 60 of every video beat carry nothing
+[[allow]]
+what = "constant_output"
+names = [
+  "vid_out_tdata[60]", "vid_out_tdata[61]", "vid_out_tdata[62]", "vid_out_tdata[63]",
+  "vid_out_tdata[124]", "vid_out_tdata[125]", "vid_out_tdata[126]", "vid_out_tdata[127]",
+  "vid_out_tdata[188]", "vid_out_tdata[189]", "vid_out_tdata[190]", "vid_out_tdata[191]",
+]
+reason = "bits 63 to 60 of a beat are ignored by every receiver, so the partition drives them low"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "test_mode", "vid_in_tdata[60]", "vid_in_tdata[61]", "vid_in_tdata[62]",
+  "vid_in_tdata[63]", "vid_in_tdata[124]", "vid_in_tdata[125]", "vid_in_tdata[126]",
+  "vid_in_tdata[127]", "vid_in_tdata[188]", "vid_in_tdata[189]", "vid_in_tdata[190]",
+  "vid_in_tdata[191]", "vid_in_tdata[252]", "vid_in_tdata[253]", "vid_in_tdata[254]",
+  "vid_in_tdata[255]",
+]
+reason = "bits 63 to 60 of a beat are ignored; test_mode selects the raw resets at the top, ahead of the partition"
+
+# Crossings of the register ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.clear_toggle", "u_ring.sticky"]
+reason = "the clear toggle enters clk and each sticky status bit enters ring_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.clear_mask"]
+to = ["u_ring.sticky"]
+reason = "the clear mask is held for a whole ring frame and read in clk only when the synchronized clear toggle changes"

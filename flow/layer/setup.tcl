@@ -3,6 +3,9 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 
+# Take the layout tool's own options from its hooks
+source $::env(PNR_HOOKS)
+
 # Read the technology, cells and SRAM
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -27,10 +30,31 @@ foreach corner $corners {
 }
 
 # Open a stage's database
-proc open_stage {odb} {
+# Behind the clock tree the port budgets follow the register arrivals, so the
+# constraints are read again once the wires are estimated or extracted.
+proc open_stage {odb {parasitics ""}} {
   read_db $odb
-  read_sdc $::env(LAYER_SDC)
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {$parasitics eq ""} {
+    read_sdc $::env(LAYER_SDC)
+    return
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYER_SDC)
+  set_propagated_clock [all_clocks]
+  stage_parasitics $parasitics
+  read_sdc $::env(LAYER_SDC)
+  set_propagated_clock [all_clocks]
+  stage_parasitics $parasitics
+}
+
+# Estimate or extract the wires of a stage
+proc stage_parasitics {parasitics} {
+  if {$parasitics eq "extracted"} {
+    extract_wires $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  } else {
+    estimate_parasitics -$parasitics
+  }
 }
 
 # Keep repair off the probe, hold and clock gate cells
