@@ -38,8 +38,13 @@ bench-signoff:
 	signoff run signoff/dcb_layer.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
 
 # Constraints of each level before routing
-early-signoff: $(LAYER_DIR)/4_place.def $(LAYER_DIR)/views/dcb_layer.lef $(SYNTH_DIR)/pekan_dcb/netlist.v
-	signoff run signoff/dcb_layer.toml --early $(LAYER_DIR)/4_place.def --out $(CI_DIR)/early-dcb_layer
+# The partition is judged once its chains are stitched, so that the scan ports'
+# exceptions meet real paths.
+$(LAYER_DIR)/5_stitch.def: $(LAYER_DIR)/5_stitch.odb
+	$(call layer_stage,write_def,$<,,DEF_OUT=$@,write_stitch_def)
+
+early-signoff: $(LAYER_DIR)/5_stitch.def $(LAYER_DIR)/views/dcb_layer.lef $(SYNTH_DIR)/pekan_dcb/netlist.v
+	signoff run signoff/dcb_layer.toml --early $(LAYER_DIR)/5_stitch.def --out $(CI_DIR)/early-dcb_layer
 	signoff run signoff/pekan_dcb.toml --early $(SYNTH_DIR)/pekan_dcb/netlist.v --out $(CI_DIR)/early-pekan_dcb
 
 # Floorplan check, and its own test on broken inputs
