@@ -152,3 +152,8 @@ checks-flat-faults: checks-flat-sessions
 	python3 flow/flat/summary.py $(FLAT_FAULTS)/late_clock --check skew \
 	  --report $(FLAT_FAULTS)/late_clock/skew.rpt --expect-fail "u_layer2" \
 	  --baseline $(FLAT_FAULTS)/late_clock/clean.rpt
+
+# Slack of every bus at every partition edge, for the bus plan
+BUS_TABLE_RUN ?= checks-flat
+bus-table:
+	python3 flow/flat/bus_table.py --flat $(FLAT_DIR) --run "$(BUS_TABLE_RUN)" --output doc/bus_plan_slack.rst
