@@ -25,11 +25,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source [file join [file dirname [info script]] pekan_dcb_ports.sdc]
 
 # Scan ports
-# The chains run at 25 MHz in shift only. In functional mode the 16 ns scan budgets
-# would be timed against the 10 ns core clock, so chain 1's ports are not timed there.
-set_false_path -from [get_ports {scan_in[1]}]
-# The chains run at 25 MHz in shift only, so chain 1's output is not timed here.
-set_false_path -to [get_ports {scan_out[1]}]
+# Chain 1 shifts at 25 MHz only. Its 16 ns port budgets would be timed against the
+# 10 ns core clock here, so the path from scan_in[1] to the first clk flop's scan
+# input loses its setup check and keeps its hold check.
+set_false_path -setup -from [get_ports {scan_in[1]}]
+# The path from chain 1's lockup latch to scan_out[1] likewise keeps only its hold check.
+set_false_path -setup -to [get_ports {scan_out[1]}]
 
 # Clock domain crossings
 # clk and ring_clk are asynchronous. Every crossing goes through dcb_sync or is
