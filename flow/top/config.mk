@@ -25,3 +25,35 @@ export TOP_PLACE_DENSITY = 0.75
 export TOP_MIN_LAYER = Metal2
 export TOP_MAX_LAYER = TopMetal1
 export TOP_SUPPLY_LAYER = TopMetal2
+
+# Clock tree
+# The tree's own skew stays well inside the 100 ps allowed between the partitions'
+# registers and the top's, which the balance report holds at every corner.
+export TOP_CTS_CORNERS = slow fast
+export TOP_CTS_SKEW = 0.06
+export TOP_CTS_GATE_SPAN_UM = 150
+export TOP_CTS_BALANCE_PS = 100
+export TOP_CTS_SETUP_MARGIN = 0.05
+export TOP_CTS_HOLD_MARGIN = 0.05
+
+# Global and detailed route
+# The west region is crowded, and its vertical wires need most of Metal2 and Metal4.
+export TOP_ROUTE_DIODE = sg13g2_antennanp
+export TOP_ROUTE_ADJUST_METAL2 = 0.3
+export TOP_ROUTE_ADJUST_METAL3 = 0.3
+export TOP_ROUTE_ADJUST_UPPER = 0.1
+export TOP_ROUTE_SETUP_MARGIN = 0.05
+export TOP_ROUTE_HOLD_MARGIN = 0.05
+export TOP_ROUTE_SETUP_LIMIT = -0.2
+export TOP_ROUTE_ANTENNA_MARGIN = 10
+export TOP_ROUTE_SECONDS = 2400
+
+# Clock trim on the routed wires
+# Buffers with their delay at the slow corner, from the kit's tables at 0.1 ns input
+# slew: intrinsic delay (ns) and slope (ns/pF).
+export TOP_ROUTE_TRIM_CELLS = sg13g2_buf_16 0.118 0.31 sg13g2_buf_8 0.118 0.61 sg13g2_buf_4 0.145 1.27 \
+	sg13g2_buf_2 0.118 2.35 sg13g2_buf_1 0.105 4.4
+
+# Fill
+# Decap cells break the kit's Metal1 spacing rule beside some neighbours.
+export TOP_FINISH_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -8,4 +8,8 @@ read_lef $::env(PARTITION_LEF)
 read_def $::env(DEF_IN)
 
 # Save the whole die
-save_image -resolution 2.0 $::env(PICTURE)
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)

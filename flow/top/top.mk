@@ -1,4 +1,4 @@
-# Top-level floorplan, grid and placement
+# Top-level layout, from the floorplan to the merged GDS
 
 include flow/top/config.mk
 
@@ -7,6 +7,9 @@ TOP_NETLIST ?= build/synth/pekan_dcb/netlist.v
 TOP_SDC ?= constraints/pekan_dcb_func.sdc
 PARTITION_LEF ?= build/layer/views/dcb_layer.lef
 PARTITION_SLOW_LIB ?= build/layer/views/dcb_layer_slow.lib
+PARTITION_TYP_LIB ?= build/layer/views/dcb_layer_typ.lib
+PARTITION_FAST_LIB ?= build/layer/views/dcb_layer_fast.lib
+PARTITION_GDS ?= build/layer/9_final.gds
 TOP_THREADS ?= 4
 
 export TOP_DESIGN = pekan_dcb
@@ -15,25 +18,36 @@ export TOP_FLOW_DIR = flow/top
 export TOP_RESULTS = $(TOP_DIR)/results
 export TOP_REPORTS = $(TOP_DIR)/reports
 export TOP_PLACES = $(TOP_DIR)/floorplan/places.tcl
-export TOP_NETLIST TOP_SDC PARTITION_LEF PARTITION_SLOW_LIB TOP_THREADS
+export TOP_NETLIST TOP_SDC PARTITION_LEF PARTITION_SLOW_LIB PARTITION_TYP_LIB PARTITION_FAST_LIB TOP_THREADS
 
 TOP_KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))pekan_dcb_ports.sdc)
-TOP_FLOOR_INPUTS := flow/top/floorplan.py flow/top/floorplan.tcl flow/top/setup.tcl flow/top/tracks.tcl \
-	flow/top/pdn.tcl flow/top/config.mk $(TOP_NETLIST) $(TOP_SDC_FILES) $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
-TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(TOP_SDC_FILES) $(TOP_RESULTS)/floorplan.odb
-TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
+TOP_FLOOR_INPUTS := flow/top/floorplan.py flow/top/floorplan.tcl flow/top/setup.tcl flow/top/tracks.tcl $(PNR_HOOKS) \
+	flow/top/pdn.tcl $(TOP_NETLIST) $(TOP_SDC_FILES) $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
+TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/floorplan.odb
+TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
 
-.PHONY: top-floorplan top-scan top-place top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
+.PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-final top-gds \
+	top-routed-picture top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
 FORCE:
 
 top-floorplan: $(TOP_RESULTS)/floorplan.def
 top-scan: $(TOP_RESULTS)/scan.odb
 top-place: $(TOP_RESULTS)/place.def
+top-stitch: $(TOP_RESULTS)/stitch.odb
+top-cts: $(TOP_RESULTS)/cts.odb
+top-groute: $(TOP_RESULTS)/groute.odb
+top-route: $(TOP_RESULTS)/route.odb
+top-final: $(TOP_RESULTS)/final.def
+top-gds: $(TOP_RESULTS)/$(TOP_DESIGN).gds
+top-routed-picture: $(TOP_REPORTS)/routed.png
 
 # Redo a stage only when the content of its inputs or the top's settings change
-TOP_STAMPED = $(sort $(filter-out TOP_STAMPED,$(filter TOP_% PARTITION_%,$(.VARIABLES))))
+# Settings of the stages after placement reach only those stages.
+TOP_LATE_SETTINGS := TOP_CTS_% TOP_ROUTE_% TOP_FINISH_%
+TOP_STAMPED = $(sort $(filter-out TOP_STAMPED top_settings TOP_LATE_SETTINGS $(TOP_LATE_SETTINGS),$(filter TOP_% PARTITION_%,$(.VARIABLES))))
 $(TOP_DIR)/stamps/%.sha: STAMP_SETTINGS = $(foreach name,$(TOP_STAMPED),$(name)=$($(name)))
+top_settings = $(foreach name,$(TOP_STAMPED) $(sort $(filter TOP_$(1)_%,$(.VARIABLES))),$(name)=$($(name)))
 
 $(TOP_DIR)/stamps/floorplan.sha: $(TOP_FLOOR_INPUTS) FORCE
 	$(stamp)
@@ -70,6 +84,107 @@ $(TOP_RESULTS)/place.odb $(TOP_RESULTS)/place.def &: $(TOP_DIR)/stamps/place.sha
 	$(PNR) flow/top/place.tcl > $(TOP_DIR)/logs/place.log 2>&1 || { tail -20 $(TOP_DIR)/logs/place.log; exit 1; }
 	@python3 tools/check_log.py $(TOP_DIR)/logs/place.log
 	@cat $(TOP_REPORTS)/place_summary.rpt
+
+# Stitch the scan chains west to east through the partitions
+TOP_STITCH_INPUTS := flow/top/scan_stitch.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/place.odb
+$(TOP_DIR)/stamps/stitch.sha: $(TOP_STITCH_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_RESULTS)/stitch.odb: $(TOP_DIR)/stamps/stitch.sha
+	$(if $(PNR),,$(error PNR names no place-and-route command))
+	@mkdir -p $(TOP_DIR)/scan
+	SCAN_CHAINS=$(TOP_DIR)/scan/chains.txt $(PNR) flow/top/scan_stitch.tcl \
+	  > $(TOP_DIR)/logs/stitch.log 2>&1 || { tail -20 $(TOP_DIR)/logs/stitch.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/stitch.log
+	@grep "^scan:" $(TOP_DIR)/logs/stitch.log
+
+# Clock tree, then setup and hold repair at both corners
+TOP_VIEWS := $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_TYP_LIB) $(PARTITION_FAST_LIB)
+TOP_CTS_INPUTS := flow/top/cts.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/stitch.odb
+$(TOP_DIR)/stamps/cts.sha: STAMP_SETTINGS = $(call top_settings,CTS)
+$(TOP_DIR)/stamps/cts.sha: $(TOP_CTS_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_RESULTS)/cts.odb: $(TOP_DIR)/stamps/cts.sha
+	TOP_CORNERS="$(TOP_CTS_CORNERS)" $(PNR) flow/top/cts.tcl > $(TOP_DIR)/logs/cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/cts.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/cts.log
+	@cat $(TOP_REPORTS)/cts_summary.rpt
+
+# Hold the partitions' registers and the top's boundary registers to one clock
+# arrival on the routed wires, one session for each corner
+# The reports behind the tree (balance_cts_*) show what the trim on the routed wires
+# starts from, and are not judged.
+top-balance: $(foreach corner,slow typ fast,$(TOP_REPORTS)/balance_final_$(corner).rpt)
+	@! grep -H MISSED $^
+
+define top_balance
+$(TOP_REPORTS)/balance_$(1)_%.rpt: flow/top/balance.tcl flow/top/clock_balance.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/$(1).odb
+	TOP_CORNERS=$$* STAGE_IN=$(TOP_RESULTS)/$(1).odb STAGE_PARASITICS=$(2) BALANCE_REPORT=$$@ \
+	  $(PNR) flow/top/balance.tcl > $(TOP_DIR)/logs/balance_$(1)_$$*.log 2>&1 \
+	  || { grep -E "^balance|rror" $(TOP_DIR)/logs/balance_$(1)_$$*.log; exit 1; }
+	@grep "^balance:" $(TOP_DIR)/logs/balance_$(1)_$$*.log
+endef
+$(eval $(call top_balance,cts,placement))
+$(eval $(call top_balance,final,extracted))
+
+# Global route with the partitions' diodes, judged before the detailed route
+TOP_GROUTE_INPUTS := flow/top/groute.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/cts.odb
+$(TOP_DIR)/stamps/groute.sha: STAMP_SETTINGS = $(call top_settings,ROUTE)
+$(TOP_DIR)/stamps/groute.sha: $(TOP_GROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_RESULTS)/groute.odb: $(TOP_DIR)/stamps/groute.sha
+	TOP_CORNERS="$(TOP_CTS_CORNERS)" $(PNR) flow/top/groute.tcl > $(TOP_DIR)/logs/groute.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/groute.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/groute.log
+	@grep -E "^(route|groute):" $(TOP_DIR)/logs/groute.log
+	@last=$$(grep -E "GRT-(9010|9038)" $(TOP_DIR)/logs/groute.log | tail -1); echo "$$last"; \
+	  if ! echo "$$last" | grep -qE "all have free tracks|Overflow: 0 tracks"; then \
+	    echo "groute: the route overflows"; rm -f $@; exit 1; fi
+
+# Detailed route
+TOP_ROUTE_INPUTS := flow/top/route.tcl flow/top/clock_balance.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/groute.odb
+$(TOP_DIR)/stamps/route.sha: STAMP_SETTINGS = $(call top_settings,ROUTE)
+$(TOP_DIR)/stamps/route.sha: $(TOP_ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_RESULTS)/route.odb: $(TOP_DIR)/stamps/route.sha
+	TOP_CORNERS="$(TOP_CTS_CORNERS)" $(PNR) flow/top/route.tcl > $(TOP_DIR)/logs/route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/route.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/route.log
+	@grep -E "[Vv]iolations|antenna" $(TOP_DIR)/logs/route.log | tail -4
+
+# Fill, final database, DEF and netlist, timed on extracted wires at both corners
+TOP_FINAL_INPUTS := flow/top/final.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/route.odb
+$(TOP_DIR)/stamps/final.sha: STAMP_SETTINGS = $(call top_settings,FINISH)
+$(TOP_DIR)/stamps/final.sha: $(TOP_FINAL_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TOP_DIR)/stamps/final.sha
+	TOP_CORNERS="$(TOP_CTS_CORNERS)" $(PNR) flow/top/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/final.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/final.log
+	@cat $(TOP_REPORTS)/final_summary.rpt
+
+# Flat GDS: the routed top with the kit's cells and each partition's own GDS
+TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+$(TOP_RESULTS)/$(TOP_DESIGN).gds: flow/top/gds.py $(TOP_RESULTS)/final.def $(PARTITION_GDS) $(PARTITION_LEF)
+	python3 flow/top/gds.py --def $(TOP_RESULTS)/final.def \
+	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef --lef $(PARTITION_LEF) \
+	  --gds $(TOP_CELL_GDS) --partition $(PARTITION)=$(PARTITION_GDS) \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP_DESIGN) --out $@ \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(TOP_DIR)/logs/gds.log
+
+# Picture of the routed top
+$(TOP_REPORTS)/routed.png: $(TOP_RESULTS)/final.def flow/top/picture.tcl
+	DEF_IN=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl \
+	  > $(TOP_DIR)/logs/routed_picture.log 2>&1 || { tail -5 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+
+# Full sign-off of the routed top, after the partition's own run
+top-signoff: $(TOP_RESULTS)/$(TOP_DESIGN).gds $(TOP_RESULTS)/final.def
+	signoff run signoff/$(TOP_DESIGN).toml --out $(TOP_DIR)/signoff -j 8
 
 # Picture of the placed top
 top-picture: $(TOP_REPORTS)/place.png

@@ -1,0 +1,181 @@
+# Clock balance between the partitions and the top
+
+# Read the insertion delay of a clock pin from a timing view, at the pin's slew
+proc view_insertion {path pin slew} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "balance: no pin $pin in $path"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set block [string range $text $start $end]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(([A-Za-z0-9_]+)\) \{\s*values\("([^"]+)"\)} $block - template values]} {
+    error "balance: no max_clock_tree_path on $pin in $path"
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set table [string first "lu_table_template($template)" $text]
+  set first [string first "index_1(\"" $text $table]
+  set last [string first "\")" $text $first]
+  if {$table < 0 || $first < 0 || $last < 0} {
+    error "balance: no table $template in $path"
+  }
+  set slews [split [string range $text [expr {$first + 9}] [expr {$last - 1}]] ,]
+  if {[llength $slews] != [llength $values]} {
+    error "balance: table $template does not fit the insertion delay of $pin in $path"
+  }
+
+  # Interpolate between the two nearest slews, and hold the ends beyond the table
+  if {$slew <= [lindex $slews 0]} {
+    return [lindex $values 0]
+  }
+  for {set index 1} {$index < [llength $slews]} {incr index} {
+    set upper [lindex $slews $index]
+    if {$slew <= $upper} {
+      set lower [lindex $slews $index-1]
+      set share [expr {($slew - $lower) / ($upper - $lower)}]
+      return [expr {[lindex $values $index-1] + $share * ([lindex $values $index] - [lindex $values $index-1])}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# List the clock arrivals that must agree: each partition's registers, and the
+# top's registers that launch into or capture from a partition, by clock net
+# Each entry is a name, a latency in ns, the clock net and the pins that it feeds.
+proc latency_groups {clock view} {
+  set partitions [get_cells -filter "ref_name == $::env(PARTITION)"]
+  set groups {}
+  set inputs {}
+  set outputs {}
+  foreach inst $partitions {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/$clock]
+    set arrival [get_property $pin arrival_max_rise]
+    set insertion [view_insertion $view $clock [get_property $pin slew_max_rise]]
+    lappend groups [list $name [expr {$arrival + $insertion}] [get_nets -of_objects $pin] $pin]
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin is_clock]} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+  }
+
+  # Group the top's boundary registers by the net at their clock pins
+  set latest {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [get_property $pin instance]
+    if {[get_property $inst ref_name] eq $::env(PARTITION)} continue
+    foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
+      set clocks [get_property $clock_pin clocks]
+      if {$clocks eq "" || [get_name $clocks] ne $clock} continue
+      set net [get_full_name [get_nets -of_objects $clock_pin]]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
+        dict set latest $net $arrival
+      }
+    }
+  }
+  dict for {net arrival} $latest {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    lappend groups [list $net $arrival [get_nets $net] $loads]
+  }
+  return $groups
+}
+
+# Delay the groups of a clock that run early by about a buffer's delay or more
+# Each early group gets the one buffer whose delay at its load comes nearest its
+# gap. The delays are linear fits to the slow corner's tables, intrinsic delay in
+# ns and slope in ns/pF, and a gap under half the least delay is left as it is.
+# Only delay can be added, so the latest group sets the target.
+proc trim_latency {clock view cells} {
+  set groups [latency_groups $clock $view]
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 1}]]
+  set added 0
+  foreach group $groups {
+    lassign $group name latency net loads
+    set gap [expr {$latest - $latency}]
+    set load [get_property $net capacitance]
+    set best {}
+    set miss $gap
+    foreach {cell intrinsic slope} $cells {
+      set delay [expr {$intrinsic + $slope * $load}]
+      if {abs($delay - $gap) < $miss} {
+        set miss [expr {abs($delay - $gap)}]
+        set best $cell
+      }
+    }
+    if {$best eq ""} continue
+    set buffer [insert_buffer -buffer_cell $best -load_pins $loads -buffer_name clock_trim -net_name clock_trim]
+    set_dont_touch $buffer
+    incr added
+  }
+  puts [format "trim: %s, groups %d, %.3f to %.3f ns, %d buffers" $clock [llength $groups] $earliest $latest $added]
+  return $added
+}
+
+# Size the trim buffers to the gaps that remain on the routed wires
+# The latest group without a trim buffer sets the target. Each trim buffer takes
+# the cell whose predicted delay moves its group nearest the target, and one that
+# overshoots by more than half its delay even at its fastest is taken out.
+proc size_trims {clock view cells} {
+  set groups [latency_groups $clock $view]
+  set trimmed {}
+  set others {}
+  foreach group $groups {
+    lassign $group name latency net loads
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match clock_trim* [get_full_name [get_property $driver instance]]]} {
+      lappend trimmed [list [get_property $driver instance] $latency [get_property $net capacitance]]
+    } else {
+      lappend others $latency
+    }
+  }
+  set target [tcl::mathfunc::max {*}$others]
+  set resized 0
+  foreach item $trimmed {
+    lassign $item inst latency load
+    set current [get_property $inst ref_name]
+    set index [lsearch -exact $cells $current]
+    if {$index < 0} continue
+    set now [expr {[lindex $cells $index+1] + [lindex $cells $index+2] * $load}]
+    set change [expr {$target - $latency}]
+    set best $current
+    set miss [expr {abs($change)}]
+    foreach {cell intrinsic slope} $cells {
+      set moved [expr {$intrinsic + $slope * $load - $now}]
+      if {abs($moved - $change) < $miss} {
+        set miss [expr {abs($moved - $change)}]
+        set best $cell
+      }
+    }
+    if {$best eq $current} {
+      # Take out a buffer that leaves its group later than the target by over half its delay
+      set name [get_full_name $inst]
+      set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$latency - $target > $delay / 2.0} {
+        set db_inst [[ord::get_db_block] findInst $name]
+        $db_inst setDoNotTouch 0
+        remove_buffers [get_cells $name]
+        incr resized
+      }
+      continue
+    }
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    $db_inst setDoNotTouch 0
+    replace_cell $inst $best
+    $db_inst setDoNotTouch 1
+    incr resized
+  }
+  puts [format "trim: %s, target %.3f ns, %d of %d trim buffers resized or taken out" $clock $target $resized [llength $trimmed]]
+  return $resized
+}
