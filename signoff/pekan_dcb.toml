@@ -41,13 +41,62 @@ name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# Each chain enters u_layer0 from the last flop of the top's west region, so the
+# first partition's scan inputs are part of the inserted chain and read nothing
+# while scan_en is low.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_layer0/scan_in[0]" = 0, "u_layer0/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace every flop after the floorplan and the chains are stitched after placement"
+reason = "scan flops replace every flop after the floorplan, and the chains are stitched after placement from scan_in through the west region's flops, the four partitions and the east region's flops to scan_out"
 
-# The hardened partition, placed four times
+# The hardened partition, placed four times, with its routed views and its own run
 [[macro]]
 name = "dcb_layer"
 lef = "build/layer/views/dcb_layer.lef"
+gds = "build/layer/9_final.gds"
+lib = { slow = "build/layer/views/dcb_layer_slow.lib", typical = "build/layer/views/dcb_layer_typ.lib", fast = "build/layer/views/dcb_layer_fast.lib" }
+report = "build/layer/signoff/report.json"
+
+[files]
+synth = "build/synth/pekan_dcb/netlist.v"
+def = "build/top/results/final.def"
+gds = "build/top/results/pekan_dcb.gds"
+
+# Each scan chain leaves the top through a lockup latch on the low clock phase
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch at the end of each scan chain moves the scan output to the falling edge, which gives the next device's first flop half a period of hold"
+
+# Crossings between the register ring and the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_setup_engine.commit_ack", "u_status.parity_error", "u_status.ref_overrun", "u_west_node.clear_toggle", "u_west_node.commit_req"]
+reason = "the commit handshake, the clear toggle and each sticky status bit cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_rst_n", "u_ring_reset.u_sync.meta", "u_ring_reset.u_sync.q"]
+reason = "ring_rst_n is released through its own synchronizer and one register stage for each branch"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage_rst_n", "u_core_reset.u_sync.meta", "u_core_reset.u_sync.q"]
+reason = "rst_n is released through its own synchronizer and one register stage for each branch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west_node.clear_mask"]
+to = ["u_status.parity_error", "u_status.ref_overrun"]
+reason = "the clear mask is held for a whole ring frame and read in clk only when the synchronized clear toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west_node.shadow_*", "u_west_node.gen_layer[*].gen_word[*].word"]
+to = ["u_setup_engine.operand_x", "u_setup_engine.operand_y", "u_setup_engine.active_*", "u_setup_engine.gen_coef[*].coef"]
+reason = "the shadow registers refuse writes while a commit is pending, and clk copies them only after the synchronized commit request"
