@@ -13,4 +13,20 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 001   dcb_layer, S=3     synthesis    met      0        n/a        n/a       n/a   15,336
 001   dcb_layer, S=4     synthesis    met      0        n/a        n/a       n/a   17,965
 001   dcb_layer, S=5     synthesis    met      0        n/a        n/a       n/a   20,935
+002   dcb_layer          placement    +0.842   0        -0.563 [1] 0         n/a   18,772 / 330,313 um2
+003   pekan_dcb          placement    +0.53    0        n/a        n/a       n/a   17,738
+004   dcb_layer          routed       -1.969   n/a      +0.086     0         0     20,363
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
+
+[1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
+is from extracted wires and propagated clocks at both corners. The miss of
+run 004 is the path to ``scan_out[1]`` alone (see its record).
+
+Verification runs:
+
+===== ==================================================== ======================================
+Run   Subject                                              Result
+===== ==================================================== ======================================
+005   Gate-level runs from a random start                  77 of 77 runs pass after the fix
+006   Surviving mutants                                    28 of 30 all, 19 of 20 control
+===== ==================================================== ======================================
