@@ -179,3 +179,119 @@ proc size_trims {clock view cells} {
   puts [format "trim: %s, target %.3f ns, %d of %d trim buffers resized or taken out" $clock $target $resized [llength $trimmed]]
   return $resized
 }
+
+# Read a group's clock latency: a partition's pin arrival with its insertion delay,
+# or the latest arrival at a group of registers
+proc group_latency {view clock loads} {
+  set latest 0.0
+  foreach pin $loads {
+    set arrival [get_property $pin arrival_max_rise]
+    set inst [get_property $pin instance]
+    if {[get_property $inst ref_name] eq $::env(PARTITION)} {
+      set arrival [expr {$arrival + [view_insertion $view $clock [get_property $pin slew_max_rise]]}]
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+# Bring every group of a clock into one window by the sizes of its last drivers
+# The window is placed where it already holds the most groups. A group outside it
+# tries each cell on its driver, and on the driver ahead of that where it feeds
+# nothing else, and keeps the pair whose timed latency comes nearest the window's
+# middle. A trim buffer is taken out where its delay alone overshoots.
+proc balance_drivers {clock view cells window} {
+  set groups [latency_groups $clock $view]
+  set latencies [lsort -real [lmap group $groups {lindex $group 1}]]
+  set best_count 0
+  set low [lindex $latencies 0]
+  foreach start $latencies {
+    set count [llength [lmap value $latencies {expr {$value >= $start && $value <= $start + $window ? 1 : [continue]}}]]
+    if {$count > $best_count} {
+      set best_count $count
+      set low $start
+    }
+  }
+  set middle [expr {$low + $window / 2.0}]
+  set names [lmap {cell intrinsic slope} $cells {set cell}]
+
+  set changed 0
+  foreach group $groups {
+    lassign $group name - net loads
+    set latency [group_latency $view $clock $loads]
+    if {abs($latency - $middle) <= $window / 2.0} continue
+
+    # Find the drivers that serve this group alone
+    set drivers {}
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    while {[llength $driver] == 1 && [llength $drivers] < 2} {
+      set inst [get_property $driver instance]
+      if {[get_property $inst ref_name] ni $names} break
+      lappend drivers $inst
+      set input_net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+      if {[llength [get_pins -of_objects $input_net -filter "direction == input"]] != 1} break
+      set driver [get_pins -of_objects $input_net -filter "direction == output"]
+    }
+    if {![llength $drivers]} continue
+    set touched {}
+    foreach inst $drivers {
+      set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+      lappend touched $db_inst [$db_inst isDoNotTouch]
+      $db_inst setDoNotTouch 0
+    }
+
+    # Time every pair of cells on them
+    set start [lmap inst $drivers {get_property $inst ref_name}]
+    set best $start
+    set best_latency $latency
+    set choices [lmap cell $names {list $cell}]
+    if {[llength $drivers] == 2} {
+      set choices {}
+      foreach first $names {
+        foreach second $names {
+          lappend choices [list $first $second]
+        }
+      }
+    }
+    foreach choice $choices {
+      foreach inst $drivers cell $choice {
+        if {[get_property $inst ref_name] ne $cell} {
+          replace_cell $inst $cell
+        }
+      }
+      set trial [group_latency $view $clock $loads]
+      if {abs($trial - $middle) < abs($best_latency - $middle)} {
+        set best $choice
+        set best_latency $trial
+      }
+    }
+    foreach inst $drivers cell $best {
+      if {[get_property $inst ref_name] ne $cell} {
+        replace_cell $inst $cell
+      }
+    }
+    foreach {db_inst flag} $touched {
+      $db_inst setDoNotTouch $flag
+    }
+
+    # Take out a trim buffer whose own delay overshoots
+    set trim [lindex $drivers 0]
+    set trim_name [get_full_name $trim]
+    if {[string match clock_trim* $trim_name] && $best_latency > $middle + $window / 2.0} {
+      set delay [expr {[get_property [get_pins $trim_name/X] arrival_max_rise] - [get_property [get_pins $trim_name/A] arrival_max_rise]}]
+      if {abs($best_latency - $delay - $middle) < abs($best_latency - $middle)} {
+        [[ord::get_db_block] findInst $trim_name] setDoNotTouch 0
+        remove_buffers [get_cells $trim_name]
+        puts [format "balance: %s %s %.3f ns, trim buffer taken out" $clock $name $latency]
+        incr changed
+        continue
+      }
+    }
+    if {$best eq $start} continue
+    puts [format "balance: %s %s %.3f ns, %s to %s, %.3f ns timed" $clock $name $latency $start $best $best_latency]
+    incr changed
+  }
+  puts [format "balance: %s window %.3f to %.3f ns holds %d of %d groups, %d groups changed" \
+    $clock $low [expr {$low + $window}] $best_count [llength $groups] $changed]
+  return $changed
+}

@@ -1,7 +1,7 @@
 # Top-level fill and final database
 
 source $::env(TOP_FLOW_DIR)/setup.tcl
-open_stage $::env(TOP_RESULTS)/route.odb
+open_stage $::env(TOP_RESULTS)/eco.odb
 
 # Fill the rows with plain fill cells
 # Decap cells break the kit's Metal1 spacing rule beside some neighbours.

@@ -27,7 +27,7 @@ TOP_FLOOR_INPUTS := flow/top/floorplan.py flow/top/floorplan.tcl flow/top/setup.
 TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/floorplan.odb
 TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
 
-.PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-final top-gds \
+.PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-eco top-final top-gds \
 	top-routed-picture top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
 FORCE:
 
@@ -38,13 +38,14 @@ top-stitch: $(TOP_RESULTS)/stitch.odb
 top-cts: $(TOP_RESULTS)/cts.odb
 top-groute: $(TOP_RESULTS)/groute.odb
 top-route: $(TOP_RESULTS)/route.odb
+top-eco: $(TOP_RESULTS)/eco.odb
 top-final: $(TOP_RESULTS)/final.def
 top-gds: $(TOP_RESULTS)/$(TOP_DESIGN).gds
 top-routed-picture: $(TOP_REPORTS)/routed.png
 
 # Redo a stage only when the content of its inputs or the top's settings change
 # Settings of the stages after placement reach only those stages.
-TOP_LATE_SETTINGS := TOP_CTS_% TOP_ROUTE_% TOP_FINISH_%
+TOP_LATE_SETTINGS := TOP_CTS_% TOP_ROUTE_% TOP_ECO_% TOP_FINISH_%
 TOP_STAMPED = $(sort $(filter-out TOP_STAMPED top_settings TOP_LATE_SETTINGS $(TOP_LATE_SETTINGS),$(filter TOP_% PARTITION_%,$(.VARIABLES))))
 $(TOP_DIR)/stamps/%.sha: STAMP_SETTINGS = $(foreach name,$(TOP_STAMPED),$(name)=$($(name)))
 top_settings = $(foreach name,$(TOP_STAMPED) $(sort $(filter TOP_$(1)_%,$(.VARIABLES))),$(name)=$($(name)))
@@ -155,8 +156,21 @@ $(TOP_RESULTS)/route.odb: $(TOP_DIR)/stamps/route.sha
 	@python3 tools/check_log.py $(TOP_DIR)/logs/route.log
 	@grep -E "[Vv]iolations|antenna" $(TOP_DIR)/logs/route.log | tail -4
 
+# Clock balance ECO on the routed database
+TOP_ECO_INPUTS := flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/route.odb
+$(TOP_DIR)/stamps/eco.sha: STAMP_SETTINGS = $(call top_settings,ECO) TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_SECONDS=$(TOP_ROUTE_SECONDS)
+$(TOP_DIR)/stamps/eco.sha: $(TOP_ECO_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_RESULTS)/eco.odb: $(TOP_DIR)/stamps/eco.sha
+	TOP_CORNERS="$(TOP_CTS_CORNERS)" $(PNR) flow/top/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/eco.log
+	@grep -E "^(eco|balance): .*(round|window|WNS)" $(TOP_DIR)/logs/eco.log
+	@grep -E "[Vv]iolations =|net violations" $(TOP_DIR)/logs/eco.log | tail -2
+
 # Fill, final database, DEF and netlist, timed on extracted wires at both corners
-TOP_FINAL_INPUTS := flow/top/final.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/route.odb
+TOP_FINAL_INPUTS := flow/top/final.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/eco.odb
 $(TOP_DIR)/stamps/final.sha: STAMP_SETTINGS = $(call top_settings,FINISH)
 $(TOP_DIR)/stamps/final.sha: $(TOP_FINAL_INPUTS) FORCE
 	$(stamp)

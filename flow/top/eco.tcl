@@ -1,0 +1,44 @@
+# Top-level clock balance ECO
+
+source $::env(TOP_FLOW_DIR)/setup.tcl
+open_stage $::env(TOP_RESULTS)/route.odb extracted
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+set reports $::env(TOP_REPORTS)
+
+# Resize the drivers of early and late clock groups on the routed wires
+# The route stage's trim buffers move a group by 0.12 ns or more, so some groups
+# overshoot. Each round changes drivers, routes the changed nets again and
+# extracts the wires for the next.
+for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  set changed 0
+  foreach clock {clk ring_clk} {
+    incr changed [balance_drivers $clock $::env(PARTITION_SLOW_LIB) $::env(TOP_ECO_CELLS) $::env(TOP_ECO_WINDOW)]
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  puts "eco: round $round, $changed clock drivers changed"
+  if {$changed == 0} break
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+    {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
+  stage_parasitics extracted
+}
+
+# Repair hold that the new clock arrivals broke
+stage_parasitics extracted
+set hold [worst_slack -min]
+puts [format "eco: hold WNS %.3f ns after the clock changes" $hold]
+if {$hold < $::env(TOP_ROUTE_HOLD_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+    {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
+}
+
+# Check the antennas
+check_antennas -report_file $reports/eco_antenna.rpt
+
+write_db $::env(TOP_RESULTS)/eco.odb
