@@ -36,7 +36,8 @@ ENGINE_LEAD = 240
 OUTPUT_TAIL = 40
 
 # A held line is offered this long before the line start that prepares it,
-# so that it waits at the port for its header.
+# unless its delivery gives another lead, so that it waits at the port for
+# its header.
 HELD_LEAD = 100
 
 # Margins around events that the testbench cannot time to the cycle, such
@@ -151,12 +152,14 @@ class Delivery:
     kind is normal, short or long (TLAST at beat `beats`), late (sent after
     the line's own start), deadline (TLAST at the port `margin` cycles
     before the port deadline, so a negative margin is late), held (sent
-    before its header, so that it is written as soon as the header comes)
-    or none.
+    `lead` cycles before the line start that prepares it, or after that
+    start for a negative lead, but before its header, so that it is written
+    as soon as the header comes) or none.
     """
     kind: str = "normal"
     beats: int = 0
     margin: int = 0
+    lead: int = HELD_LEAD
     pixels: list = None
     gap_every: int = 0
     gap_cycles: int = 0
@@ -694,7 +697,7 @@ class Simulation:
         start = {
             "late": next_edge + 300,
             "deadline": next_edge - port_deadline(n) - delivery.margin - count,
-            "held": edge - HELD_LEAD,
+            "held": edge - delivery.lead,
         }.get(delivery.kind, edge + ENGINE_LEAD)
         if start < edge + HEADER_DONE and delivery.kind != "held":
             raise CaseError(f"{self.sc.name}: layer {n} line {line} starts before its header")
@@ -1129,12 +1132,31 @@ def run_lines():
     sc.line()
     for n in range(LAYERS):
         sc.expect_event(n, RESYNC, take, take + sc.period + ENGINE_LEAD + 200)
-    sc.field(6, deliveries={5: NONE})
+    sc.field(6)
     sc.check_status(sc.refs[-1].cycle + 300)
 
     # and a third time
     sc.clear_status()
     sc.check_status(sc.refs[-1].cycle + 700)
+
+    # switch to fields of one line over full-width layers
+    single = make_set(SMALL, 1, [full_frame((1000 + 1000 * n) << 15) for n in range(LAYERS)])
+    sc.program(single, sc.refs[-1].cycle + 900, active)
+    sc.commit()
+    sc.field(6)
+
+    # In a field of one line every line carries TUSER. Each source sends
+    # its next line ahead, layers 0 and 1 while the write bank still holds
+    # the complete line 0, layers 2 and 3 after the swap and before their
+    # headers, which come about 70 and 90 cycles after the line start.
+    # Every TUSER beat must wait for a fresh line-0 bank, and every line is
+    # merged.
+    ahead = {n: Delivery("held", lead=(HELD_LEAD, 300, -30, -30)[n]) for n in range(LAYERS)}
+    sc.refs[-1].deliveries = ahead
+    for _ in range(6):
+        sc.field(1, deliveries={0: ahead})
+    sc.field(1, deliveries={0: NONE})
+    sc.check_status(sc.refs[-1].cycle + 300)
     return sc
 
 
