@@ -1,12 +1,16 @@
 # Checks of every landing
 
-.PHONY: ci model-test xprop xprop-fault bench-signoff early-signoff floorplan-selftest
+.PHONY: ci model-test xprop xprop-fault bench-fault-writer bench-signoff early-signoff floorplan-selftest
 
 CI_DIR := build/ci
 SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 XPROP_SOURCES = $(1)/rtl/dcb_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/layer/*.sv $(1)/rtl/top/*.sv \
 	tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) tests/xprop/pekan_dcb_xprop_tb.sv
+BENCH_SOURCES = $(1)/rtl/dcb_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/layer/*.sv $(1)/rtl/top/*.sv \
+	tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/tb_case_pkg.sv tb/tb_layer_engine.sv tb/tb_pixel_checker.sv \
+	tb/tb_raster_source.sv tb/tb_ring_host.sv tb/pekan_dcb_tb.sv
+WRITER_FAULT := tests/faults/writer_lost_field_start.patch
 
 # Reference model
 model-test:
@@ -32,6 +36,22 @@ xprop-fault:
 	  echo "xprop-fault: the check failed as it must"; \
 	fi
 
+# Show run lines failing on a video writer that drops an early field start
+bench-fault-writer:
+	@rm -rf $(CI_DIR)/bench-fault-writer && mkdir -p $(CI_DIR)/bench-fault-writer
+	cp -r rtl $(CI_DIR)/bench-fault-writer/
+	cd $(CI_DIR)/bench-fault-writer && patch -s -p1 < $(CURDIR)/$(WRITER_FAULT)
+	$(SIMULATE_4STATE) $(call BENCH_SOURCES,$(CI_DIR)/bench-fault-writer) --top pekan_dcb_tb +test=lines \
+	  > $(CI_DIR)/bench-fault-writer.log 2>&1 || true
+	@if grep -q "BENCH PASS" $(CI_DIR)/bench-fault-writer.log; then \
+	  echo "bench-fault-writer: run lines passed a writer that drops an early field start"; exit 1; \
+	elif grep -q "BENCH FAIL:.*pixel errors" $(CI_DIR)/bench-fault-writer.log; then \
+	  grep "BENCH FAIL" $(CI_DIR)/bench-fault-writer.log; \
+	  echo "bench-fault-writer: run lines failed as it must"; \
+	else \
+	  tail -12 $(CI_DIR)/bench-fault-writer.log; exit 1; \
+	fi
+
 # Testbench on the RTL at both levels, with its coverage and mutants
 bench-signoff:
 	signoff run signoff/pekan_dcb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
@@ -52,7 +72,7 @@ floorplan-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 # Every step, with a count of passes and failures at the end
-CI_STEPS := model-test xprop xprop-fault bench-signoff layer-check layer-floorplan-check \
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-signoff layer-check layer-floorplan-check \
 	floorplan-selftest checks-selftest synth-top early-signoff
 
 ci:
