@@ -169,4 +169,6 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Moderate
      - Fixed: the writer holds such a beat until a fresh line-0 bank is
        open, as it holds a TUSER beat on any other line.
-     - None yet: no run uses a field of one line (listed as a weakness)
+     - ``lines``, whose fields of one line have sources that send ahead,
+       and the CI step ``bench-fault-writer``, which runs it on a writer
+       without the hold
