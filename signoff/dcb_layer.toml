@@ -77,3 +77,8 @@ scheme = "qualified"
 from = ["u_ring.clear_mask"]
 to = ["u_ring.sticky"]
 reason = "the clear mask is held for a whole ring frame and read in clk only when the synchronized clear toggle changes"
+
+# A video writer that drops an early field start, which run lines must catch
+[[fault]]
+patch = "tests/faults/writer_lost_field_start.patch"
+fails = "bench"

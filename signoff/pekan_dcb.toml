@@ -100,3 +100,15 @@ scheme = "qualified"
 from = ["u_west_node.shadow_*", "u_west_node.gen_layer[*].gen_word[*].word"]
 to = ["u_setup_engine.operand_x", "u_setup_engine.operand_y", "u_setup_engine.active_*", "u_setup_engine.gen_coef[*].coef"]
 reason = "the shadow registers refuse writes while a commit is pending, and clk copies them only after the synchronized commit request"
+
+# A video writer that drops an early field start, which run lines must catch
+[[fault]]
+patch = "tests/faults/writer_lost_field_start.patch"
+fails = "bench"
+
+# A chain source flag without its reset, which the four-state reset check must catch
+[[fault]]
+name = "lost_reset"
+patch = "tests/faults/xprop_lost_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
