@@ -11,6 +11,7 @@ PARTITION_TYP_LIB ?= build/layer/views/dcb_layer_typ.lib
 PARTITION_FAST_LIB ?= build/layer/views/dcb_layer_fast.lib
 PARTITION_GDS ?= build/layer/9_final.gds
 TOP_THREADS ?= 4
+PYTHON_EXE ?= python3
 
 export TOP_DESIGN = pekan_dcb
 export PARTITION = dcb_layer
@@ -41,7 +42,7 @@ top-route: $(TOP_RESULTS)/route.odb
 top-eco: $(TOP_RESULTS)/eco.odb
 top-final: $(TOP_RESULTS)/final.def
 top-gds: $(TOP_RESULTS)/$(TOP_DESIGN).gds
-top-routed-picture: $(TOP_REPORTS)/routed.png
+top-routed-picture: $(TOP_REPORTS)/routed.png $(TOP_REPORTS)/flat_gds.png
 
 # Redo a stage only when the content of its inputs or the top's settings change
 # Settings of the stages after placement reach only those stages.
@@ -195,6 +196,11 @@ $(TOP_RESULTS)/$(TOP_DESIGN).gds: flow/top/gds.py $(TOP_RESULTS)/final.def $(PAR
 $(TOP_REPORTS)/routed.png: $(TOP_RESULTS)/final.def flow/top/picture.tcl
 	DEF_IN=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/logs/routed_picture.log 2>&1 || { tail -5 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+
+# Picture of the flat GDS, with the partitions' contents
+$(TOP_REPORTS)/flat_gds.png: $(TOP_RESULTS)/$(TOP_DESIGN).gds flow/top/gds_picture.py
+	$(PYTHON_EXE) flow/top/gds_picture.py --gds $< --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --width 1200 --out $@
 
 # Full sign-off of the routed top, after the partition's own run
 top-signoff: $(TOP_RESULTS)/$(TOP_DESIGN).gds $(TOP_RESULTS)/final.def
