@@ -29,4 +29,5 @@ Run   Subject                                              Result
 ===== ==================================================== ======================================
 005   Gate-level runs from a random start                  77 of 77 runs pass after the fix
 006   Surviving mutants                                    28 of 30 all, 19 of 20 control
+010   Surviving mutants of the partition                   29 of 30 all, 17 of 20 control
 ===== ==================================================== ======================================
