@@ -81,8 +81,10 @@ Weak points
   exercised. They could not be caught there either.
 - No run drops a TLAST beat of a disabled line while the writer of
   ``u_layer0`` is tracking, so survivor 95 is covered only by the proof.
-- The proof harness and the monitors behind the figures above were run from
-  the build folder and are not kept in the project.
+- The proof of survivor 95 is kept in ``tests/mutants`` and runs in CI as
+  ``make mutant-proof``, with its failing case on the wider mutant. The
+  monitors behind the header-load delays of survivor 107 were run from the
+  build folder and are not kept in the project.
 - No run uses test mode with a functional raster, which is where survivors
   10 and 108 would show. The interface specification defines no pixel
   behaviour for that mode.

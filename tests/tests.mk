@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci model-test xprop xprop-fault bench-fault-writer bench-signoff early-signoff floorplan-selftest
+.PHONY: ci model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff early-signoff floorplan-selftest
 
 CI_DIR := build/ci
 SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -52,6 +52,34 @@ bench-fault-writer:
 	  tail -12 $(CI_DIR)/bench-fault-writer.log; exit 1; \
 	fi
 
+# Prove the partition's surviving writer mutant equivalent, and see the proof fail on a wider one
+MUTANT_DIR := $(CI_DIR)/mutant-proof
+MUTANT_FILES := tests/mutants
+
+define mutant_case
+	@mkdir -p $(MUTANT_DIR)/$(1)
+	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(MUTANT_DIR)/$(1)/writer_orig.sv
+	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(MUTANT_DIR)/$(1)/writer_mutant.sv
+	cd $(MUTANT_DIR)/$(1) && for fix in $(2); do patch -s writer_mutant.sv < $(CURDIR)/$(MUTANT_FILES)/$$fix.patch; done
+	cp $(MUTANT_FILES)/writer_miter.sv $(MUTANT_FILES)/writer_stream_line.sby $(MUTANT_DIR)/$(1)/
+endef
+
+mutant-proof:
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/orig
+	cp rtl/layer/dcb_video_writer.sv $(MUTANT_DIR)/orig/
+	patch -s $(MUTANT_DIR)/orig/dcb_video_writer.sv < $(MUTANT_FILES)/writer_probes.patch
+	$(call mutant_case,equal,writer_stream_line)
+	$(call mutant_case,wide,writer_stream_line writer_stream_line_wide)
+	cd $(MUTANT_DIR)/equal && sby -f writer_stream_line.sby > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
+	@grep -q "DONE (PASS" $(MUTANT_DIR)/equal/sby.log && echo "mutant-proof: survivor 95 is equivalent (k-induction, depth 12)"
+	@if (cd $(MUTANT_DIR)/wide && sby -f writer_stream_line.sby > sby.log 2>&1); then \
+	  echo "mutant-proof: the proof passed a mutant that changes the outputs"; exit 1; \
+	elif grep -q "DONE (FAIL" $(MUTANT_DIR)/wide/sby.log; then \
+	  echo "mutant-proof: the wider mutant failed as it must"; \
+	else \
+	  tail -5 $(MUTANT_DIR)/wide/sby.log; exit 1; \
+	fi
+
 # Testbench on the RTL at both levels, with its coverage and mutants
 bench-signoff:
 	signoff run signoff/pekan_dcb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
@@ -72,7 +100,7 @@ floorplan-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 # Every step, with a count of passes and failures at the end
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-signoff layer-check layer-floorplan-check \
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff layer-check layer-floorplan-check \
 	floorplan-selftest checks-selftest synth-top early-signoff
 
 ci:
