@@ -82,3 +82,12 @@ reason = "the clear mask is held for a whole ring frame and read in clk only whe
 [[fault]]
 patch = "tests/faults/writer_lost_field_start.patch"
 fails = "bench"
+
+# Outline at RTL freeze, which the top's floorplan is built around
+[[goal]]
+figure = "die_width_um"
+max = 1340.16
+
+[[goal]]
+figure = "die_height_um"
+max = 2010.96

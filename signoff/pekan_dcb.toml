@@ -112,3 +112,12 @@ name = "lost_reset"
 patch = "tests/faults/xprop_lost_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
+
+# Die at RTL freeze
+[[goal]]
+figure = "die_width_um"
+max = 5939.04
+
+[[goal]]
+figure = "die_height_um"
+max = 2075.22
