@@ -530,7 +530,7 @@ Die
 ============================= ============================================= ==========
 Direction                     Derivation                                    Size
 ============================= ============================================= ==========
-West to east                  8.16 margin + 340.32 west region +            5938.56 um
+West to east                  8.16 margin + 340.80 west region +            5939.04 um
                               4 x 1340.16 partitions + 3 x 40.32 channels +
                               100.32 east region + 8.16 margin
 South to north                11.34 margin + 41.58 south channel +          2075.22 um
@@ -541,14 +541,14 @@ The west region holds the setup engine, the chain source, the input
 stations, the west ring node and the reset synchronizers. Its width is
 derived from the top's own cells in the synthesized netlist, with every flop
 counted as a scan flop. The cells outside the resolve and the east node take
-0.411 mm2, which at 60 % density over the partition height needs 340.3 um.
-Of that, 336.3 um hold rows and 4 um form the keep-out to ``u_layer0``. The
+0.411 mm2, which at 60 % density over the partition height needs 340.7 um,
+rounded up to 340.8 um. Of that, 336.8 um hold rows and 4 um form the keep-out to ``u_layer0``. The
 east region holds the resolve and the east ring node. Their cells need only
 15 um, so the east region takes its minimum of 100 um. A channel of 40.32 um
 separates neighbouring partitions, and the two regions reach to the 4 um
 keep-out of the outer partitions. The south channel, 41.58 um or 11 rows,
 carries the clock trunks, the resets and ``scan_en`` to each partition's
-south pins. The partitions stand at x = 348.48 + 1380.48k um and
+south pins. The partitions stand at x = 348.96 + 1380.48k um and
 y = 52.92 um, all in orientation R0.
 
 The top routes signals on Metal2 to TopMetal1, and it blocks TopMetal1 over
@@ -570,8 +570,28 @@ channel and runs along the south channel. It balances the partitions'
 registers, not their clock pins, using the insertion delay that each
 partition's timing views carry. The registers of any two partitions, and the
 top's boundary registers, must be clocked within 100 ps of each other at
-every corner. The top's tree is not final, so this document gives no figure
-for it yet.
+every corner.
+
+The tree builder alone leaves the top's boundary registers and the
+partitions' pins spread by about 130 ps at the slow corner, because gated and
+free branches are balanced only coarsely. Two steps close the gap on the
+routed wires. The route stage puts a trim buffer ahead of each group that runs
+early by a buffer's delay or more, and an ECO stage (``make top-eco``) then
+times every early or late group with each buffer size on its last two drivers,
+keeps the size that brings it nearest the window holding most groups, and
+takes out trim buffers that overshoot. The spread of the group latencies that
+the balance report gives (``make top-balance``) is then as follows (run 008).
+
+======== ========== ========== ==========
+Clock    Slow       Typical    Fast
+======== ========== ========== ==========
+clk      90 ps      62 ps      54 ps
+ring_clk 85 ps      63 ps      53 ps
+======== ========== ========== ==========
+
+Flat timing of both levels (``make checks-skew``, run 009) gives at most 64 ps
+between the mean register arrivals of any two partitions or the top at the
+slow corner, and 34 ps at the fast corner.
 
 Inside a partition the SRAM clock pins hang on a buffer of their own at the
 clock root, apart from the register tree. At the slow corner they are
@@ -617,7 +637,7 @@ layout departs from that estimate as follows.
      - the SRAMs take their clock from their own buffer at the root
    * - West region
      - 200 um
-     - 340.3 um
+     - 340.8 um
      - sized from the top's own cells as scan flops at 60 % density
    * - Channels
      - 5 x 40 um
@@ -633,7 +653,7 @@ layout departs from that estimate as follows.
      - the strap layer of the partitions' grid
    * - Die
      - 5950 x 2110 um
-     - 5938.56 x 2075.22 um
+     - 5939.04 x 2075.22 um
      - the items above
 
 Budgets
@@ -655,8 +675,9 @@ Skew between partitions        100 ps between registers at every corner
 Static IR drop                 3 % per rail in all. The drops of the two levels add, so
                                the partition and the top hold 1.5 % each
 Cells                          16,000 per partition and 12,000 in the top (estimates).
-                               The first synthesis gave 15,336 per partition at S = 3, and
-                               ``make synth-top`` gives 14,427 cells of the top's own
+                               The first synthesis gave 15,336 per partition at S = 3. The
+                               frozen RTL gives 14,982 per partition and 14,422 of the top's
+                               own (``make synth``, run 007)
 ============================== ============================================================
 
 The top's own port budgets are listed in the interface specification,
@@ -666,19 +687,20 @@ Bus plan
 --------
 
 Every bus is registered at both edges of each partition, so no path crosses
-more than one channel. The slack of each station is measured on the routed
-design, and this table will carry it then. No slack has been measured yet.
+more than one channel. The measured slack of every bus at every partition
+edge is given in the bus plan document, section Measured slack. The column
+below gives the worst of them (run 009).
 
 ============== =================================================== ===========================
-Bus            Stations                                            Slack
+Bus            Stations                                            Worst slack (ns)
 ============== =================================================== ===========================
-Chain          chain source register (top), C0 and C3 of each      planned, from the routed design
+Chain          chain source register (top), C0 and C3 of each      +6.492 setup, +0.187 hold
                partition, R0 at the east end
-Video layer n  top skid buffer, then input and output skid buffer  planned, from the routed design
+Video layer n  top skid buffer, then input and output skid buffer  +3.993 setup, +0.317 hold
                of each partition it crosses, slot n down to slot 0
-Setup bus      setup engine register, setup station in and out     planned, from the routed design
+Setup bus      setup engine register, setup station in and out     +7.084 setup, +0.307 hold
                of each partition
-Ring           node 0, nodes 1 to 4 in the partitions, node 5      planned, from the routed design
+Ring           node 0, nodes 1 to 4 in the partitions, node 5      +33.726 setup, +0.282 hold
 ============== =================================================== ===========================
 
 Layer n enters ``u_layer0`` at input slot n and moves down one slot in each
@@ -695,3 +717,15 @@ u_layer3   layer 3  idle     idle     idle     idle     idle     idle
 
 The top ties input slot 3 of ``u_layer1`` to ``u_layer3`` to idle (valid 0,
 data 0) and ``vid_out_tready`` of ``u_layer3`` to 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f422eb, the last change to ``rtl/``. Both levels
+were routed from it, passed their sign-off runs in both modes (runs 007 and
+008), and meet flat timing in all four placed contexts (run 009). The
+testbench covers at least 90 % of its lines and branches, which CI checks.
+
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its commit message must name that
+reason. Every such change reruns both levels' layout and sign-off.
