@@ -16,6 +16,9 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 002   dcb_layer          placement    +0.842   0        -0.563 [1] 0         n/a   18,772 / 330,313 um2
 003   pekan_dcb          placement    +0.53    0        n/a        n/a       n/a   17,738
 004   dcb_layer          routed       -1.969   n/a      +0.086     0         0     20,363
+007   dcb_layer          signed off   +1.531   0        +0.085     0         0     20,161 / 345,730 um2
+008   pekan_dcb          signed off   +1.511   0        +0.092     0         0     24,291 / 554,720 um2
+009   both, flat         flat timing  +1.355   0        +0.083     n/a       n/a   four partitions and the top
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -29,5 +32,14 @@ Run   Subject                                              Result
 ===== ==================================================== ======================================
 005   Gate-level runs from a random start                  77 of 77 runs pass after the fix
 006   Surviving mutants                                    28 of 30 all, 19 of 20 control
+009   Skew between partitions, scan shift of both levels   64 ps slow, chains shift through
 010   Surviving mutants of the partition                   29 of 30 all, 17 of 20 control
 ===== ==================================================== ======================================
+
+Pictures
+--------
+
+``pictures/dcb_layer.png`` is the routed partition of run 007, drawn from its
+DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png`` is the flat GDS
+of run 008 with the kit's layer colours, drawn by ``make top-routed-picture``.
+Both are copies of the generated files under ``build/``.
