@@ -122,18 +122,24 @@ their lengths and order come with the final netlist.
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from the routed databases. The
-README says which run they come from and whether it is signed off.
+The repository's Makefile builds every view from the routed databases with
+``make handoff``, into ``build/handoff`` with a list of checksums. The README
+says which run they come from and whether it is signed off.
 
 =============== ==================================================================
 View            Content
 =============== ==================================================================
-GDS             flat layout of the block, partitions merged
-LEF             abstract with outline, pins and obstructions
-Liberty         timing views for the slow and fast corners
-Netlist         Verilog netlist with scan
-SPEF            extracted parasitics for each corner
-SDC             constraints for modes func and shift
+GDS             flat layout of the block, partitions merged, and the partition's
+                own GDS
+LEF             abstracts of the block and of the partition, with outline, pins
+                and obstructions
+Liberty         timing views of the block and of the partition for the slow,
+                typical and fast corners, each written in a session of its own
+Netlist         Verilog netlists of the top and the partition with scan, fill
+                cells left out
+SPEF            extracted parasitics of the top and the partition, one extraction
+                each, which timing tools read at every corner
+SDC             constraints for modes func and shift at both levels
 Budgets         the partition's port budgets
 Bus plan        stations of the chain, the video buses, the setup bus and the
                 ring, with their slack on the routed design

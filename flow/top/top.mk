@@ -29,7 +29,7 @@ TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TO
 TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
 
 .PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-eco top-final top-gds \
-	top-routed-picture top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
+	top-routed-picture top-views top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
 FORCE:
 
 top-floorplan: $(TOP_RESULTS)/floorplan.def
@@ -196,6 +196,30 @@ $(TOP_RESULTS)/$(TOP_DESIGN).gds: flow/top/gds.py $(TOP_RESULTS)/final.def $(PAR
 $(TOP_REPORTS)/routed.png: $(TOP_RESULTS)/final.def flow/top/picture.tcl
 	DEF_IN=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen openroad -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/logs/routed_picture.log 2>&1 || { tail -5 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+
+# Abstract and timing views of the routed top, one session for each corner
+# The views take the constraints without the input driver, which would otherwise be
+# counted into every arc.
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_SDC := $(TOP_VIEW_DIR)/sdc/$(notdir $(TOP_SDC))
+top-views: $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(foreach corner,slow typ fast,$(TOP_VIEW_DIR)/$(TOP_DESIGN)_$(corner).lib)
+
+$(TOP_VIEW_SDC): $(TOP_SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(TOP_SDC) $@
+	grep -v "^set_driving_cell" $(dir $(TOP_SDC))pekan_dcb_ports.sdc > $(@D)/pekan_dcb_ports.sdc
+
+$(TOP_VIEW_DIR)/$(TOP_DESIGN).lef: flow/top/views.tcl $(TOP_RESULTS)/final.odb
+	@mkdir -p $(@D)
+	TOP_LEF=$@ $(PNR) flow/top/views.tcl > $(TOP_DIR)/logs/views_lef.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_lef.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/views_lef.log
+
+$(TOP_VIEW_DIR)/$(TOP_DESIGN)_%.lib: flow/top/views.tcl $(TOP_RESULTS)/final.odb $(TOP_VIEW_SDC) $(TOP_VIEWS)
+	@mkdir -p $(@D)
+	TOP_CORNERS=$* TOP_SDC=$(TOP_VIEW_SDC) TOP_LIB=$@ $(PNR) flow/top/views.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/views_$*.log
 
 # Picture of the flat GDS, with the partitions' contents
 $(TOP_REPORTS)/flat_gds.png: $(TOP_RESULTS)/$(TOP_DESIGN).gds flow/top/gds_picture.py
