@@ -93,7 +93,9 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - A separate minimum input delay in the partition budgets, and a top
        clock tree that balances the partitions' registers within 100 ps at
        every corner.
-     - Flat hold in all four placed contexts at both corners, the skew script
+     - Flat hold in all four placed contexts at both corners (+0.083 ns),
+       the balance report (90 ps at the slow corner) and the flat skew
+       check (64 ps), runs 008 and 009
    * - R10
      - An SRAM's ``VDD!`` covers only 38.8 um next to its pin edge, so a
        regular 75.6 um strap pitch hit a given SRAM about half the time, and
