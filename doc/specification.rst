@@ -594,12 +594,11 @@ between the mean register arrivals of any two partitions or the top at the
 slow corner, and 34 ps at the fast corner.
 
 Inside a partition the SRAM clock pins hang on a buffer of their own at the
-clock root, apart from the register tree. At the slow corner they are
-clocked about 1 ns before the registers. After the clock tree stage
-(``make layer-cts``) the registers see up to about 2.1 ns of latency and the
-SRAM ``A_CLK`` pins 1.05 ns. The early clock gives that time to the read path
-and adds it to the hold margin at the SRAM inputs, whose setup loses the
-same amount.
+clock root, apart from the register tree. On the routed partition at the slow
+corner the SRAM ``A_CLK`` pins see 0.43 ns of clock latency and the registers
+1.18 ns on average (at most 1.26 ns), so the SRAMs are clocked about 0.75 ns
+early (run 007). The early clock gives that time to the read path and adds it
+to the hold margin at the SRAM inputs, whose setup loses the same amount.
 
 Departures from the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,7 +632,7 @@ layout departs from that estimate as follows.
      - Metal5 straps blocked the stacked vias from the rails (PDN-0179)
    * - SRAM clock lead
      - about 0.5 ns
-     - about 1 ns
+     - about 0.75 ns
      - the SRAMs take their clock from their own buffer at the root
    * - West region
      - 200 um
