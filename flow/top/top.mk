@@ -45,9 +45,10 @@ top-gds: $(TOP_RESULTS)/$(TOP_DESIGN).gds
 top-routed-picture: $(TOP_REPORTS)/routed.png $(TOP_REPORTS)/flat_gds.png
 
 # Redo a stage only when the content of its inputs or the top's settings change
-# Settings of the stages after placement reach only those stages.
+# Settings of the stages after placement reach only those stages, and the view
+# folders name outputs rather than settings.
 TOP_LATE_SETTINGS := TOP_CTS_% TOP_ROUTE_% TOP_ECO_% TOP_FINISH_%
-TOP_STAMPED = $(sort $(filter-out TOP_STAMPED top_settings TOP_LATE_SETTINGS $(TOP_LATE_SETTINGS),$(filter TOP_% PARTITION_%,$(.VARIABLES))))
+TOP_STAMPED = $(sort $(filter-out TOP_STAMPED top_settings TOP_LATE_SETTINGS $(TOP_LATE_SETTINGS) TOP_VIEW_DIR TOP_VIEW_SDC,$(filter TOP_% PARTITION_%,$(.VARIABLES))))
 $(TOP_DIR)/stamps/%.sha: STAMP_SETTINGS = $(foreach name,$(TOP_STAMPED),$(name)=$($(name)))
 top_settings = $(foreach name,$(TOP_STAMPED) $(sort $(filter TOP_$(1)_%,$(.VARIABLES))),$(name)=$($(name)))
 
