@@ -19,6 +19,8 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 007   dcb_layer          signed off   +1.531   0        +0.085     0         0     20,161 / 345,730 um2
 008   pekan_dcb          signed off   +1.511   0        +0.092     0         0     24,291 / 554,720 um2
 009   both, flat         flat timing  +1.355   0        +0.083     n/a       n/a   four partitions and the top
+011   both               signed off   +1.531,  0        +0.085,    0         0     as runs 007 and 008
+                                      +1.511            +0.092
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
