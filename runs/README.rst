@@ -36,6 +36,7 @@ Run   Subject                                              Result
 006   Surviving mutants                                    28 of 30 all, 19 of 20 control
 009   Skew between partitions, scan shift of both levels   64 ps slow, chains shift through
 010   Surviving mutants of the partition                   29 of 30 all, 17 of 20 control
+012   Stricter antenna check of the flat GDS               0 items
 ===== ==================================================== ======================================
 
 Pictures
