@@ -117,7 +117,9 @@ Port            Use
 =============== ================================================================
 
 Shift both clocks at 40 ns. The chains are stitched after placement, so
-their lengths and order come with the final netlist.
+their lengths and order come with the final netlist. ``scan_out`` follows
+functional flops in mode func, so the chip must sample it only in shift, and
+its constraints time it for setup in mode shift alone.
 
 Hand-off views
 --------------

@@ -388,6 +388,16 @@ Each chain crosses the partitions west to east, from ``scan_in[m]`` to
 ``scan_out``. The top therefore has two chains. In the RTL ``scan_out`` is
 tied to 0.
 
+In mode func the scan ports of chain 1 carry no functional data, so their
+paths keep only their hold checks there. This rests on the netlist's
+structure, which ``make checks-scan-paths`` checks on the routed levels: each
+``scan_in`` bit, and each partition's ``scan_out`` bit at the top, reaches
+only the ``SCD`` pin of one scan flop or the ``scan_in`` pin of the next
+partition, through buffers, and every scan flop takes ``SCE`` from
+``scan_en`` without inversion. With ``scan_en`` at 0 every ``SCD`` pin is
+deselected. The block's own ``scan_out`` pins must likewise be sampled only
+in shift.
+
 The clock gates are ``sg13g2_slgcp_1`` behind ``dcb_clock_gate``, with
 ``scan_en`` as the test enable. They gate the register groups with rare
 enables: each shadow register, the active set copy, the walker's

@@ -1,6 +1,7 @@
 # Checks across the levels: scan shift, flat timing and skew between partitions
 
 .PHONY: checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults \
+	checks-scan-paths checks-scan-paths-layer checks-scan-paths-top \
 	checks-flat-sessions checks-flat checks-skew checks-flat-faults checks-selftest
 
 CHECKS_DIR := build/checks
@@ -17,13 +18,13 @@ CHECK_TOP_CHAINS := build/top/scan/chains.txt
 
 # Every check runs on two threads
 checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults checks-flat-sessions checks-flat \
-	checks-skew checks-flat-faults: TOOL_THREADS = 2
+	checks-skew checks-flat-faults checks-scan-paths-layer checks-scan-paths-top: TOOL_THREADS = 2
 
-checks: checks-selftest checks-scan checks-scan-faults checks-flat checks-skew checks-flat-faults
+checks: checks-selftest checks-scan checks-scan-faults checks-scan-paths checks-flat checks-skew checks-flat-faults
 
 # Readers and verdicts of the checks on small made-up inputs, good and bad
 checks-selftest:
-	python3 -m pytest -q tests/scan/test_scan_shift.py tests/flat/test_summary.py tools/test_check_log.py
+	python3 -m pytest -q tests/scan/test_scan_shift.py tests/scan/test_scan_paths.py tests/flat/test_summary.py tools/test_check_log.py
 
 # Netlist of a saved stage: database, netlist
 # The checks read the other areas' results as they stand and never rebuild them, so
@@ -60,6 +61,23 @@ checks-scan-top:
 	$(call need_file,$(CHECK_TOP_CHAINS))
 	$(SCAN_SHIFT) --top pekan_dcb --netlist $(SCAN_DIR)/pekan_dcb/pekan_dcb.v --netlist $(SCAN_DIR)/pekan_dcb/dcb_layer.v \
 	  --chains $(CHECK_TOP_CHAINS) --partition dcb_layer $(CHECK_LAYER_CHAINS) --work $(SCAN_DIR)/pekan_dcb
+
+# Scan ports reach only scan inputs, and every scan enable is scan_en
+# This backs the functional mode's setup false paths on chain 1's scan ports, which
+# hold only while scan_en = 0 deselects every scan input.
+SCAN_PATHS = python3 tests/scan/scan_paths.py
+
+checks-scan-paths: checks-scan-paths-layer checks-scan-paths-top
+
+checks-scan-paths-layer:
+	$(call check_netlist,$(CHECK_LAYER_ODB),$(SCAN_DIR)/paths/dcb_layer.v)
+	$(SCAN_PATHS) --netlist $(SCAN_DIR)/paths/dcb_layer.v --top dcb_layer
+
+checks-scan-paths-top:
+	$(call check_netlist,$(CHECK_LAYER_ODB),$(SCAN_DIR)/paths-top/dcb_layer.v)
+	$(call check_netlist,$(CHECK_TOP_ODB),$(SCAN_DIR)/paths-top/pekan_dcb.v)
+	$(SCAN_PATHS) --netlist $(SCAN_DIR)/paths-top/pekan_dcb.v --top pekan_dcb \
+	  --partition-netlist $(SCAN_DIR)/paths-top/dcb_layer.v --partition dcb_layer
 
 # Show the shift check failing on a broken chain link and on a toggling reset pin
 SCAN_FAULTS := $(SCAN_DIR)/faults
