@@ -72,4 +72,20 @@ partition in all four places took 53 minutes on two threads::
    scan: 17209 reset pins watched, 0 not high at the start, 0 changes during shift
    scan: PASS
 
+Scan paths
+----------
+
+The functional mode's setup false paths on chain 1's scan ports rest on the
+netlist's structure, which ``make checks-scan-paths`` checked afterwards on the
+same routed levels::
+
+   scan_paths: dcb_layer scan_in[1] reaches 1 scan inputs
+   scan_paths: dcb_layer 2963 scan flops and 0 partitions take scan_en
+   scan_paths: pekan_dcb u_layer0/scan_out[1] reaches 1 scan inputs
+   scan_paths: pekan_dcb 5357 scan flops and 4 partitions take scan_en
+   scan_paths: PASS
+
+Its self-test fails on a scan input that reaches a D pin, an inverted scan
+enable and a partition's scan output that reaches logic.
+
 Not run here: the flat check of the typical corner, which no limit names.
