@@ -31,37 +31,7 @@ foreach clock {clk ring_clk} {
   }
 
   # Take the top's registers that launch into or capture from a partition
-  set inputs {}
-  set outputs {}
-  foreach inst $partitions {
-    set name [get_full_name $inst]
-    foreach pin [get_pins $name/*] {
-      if {[get_property $pin is_clock]} continue
-      if {[get_property $pin direction] eq "input"} {
-        lappend inputs $pin
-      } else {
-        lappend outputs $pin
-      }
-    }
-  }
-  set boundary {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    lappend boundary $pin
-  }
-  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-    lappend boundary $pin
-  }
-  set top_arrivals {}
-  foreach pin $boundary {
-    if {[get_property $pin is_port]} continue
-    set inst [get_property $pin instance]
-    if {[get_property $inst ref_name] eq $::env(PARTITION)} continue
-    foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
-      if {[get_property $clock_pin clocks] ne "" && [get_name [get_property $clock_pin clocks]] eq $clock} {
-        dict set top_arrivals [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
-      }
-    }
-  }
+  set top_arrivals [boundary_registers $clock]
   set values [lsort -real [dict values $top_arrivals]]
   if {[llength $values]} {
     puts $report [format "  top boundary registers %d, arrivals %.3f to %.3f" \

@@ -44,21 +44,13 @@ proc view_insertion {path pin slew} {
   return [lindex $values end]
 }
 
-# List the clock arrivals that must agree: each partition's registers, and the
-# top's registers that launch into or capture from a partition, by clock net
-# Each entry is a name, a latency in ns, the clock net and the pins that it feeds.
-proc latency_groups {clock view} {
-  set partitions [get_cells -filter "ref_name == $::env(PARTITION)"]
-  set groups {}
+# Find the clock pins of the top's registers that launch into or capture from a
+# partition, as a dict of pin and arrival
+proc boundary_registers {clock} {
   set inputs {}
   set outputs {}
-  foreach inst $partitions {
-    set name [get_full_name $inst]
-    set pin [get_pins $name/$clock]
-    set arrival [get_property $pin arrival_max_rise]
-    set insertion [view_insertion $view $clock [get_property $pin slew_max_rise]]
-    lappend groups [list $name [expr {$arrival + $insertion}] [get_nets -of_objects $pin] $pin]
-    foreach pin [get_pins $name/*] {
+  foreach inst [get_cells -filter "ref_name == $::env(PARTITION)"] {
+    foreach pin [get_pins [get_full_name $inst]/*] {
       if {[get_property $pin is_clock]} continue
       if {[get_property $pin direction] eq "input"} {
         lappend inputs $pin
@@ -67,9 +59,7 @@ proc latency_groups {clock view} {
       }
     }
   }
-
-  # Group the top's boundary registers by the net at their clock pins
-  set latest {}
+  set arrivals {}
   foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
     if {[get_property $pin is_port]} continue
     set inst [get_property $pin instance]
@@ -77,11 +67,31 @@ proc latency_groups {clock view} {
     foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
       set clocks [get_property $clock_pin clocks]
       if {$clocks eq "" || [get_name $clocks] ne $clock} continue
-      set net [get_full_name [get_nets -of_objects $clock_pin]]
-      set arrival [get_property $clock_pin arrival_max_rise]
-      if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
-        dict set latest $net $arrival
-      }
+      dict set arrivals $clock_pin [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# List the clock arrivals that must agree: each partition's registers, and the
+# top's registers that launch into or capture from a partition, by clock net
+# Each entry is a name, a latency in ns, the clock net and the pins that it feeds.
+proc latency_groups {clock view} {
+  set groups {}
+  foreach inst [get_cells -filter "ref_name == $::env(PARTITION)"] {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/$clock]
+    set arrival [get_property $pin arrival_max_rise]
+    set insertion [view_insertion $view $clock [get_property $pin slew_max_rise]]
+    lappend groups [list $name [expr {$arrival + $insertion}] [get_nets -of_objects $pin] $pin]
+  }
+
+  # Group the top's boundary registers by the net at their clock pins
+  set latest {}
+  dict for {clock_pin arrival} [boundary_registers $clock] {
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
+      dict set latest $net $arrival
     }
   }
   dict for {net arrival} $latest {

@@ -98,20 +98,6 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -placement
-set reports $::env(TOP_REPORTS)
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
-with_output_to_variable summary {
-  report_clock_skew -include_internal_latency -digits 3
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_design_area
-}
-puts $summary
-set handle [open $reports/cts_summary.rpt w]
-puts $handle $summary
-close $handle
+write_stage_reports cts
 
 write_db $::env(TOP_RESULTS)/cts.odb

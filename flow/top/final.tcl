@@ -21,18 +21,4 @@ stage_parasitics extracted
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 stage_parasitics extracted
-set reports $::env(TOP_REPORTS)
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-with_output_to_variable summary {
-  report_clock_skew -include_internal_latency -digits 3
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_design_area
-}
-puts $summary
-set handle [open $reports/final_summary.rpt w]
-puts $handle $summary
-close $handle
+write_stage_reports final

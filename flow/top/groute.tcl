@@ -82,19 +82,7 @@ check_placement -verbose
 
 # Report at global route
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/groute_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/groute_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
-with_output_to_variable summary {
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_design_area
-}
-puts $summary
-set handle [open $reports/groute_summary.rpt w]
-puts $handle $summary
-close $handle
+write_stage_reports groute 0
 
 # Stop here unless timing is nearly met in the functional view
 # Paths from test_mode and scan_en are timed in the flow for hold repair alone, so

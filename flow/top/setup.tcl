@@ -63,3 +63,24 @@ proc stage_parasitics {parasitics} {
     estimate_parasitics -$parasitics
   }
 }
+
+# Write a stage's setup, hold and electrical reports and its summary
+proc write_stage_reports {stage {skew 1}} {
+  set reports $::env(TOP_REPORTS)
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  with_output_to_variable summary {
+    if {$skew} {
+      report_clock_skew -include_internal_latency -digits 3
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_design_area
+  }
+  puts $summary
+  set handle [open $reports/${stage}_summary.rpt w]
+  puts $handle $summary
+  close $handle
+}
