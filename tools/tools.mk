@@ -12,11 +12,12 @@ SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
 PNR = laypnr -threads $(TOOL_THREADS) -exit
 
 # Equivalence: reference by gatesyn, proof by eqcheck, in EQ_DIR
+# EQ_BLACKBOX names the modules that both sides keep as boxes, compared at their pins.
 # eqcheck refuses inputs in its own folder and paths through links, so the job runs in the
 # real folder with its inputs one level down.
 define equivalence
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
+	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) $(addprefix --blackbox ,$(EQ_BLACKBOX)) \
 	  $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) --threads $(TOOL_THREADS) \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL)
 	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(EQ_REMOVE_PORTS)
