@@ -12,7 +12,8 @@ SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
 PNR = laypnr -threads $(TOOL_THREADS) -exit
 
 # Equivalence: reference by gatesyn, proof by eqcheck, in EQ_DIR
-# EQ_BLACKBOX names the modules that both sides keep as boxes, compared at their pins.
+# EQ_BLACKBOX names the modules that both sides keep as boxes, compared at their pins, and
+# EQ_CLONED_GATES lets registers take copies of their clock gates.
 # eqcheck refuses inputs in its own folder and paths through links, so the job runs in the
 # real folder with its inputs one level down.
 define equivalence
@@ -37,6 +38,7 @@ define equivalence
 	  echo "reset: {$(EQ_RESETS)}"; \
 	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
 	  echo "hints: ['in/stages']"; \
+	  $(if $(EQ_CLONED_GATES),echo "cloned_gates: allow";) \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
