@@ -274,6 +274,22 @@ layer-equiv: EQ_WALL_S = 1800
 layer-equiv: $(LAYER_DIR)/4_place.v
 	$(equivalence)
 
+# Equivalence of the routed netlist with the RTL, the same proof on the final stage
+layer-final-equiv: EQ_DIR = $(LAYER_DIR)/equiv-final
+layer-final-equiv: EQ_TOP = dcb_layer
+layer-final-equiv: EQ_RTL = $(LAYER_RTL)
+layer-final-equiv: EQ_NETLIST = $(LAYER_DIR)/9_final.v
+layer-final-equiv: EQ_STAGES = $(SYNTH_DIR)/dcb_layer/stages
+layer-final-equiv: EQ_REMOVE_PORTS = scan_out
+layer-final-equiv: EQ_CLOCKS = clk ring_clk
+layer-final-equiv: EQ_CONSTANTS = scan_en: 0
+layer-final-equiv: EQ_RESETS = rst_n: 0, ring_rst_n: 0
+layer-final-equiv: EQ_RESET_CYCLES = 4
+layer-final-equiv: EQ_GOLDEN_X = dont_care
+layer-final-equiv: EQ_WALL_S = 1800
+layer-final-equiv: $(LAYER_DIR)/9_final.v
+	$(equivalence)
+
 -include flow/top/top.mk
 
 include tests/tests.mk

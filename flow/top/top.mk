@@ -29,7 +29,7 @@ TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TO
 TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
 
 .PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-eco top-final top-gds \
-	top-routed-picture top-views top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
+	top-routed-picture top-views top-final-equiv top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
 FORCE:
 
 top-floorplan: $(TOP_RESULTS)/floorplan.def
@@ -226,6 +226,34 @@ $(TOP_VIEW_DIR)/$(TOP_DESIGN)_%.lib: flow/top/views.tcl $(TOP_RESULTS)/final.odb
 $(TOP_REPORTS)/flat_gds.png: $(TOP_RESULTS)/$(TOP_DESIGN).gds flow/top/gds_picture.py
 	$(PYTHON_EXE) flow/top/gds_picture.py --gds $< --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --width 1200 --out $@
+
+# Equivalence of the routed top with its RTL, each partition a box compared at its pins
+# The clock tree stage copies clock gates beside their register groups, so the proof
+# lets registers take copies of their gates.
+$(TOP_RESULTS)/final_logic.v: $(TOP_RESULTS)/final.odb
+	FLOW_DIR=flow/top STAGE_IN=$< NETLIST_OUT=$@ $(PNR) flow/layer/write_netlist.tcl \
+	  > $(TOP_DIR)/logs/write_final_logic.log 2>&1 || { tail -20 $(TOP_DIR)/logs/write_final_logic.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/write_final_logic.log
+
+$(TOP_RESULTS)/final_equiv.v: $(TOP_RESULTS)/final_logic.v flow/top/equiv_netlist.py
+	python3 flow/top/equiv_netlist.py --netlist $< --instance u_layer0 --output $@
+
+top-final-equiv: EQ_DIR = $(TOP_DIR)/equiv-final
+top-final-equiv: EQ_TOP = $(TOP_DESIGN)
+top-final-equiv: EQ_RTL = $(TOP_RTL)
+top-final-equiv: EQ_BLACKBOX = $(PARTITION)
+top-final-equiv: EQ_NETLIST = $(TOP_RESULTS)/final_equiv.v
+top-final-equiv: EQ_STAGES = build/synth/$(TOP_DESIGN)/stages
+top-final-equiv: EQ_REMOVE_PORTS = scan_out
+top-final-equiv: EQ_CLOCKS = clk ring_clk
+top-final-equiv: EQ_CONSTANTS = scan_en: 0
+top-final-equiv: EQ_RESETS = rst_n: 0, ring_rst_n: 0
+top-final-equiv: EQ_RESET_CYCLES = 4
+top-final-equiv: EQ_GOLDEN_X = dont_care
+top-final-equiv: EQ_CLONED_GATES = 1
+top-final-equiv: EQ_WALL_S = 1800
+top-final-equiv: $(TOP_RESULTS)/final_equiv.v
+	$(equivalence)
 
 # Full sign-off of the routed top, after the partition's own run
 top-signoff: $(TOP_RESULTS)/$(TOP_DESIGN).gds $(TOP_RESULTS)/final.def
