@@ -37,6 +37,7 @@ Run   Subject                                              Result
 009   Skew between partitions, scan shift of both levels   64 ps slow, chains shift through
 010   Surviving mutants of the partition                   29 of 30 all, 17 of 20 control
 012   Stricter antenna check of the flat GDS               0 items
+013   Equivalence of the routed netlists with the RTL      partition equivalent, top no answer
 ===== ==================================================== ======================================
 
 Pictures
