@@ -101,7 +101,7 @@ floorplan-selftest:
 
 # Every step, with a count of passes and failures at the end
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff layer-check layer-floorplan-check \
-	floorplan-selftest checks-selftest synth-top early-signoff checks-scan-layer checks-scan-faults checks-scan-paths-layer
+	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer
 
 ci:
 	@passed=0; failed=0; missed=""; \
