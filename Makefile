@@ -82,7 +82,7 @@ layer-def: $(LAYER_DIR)/4_place.def
 layer-picture: $(LAYER_DIR)/reports/place.png
 
 $(LAYER_DIR)/stamps/floorplan.sha: flow/layer/floorplan.py flow/layer/floorplan.tcl $(LAYER_COMMON) \
-		$(LAYER_NETLIST) $(SRAM_LEF) FORCE
+		$(LAYER_NETLIST) $(SRAM_LEF) $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef FORCE
 	$(stamp)
 
 $(LAYER_DIR)/stamps/scan.sha: flow/layer/scan_swap.tcl $(LAYER_COMMON) $(LAYER_DIR)/1_floorplan.odb FORCE
@@ -112,6 +112,7 @@ endef
 $(LAYER_DIR)/1_floorplan.odb: $(LAYER_DIR)/stamps/floorplan.sha
 	@mkdir -p $(LAYER_DIR)/floorplan
 	python3 flow/layer/floorplan.py --netlist $(LAYER_NETLIST) --sram-lef $(SRAM_LEF) \
+	  --cell-lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  --tcl $(LAYER_DIR)/floorplan/floorplan.tcl --json $(LAYER_DIR)/floorplan/floorplan.json
 	$(call layer_stage,floorplan,,$@,LAYER_FLOORPLAN_TCL=$(LAYER_DIR)/floorplan/floorplan.tcl)
 	@grep "^floorplan:" $(LAYER_DIR)/logs/floorplan.log | tail -2

@@ -8,7 +8,8 @@ import sys
 
 # Floorplan and scan targets
 START_UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 4.0
+UTILIZATION_TOLERANCE_PCT = 1.0
+MAX_CHANNEL_UM = 40.0
 PARTITION_SIGNAL_TOP = "Metal5"
 PARTITION_GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 PARTITION_SUPPLY_PIN_LAYER = "TopMetal1"
@@ -446,8 +447,7 @@ def check_utilization(level, design, macros, sites, report, stage):
         report.result("utilization", False, "the design has no rows")
         return
     if level == "partition":
-        # Count the SRAMs in and divide by the core: 0.35 mm2 of cells and 1.06 mm2 of
-        # SRAM in 1340 x 2010 um make the 52 % start.
+        # Count the SRAMs in and divide by the core, as the outline's derivation does
         boxes = []
         for row in design["rows"]:
             width, height = sites[row["site"]]
@@ -658,11 +658,17 @@ def check_macros(level, design, macros, report):
         for name, component in blocks.items():
             if component["orient"] != "N":
                 problems.append(f"{name} is placed {component['orient']}, not R0")
+        boxes = [placed_box(blocks[n], macros[blocks[n]["master"]], units) for n in order]
+        for (west, west_box), (east, east_box) in zip(zip(order, boxes), zip(order[1:], boxes[1:])):
+            if east_box[0] - west_box[2] > MAX_CHANNEL_UM + 1e-6:
+                problems.append(f"the channel between {west} and {east} is {east_box[0] - west_box[2]:.2f} um wide, "
+                                f"over {MAX_CHANNEL_UM:.0f} um")
         heights = {c["y"] for c in blocks.values() if c["master"] == PARTITION_MACRO}
         if len(heights) != 1:
             problems.append("the partitions do not stand at one height, so their pins do not line up")
         report.result("macro orientation", not problems,
-                      f"{len(found)} partitions in a row west to east, all R0", problems)
+                      f"{len(found)} partitions in a row west to east, all R0, channels at most "
+                      f"{MAX_CHANNEL_UM:.0f} um", problems)
         return
     srams = {n: c for n, c in blocks.items()}
     if len(srams) != 4:

@@ -51,6 +51,16 @@ BREAKS = {
         ('( u_writer.f2 Q ) ( u_lockup1 D )',
          '( u_writer.f2 Q ) ( u_lockup1 D ) ( u_ring_node.f0 SCD )'),
     ], 'scan'),
+    'partition_utilization_low': ('partition', 'def', [
+        ('    - u_logic_1 test_cluster + PLACED ( 420000 1400000 ) N ;\n',
+         ''),
+        ('COMPONENTS 11 ;', 'COMPONENTS 10 ;'),
+    ], 'utilization'),
+    'top_channel_wide': ('top', 'def', [
+        ('u_layer3 dcb_layer + FIXED ( 830400', 'u_layer3 dcb_layer + FIXED ( 830880'),
+        ('RECT ( 830400 52920 ) ( 1030560 355320 )', 'RECT ( 830880 52920 ) ( 1031040 355320 )'),
+        ('RECT ( 826400 48920 ) ( 1034560 359320 )', 'RECT ( 826880 48920 ) ( 1035040 359320 )'),
+    ], 'macro orientation'),
     'partition_grid_layer': ('partition', 'def', [
         ('NEW TopMetal1 2200 + SHAPE STRIPE ( 650000',
          'NEW Metal3 2200 + SHAPE STRIPE ( 650000'),
@@ -104,22 +114,22 @@ BREAKS = {
          '+ FIXED ( 1000 60000 ) N'),
     ], 'supply'),
     'top_keepout_blockage': ('top', 'def', [
-        ('    - PLACEMENT RECT ( 346880 48920 ) ( 555040 359320 ) ;\n',
+        ('    - PLACEMENT RECT ( 346400 48920 ) ( 554560 359320 ) ;\n',
          ''),
     ], 'keep-outs'),
     'top_partition_blockage': ('top', 'def', [
-        ('    - LAYER TopMetal1 RECT ( 591360 52920 ) ( 791520 355320 ) ;\n',
+        ('    - LAYER TopMetal1 RECT ( 590400 52920 ) ( 790560 355320 ) ;\n',
          ''),
     ], 'routing layers'),
     'top_partition_mirrored': ('top', 'def', [
-        ('u_layer1 dcb_layer + FIXED ( 350880 52920 ) N',
-         'u_layer1 dcb_layer + FIXED ( 350880 52920 ) FN'),
+        ('u_layer1 dcb_layer + FIXED ( 350400 52920 ) N',
+         'u_layer1 dcb_layer + FIXED ( 350400 52920 ) FN'),
     ], 'macro orientation'),
     'top_partition_order': ('top', 'def', [
-        ('u_layer1 dcb_layer + FIXED ( 350880',
-         'u_layer1 dcb_layer + FIXED ( 591360'),
-        ('u_layer2 dcb_layer + FIXED ( 591360',
-         'u_layer2 dcb_layer + FIXED ( 350880'),
+        ('u_layer1 dcb_layer + FIXED ( 350400',
+         'u_layer1 dcb_layer + FIXED ( 590400'),
+        ('u_layer2 dcb_layer + FIXED ( 590400',
+         'u_layer2 dcb_layer + FIXED ( 350400'),
     ], 'macro orientation'),
     'top_pin_partner': ('top', 'def', [
         ('+ PLACED ( 600 203070 ) N',

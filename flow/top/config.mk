@@ -4,6 +4,7 @@
 export TOP_WEST_MIN_UM = 200
 export TOP_EAST_MIN_UM = 100
 export TOP_REGION_DENSITY = 0.60
+# The channel is rounded down to whole sites, so it stays within its 40 um limit
 export TOP_CHANNEL_UM = 40
 export TOP_SOUTH_UM = 40
 export TOP_MARGIN_UM = 8

@@ -312,7 +312,7 @@ def main():
     core_x0 = snap_up(args.margin_um, site_width)
     core_y0 = snap_up(args.margin_um, row_height)
     partition_y = core_y0 + snap_up(args.south_um, row_height)
-    channel = snap_up(args.channel_um, site_width)
+    channel = snap_down(args.channel_um, site_width)
     partition_x = [core_x0 + snap_up(west_um, site_width)]
     for _ in instances[1:]:
         partition_x.append(snap_up(partition_x[-1] + width + channel, site_width))

@@ -95,7 +95,7 @@ END dcb_layer
 MACRO test_cluster
   CLASS CORE ;
   ORIGIN 0 0 ;
-  SIZE 480.0 BY 378.0 ;
+  SIZE 409.7 BY 378.0 ;
   SITE CoreSite ;
 END test_cluster
 

@@ -6,13 +6,13 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1101600 366660 ) ;
 ROW ROW_south CoreSite 9600 11340 N DO 2255 BY 1 STEP 480 0 ;
 ROW ROW_west CoreSite 9600 200340 N DO 201 BY 1 STEP 480 0 ;
-ROW ROW_channel0 CoreSite 314880 200340 N DO 66 BY 1 STEP 480 0 ;
+ROW ROW_channel0 CoreSite 314880 200340 N DO 65 BY 1 STEP 480 0 ;
 ROW ROW_east CoreSite 1036320 200340 N DO 116 BY 1 STEP 480 0 ;
 COMPONENTS 6 ;
     - u_layer0 dcb_layer + FIXED ( 110400 52920 ) N ;
-    - u_layer1 dcb_layer + FIXED ( 350880 52920 ) N ;
-    - u_layer2 dcb_layer + FIXED ( 591360 52920 ) N ;
-    - u_layer3 dcb_layer + FIXED ( 831840 52920 ) N ;
+    - u_layer1 dcb_layer + FIXED ( 350400 52920 ) N ;
+    - u_layer2 dcb_layer + FIXED ( 590400 52920 ) N ;
+    - u_layer3 dcb_layer + FIXED ( 830400 52920 ) N ;
     - u_west_node.r0 sg13g2_sdfrbpq_1 + PLACED ( 20160 200340 ) N ;
     - u_resolve.r1 sg13g2_sdfrbpq_1 + PLACED ( 1040160 200340 ) N ;
 END COMPONENTS
@@ -80,13 +80,13 @@ PINS 14 ;
 END PINS
 BLOCKAGES 8 ;
     - LAYER TopMetal1 RECT ( 110400 52920 ) ( 310560 355320 ) ;
-    - LAYER TopMetal1 RECT ( 350880 52920 ) ( 551040 355320 ) ;
-    - LAYER TopMetal1 RECT ( 591360 52920 ) ( 791520 355320 ) ;
-    - LAYER TopMetal1 RECT ( 831840 52920 ) ( 1032000 355320 ) ;
+    - LAYER TopMetal1 RECT ( 350400 52920 ) ( 550560 355320 ) ;
+    - LAYER TopMetal1 RECT ( 590400 52920 ) ( 790560 355320 ) ;
+    - LAYER TopMetal1 RECT ( 830400 52920 ) ( 1030560 355320 ) ;
     - PLACEMENT RECT ( 106400 48920 ) ( 314560 359320 ) ;
-    - PLACEMENT RECT ( 346880 48920 ) ( 555040 359320 ) ;
-    - PLACEMENT RECT ( 587360 48920 ) ( 795520 359320 ) ;
-    - PLACEMENT RECT ( 827840 48920 ) ( 1036000 359320 ) ;
+    - PLACEMENT RECT ( 346400 48920 ) ( 554560 359320 ) ;
+    - PLACEMENT RECT ( 586400 48920 ) ( 794560 359320 ) ;
+    - PLACEMENT RECT ( 826400 48920 ) ( 1034560 359320 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
