@@ -4,7 +4,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all ci synth synth-layer synth-top layer-floorplan layer-scan layer-pdn layer-lef \
 	layer-views layer-place layer-def layer-picture layer-equiv layer-check layer-floorplan-check \
-	layer-stitch layer-cts layer-groute layer-route layer-final layer-gds layer-final-report \
+	layer-chain-check layer-final-chain-check layer-stitch layer-cts layer-groute layer-route layer-final layer-gds layer-final-report \
 	layer-routed-picture layer-final-netlist layer-signoff signoff-early FORCE
 FORCE:
 
@@ -67,10 +67,15 @@ LAYER_NETLIST ?= $(SYNTH_DIR)/dcb_layer/netlist.v
 include flow/layer/config.mk
 
 export FLOW_DIR := flow/layer
+export COMMON_FLOW_DIR := flow/common
+
+# Scan chains of each clock, from the package
+scan_count = $(shell sed -n 's/^ *localparam int $(1) = \([0-9]*\);.*/\1/p' rtl/dcb_pkg.sv)
+export SCAN_DOMAINS := ring_clk $(call scan_count,SCAN_RING_CHAINS) clk $(call scan_count,SCAN_CORE_CHAINS)
 export LAYER_SDC := constraints/dcb_layer_func.sdc
 export LAYER_NETLIST
 LAYER_SDC_FILES := constraints/dcb_layer_func.sdc constraints/dcb_layer_ports.sdc
-LAYER_COMMON := flow/layer/setup.tcl $(LAYER_SDC_FILES)
+LAYER_COMMON := flow/common/setup.tcl flow/layer/setup.tcl $(LAYER_SDC_FILES)
 
 layer-floorplan: $(LAYER_DIR)/1_floorplan.odb
 layer-scan: $(LAYER_DIR)/2_scan.odb
@@ -172,7 +177,8 @@ layer-final-report: $(LAYER_DIR)/reports/final.rpt
 layer-final-netlist: $(LAYER_DIR)/9_final.v
 layer-routed-picture: $(LAYER_DIR)/reports/routed.png
 
-$(LAYER_DIR)/stamps/stitch.sha: flow/layer/scan_stitch.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
+$(LAYER_DIR)/stamps/stitch.sha: STAMP_SETTINGS = chains $(SCAN_DOMAINS)
+$(LAYER_DIR)/stamps/stitch.sha: flow/layer/scan_stitch.tcl flow/common/scan.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
 	$(stamp)
 
 $(LAYER_DIR)/stamps/cts.sha: STAMP_SETTINGS = skew $(LAYER_CTS_SKEW) hold $(LAYER_HOLD_MARGIN)
@@ -190,7 +196,7 @@ $(LAYER_DIR)/stamps/route.sha: flow/layer/route.tcl $(LAYER_COMMON) $(LAYER_DIR)
 $(LAYER_DIR)/stamps/final.sha: flow/layer/final.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/gds.sha: flow/layer/gds.py $(LAYER_DIR)/9_final.def $(KIT_GDS) $(KIT_LEFS) FORCE
+$(LAYER_DIR)/stamps/gds.sha: flow/common/gds.py $(LAYER_DIR)/9_final.def $(KIT_GDS) $(KIT_LEFS) FORCE
 	$(stamp)
 
 $(LAYER_DIR)/stamps/final_report.sha: flow/layer/final_report.tcl $(LAYER_COMMON) $(LAYER_DIR)/9_final.odb FORCE
@@ -223,7 +229,7 @@ $(LAYER_DIR)/9_final.odb: $(LAYER_DIR)/stamps/final.sha
 $(LAYER_DIR)/9_final.def: $(LAYER_DIR)/9_final.odb ;
 
 $(LAYER_DIR)/9_final.gds: $(LAYER_DIR)/stamps/gds.sha
-	python3 flow/layer/gds.py --def $(LAYER_DIR)/9_final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	python3 flow/common/gds.py --def $(LAYER_DIR)/9_final.def $(addprefix --lef ,$(KIT_LEFS)) \
 	  $(addprefix --gds ,$(KIT_GDS)) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  --top dcb_layer --out $@
 
@@ -252,7 +258,22 @@ layer-floorplan-check: $(LAYER_DIR)/4_place.def $(LAYER_DIR)/1_floorplan.def
 	python3 tests/check_floorplan.py --level partition --def $(LAYER_DIR)/4_place.def \
 	  --floorplan-def $(LAYER_DIR)/1_floorplan.def \
 	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	  --lef $(SRAM_LEF) --settings $(LAYER_DIR)/floorplan/floorplan.json --settings flow/layer/place.tcl
+	  --lef $(SRAM_LEF) --settings $(LAYER_DIR)/floorplan/floorplan.json --settings flow/layer/place.tcl \
+	  --scan-domains "$(SCAN_DOMAINS)"
+
+# Hold the stitched and the routed partition to the scan targets
+$(LAYER_DIR)/5_stitch.def: $(LAYER_DIR)/5_stitch.odb
+	$(call layer_stage,write_def,$<,,DEF_OUT=$@,write_stitch_def)
+
+layer-chain-check layer-final-chain-check: LAYER_CHECK_DEF = $(LAYER_DIR)/$(if $(filter layer-chain-check,$@),5_stitch,9_final).def
+layer-chain-check: $(LAYER_DIR)/5_stitch.def
+layer-final-chain-check: $(LAYER_DIR)/9_final.def
+layer-chain-check layer-final-chain-check: $(LAYER_DIR)/1_floorplan.def
+	python3 tests/check_floorplan.py --level partition --def $(LAYER_CHECK_DEF) \
+	  --floorplan-def $(LAYER_DIR)/1_floorplan.def \
+	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --lef $(SRAM_LEF) --settings $(LAYER_DIR)/floorplan/floorplan.json --settings flow/layer/place.tcl \
+	  --scan-domains "$(SCAN_DOMAINS)"
 
 # Equivalence of the placed netlist with the RTL, scan held off
 $(LAYER_DIR)/4_place.v: $(LAYER_DIR)/4_place.odb

@@ -25,11 +25,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source [file join [file dirname [info script]] dcb_layer_ports.sdc]
 
 # Scan ports
-# Chain 1's lockup latch opens on the low phase of clk, so its path to scan_out[1]
-# starts half a period late. The next partition takes scan_in[1] only at a scan
-# flop's SCD pin, which scan_en = 0 deselects in this mode, so the path carries no
-# functional data. It loses its setup check and keeps its hold check.
-set_false_path -setup -to [get_ports {scan_out[1]}]
+# The lockup latch of each clk chain opens on the low phase of clk, so its path to
+# scan_out starts half a period late. The next partition takes that chain's scan_in
+# only at a scan flop's SCD pin, which scan_en = 0 deselects in this mode, so the
+# path carries no functional data. It loses its setup check and keeps its hold check.
+set_false_path -setup -to $core_scan_out
 
 # Clock domain crossings
 # clk and ring_clk are asynchronous. Every crossing goes through dcb_sync or is

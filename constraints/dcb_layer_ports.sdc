@@ -19,10 +19,16 @@ if {![info exists ::env(LAYER_CORNER)]} {
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Scan chains 0 and 1 shift on ring_clk, chains 2 to 9 on clk
+set ring_scan_in [get_ports {scan_in[0] scan_in[1]}]
+set ring_scan_out [get_ports {scan_out[0] scan_out[1]}]
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+
 # Core clock interfaces
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {chain_in_* vid_in_tdata* vid_in_tvalid* vid_in_tuser* vid_in_tlast* vid_out_tready* setup_in_* rst_n scan_in[1]}]
-set core_outputs [get_ports {chain_out_* vid_out_tdata* vid_out_tvalid* vid_out_tuser* vid_out_tlast* vid_in_tready* setup_out_* scan_out[1]}]
+set core_inputs [concat [get_ports {chain_in_* vid_in_tdata* vid_in_tvalid* vid_in_tuser* vid_in_tlast* vid_out_tready* setup_in_* rst_n}] $core_scan_in]
+set core_outputs [concat [get_ports {chain_out_* vid_out_tdata* vid_out_tvalid* vid_out_tuser* vid_out_tlast* vid_in_tready* setup_out_*}] $core_scan_out]
 set_input_delay {*}$core_clock -max $outside_max $core_inputs
 set_input_delay {*}$core_clock -min $outside_min $core_inputs
 set_output_delay {*}$core_clock -max $outside_max $core_outputs
@@ -30,8 +36,8 @@ set_output_delay {*}$core_clock -min [expr {-$outside_min}] $core_outputs
 
 # Register ring interfaces
 set ring_clock [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[0]}]
-set ring_outputs [get_ports {ring_out_* scan_out[0]}]
+set ring_inputs [concat [get_ports {ring_in_* ring_rst_n}] $ring_scan_in]
+set ring_outputs [concat [get_ports {ring_out_*}] $ring_scan_out]
 set_input_delay {*}$ring_clock -max $outside_max $ring_inputs
 set_input_delay {*}$ring_clock -min $outside_min $ring_inputs
 set_output_delay {*}$ring_clock -max $outside_max $ring_outputs

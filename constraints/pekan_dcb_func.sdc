@@ -25,12 +25,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source [file join [file dirname [info script]] pekan_dcb_ports.sdc]
 
 # Scan ports
-# Chain 1 shifts at 25 MHz only. Its 16 ns port budgets would be timed against the
-# 10 ns core clock here, so the path from scan_in[1] to the first clk flop's scan
-# input loses its setup check and keeps its hold check.
-set_false_path -setup -from [get_ports {scan_in[1]}]
-# The path from chain 1's lockup latch to scan_out[1] likewise keeps only its hold check.
-set_false_path -setup -to [get_ports {scan_out[1]}]
+# The clk chains shift at 25 MHz only. Their 16 ns port budgets would be timed
+# against the 10 ns core clock here, so the paths from their scan inputs to the
+# first clk flop's scan input lose their setup check and keep their hold check.
+set_false_path -setup -from $core_scan_in
+# The paths from their lockup latches to scan_out likewise keep only their hold check.
+set_false_path -setup -to $core_scan_out
 
 # Clock domain crossings
 # clk and ring_clk are asynchronous. Every crossing goes through dcb_sync or is

@@ -6,7 +6,10 @@ package dcb_pkg;
   localparam int SUBSAMPLES = 3;
   localparam int SUB_W = 46;
   localparam int CHAIN_W = SUB_W * SUBSAMPLES;
-  localparam int SCAN_CHAINS = 2;
+  // scan chains, the ring_clk ones first
+  localparam int SCAN_RING_CHAINS = 2;
+  localparam int SCAN_CORE_CHAINS = 8;
+  localparam int SCAN_CHAINS = SCAN_RING_CHAINS + SCAN_CORE_CHAINS;
 
   // subsample slice fields
   localparam int Y_LSB = 0;

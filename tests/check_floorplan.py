@@ -20,8 +20,8 @@ FEED_LENGTH_UM = 20.0
 PARTITION_MACRO = "dcb_layer"
 PARTITIONS = ["u_layer0", "u_layer1", "u_layer2", "u_layer3"]
 SOUTH_PORTS = {"clk", "rst_n", "ring_clk", "ring_rst_n", "scan_en", "test_mode"}
-SCAN_CLOCKS = {0: "ring_clk"}
-OTHER_SCAN_CLOCK = "clk"
+MAX_CHAIN_FLOPS = 2000
+CHAIN_BALANCE = 0.10
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Settings that the check reads from the flow, by level
@@ -723,7 +723,37 @@ def trace_clock(design, macros, drivers, net, seen=None):
             raise ParseError(f"clock input of {instance} is not connected")
 
 
-def check_scan(level, design, macros, report):
+def read_block_chains(path):
+    """Flops of each chain inside the partition, from its chain order file."""
+    lengths = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].isdigit():
+                raise ParseError(f"{path}:{number}: unread chain line")
+            if not fields[2].startswith("scan_lockup"):
+                lengths[int(fields[0])] = lengths.get(int(fields[0]), 0) + 1
+    if not lengths:
+        raise ParseError(f"{path} lists no chain")
+    return lengths
+
+
+def chain_length_problems(lengths):
+    """Chains over the length limit, or out of balance with the others of their clock."""
+    problems = []
+    for clock in sorted({clock for clock, _ in lengths.values()}):
+        counts = [length for chain_clock, length in lengths.values() if chain_clock == clock]
+        if max(counts) > MAX_CHAIN_FLOPS:
+            problems.append(f"a {clock} chain holds {max(counts)} flops, over {MAX_CHAIN_FLOPS}")
+        if max(counts) - min(counts) > CHAIN_BALANCE * max(counts):
+            problems.append(f"the {clock} chains hold {min(counts)} to {max(counts)} flops, "
+                            f"more than {100 * CHAIN_BALANCE:.0f} % apart")
+    return problems
+
+
+def check_scan(level, design, macros, report, scan_clocks, block_chains):
     components = design["components"]
     flops = {n: c for n, c in components.items() if re.match(r"sg13g2_s?df", c["master"])}
     plain = sorted(n for n, c in flops.items() if not c["master"].startswith("sg13g2_sdf"))
@@ -783,10 +813,14 @@ def check_scan(level, design, macros, report):
     problems = [f"{n} ({flops[n]['master']}) is no scan flop" for n in plain]
     on_chain = {}
     chains = sorted((bus_index(p), p) for p in design["pins"] if p.split("[", 1)[0] == "scan_in")
+    if len(chains) != len(scan_clocks):
+        problems.append(f"{len(chains)} scan inputs, but the scan domains give {len(scan_clocks)} chains")
+    lengths = {}
     for index, port in chains:
-        clock = SCAN_CLOCKS.get(index, OTHER_SCAN_CLOCK)
+        clock = scan_clocks[index] if index < len(scan_clocks) else None
         net = next((n for n, d in drivers.items() if d == ("PIN", port)), None)
         length = 0
+        inside = 0
         ended = False
         visited = set()
         while net is not None and net not in visited:
@@ -808,6 +842,9 @@ def check_scan(level, design, macros, report):
                     elif macros[master]["class"] == "BLOCK" and pin.startswith("scan_in"):
                         out_pin = "scan_out" + pin[len("scan_in"):]
                         candidates.append(("block", instance, output_nets.get(instance, {}).get(out_pin)))
+                        if block_chains is None:
+                            raise ParseError(f"chain {index} runs through {instance}, whose chains are not given")
+                        inside += block_chains.get(bus_index(pin), 0)
                     elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and pin == "A":
                         following = list(output_nets.get(instance, {}).values())
                         if len(following) == 1:
@@ -836,11 +873,15 @@ def check_scan(level, design, macros, report):
                     problems.append(f"chain {index} holds {name}, clocked by {flop_clock}, not {clock}")
         if not ended and not any(p.startswith(f"chain {index} ") for p in problems):
             problems.append(f"chain {index} does not reach scan_out[{index}]")
-        print(f"check_floorplan: chain {index} ({clock}) holds {length} flops of this level")
+        lengths[index] = (clock, length + inside)
+        print(f"check_floorplan: chain {index} ({clock}) holds {length} flops of this level, "
+              f"{length + inside} in all")
     missing = sorted(n for n in flops if n not in on_chain and n not in plain)
     problems.extend(f"{n} is on no chain" for n in missing)
+    problems.extend(chain_length_problems(lengths))
     report.result("scan", not problems, f"{len(chains)} chains hold {len(on_chain)} of {len(flops)} flops, "
-                  "one clock each", problems)
+                  f"one clock each, at most {max([l for _, l in lengths.values()] or [0])} flops a chain, "
+                  f"balanced within {100 * CHAIN_BALANCE:.0f} % in each clock", problems)
 
 
 def check_layers(level, design, settings, report):
@@ -953,6 +994,8 @@ def main():
     parser.add_argument("--floorplan-def", help="design at the floorplan, for the start utilization")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--scan-domains", required=True, help="clock and chain count pairs, in chain order")
+    parser.add_argument("--block-chains", help="the partition's chain order, for the chains that cross it")
     args = parser.parse_args()
     report = Report()
     try:
@@ -973,7 +1016,12 @@ def main():
         check_keepouts(args.level, design, macros, sites, settings, report)
         check_pins(args.level, design, macros, report)
         check_macros(args.level, design, macros, report)
-        check_scan(args.level, design, macros, report)
+        words = args.scan_domains.split()
+        if len(words) % 2 or not all(w.isdigit() for w in words[1::2]):
+            raise ParseError(f"unread scan domains '{args.scan_domains}'")
+        scan_clocks = [clock for clock, count in zip(words[::2], words[1::2]) for _ in range(int(count))]
+        block_chains = read_block_chains(args.block_chains) if args.block_chains else None
+        check_scan(args.level, design, macros, report, scan_clocks, block_chains)
         check_layers(args.level, design, settings, report)
         if args.level == "top":
             check_supply(design, macros, settings, report)

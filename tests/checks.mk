@@ -63,7 +63,7 @@ checks-scan-top:
 	  --chains $(CHECK_TOP_CHAINS) --partition dcb_layer $(CHECK_LAYER_CHAINS) --work $(SCAN_DIR)/pekan_dcb
 
 # Scan ports reach only scan inputs, and every scan enable is scan_en
-# This backs the functional mode's setup false paths on chain 1's scan ports, which
+# This backs the functional mode's setup false paths on the clk chains' scan ports, which
 # hold only while scan_en = 0 deselects every scan input.
 SCAN_PATHS = python3 tests/scan/scan_paths.py
 

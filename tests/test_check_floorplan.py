@@ -19,11 +19,13 @@ LEVELS = {
         "def": CASES / "partition.def",
         "lefs": KIT_LEFS + [SRAM_LEF, CASES / "blocks.lef"],
         "settings": [CASES / "partition_settings.json", CASES / "partition_place.tcl"],
+        "chains": None,
     },
     "top": {
         "def": CASES / "top.def",
         "lefs": KIT_LEFS + [CASES / "blocks.lef"],
         "settings": [ROOT / "flow" / "top" / "config.mk", ROOT / "flow" / "top" / "place.tcl"],
+        "chains": CASES / "partition_chains.txt",
     },
 }
 
@@ -160,13 +162,16 @@ BREAKS = {
 }
 
 
-def run(level, design=None, settings=None):
+def run(level, design=None, settings=None, chains=None):
     case = LEVELS[level]
     command = [sys.executable, str(CHECK), "--level", level, "--def", str(design or case["def"])]
     for lef in case["lefs"]:
         command += ["--lef", str(lef)]
     for path in settings or case["settings"]:
         command += ["--settings", str(path)]
+    command += ["--scan-domains", "ring_clk 1 clk 1"]
+    if case["chains"]:
+        command += ["--block-chains", str(chains or case["chains"])]
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout)
     return result
@@ -183,7 +188,7 @@ def test_good_design_passes(level):
 def test_break_fails(name, tmp_path):
     level, target, replacements, rule = BREAKS[name]
     case = LEVELS[level]
-    source = case["def"] if target == "def" else case["settings"][target]
+    source = {"def": case["def"], "chains": case["chains"]}.get(target) or case["settings"][target]
     text = source.read_text()
     for old, new in replacements:
         assert text.count(old) == 1, f"{name}: the text to break is not found once in {source.name}"
@@ -192,12 +197,24 @@ def test_break_fails(name, tmp_path):
     broken.write_text(text)
     if target == "def":
         result = run(level, design=broken)
+    elif target == "chains":
+        result = run(level, chains=broken)
     else:
         settings = list(case["settings"])
         settings[target] = broken
         result = run(level, settings=settings)
     assert result.returncode == 1
     assert f"FAIL {rule}:" in result.stdout
+
+
+def test_chain_balance():
+    sys.path.insert(0, str(CHECK.parent))
+    import check_floorplan
+    assert not check_floorplan.chain_length_problems({0: ("clk", 1900), 1: ("clk", 1800), 2: ("ring_clk", 10)})
+    problems = check_floorplan.chain_length_problems({0: ("clk", 1900), 1: ("clk", 1500), 2: ("ring_clk", 10)})
+    assert problems == ["the clk chains hold 1500 to 1900 flops, more than 10 % apart"]
+    problems = check_floorplan.chain_length_problems({0: ("clk", 2001), 1: ("clk", 2000)})
+    assert problems == ["a clk chain holds 2001 flops, over 2000"]
 
 
 def test_unreadable_design_fails(tmp_path):

@@ -21,15 +21,16 @@ export TOP_REPORTS = $(TOP_DIR)/reports
 export TOP_PLACES = $(TOP_DIR)/floorplan/places.tcl
 export TOP_NETLIST TOP_SDC PARTITION_LEF PARTITION_SLOW_LIB PARTITION_TYP_LIB PARTITION_FAST_LIB TOP_THREADS
 
+TOP_SETUP := flow/common/setup.tcl flow/top/setup.tcl $(PNR_HOOKS)
 TOP_KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))pekan_dcb_ports.sdc)
-TOP_FLOOR_INPUTS := flow/top/floorplan.py flow/top/floorplan.tcl flow/top/setup.tcl flow/top/tracks.tcl $(PNR_HOOKS) \
+TOP_FLOOR_INPUTS := flow/top/floorplan.py flow/top/floorplan.tcl $(TOP_SETUP) flow/top/tracks.tcl \
 	flow/top/pdn.tcl $(TOP_NETLIST) $(TOP_SDC_FILES) $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
-TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/floorplan.odb
-TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
+TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_RESULTS)/floorplan.odb
+TOP_PLACE_INPUTS := flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
 
 .PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-eco top-final top-gds \
-	top-routed-picture top-views top-final-equiv top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
+	top-routed-picture top-views top-final-equiv top-signoff top-picture check-floorplan check-floorplan-top top-final-chain-check check-floorplan-selftest FORCE
 FORCE:
 
 top-floorplan: $(TOP_RESULTS)/floorplan.def
@@ -89,7 +90,8 @@ $(TOP_RESULTS)/place.odb $(TOP_RESULTS)/place.def &: $(TOP_DIR)/stamps/place.sha
 	@cat $(TOP_REPORTS)/place_summary.rpt
 
 # Stitch the scan chains west to east through the partitions
-TOP_STITCH_INPUTS := flow/top/scan_stitch.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/place.odb
+TOP_STITCH_INPUTS := flow/top/scan_stitch.tcl flow/common/scan.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_RESULTS)/place.odb
+$(TOP_DIR)/stamps/stitch.sha: STAMP_SETTINGS = chains $(SCAN_DOMAINS)
 $(TOP_DIR)/stamps/stitch.sha: $(TOP_STITCH_INPUTS) FORCE
 	$(stamp)
 
@@ -103,7 +105,7 @@ $(TOP_RESULTS)/stitch.odb: $(TOP_DIR)/stamps/stitch.sha
 
 # Clock tree, then setup and hold repair at both corners
 TOP_VIEWS := $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_TYP_LIB) $(PARTITION_FAST_LIB)
-TOP_CTS_INPUTS := flow/top/cts.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/stitch.odb
+TOP_CTS_INPUTS := flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/stitch.odb
 $(TOP_DIR)/stamps/cts.sha: STAMP_SETTINGS = $(call top_settings,CTS)
 $(TOP_DIR)/stamps/cts.sha: $(TOP_CTS_INPUTS) FORCE
 	$(stamp)
@@ -122,7 +124,7 @@ top-balance: $(foreach corner,slow typ fast,$(TOP_REPORTS)/balance_final_$(corne
 	@! grep -H MISSED $^
 
 define top_balance
-$(TOP_REPORTS)/balance_$(1)_%.rpt: flow/top/balance.tcl flow/top/clock_balance.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/$(1).odb
+$(TOP_REPORTS)/balance_$(1)_%.rpt: flow/top/balance.tcl flow/top/clock_balance.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/$(1).odb
 	TOP_CORNERS=$$* STAGE_IN=$(TOP_RESULTS)/$(1).odb STAGE_PARASITICS=$(2) BALANCE_REPORT=$$@ \
 	  $(PNR) flow/top/balance.tcl > $(TOP_DIR)/logs/balance_$(1)_$$*.log 2>&1 \
 	  || { grep -E "^balance|rror" $(TOP_DIR)/logs/balance_$(1)_$$*.log; exit 1; }
@@ -132,7 +134,7 @@ $(eval $(call top_balance,cts,placement))
 $(eval $(call top_balance,final,extracted))
 
 # Global route with the partitions' diodes, judged before the detailed route
-TOP_GROUTE_INPUTS := flow/top/groute.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/cts.odb
+TOP_GROUTE_INPUTS := flow/top/groute.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/cts.odb
 $(TOP_DIR)/stamps/groute.sha: STAMP_SETTINGS = $(call top_settings,ROUTE)
 $(TOP_DIR)/stamps/groute.sha: $(TOP_GROUTE_INPUTS) FORCE
 	$(stamp)
@@ -147,7 +149,7 @@ $(TOP_RESULTS)/groute.odb: $(TOP_DIR)/stamps/groute.sha
 	    echo "groute: the route overflows"; rm -f $@; exit 1; fi
 
 # Detailed route
-TOP_ROUTE_INPUTS := flow/top/route.tcl flow/top/clock_balance.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/groute.odb
+TOP_ROUTE_INPUTS := flow/top/route.tcl flow/top/clock_balance.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/groute.odb
 $(TOP_DIR)/stamps/route.sha: STAMP_SETTINGS = $(call top_settings,ROUTE)
 $(TOP_DIR)/stamps/route.sha: $(TOP_ROUTE_INPUTS) FORCE
 	$(stamp)
@@ -159,7 +161,7 @@ $(TOP_RESULTS)/route.odb: $(TOP_DIR)/stamps/route.sha
 	@grep -E "[Vv]iolations|antenna" $(TOP_DIR)/logs/route.log | tail -4
 
 # Clock balance ECO on the routed database
-TOP_ECO_INPUTS := flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/route.odb
+TOP_ECO_INPUTS := flow/top/eco.tcl flow/top/clock_balance.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/route.odb
 $(TOP_DIR)/stamps/eco.sha: STAMP_SETTINGS = $(call top_settings,ECO) TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_SECONDS=$(TOP_ROUTE_SECONDS)
 $(TOP_DIR)/stamps/eco.sha: $(TOP_ECO_INPUTS) FORCE
 	$(stamp)
@@ -172,7 +174,7 @@ $(TOP_RESULTS)/eco.odb: $(TOP_DIR)/stamps/eco.sha
 	@grep -E "[Vv]iolations =|net violations" $(TOP_DIR)/logs/eco.log | tail -2
 
 # Fill, final database, DEF and netlist, timed on extracted wires at both corners
-TOP_FINAL_INPUTS := flow/top/final.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/eco.odb
+TOP_FINAL_INPUTS := flow/top/final.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/eco.odb
 $(TOP_DIR)/stamps/final.sha: STAMP_SETTINGS = $(call top_settings,FINISH)
 $(TOP_DIR)/stamps/final.sha: $(TOP_FINAL_INPUTS) FORCE
 	$(stamp)
@@ -185,8 +187,8 @@ $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TO
 
 # Flat GDS: the routed top with the kit's cells and each partition's own GDS
 TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-$(TOP_RESULTS)/$(TOP_DESIGN).gds: flow/top/gds.py $(TOP_RESULTS)/final.def $(PARTITION_GDS) $(PARTITION_LEF)
-	python3 flow/top/gds.py --def $(TOP_RESULTS)/final.def \
+$(TOP_RESULTS)/$(TOP_DESIGN).gds: flow/common/gds.py $(TOP_RESULTS)/final.def $(PARTITION_GDS) $(PARTITION_LEF)
+	python3 flow/common/gds.py --def $(TOP_RESULTS)/final.def \
 	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef --lef $(PARTITION_LEF) \
 	  --gds $(TOP_CELL_GDS) --partition $(PARTITION)=$(PARTITION_GDS) \
 	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP_DESIGN) --out $@ \
@@ -272,7 +274,14 @@ check-floorplan: check-floorplan-top layer-floorplan-check
 
 check-floorplan-top: $(TOP_RESULTS)/place.def
 	python3 tests/check_floorplan.py --level top --def $< --settings flow/top/config.mk --settings flow/top/place.tcl \
-	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef --lef $(PARTITION_LEF)
+	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef --lef $(PARTITION_LEF) \
+	  --scan-domains "$(SCAN_DOMAINS)"
+
+# Hold the routed top's chains, with the partition's, to the scan targets
+top-final-chain-check: $(TOP_RESULTS)/final.def $(LAYER_CHAINS)
+	python3 tests/check_floorplan.py --level top --def $< --settings flow/top/config.mk --settings flow/top/place.tcl \
+	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef --lef $(PARTITION_LEF) \
+	  --scan-domains "$(SCAN_DOMAINS)" --block-chains $(LAYER_CHAINS)
 
 # Show the check failing on broken designs
 check-floorplan-selftest:

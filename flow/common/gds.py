@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top-level GDS merge"""
+"""GDS merge"""
 
 import argparse
 import sys
