@@ -8,6 +8,7 @@ import sys
 FAILURES = [
     (re.compile(r"\[WARNING STA-0(349|36[0-9])\] .* not found"), "a constraint names nothing"),
     (re.compile(r"\[WARNING STA-0471\]"), "an exception does nothing"),
+    (re.compile(r"\[WARNING STA-0101\]"), "a command names a cell that no library holds"),
     (re.compile(r"\[ERROR "), "a step failed"),
     (re.compile(r"\[WARNING PSM-0039\]"), "an unconnected supply pin"),
     (re.compile(r"\[WARNING DPL-"), "an illegal placement"),

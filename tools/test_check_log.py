@@ -26,6 +26,7 @@ def test_clean_log_passes(tmp_path):
     ("[WARNING STA-0349] pin 'u_x/A' not found.", "a constraint names nothing"),
     ("[WARNING STA-0363] net 'n1' not found.", "a constraint names nothing"),
     ("[WARNING STA-0471] set_false_path -from has no effect.", "an exception does nothing"),
+    ("[WARNING STA-0101] there is no library cell 'sg13g2_lgcp_1'.", "a command names a cell that no library holds"),
     ("[ERROR GRT-0118] routing congestion too high.", "a step failed"),
     ("[WARNING PSM-0039] unconnected supply pin on u_sram/VDD!.", "an unconnected supply pin"),
     ("[WARNING DPL-0004] cell u_x is not legally placed.", "an illegal placement"),
