@@ -24,10 +24,10 @@ proc load_corners {corners views} {
       read_liberty -corner $corner $view
     }
   }
-}
 
-# Keep repair off the probe, hold and clock gate cells
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+  # Keep repair off the probe, hold and clock gate cells
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+}
 
 # Open a stage's database with the level's constraints in ::stage_sdc
 # Behind the clock tree the port budgets follow the register arrivals, so the
