@@ -30,7 +30,9 @@ Parameter       Value   Meaning
 ``SUBSAMPLES``  3       subsamples per pixel (S), accepted from 2 to 6
 ``SUB_W``       46      bits per subsample
 ``CHAIN_W``     138     chain width, ``SUB_W * SUBSAMPLES``
-``SCAN_CHAINS`` 2       scan chains (M) at each level
+``SCAN_CHAINS`` 10      scan chains (M) at each level, 2 on ``ring_clk``
+                        (``SCAN_RING_CHAINS``) and 8 on ``clk``
+                        (``SCAN_CORE_CHAINS``)
 =============== ======= ===================================================
 
 S sets the size of the partition and was chosen after the first synthesis
@@ -382,13 +384,17 @@ Scan
 
 Every flop becomes a scan flop after the floorplan, and the chains are
 stitched by location after a first global placement, one clock domain per
-chain. Chain 0 holds the ``ring_clk`` flops and chain 1 the ``clk`` flops.
-Each chain crosses the partitions west to east, from ``scan_in[m]`` to
-``scan_out[m]``, and ends in a lockup latch at each partition's
-``scan_out``. The top therefore has two chains. In the RTL ``scan_out`` is
-tied to 0.
+chain. Chains 0 and 1 hold the ``ring_clk`` flops and chains 2 to 9 the
+``clk`` flops. Each clock's flops are cut into strips of equal count from
+south to north, one strip to a chain, in each level and in each of the top's
+own regions. Each chain crosses the partitions west to east, from
+``scan_in[m]`` to ``scan_out[m]``, and ends in a lockup latch at each
+partition's ``scan_out`` and at the top's. No chain holds more than 2,000
+flops, and the chains of one clock differ by less than 10 %, so one load
+takes at most 2,000 shift cycles (80 us at 25 MHz). In the RTL ``scan_out``
+is tied to 0.
 
-In mode func the scan ports of chain 1 carry no functional data, so their
+In mode func the scan ports of the ``clk`` chains carry no functional data, so their
 paths keep only their hold checks there. This rests on the netlist's
 structure, which ``make checks-scan-paths`` checks on the routed levels: each
 ``scan_in`` bit, and each partition's ``scan_out`` bit at the top, reaches

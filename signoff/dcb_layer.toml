@@ -83,11 +83,11 @@ reason = "the clear mask is held for a whole ring frame and read in clk only whe
 patch = "tests/faults/writer_lost_field_start.patch"
 fails = "bench"
 
-# Outline at RTL freeze, which the top's floorplan is built around
+# Outline derived at RTL freeze, which the top's floorplan is built around
 [[goal]]
 figure = "die_width_um"
-max = 1340.16
+max = 1317.12
 
 [[goal]]
 figure = "die_height_um"
-max = 2010.96
+max = 1969.38
