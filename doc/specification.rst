@@ -450,11 +450,18 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 One SRAM measures 784.48 x 336.46 um, or 0.264 mm2, so the four take
-1.056 mm2. The partition's cells take about 0.35 mm2 for the estimate of
-16,000 cells. At 52 % start utilization, counted as cells and SRAMs over the
-outline, the partition needs (0.35 + 1.056) / 0.52 = 2.70 mm2. At a height
-of 1.5 times the width this gives 1342 x 2014 um, so the outline is
-1340 x 2010 um (2.693 mm2, 52.2 %).
+1.056 mm2. The outline was first estimated from 0.35 mm2 of cells for the
+16,000-cell estimate, which gave 1340 x 2010 um. At RTL freeze it is derived
+again from the frozen netlist, whose 15,001 cells take 0.258 mm2 at the
+floorplan. At 52 % start utilization, counted as cells and SRAMs over the
+core, the core needs (0.258 + 1.056) / 0.52 = 2.527 mm2. At a height of 1.5
+times the width, on whole sites (0.48 um) and rows (3.78 um), the core is
+2704 sites by 515 rows, 1297.92 x 1946.70 um (52.0 %). The core is inset by
+9.6 um at the west and east edges and by 11.34 um at the south and north
+edges, so that rows and tracks start on the die grid, and the outline is
+1317.12 x 1969.38 um (2.594 mm2). The floorplan stage
+(``flow/layer/floorplan.py``) makes this derivation from the synthesized
+netlist, and the floorplan check holds the start utilization to 52 +- 1 %.
 
 The cell count grows with S, because the chain, the merge, the blend and the
 mask/depth word all scale with it. S is therefore set after the first
@@ -470,17 +477,10 @@ S     Partition cells Difference to 16,000
 5     20,935          +4,935 (+30.8 %)
 ===== =============== ======================
 
-S was set to 3, the nearest. Because its count lies below the estimate, the
-outline derived above stands.
+S was set to 3, the nearest.
 
-The built outline is 1340.16 x 2010.96 um, the derived outline rounded up to
-whole sites (0.48 um) and rows (3.78 um). The core is inset by 9.6 um at the
-west and east edges and by 11.34 um at the south and north edges, so that
-rows and tracks start on the die grid. The floorplan check counts the
-utilization as cells and SRAMs over the core (2.626 mm2). The floorplan
-stage (``make layer-floorplan``) reports 50.0 % with 0.257 mm2 of cells,
-and earlier syntheses of the same RTL gave up to 50.4 %, because the cell
-count moves by a few percent from one run to the next.
+The outline before RTL freeze, 1340.16 x 2010.96 um, started at 50.0 %
+with the frozen cells and fails the floorplan check's 52 +- 1 % window.
 
 The SRAMs are rotated by 90 degrees into the four corners of the core, so
 each stands 336.46 um wide and 784.48 um tall with its pin edge facing a
@@ -491,9 +491,9 @@ edge at the band.
 =============== ========================================== ==================================
 Region          Derivation                                 Size
 =============== ========================================== ==================================
-Spine           1340.16 - 2 x 9.6 inset - 2 x 336.46       648.0 um wide, 608 um inside the
+Spine           1317.12 - 2 x 9.6 inset - 2 x 336.46       625.0 um wide, 585.0 um inside the
                                                            keep-outs
-Middle band     1988.28 core - 2 x 784.48, less 1.76 to    417.6 um tall, 397.6 um inside the
+Middle band     1946.70 core - 2 x 784.48, less 1.76 to    376.0 um tall, 356.0 um inside the
                 put the north SRAMs on a row               keep-outs
 =============== ========================================== ==================================
 
@@ -508,25 +508,27 @@ Metal2 at a 4.8 um pitch.
 ================ ======================================= ================
 Edge             Pins                                    Count
 ================ ======================================= ================
-West             chain 46S + 4 = 142, video 272,         46S + 328 = 466
-                 setup 41, ring 9, scan 2
-East             chain 46S + 4 = 142, video 204,         46S + 260 = 398
-                 setup 41, ring 9, scan 2
+West             chain 46S + 4 = 142, video 272,         46S + 336 = 474
+                 setup 41, ring 9, scan 10
+East             chain 46S + 4 = 142, video 204,         46S + 268 = 406
+                 setup 41, ring 9, scan 10
 South            clocks, resets and test controls        6
 ================ ======================================= ================
 
 The horizontal layers Metal3 and Metal5 have a track pitch of 0.42 um, so
-each offers about 946 tracks across the 397.6 um of the band. The edge pins
-alternate between the two layers, two pins to a slot of three tracks
-(1.26 um), so the 466 west pins take 293 um of the band, from y = 857.64 um
-to 1150.8 um. Video slot 0 lies at the north end of the group, nearest the
+each offers about 847 tracks across the 356.0 um of the band inside the
+keep-outs. The edge pins alternate between the two layers, two pins to a slot
+of three tracks (1.26 um), so the 474 west pins take 298 um of the band, from
+y = 834.54 um to 1132.74 um. Video slot 0 lies at the north end of the group, nearest the
 video SRAMs.
 
 Signals route on Metal2 to Metal5. The power grid consists of Metal1 rails
 and TopMetal1 straps, and the straps are the supply pins. Metal5 carries no
-straps. It runs parallel to the Metal1 rails, so straps on it blocked the
-stacked vias from the rails to TopMetal1, and the grid stage stopped with
-PDN-0179. Metal5 is therefore left to the signals.
+straps. It runs parallel to the Metal1 rails, so a strap on it blocked the
+stacked vias from the other net's rails to TopMetal1 (PDN-0179). Straps laid
+only over rails of their own net, 8 to 32 rows apart, stopped the grid stage
+with PDN-0179 too, with 11 to 47 channels left on Metal1 in the spine's rows
+(run 017). Metal5 is therefore left to the signals.
 
 TopMetal1 strap pairs, 2.2 um wide, run over the spine at a 50.4 um pitch.
 An SRAM's ``VDD!`` stripes cover only the 38.8 um next to its pin edge, so
@@ -546,25 +548,26 @@ Die
 ============================= ============================================= ==========
 Direction                     Derivation                                    Size
 ============================= ============================================= ==========
-West to east                  8.16 margin + 340.80 west region +            5939.04 um
-                              4 x 1340.16 partitions + 3 x 40.32 channels +
+West to east                  8.16 margin + 348.00 west region +            5852.64 um
+                              4 x 1317.12 partitions + 3 x 39.84 channels +
                               100.32 east region + 8.16 margin
-South to north                11.34 margin + 41.58 south channel +          2075.22 um
-                              2010.96 + 11.34 margin
+South to north                11.34 margin + 41.58 south channel +          2033.64 um
+                              1969.38 + 11.34 margin
 ============================= ============================================= ==========
 
 The west region holds the setup engine, the chain source, the input
 stations, the west ring node and the reset synchronizers. Its width is
 derived from the top's own cells in the synthesized netlist, with every flop
 counted as a scan flop. The cells outside the resolve and the east node take
-0.411 mm2, which at 60 % density over the partition height needs 340.7 um,
-rounded up to 340.8 um. Of that, 336.8 um hold rows and 4 um form the keep-out to ``u_layer0``. The
-east region holds the resolve and the east ring node. Their cells need only
-15 um, so the east region takes its minimum of 100 um. A channel of 40.32 um
+0.411 mm2, which at 60 % density over the partition height needs 347.8 um.
+With the 4 um keep-out to ``u_layer0`` and whole sites, the region is
+348.0 um wide. The east region holds the resolve and the east ring node.
+Their cells need only 15 um, so the east region takes its minimum of 100 um.
+A channel of 39.84 um (83 sites, the 40 um limit rounded down to whole sites)
 separates neighbouring partitions, and the two regions reach to the 4 um
 keep-out of the outer partitions. The south channel, 41.58 um or 11 rows,
 carries the clock trunks, the resets and ``scan_en`` to each partition's
-south pins. The partitions stand at x = 348.96 + 1380.48k um and
+south pins. The partitions stand at x = 356.16 + 1356.96k um and
 y = 52.92 um, all in orientation R0.
 
 The top routes signals on Metal2 to TopMetal1, and it blocks TopMetal1 over
@@ -632,31 +635,31 @@ layout departs from that estimate as follows.
      - Reason
    * - Partition outline
      - 1340 x 2010 um
-     - 1340.16 x 2010.96 um
-     - whole sites and rows
+     - 1317.12 x 1969.38 um
+     - derived again from the frozen netlist's 0.258 mm2 of cells, against the 0.35 mm2 estimated
    * - Start utilization
      - 52 % of the outline
-     - 50.0 % of the core
-     - the cells take 0.257 mm2 against the 0.35 mm2 estimated
+     - 52.0 % of the core
+     - counted over the core, as the floorplan check does
    * - Spine and band
      - about 650 and 400 um inside the keep-outs
-     - 608 and 397.6 um
-     - core inset, 20 um keep-outs at the SRAM pin edges
+     - 585.0 and 356.0 um
+     - smaller outline, core inset, 20 um keep-outs at the SRAM pin edges
    * - Partition grid
      - Metal5 and TopMetal1 straps
      - TopMetal1 straps only
-     - Metal5 straps blocked the stacked vias from the rails (PDN-0179)
+     - Metal5 straps blocked the stacked vias from the rails, and straps over rails of their own net left channels in the spine (PDN-0179, run 017)
    * - SRAM clock lead
      - about 0.5 ns
      - about 0.75 ns
      - the SRAMs take their clock from their own buffer at the root
    * - West region
      - 200 um
-     - 340.8 um
+     - 348.0 um
      - sized from the top's own cells as scan flops at 60 % density
    * - Channels
      - 5 x 40 um
-     - 3 x 40.32 um
+     - 3 x 39.84 um
      - the regions reach to the partitions' keep-outs
    * - Edge margins
      - 45 um west and east, 30 um south and north
@@ -668,7 +671,7 @@ layout departs from that estimate as follows.
      - the strap layer of the partitions' grid
    * - Die
      - 5950 x 2110 um
-     - 5939.04 x 2075.22 um
+     - 5852.64 x 2033.64 um
      - the items above
 
 Budgets
