@@ -29,7 +29,8 @@ TOP_SCAN_INPUTS := flow/layer/scan_swap.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TO
 TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/setup.tcl $(PNR_HOOKS) $(TOP_SDC_FILES) $(TOP_RESULTS)/scan.odb
 
 .PHONY: top-floorplan top-scan top-place top-stitch top-cts top-balance top-groute top-route top-eco top-final top-gds \
-	top-routed-picture top-views top-final-equiv top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
+	top-routed-picture top-views top-final-equiv top-synth-equiv top-route-equiv \
+	top-final-equiv-faults top-synth-equiv-fault top-route-equiv-fault top-signoff top-picture check-floorplan check-floorplan-top check-floorplan-selftest FORCE
 FORCE:
 
 top-floorplan: $(TOP_RESULTS)/floorplan.def
@@ -228,8 +229,9 @@ $(TOP_REPORTS)/flat_gds.png: $(TOP_RESULTS)/$(TOP_DESIGN).gds flow/top/gds_pictu
 	  --width 1200 --out $@
 
 # Equivalence of the routed top with its RTL, each partition a box compared at its pins
-# The clock tree stage copies clock gates beside their register groups, so the proof
-# lets registers take copies of their gates.
+# The proof goes in two steps, because the routed netlist alone against the RTL gave no
+# answer: the synthesized netlist against the RTL, guided by the synthesis stages, then
+# the routed netlist against the synthesized one, whose register names it keeps.
 $(TOP_RESULTS)/final_logic.v: $(TOP_RESULTS)/final.odb
 	FLOW_DIR=flow/top STAGE_IN=$< NETLIST_OUT=$@ $(PNR) flow/layer/write_netlist.tcl \
 	  > $(TOP_DIR)/logs/write_final_logic.log 2>&1 || { tail -20 $(TOP_DIR)/logs/write_final_logic.log; exit 1; }
@@ -238,21 +240,63 @@ $(TOP_RESULTS)/final_logic.v: $(TOP_RESULTS)/final.odb
 $(TOP_RESULTS)/final_equiv.v: $(TOP_RESULTS)/final_logic.v flow/top/equiv_netlist.py
 	python3 flow/top/equiv_netlist.py --netlist $< --instance u_layer0 --output $@
 
-top-final-equiv: EQ_DIR = $(TOP_DIR)/equiv-final
-top-final-equiv: EQ_TOP = $(TOP_DESIGN)
-top-final-equiv: EQ_RTL = $(TOP_RTL)
-top-final-equiv: EQ_BLACKBOX = $(PARTITION)
-top-final-equiv: EQ_NETLIST = $(TOP_RESULTS)/final_equiv.v
-top-final-equiv: EQ_STAGES = build/synth/$(TOP_DESIGN)/stages
-top-final-equiv: EQ_REMOVE_PORTS = scan_out
-top-final-equiv: EQ_CLOCKS = clk ring_clk
-top-final-equiv: EQ_CONSTANTS = scan_en: 0
-top-final-equiv: EQ_RESETS = rst_n: 0, ring_rst_n: 0
-top-final-equiv: EQ_RESET_CYCLES = 4
-top-final-equiv: EQ_GOLDEN_X = dont_care
-top-final-equiv: EQ_CLONED_GATES = 1
-top-final-equiv: EQ_WALL_S = 1800
-top-final-equiv: $(TOP_RESULTS)/final_equiv.v
+# Settings of both steps and of their runs on a broken netlist
+TOP_SYNTH_EQUIV := top-synth-equiv top-synth-equiv-fault
+TOP_ROUTE_EQUIV := top-route-equiv top-route-equiv-fault
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_TOP = $(TOP_DESIGN)
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_RTL = $(TOP_RTL)
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_BLACKBOX = $(PARTITION)
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_REMOVE_PORTS = scan_out
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_CLOCKS = clk ring_clk
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_CONSTANTS = scan_en: 0
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_RESETS = rst_n: 0, ring_rst_n: 0
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_RESET_CYCLES = 4
+$(TOP_SYNTH_EQUIV) $(TOP_ROUTE_EQUIV): EQ_WALL_S = 600
+
+# Prove the synthesized netlist against the RTL
+$(TOP_SYNTH_EQUIV): EQ_STAGES = $(dir $(TOP_NETLIST))stages
+$(TOP_SYNTH_EQUIV): EQ_GOLDEN_X = dont_care
+
+# Prove the routed netlist against the synthesized one
+# The clock tree stage copies clock gates beside their register groups, so the proof
+# lets registers take copies of their gates.
+$(TOP_ROUTE_EQUIV): EQ_GOLDEN = $(TOP_NETLIST)
+$(TOP_ROUTE_EQUIV): EQ_CLONED_GATES = 1
+
+top-final-equiv: top-synth-equiv top-route-equiv
+
+top-synth-equiv: EQ_DIR = $(TOP_DIR)/equiv-synth
+top-synth-equiv: EQ_NETLIST = $(TOP_NETLIST)
+top-synth-equiv: $(TOP_NETLIST)
+	$(equivalence)
+
+top-route-equiv: EQ_DIR = $(TOP_DIR)/equiv-route
+top-route-equiv: EQ_NETLIST = $(TOP_RESULTS)/final_equiv.v
+top-route-equiv: $(TOP_NETLIST) $(TOP_RESULTS)/final_equiv.v
+	$(equivalence)
+
+# Show both steps failing on a netlist with one gate changed in the multiply-add
+TOP_EQUIV_FAULTS := $(TOP_DIR)/equiv-faults
+TOP_EQUIV_FAULT_REGISTER := u_setup_engine.u_multiply_add.low_product[5]
+top-synth-equiv-fault top-route-equiv-fault: EQ_EXPECT = different
+
+top-final-equiv-faults: top-synth-equiv-fault top-route-equiv-fault
+
+$(TOP_EQUIV_FAULTS)/%.v: tests/equiv/break_gate.py
+	@mkdir -p $(@D)
+	python3 tests/equiv/break_gate.py --netlist $(filter %.v,$^) --register '$(TOP_EQUIV_FAULT_REGISTER)' --output $@
+
+$(TOP_EQUIV_FAULTS)/synth.v: $(TOP_NETLIST)
+$(TOP_EQUIV_FAULTS)/route.v: $(TOP_RESULTS)/final_equiv.v
+
+top-synth-equiv-fault: EQ_DIR = $(TOP_EQUIV_FAULTS)/synth
+top-synth-equiv-fault: EQ_NETLIST = $(TOP_EQUIV_FAULTS)/synth.v
+top-synth-equiv-fault: $(TOP_EQUIV_FAULTS)/synth.v
+	$(equivalence)
+
+top-route-equiv-fault: EQ_DIR = $(TOP_EQUIV_FAULTS)/route
+top-route-equiv-fault: EQ_NETLIST = $(TOP_EQUIV_FAULTS)/route.v
+top-route-equiv-fault: $(TOP_NETLIST) $(TOP_EQUIV_FAULTS)/route.v
 	$(equivalence)
 
 # Full sign-off of the routed top, after the partition's own run
