@@ -2,7 +2,8 @@
 
 .PHONY: checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults \
 	checks-scan-paths checks-scan-paths-layer checks-scan-paths-top \
-	checks-flat-sessions checks-flat checks-skew checks-flat-faults checks-selftest
+	checks-flat-sessions checks-flat checks-skew checks-flat-faults checks-selftest checks-equiv checks-equiv-top \
+	checks-equiv-faults
 
 CHECKS_DIR := build/checks
 CHECK_LAYER_DIR := build/layer
@@ -20,7 +21,8 @@ CHECK_TOP_CHAINS := build/top/scan/chains.txt
 checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults checks-flat-sessions checks-flat \
 	checks-skew checks-flat-faults checks-scan-paths-layer checks-scan-paths-top: TOOL_THREADS = 2
 
-checks: checks-selftest checks-scan checks-scan-faults checks-scan-paths checks-flat checks-skew checks-flat-faults
+checks: checks-selftest checks-scan checks-scan-faults checks-scan-paths checks-flat checks-skew checks-flat-faults \
+	checks-equiv
 
 # Readers and verdicts of the checks on small made-up inputs, good and bad
 checks-selftest:
@@ -170,6 +172,24 @@ checks-flat-faults: checks-flat-sessions
 	python3 flow/flat/summary.py $(FLAT_FAULTS)/late_clock --check skew \
 	  --report $(FLAT_FAULTS)/late_clock/skew.rpt --expect-fail "u_layer2" \
 	  --baseline $(FLAT_FAULTS)/late_clock/clean.rpt
+
+# Equivalence of the routed top with its RTL, and both steps failing on one changed gate
+# The proofs read the synthesized netlist and the final stage as they stand, so the
+# stamps of both are taken as old. They run on four threads, as the recorded runs did.
+CHECK_EQUIV = $(MAKE) --no-print-directory -o $(SYNTH_DIR)/stamps/$(TOP_DESIGN).sha -o $(TOP_DIR)/stamps/final.sha \
+	TOOL_THREADS=4
+
+checks-equiv: checks-equiv-top checks-equiv-faults
+
+checks-equiv-top:
+	$(call need_file,$(TOP_NETLIST))
+	$(call need_file,$(TOP_RESULTS)/final.odb)
+	$(CHECK_EQUIV) top-final-equiv
+
+checks-equiv-faults: checks-equiv-top
+	$(call need_file,$(TOP_NETLIST))
+	$(call need_file,$(TOP_RESULTS)/final.odb)
+	$(CHECK_EQUIV) top-final-equiv-faults
 
 # Slack of every bus at every partition edge, for the bus plan
 BUS_TABLE_RUN ?= checks-flat
