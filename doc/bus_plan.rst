@@ -63,9 +63,9 @@ Measured slack
 The table gives, for each partition edge and bus, the worst slack in ns of the
 paths that cross that edge, from the flat timing of both levels with their
 extracted parasitics in all four placed contexts: setup at the slow corner and
-hold at the fast corner, in modes ``func`` and ``shift`` (``make checks-flat``
-then ``make bus-table``). "No path" marks a bus that no register uses at that
-edge.
+hold at the slow and fast corners, in modes ``func`` and ``shift``
+(``make checks-flat`` then ``make bus-table``). "No path" marks a bus that no
+register uses at that edge.
 
 .. include:: bus_plan_slack.rst
 

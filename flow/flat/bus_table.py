@@ -6,19 +6,21 @@ import pathlib
 import sys
 
 BUSES = ("chain", "video", "setup", "ring", "scan", "control")
+COLUMNS = (("func", "slow", "setup"), ("func", "slow", "hold"), ("func", "fast", "hold"),
+           ("shift", "slow", "setup"), ("shift", "slow", "hold"), ("shift", "fast", "hold"))
 
 
 def read_edges(path):
-    """Rows of one session: (boundary, bus) -> slack in ns, or None where no path exists."""
+    """Rows of one session: (boundary, bus, check) -> slack in ns, or None where no path exists."""
     table = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         if len(fields) != 8:
             sys.exit(f"bus_table: FAIL {path}:{number}: {len(fields)} fields, 8 expected")
-        boundary, bus, slack = fields[3], fields[4], fields[5]
+        check, boundary, bus, slack = fields[2], fields[3], fields[4], fields[5]
         if bus not in BUSES:
             sys.exit(f"bus_table: FAIL {path}:{number}: unknown bus '{bus}'")
-        table[(boundary, bus)] = None if slack == "none" else float(slack)
+        table[(boundary, bus, check)] = None if slack == "none" else float(slack)
     return table
 
 
@@ -43,17 +45,17 @@ def main():
     # write one row a boundary and bus
     boundaries = sorted({key[0] for table in sessions.values() for key in table},
                         key=lambda name: (name.split()[0], name.split()[-1] != "west"))
-    header = ("Boundary", "Bus", "func setup", "func hold", "shift setup", "shift hold")
+    header = ("Boundary", "Bus", *(f"{mode} {check} {corner}" for mode, corner, check in COLUMNS))
     rows = []
     for boundary in boundaries:
         for bus in BUSES:
-            if (boundary, bus) not in sessions[("func", "slow")]:
+            if (boundary, bus, "setup") not in sessions[("func", "slow")]:
                 continue
             cells = []
-            for mode, corner in (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")):
-                value = sessions[(mode, corner)].get((boundary, bus), "missing")
+            for mode, corner, check in COLUMNS:
+                value = sessions[(mode, corner)].get((boundary, bus, check), "missing")
                 if value == "missing":
-                    sys.exit(f"bus_table: FAIL no {mode} {corner} row for {boundary} {bus}")
+                    sys.exit(f"bus_table: FAIL no {mode} {corner} {check} row for {boundary} {bus}")
                 cells.append("no path" if value is None else f"{value:+.3f}")
             rows.append((boundary, bus, *cells))
 

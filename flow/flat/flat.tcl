@@ -73,61 +73,64 @@ set ::clock_tree_built $::env(CHECK_CLOCK_TREE)
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Setup at the slow corner, hold at the fast one
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-set check [expr {$side eq "max" ? "setup" : "hold"}]
-set worst [worst_slack -$side]
-set tns [total_negative_slack -$side]
-report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 3 > $out/worst.rpt
-
-# Judge the paths between registers apart from the top's ports
-# The ports' budgets count from the mean clock arrival of the flat design, partitions
-# included, which is not the top's own, so their paths are only reported here.
-set registers [all_registers]
-set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1 -sort_by_slack]
-if {![llength $paths]} {
-  error "flat: no path between registers"
-}
-set internal [get_property [lindex $paths 0] slack]
-report_checks -from $registers -to $registers -path_delay $side -group_path_count 5 \
-  -format full_clock_expanded -digits 3 > $out/registers.rpt
-puts [format "flat: %s %s %s worst slack %.3f ns between registers, %.3f ns with ports, total negative %.3f ns" \
-  $mode $corner $check $internal $worst $tns]
-set summary [open $out/summary.tsv w]
-puts $summary [join [list $mode $corner $check $internal $worst $tns $unannotated $partial] \t]
-close $summary
-
-# Worst path across each partition edge, by bus
+# Setup and hold at the slow corner, hold at the fast one
+# Each check writes its own reports, and one row of the summary for each check.
 set edges {
   {u_layer0 west in} {u_layer1 west in} {u_layer2 west in} {u_layer3 west in} {u_layer3 east out}
 }
 set buses {chain {chain_DIR_*} video {vid_DIR_*} setup {setup_DIR_*} ring {ring_DIR_*} scan {scan_DIR*}
   control {rst_n ring_rst_n scan_en test_mode}}
+set checks [dict get {slow {setup hold} fast {hold}} $corner]
+set summary [open $out/summary.tsv w]
 set rows [open $out/edges.tsv w]
-file delete $out/edges.rpt
-foreach edge $edges {
-  lassign $edge partition side_name direction
-  dict for {bus patterns} $buses {
-    if {$bus eq "control" && $direction eq "out"} continue
-    set names [lmap pattern [string map [list DIR $direction] $patterns] { string cat $partition/$pattern }]
-    set pins [get_pins -quiet $names]
-    if {$pins eq ""} {
-      error "flat: no pins $names"
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  set worst [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 3 > $out/worst_$check.rpt
+
+  # Judge the paths between registers apart from the top's ports
+  # The ports' budgets count from the mean clock arrival of the flat design, partitions
+  # included, which is not the top's own, so their paths are only reported here.
+  set registers [all_registers]
+  set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "flat: no $check path between registers"
+  }
+  set internal [get_property [lindex $paths 0] slack]
+  report_checks -from $registers -to $registers -path_delay $side -group_path_count 5 \
+    -format full_clock_expanded -digits 3 > $out/registers_$check.rpt
+  puts [format "flat: %s %s %s worst slack %.3f ns between registers, %.3f ns with ports, total negative %.3f ns" \
+    $mode $corner $check $internal $worst $tns]
+  puts $summary [join [list $mode $corner $check $internal $worst $tns $unannotated $partial] \t]
+
+  # Worst path across each partition edge, by bus
+  file delete $out/edges_$check.rpt
+  foreach edge $edges {
+    lassign $edge partition side_name direction
+    dict for {bus patterns} $buses {
+      if {$bus eq "control" && $direction eq "out"} continue
+      set names [lmap pattern [string map [list DIR $direction] $patterns] { string cat $partition/$pattern }]
+      set pins [get_pins -quiet $names]
+      if {$pins eq ""} {
+        error "flat: no pins $names"
+      }
+      set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        puts $rows [join [list $mode $corner $check "$partition $side_name" $bus none - -] \t]
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts $rows [join [list $mode $corner $check "$partition $side_name" $bus $slack $start $end] \t]
+      puts [format "flat: %s %s %-7s %7.3f ns  %s -> %s" "$partition $side_name" $bus $check $slack $start $end]
+      report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 3 >> $out/edges_$check.rpt
     }
-    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-      puts $rows [join [list $mode $corner $check "$partition $side_name" $bus none - -] \t]
-      continue
-    }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts $rows [join [list $mode $corner $check "$partition $side_name" $bus $slack $start $end] \t]
-    puts [format "flat: %s %s %-7s %7.3f ns  %s -> %s" "$partition $side_name" $bus $check $slack $start $end]
-    report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 3 >> $out/edges.rpt
   }
 }
+close $summary
 close $rows
 
 if {!$::env(CHECK_SKEW)} {

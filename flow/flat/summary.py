@@ -9,6 +9,7 @@ import statistics
 import sys
 
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
+CHECKS = {"slow": ["setup", "hold"], "fast": ["hold"]}
 EDGES = ["u_layer0 west", "u_layer1 west", "u_layer2 west", "u_layer3 west", "u_layer3 east"]
 BUSES = ["chain", "video", "setup", "ring", "scan", "control"]
 
@@ -48,43 +49,50 @@ def required(edge, bus, mode):
 def timing(directory, out, sessions):
     failures = []
     table = {}
+    columns = [(mode, corner, check) for mode, corner in sessions for check in CHECKS[corner]]
     out.append("| mode | corner | check | worst between registers (ns) | worst with ports (ns) "
                "| total negative (ns) | loaded nets without parasitics | partly annotated |")
     out.append("|---|---|---|---|---|---|---|---|")
     for mode, corner in sessions:
         session = os.path.join(directory, f"{mode}_{corner}")
-        (row,) = read_rows(os.path.join(session, "summary.tsv"), 8)
-        _, _, check, internal, worst, tns, unannotated, partial = row
-        out.append(f"| {mode} | {corner} | {check} | {float(internal):.3f} | {float(worst):.3f} | {float(tns):.3f} "
-                   f"| {unannotated} | {partial} |")
-        if float(internal) < 0:
-            failures.append(f"{mode} {corner} {check} misses by {-float(internal):.3f} ns between registers")
-        if int(unannotated):
-            failures.append(f"{mode} {corner}: {unannotated} loaded nets without parasitics")
+        rows = {}
+        for fields in read_rows(os.path.join(session, "summary.tsv"), 8):
+            rows[fields[2]] = fields
+        for check in CHECKS[corner]:
+            if check not in rows:
+                raise CheckError(f"no {check} row in {session}/summary.tsv")
+            _, _, _, internal, worst, tns, unannotated, partial = rows[check]
+            out.append(f"| {mode} | {corner} | {check} | {float(internal):.3f} | {float(worst):.3f} | {float(tns):.3f} "
+                       f"| {unannotated} | {partial} |")
+            if float(internal) < 0:
+                failures.append(f"{mode} {corner} {check} misses by {-float(internal):.3f} ns between registers")
+            if int(unannotated) and check == CHECKS[corner][0]:
+                failures.append(f"{mode} {corner}: {unannotated} loaded nets without parasitics")
         for fields in read_rows(os.path.join(session, "edges.tsv"), 8):
-            table[(fields[3], fields[4], mode, corner)] = fields
+            table[(fields[3], fields[4], mode, corner, fields[2])] = fields
 
-    # Worst slack at each partition edge, by bus
+    # Worst slack at each partition edge, by bus and check
     out.append("")
-    out.append("| edge | bus | " + " | ".join(f"{mode} {corner}" for mode, corner in sessions) + " |")
-    out.append("|---|---|" + "---|" * len(sessions))
+    out.append("| edge | bus | " + " | ".join(" ".join(column) for column in columns) + " |")
+    out.append("|---|---|" + "---|" * len(columns))
     for edge, bus in itertools.product(EDGES, BUSES):
         if bus == "control" and edge.endswith("east"):
             continue
         cells = []
-        for mode, corner in sessions:
-            fields = table.get((edge, bus, mode, corner))
+        for mode, corner, check in columns:
+            fields = table.get((edge, bus, mode, corner, check))
             if fields is None:
-                raise CheckError(f"no row for {edge} {bus} in {mode} {corner}")
+                raise CheckError(f"no row for {edge} {bus} in {mode} {corner} {check}")
             slack = fields[5]
             if slack == "none":
                 cells.append("no path")
                 if required(edge, bus, mode):
-                    failures.append(f"{edge} {bus}: no timed path in {mode} {corner}")
+                    failures.append(f"{edge} {bus}: no timed path in {mode} {corner} {check}")
                 continue
             cells.append(f"{float(slack):.3f}")
             if float(slack) < 0:
-                failures.append(f"{edge} {bus} {mode} {corner}: {float(slack):.3f} ns, {fields[6]} -> {fields[7]}")
+                failures.append(f"{edge} {bus} {mode} {corner} {check}: {float(slack):.3f} ns, "
+                                f"{fields[6]} -> {fields[7]}")
         out.append(f"| {edge} | {bus} | " + " | ".join(cells) + " |")
     return failures
 

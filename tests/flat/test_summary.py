@@ -10,24 +10,32 @@ SUMMARY = os.path.join(os.path.dirname(__file__), "..", "..", "flow", "flat", "s
 EDGES = ["u_layer0 west", "u_layer1 west", "u_layer2 west", "u_layer3 west", "u_layer3 east"]
 BUSES = ["chain", "video", "setup", "ring", "scan", "control"]
 GROUPS = ["u_layer0", "u_layer1", "u_layer2", "u_layer3", "top"]
+CHECKS = {"slow": ["setup", "hold"], "fast": ["hold"]}
 
 
-def write_sessions(folder, slack=0.5, means=None):
-    """Four sessions that pass, with one slack and the clock means given"""
+def write_sessions(folder, slack=0.5, means=None, slack_of=None):
+    """Four sessions that pass, with one slack and the clock means given
+
+    slack_of maps (mode, corner, check) to a slack of its own for that check.
+    """
     means = means or {group: 1.0 for group in GROUPS}
+    slack_of = slack_of or {}
     (folder / "parasitics.txt").write_text("parasitics: test\n")
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
-            check = "setup" if corner == "slow" else "hold"
             session = folder / f"{mode}_{corner}"
             session.mkdir()
-            (session / "summary.tsv").write_text(f"{mode}\t{corner}\t{check}\t{slack}\t{slack}\t0.0\t0\t0\n")
+            summary = []
             rows = []
-            for edge in EDGES:
-                for bus in BUSES:
-                    if bus == "control" and edge.endswith("east"):
-                        continue
-                    rows.append(f"{mode}\t{corner}\t{check}\t{edge}\t{bus}\t{slack}\ta/Q\tb/D")
+            for check in CHECKS[corner]:
+                value = slack_of.get((mode, corner, check), slack)
+                summary.append(f"{mode}\t{corner}\t{check}\t{value}\t{value}\t0.0\t0\t0")
+                for edge in EDGES:
+                    for bus in BUSES:
+                        if bus == "control" and edge.endswith("east"):
+                            continue
+                        rows.append(f"{mode}\t{corner}\t{check}\t{edge}\t{bus}\t{value}\ta/Q\tb/D")
+            (session / "summary.tsv").write_text("\n".join(summary) + "\n")
             (session / "edges.tsv").write_text("\n".join(rows) + "\n")
             if mode == "func":
                 arrivals = []
@@ -58,6 +66,24 @@ def test_negative_slack_fails(tmp_path):
     status, output = run(tmp_path, "timing")
     assert status == 1
     assert "misses by 0.010 ns" in output
+
+
+def test_slow_hold_miss_fails(tmp_path):
+    write_sessions(tmp_path, slack_of={("func", "slow", "hold"): -0.02})
+    status, output = run(tmp_path, "timing")
+    assert status == 1, output
+    assert "func slow hold misses by 0.020 ns" in output
+    assert "u_layer1 west video func slow hold: -0.020 ns" in output
+    assert "func slow setup misses" not in output
+
+
+def test_slow_session_without_hold_fails(tmp_path):
+    write_sessions(tmp_path)
+    summary = tmp_path / "shift_slow" / "summary.tsv"
+    summary.write_text(summary.read_text().splitlines()[0] + "\n")
+    status, output = run(tmp_path, "timing")
+    assert status == 1
+    assert "cannot judge: no hold row" in output
 
 
 def test_skew_over_limit_fails(tmp_path):
