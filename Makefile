@@ -294,6 +294,7 @@ layer-final-equiv: $(LAYER_DIR)/9_final.v
 
 include tests/tests.mk
 include tests/checks.mk
+include flow/common/growth.mk
 
 # Hand-off views for chip integration
 # The netlists leave out fill cells, and each SPEF holds the routed wires of its
