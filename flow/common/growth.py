@@ -265,11 +265,12 @@ def findings(cells, kinds, nets, hold_slack=None):
 
 
 def hold_chains(cells, nets, driver_net, load_kind, hold_slack):
-    """Hold cells that the hold checks do not need, chain by chain
+    """Hold slack beyond the delay of the hold cells, chain by chain
 
-    Taking a cell out shortens every path through its chain by its delay. The cells with
-    the least delay go first, for as long as the chain's slack at every corner stays
-    above the floor.
+    The cells of a chain with the least delay are counted first, for as long as their
+    delays together stay under the chain's slack less the floor at every corner. This
+    leaves out the slew and wire changes that taking a cell out brings, so it is an
+    upper bound on what a smaller margin could save, not a list of cells to remove.
     """
     successor = {}
     for name in hold_slack:
@@ -315,7 +316,7 @@ def hold_chains(cells, nets, driver_net, load_kind, hold_slack):
     lines.append(f"hold slack: {len(hold_slack)} hold and delay cells in {chains} chains, {untimed} on no timed path; "
                  f"cells by what their chain feeds: {counted(by_end['all'], 3)}")
     for floor in (0.0, 0.05, 0.1):
-        lines.append(f"hold slack: {removable[floor]} cells could go with the hold slack of their paths still "
+        lines.append(f"hold slack: the slack of their paths exceeds the delay of {removable[floor]} cells by "
                      f"{floor:.2f} ns or more at every corner ({counted(by_end[floor], 3) or 'none'})")
     return lines
 

@@ -21,7 +21,7 @@ foreach cell $cells {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set input [get_pins -of_objects $cell -filter "direction == input"]
   foreach corner {slow fast} {
-    set paths [find_timing_paths -through $output -path_delay min -scene $corner -group_path_count 1]
+    set paths [find_timing_paths -through $output -path_delay min -scene $corner -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
       puts $out [join [list $name [get_property $cell ref_name] $corner none 0] \t]
       continue

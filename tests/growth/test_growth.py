@@ -80,8 +80,8 @@ def test_kinds_sum_to_placed_cells(tmp_path):
     assert row(output, "Fill and tap (not counted)") == "1"
     assert row(output, "scan flop swap") == "1"
     assert "1 driving a diode" in output
-    assert "1 cells could go with the hold slack of their paths still 0.05 ns" in output
-    assert "0 cells could go with the hold slack of their paths still 0.10 ns" in output
+    assert "exceeds the delay of 1 cells by 0.05 ns" in output
+    assert "exceeds the delay of 0 cells by 0.10 ns" in output
 
 
 def test_unknown_name_fails(tmp_path):
