@@ -38,6 +38,7 @@ Run   Subject                                              Result
 010   Surviving mutants of the partition                   29 of 30 all, 17 of 20 control
 012   Stricter antenna check of the flat GDS               0 items
 013   Equivalence of the routed netlists with the RTL      partition equivalent, top no answer
+016   Cell growth of both levels by kind                   four kinds come from the flow
 ===== ==================================================== ======================================
 
 Pictures
