@@ -39,6 +39,7 @@ Run   Subject                                              Result
 012   Stricter antenna check of the flat GDS               0 items
 013   Equivalence of the routed netlists with the RTL      partition equivalent, top no answer
 015   Equivalence of the routed top, in two steps          equivalent in 13 s, changed gate found
+016   Cell growth of both levels by kind                   four kinds come from the flow
 ===== ==================================================== ======================================
 
 Pictures
