@@ -55,3 +55,58 @@ proc stage_parasitics {parasitics} {
     estimate_parasitics -$parasitics
   }
 }
+
+# Let each tie cell drive up to a fan-out's worth of nearby constant macro pins
+# Repair gives every constant pin a tie cell of its own, which left close to 900
+# ties beside the SRAMs' constant pins in each partition.
+proc share_ties {max_loads max_span_um} {
+  set block [ord::get_db_block]
+  set span [expr {round($max_span_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set removed 0
+  set kept {}
+  foreach {master_name pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} continue
+      set on_macros 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+          set on_macros 0
+        }
+      }
+      if {!$on_macros} continue
+      lassign [$inst getLocation] x y
+      lappend ties [list [expr {$x / $span}] $y $x $inst $net]
+    }
+    set keeper {}
+    foreach tie [lsort -integer -index 0 [lsort -integer -index 1 $ties]] {
+      lassign $tie - y x inst net
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$keeper ne ""} {
+        lassign $keeper keeper_x keeper_y keeper_net keeper_loads
+        if {$keeper_loads + $loads <= $max_loads && abs($x - $keeper_x) + abs($y - $keeper_y) <= $span} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $keeper_net
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          lset keeper 3 [expr {$keeper_loads + $loads}]
+          incr removed
+          continue
+        }
+      }
+      set keeper [list $x $y $net $loads]
+      lappend kept $net
+    }
+  }
+
+  # Keep later repair from splitting the shared nets again
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+  puts "ties: $removed tie cells removed, each left tie drives up to $max_loads macro pins within $max_span_um um"
+}

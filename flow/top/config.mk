@@ -32,7 +32,10 @@ export TOP_SUPPLY_LAYER = TopMetal2
 # registers and the top's, which the balance report holds at every corner.
 export TOP_CTS_CORNERS = slow fast
 export TOP_CTS_SKEW = 0.06
+# A clock gate gets a copy for each 150 um tile of its registers that holds eight
+# or more, one leaf's worth; smaller groups join the nearest larger one.
 export TOP_CTS_GATE_SPAN_UM = 150
+export TOP_CTS_GATE_MIN_REGISTERS = 8
 export TOP_CTS_BALANCE_PS = 100
 export TOP_CTS_SETUP_MARGIN = 0.05
 export TOP_CTS_HOLD_MARGIN = 0.05

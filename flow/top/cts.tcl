@@ -31,6 +31,30 @@ foreach gate $gates {
   }
   if {[dict size $groups] < 2} continue
 
+  # Fold each group too small for a copy of its own into the nearest larger one
+  set smallest $::env(TOP_CTS_GATE_MIN_REGISTERS)
+  set large [dict filter $groups script {tile members} {expr {[llength $members] >= $smallest}}]
+  if {[dict size $large] == 0} continue
+  dict for {tile members} $groups {
+    if {[dict exists $large $tile]} continue
+    lassign $tile tile_x tile_y
+    set nearest {}
+    set nearest_distance -1
+    foreach other [dict keys $large] {
+      lassign $other other_x other_y
+      set distance [expr {abs($other_x - $tile_x) + abs($other_y - $tile_y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    dict lappend large $nearest {*}$members
+  }
+  set groups $large
+  if {[dict size $groups] < 2} {
+    continue
+  }
+
   # Keep the largest group on the gate and give each other group a copy
   set order [lsort -integer -decreasing -stride 2 -index 1 [dict map {tile members} $groups {llength $members}]]
   set index 0

@@ -16,30 +16,17 @@ proc add_diode {block master net x y} {
   [$inst findITerm A] connect $net
 }
 
-# Protect every gate that a partition reaches
+# Protect every top gate that a partition drives
 # The partitions' abstracts carry no antenna figures, so a net that crosses their
-# edge can break the rule while the check passes. A diode goes beside each input
-# pin of a partition, outside its halo, and beside each top gate that a partition
-# output drives.
+# edge can break the rule while the check passes. A diode goes beside each top gate
+# that a partition output drives. A partition input needs none here, since each
+# partition has a diode of its own beside the first gate of every loaded input.
 set ::diodes 0
-set step [expr {round(($::env(TOP_HALO_UM) + 2.0) * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
-  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    lassign [$iterm getAvgXY] - x y
-    if {[$iterm getIoType] eq "INPUT"} {
-      if {$x <= [$box xMin] + $step} {
-        add_diode $block $diode $net [expr {[$box xMin] - $step - round(1.44 * $dbu)}] $y
-      } elseif {$x >= [$box xMax] - $step} {
-        add_diode $block $diode $net [expr {[$box xMax] + $step}] $y
-      } else {
-        add_diode $block $diode $net $x [expr {[$box yMin] - $step - round(3.78 * $dbu)}]
-      }
-      continue
-    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm getIoType] ne "OUTPUT"} continue
     foreach load [$net getITerms] {
       if {[$load getIoType] ne "INPUT"} continue
       set gate [$load getInst]

@@ -44,6 +44,7 @@ estimate_parasitics -placement
 # The repeaters of the long nets to the partitions and the east region go into the
 # channels, which the soft blockages keep free for them.
 repair_design
+share_ties 8 40
 detailed_placement
 
 # Repair setup, which mends the long reset paths across the die to the east region
