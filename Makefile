@@ -35,12 +35,12 @@ synth: synth-layer synth-top
 synth-layer: $(SYNTH_DIR)/dcb_layer/netlist.v
 synth-top: $(SYNTH_DIR)/pekan_dcb/netlist.v
 
-$(SYNTH_DIR)/stamps/dcb_layer.sha: STAMP_SETTINGS = $(LAYER_RTL)
+$(SYNTH_DIR)/stamps/dcb_layer.sha: private STAMP_SETTINGS = $(LAYER_RTL)
 $(SYNTH_DIR)/stamps/dcb_layer.sha: tools/synth.tcl constraints/dcb_layer_func.sdc \
 		constraints/dcb_layer_ports.sdc $(LAYER_RTL) FORCE
 	$(stamp)
 
-$(SYNTH_DIR)/stamps/pekan_dcb.sha: STAMP_SETTINGS = $(TOP_RTL)
+$(SYNTH_DIR)/stamps/pekan_dcb.sha: private STAMP_SETTINGS = $(TOP_RTL)
 $(SYNTH_DIR)/stamps/pekan_dcb.sha: tools/synth.tcl constraints/pekan_dcb_func.sdc \
 		constraints/pekan_dcb_ports.sdc $(TOP_RTL) FORCE
 	$(stamp)
@@ -96,7 +96,7 @@ $(LAYER_DIR)/stamps/scan.sha: flow/layer/scan_swap.tcl $(LAYER_COMMON) $(LAYER_D
 $(LAYER_DIR)/stamps/pdn.sha: flow/layer/pdn.tcl $(LAYER_COMMON) $(LAYER_DIR)/2_scan.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/place.sha: STAMP_SETTINGS = density $(LAYER_PLACE_DENSITY)
+$(LAYER_DIR)/stamps/place.sha: private STAMP_SETTINGS = density $(LAYER_PLACE_DENSITY)
 $(LAYER_DIR)/stamps/place.sha: flow/layer/place.tcl flow/layer/config.mk $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb FORCE
 	$(stamp)
 
@@ -177,19 +177,19 @@ layer-final-report: $(LAYER_DIR)/reports/final.rpt
 layer-final-netlist: $(LAYER_DIR)/9_final.v
 layer-routed-picture: $(LAYER_DIR)/reports/routed.png
 
-$(LAYER_DIR)/stamps/stitch.sha: STAMP_SETTINGS = chains $(SCAN_DOMAINS)
+$(LAYER_DIR)/stamps/stitch.sha: private STAMP_SETTINGS = chains $(SCAN_DOMAINS)
 $(LAYER_DIR)/stamps/stitch.sha: flow/layer/scan_stitch.tcl flow/common/scan.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_place.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/cts.sha: STAMP_SETTINGS = skew $(LAYER_CTS_SKEW) hold $(LAYER_HOLD_MARGIN)
+$(LAYER_DIR)/stamps/cts.sha: private STAMP_SETTINGS = skew $(LAYER_CTS_SKEW) hold $(LAYER_HOLD_MARGIN)
 $(LAYER_DIR)/stamps/cts.sha: flow/layer/cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_stitch.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/groute.sha: STAMP_SETTINGS = hold $(LAYER_HOLD_MARGIN) setup limit $(LAYER_GROUTE_SETUP_LIMIT)
+$(LAYER_DIR)/stamps/groute.sha: private STAMP_SETTINGS = hold $(LAYER_HOLD_MARGIN) setup limit $(LAYER_GROUTE_SETUP_LIMIT)
 $(LAYER_DIR)/stamps/groute.sha: flow/layer/groute.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/route.sha: STAMP_SETTINGS = time $(LAYER_ROUTE_SECONDS)
+$(LAYER_DIR)/stamps/route.sha: private STAMP_SETTINGS = time $(LAYER_ROUTE_SECONDS)
 $(LAYER_DIR)/stamps/route.sha: flow/layer/route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_groute.odb FORCE
 	$(stamp)
 
@@ -262,9 +262,6 @@ layer-floorplan-check: $(LAYER_DIR)/4_place.def $(LAYER_DIR)/1_floorplan.def
 	  --scan-domains "$(SCAN_DOMAINS)"
 
 # Hold the stitched and the routed partition to the scan targets
-$(LAYER_DIR)/5_stitch.def: $(LAYER_DIR)/5_stitch.odb
-	$(call layer_stage,write_def,$<,,DEF_OUT=$@,write_stitch_def)
-
 layer-chain-check layer-final-chain-check: LAYER_CHECK_DEF = $(LAYER_DIR)/$(if $(filter layer-chain-check,$@),5_stitch,9_final).def
 layer-chain-check: $(LAYER_DIR)/5_stitch.def
 layer-final-chain-check: $(LAYER_DIR)/9_final.def

@@ -52,7 +52,7 @@ top-routed-picture: $(TOP_REPORTS)/routed.png $(TOP_REPORTS)/flat_gds.png
 # folders name outputs rather than settings.
 TOP_LATE_SETTINGS := TOP_CTS_% TOP_ROUTE_% TOP_ECO_% TOP_FINISH_%
 TOP_STAMPED = $(sort $(filter-out TOP_STAMPED top_settings TOP_LATE_SETTINGS $(TOP_LATE_SETTINGS) TOP_VIEW_DIR TOP_VIEW_SDC,$(filter TOP_% PARTITION_%,$(.VARIABLES))))
-$(TOP_DIR)/stamps/%.sha: STAMP_SETTINGS = $(foreach name,$(TOP_STAMPED),$(name)=$($(name)))
+$(TOP_DIR)/stamps/%.sha: private STAMP_SETTINGS = $(foreach name,$(TOP_STAMPED),$(name)=$($(name)))
 top_settings = $(foreach name,$(TOP_STAMPED) $(sort $(filter TOP_$(1)_%,$(.VARIABLES))),$(name)=$($(name)))
 
 $(TOP_DIR)/stamps/floorplan.sha: $(TOP_FLOOR_INPUTS) FORCE
@@ -93,7 +93,7 @@ $(TOP_RESULTS)/place.odb $(TOP_RESULTS)/place.def &: $(TOP_DIR)/stamps/place.sha
 
 # Stitch the scan chains west to east through the partitions
 TOP_STITCH_INPUTS := flow/top/scan_stitch.tcl flow/common/scan.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_RESULTS)/place.odb
-$(TOP_DIR)/stamps/stitch.sha: STAMP_SETTINGS = chains $(SCAN_DOMAINS)
+$(TOP_DIR)/stamps/stitch.sha: private STAMP_SETTINGS = $(foreach name,$(TOP_STAMPED),$(name)=$($(name))) chains $(SCAN_DOMAINS)
 $(TOP_DIR)/stamps/stitch.sha: $(TOP_STITCH_INPUTS) FORCE
 	$(stamp)
 
@@ -108,7 +108,7 @@ $(TOP_RESULTS)/stitch.odb: $(TOP_DIR)/stamps/stitch.sha
 # Clock tree, then setup and hold repair at both corners
 TOP_VIEWS := $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_TYP_LIB) $(PARTITION_FAST_LIB)
 TOP_CTS_INPUTS := flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/stitch.odb
-$(TOP_DIR)/stamps/cts.sha: STAMP_SETTINGS = $(call top_settings,CTS)
+$(TOP_DIR)/stamps/cts.sha: private STAMP_SETTINGS = $(call top_settings,CTS)
 $(TOP_DIR)/stamps/cts.sha: $(TOP_CTS_INPUTS) FORCE
 	$(stamp)
 
@@ -137,7 +137,7 @@ $(eval $(call top_balance,final,extracted))
 
 # Global route with the partitions' diodes, judged before the detailed route
 TOP_GROUTE_INPUTS := flow/top/groute.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/cts.odb
-$(TOP_DIR)/stamps/groute.sha: STAMP_SETTINGS = $(call top_settings,ROUTE)
+$(TOP_DIR)/stamps/groute.sha: private STAMP_SETTINGS = $(call top_settings,ROUTE)
 $(TOP_DIR)/stamps/groute.sha: $(TOP_GROUTE_INPUTS) FORCE
 	$(stamp)
 
@@ -152,7 +152,7 @@ $(TOP_RESULTS)/groute.odb: $(TOP_DIR)/stamps/groute.sha
 
 # Detailed route
 TOP_ROUTE_INPUTS := flow/top/route.tcl flow/top/clock_balance.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/groute.odb
-$(TOP_DIR)/stamps/route.sha: STAMP_SETTINGS = $(call top_settings,ROUTE)
+$(TOP_DIR)/stamps/route.sha: private STAMP_SETTINGS = $(call top_settings,ROUTE)
 $(TOP_DIR)/stamps/route.sha: $(TOP_ROUTE_INPUTS) FORCE
 	$(stamp)
 
@@ -164,7 +164,7 @@ $(TOP_RESULTS)/route.odb: $(TOP_DIR)/stamps/route.sha
 
 # Clock balance ECO on the routed database
 TOP_ECO_INPUTS := flow/top/eco.tcl flow/top/clock_balance.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/route.odb
-$(TOP_DIR)/stamps/eco.sha: STAMP_SETTINGS = $(call top_settings,ECO) TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_SECONDS=$(TOP_ROUTE_SECONDS)
+$(TOP_DIR)/stamps/eco.sha: private STAMP_SETTINGS = $(call top_settings,ECO) TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_SECONDS=$(TOP_ROUTE_SECONDS)
 $(TOP_DIR)/stamps/eco.sha: $(TOP_ECO_INPUTS) FORCE
 	$(stamp)
 
@@ -177,7 +177,7 @@ $(TOP_RESULTS)/eco.odb: $(TOP_DIR)/stamps/eco.sha
 
 # Fill, final database, DEF and netlist, timed on extracted wires at both corners
 TOP_FINAL_INPUTS := flow/top/final.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/eco.odb
-$(TOP_DIR)/stamps/final.sha: STAMP_SETTINGS = $(call top_settings,FINISH)
+$(TOP_DIR)/stamps/final.sha: private STAMP_SETTINGS = $(call top_settings,FINISH)
 $(TOP_DIR)/stamps/final.sha: $(TOP_FINAL_INPUTS) FORCE
 	$(stamp)
 

@@ -81,8 +81,8 @@ def read_chains(path):
         if position != len(order):
             raise CheckError(f"{path}:{number}: position {position} of chain {chain}, expected {len(order)}")
         order.append(name)
-    if sorted(chains) != [0, 1]:
-        raise CheckError(f"{path}: chains {sorted(chains)}, expected 0 and 1")
+    if not chains or sorted(chains) != list(range(len(chains))):
+        raise CheckError(f"{path}: chains {sorted(chains)}, expected 0 to {len(chains) - 1} without a gap")
     return chains
 
 
@@ -127,11 +127,15 @@ def main():
         if module not in modules:
             raise CheckError(f"no module {module} in the netlists")
         partition_lengths[module] = chain_lengths(read_chains(path), modules[module], {}, path)
-        print(f"scan: {module} chains of {partition_lengths[module][0]} and "
-              f"{partition_lengths[module][1]} flops ({path})", flush=True)
-    lengths = chain_lengths(read_chains(args.chains), modules[args.top], partition_lengths, args.chains)
+        print(f"scan: {module} chains of {', '.join(str(n) for n in partition_lengths[module].values())} "
+              f"flops ({path})", flush=True)
+    chains = read_chains(args.chains)
+    for module, module_lengths in partition_lengths.items():
+        if len(module_lengths) != len(chains):
+            raise CheckError(f"{module} has {len(module_lengths)} chains, {args.top} {len(chains)}")
+    lengths = chain_lengths(chains, modules[args.top], partition_lengths, args.chains)
     reset_flops = count_reset_flops(modules, args.top)
-    print(f"scan: {args.top} chains of {lengths[0]} and {lengths[1]} flops, "
+    print(f"scan: {args.top} chains of {', '.join(str(lengths[c]) for c in sorted(lengths))} flops, "
           f"{reset_flops} flops with a reset pin", flush=True)
 
     # Write the file list and run the shift
@@ -146,8 +150,8 @@ def main():
             out.write(os.path.abspath(path) + "\n")
         out.write(os.path.abspath(os.path.join(os.path.dirname(__file__), "scan_shift_tb.sv")) + "\n")
     command = shlex.split(args.simulator) + [
-        "-f", file_list, f"+define+DUT={args.top}",
-        f"+chain0_length={lengths[0]}", f"+chain1_length={lengths[1]}", f"+reset_cells={reset_flops}"]
+        "-f", file_list, f"+define+DUT={args.top}", f"+define+SCAN_CHAINS={len(lengths)}",
+        *[f"+chain{chain}_length={lengths[chain]}" for chain in sorted(lengths)], f"+reset_cells={reset_flops}"]
     log_path = os.path.join(args.work, "shift.log")
     print(f"scan: simulating, log in {log_path}", flush=True)
     failures = []

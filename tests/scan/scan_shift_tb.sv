@@ -41,7 +41,7 @@ bind sg13g2_sdfrbpq_2 scan_reset_watch u_scan_reset_watch (.reset_b(RESET_B));
 module scan_shift_tb;
   import scan_shift_pkg::*;
 
-  localparam int CHAINS = 2;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int MARGIN = 16;
   localparam time PERIOD = 40ns;
 
@@ -87,6 +87,7 @@ module scan_shift_tb;
   initial begin
     int cycles;
     int value;
+    int longest;
     int compared [CHAINS];
 
     // Read the chain lengths and the count of flops with a reset
@@ -96,6 +97,7 @@ module scan_shift_tb;
         $fatal(1);
       end
       length[chain] = value;
+      longest = value > longest ? value : longest;
       stream_length[chain] = 2 * (length[chain] + MARGIN);
       cycles = length[chain] + stream_length[chain] > cycles ? length[chain] + stream_length[chain] : cycles;
     end
@@ -103,7 +105,7 @@ module scan_shift_tb;
       $display("scan: FAIL no count of reset cells given");
       $fatal(1);
     end
-    $display("scan: chain lengths %0d and %0d, %0d cycles of %0d ns", length[0], length[1], cycles, PERIOD / 1ns);
+    $display("scan: %0d chains of up to %0d flops, %0d cycles of %0d ns", CHAINS, longest, cycles, PERIOD / 1ns);
 
     // Settle the test controls, then watch the reset pins
     #(PERIOD);

@@ -92,7 +92,8 @@ def test_unknown_instance_fails(files):
 
 @pytest.mark.parametrize("text, message", [
     ("0 0 flop_b\n0 2 flop_b\n1 0 flop_b\n", "position 2"),
-    ("0 0 flop_b\n", "expected 0 and 1"),
+    ("0 0 flop_b\n2 0 flop_b\n", "without a gap"),
+    ("# no chains\n", "without a gap"),
     ("0 zero flop_b\n1 0 flop_b\n", "unread line"),
 ])
 def test_bad_chain_file_fails(tmp_path, text, message):
