@@ -295,27 +295,4 @@ layer-final-equiv: $(LAYER_DIR)/9_final.v
 include tests/tests.mk
 include tests/checks.mk
 
-# Hand-off views for chip integration
-# The netlists leave out fill cells, and each SPEF holds the routed wires of its
-# level, extracted once; timing tools take it at every corner.
-HANDOFF_DIR := build/handoff
-.PHONY: handoff
-
-define handoff_level
-	@mkdir -p $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/logs
-	CHECK_ODB=$(2) CHECK_NETLIST=$(HANDOFF_DIR)/netlist/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/spef/$(1).spef \
-	  $(PNR) flow/flat/level.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
-	@python3 tools/check_log.py $(HANDOFF_DIR)/logs/$(1).log
-endef
-
-handoff: $(LAYER_DIR)/9_final.gds layer-views $(TOP_RESULTS)/$(TOP_DESIGN).gds top-views
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
-	$(call handoff_level,dcb_layer,$(LAYER_DIR)/9_final.odb)
-	$(call handoff_level,pekan_dcb,$(TOP_RESULTS)/final.odb)
-	cp $(LAYER_DIR)/9_final.gds $(HANDOFF_DIR)/gds/dcb_layer.gds
-	cp $(TOP_RESULTS)/$(TOP_DESIGN).gds $(HANDOFF_DIR)/gds/pekan_dcb.gds
-	cp $(LAYER_DIR)/views/dcb_layer.lef $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(HANDOFF_DIR)/lef/
-	cp $(LAYER_DIR)/views/dcb_layer_*.lib $(TOP_VIEW_DIR)/$(TOP_DESIGN)_*.lib $(HANDOFF_DIR)/lib/
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	cd $(HANDOFF_DIR) && find gds lef lib netlist sdc spef -type f | sort | xargs sha256sum > MANIFEST
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed with checksums in MANIFEST"
+include flow/handoff/handoff.mk
