@@ -1,6 +1,6 @@
 # Hand-off folder for chip integration
 
-.PHONY: handoff handoff-folder
+.PHONY: handoff handoff-folder handoff-check handoff-fault integration-tables
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := build/handoff-logs
@@ -26,7 +26,7 @@ HANDOFF_pekan_dcb := $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RES
 	$(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(TOP_VIEW_DIR) $(TOP_DIR)/signoff $(TOP_DIR)/scan/chains.txt
 HANDOFF_LEVELS := dcb_layer pekan_dcb
 
-handoff: handoff-folder
+handoff: handoff-folder handoff-check
 
 handoff_source = $(word $(2),$(HANDOFF_$(1)))
 
@@ -86,3 +86,30 @@ handoff-folder: top-views $(TOP_RESULTS)/$(TOP_DESIGN).gds $(LAYER_DIR)/9_final.
 	    $(HANDOFF_DIR)/sdc/$(level)_func.sdc; } > $(HANDOFF_DIR)/budgets/$(level).sdc;)
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed with checksums in MANIFEST"
+
+# Time both levels from the folder alone and compare with sign-off
+HANDOFF_CHECK = python3 flow/handoff/check.py --sta "sta" --threads $(TOOL_THREADS) --jobs 2
+
+handoff-check:
+	$(HANDOFF_CHECK) --folder $(HANDOFF_DIR) --log-dir $(HANDOFF_LOGS)/check
+
+# Show the check failing on a folder with one file left out
+HANDOFF_FAULT_DIR := build/handoff-fault
+HANDOFF_FAULT_FILE := spef/pekan_dcb_slow.spef
+
+handoff-fault:
+	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "handoff-fault: FAIL no hand-off folder, run make handoff-folder"; exit 1; }
+	@rm -rf $(HANDOFF_FAULT_DIR) && cp -al $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)
+	rm $(HANDOFF_FAULT_DIR)/$(HANDOFF_FAULT_FILE)
+	@if $(HANDOFF_CHECK) --folder $(HANDOFF_FAULT_DIR) --log-dir $(HANDOFF_LOGS)/fault > $(HANDOFF_LOGS)/fault.log 2>&1; then \
+	  cat $(HANDOFF_LOGS)/fault.log; echo "handoff-fault: FAIL the check passed without $(HANDOFF_FAULT_FILE)"; exit 1; fi
+	@grep -E "FAIL|passed" $(HANDOFF_LOGS)/fault.log
+	@grep -q "$(HANDOFF_FAULT_FILE) is listed in MANIFEST but missing" $(HANDOFF_LOGS)/fault.log \
+	  || { echo "handoff-fault: FAIL the check failed for another reason"; exit 1; }
+	@rm -rf $(HANDOFF_FAULT_DIR)
+	@echo "handoff-fault: PASS, the check fails without $(HANDOFF_FAULT_FILE)"
+
+# Tables of the integration guide, from the hand-off folder
+integration-tables:
+	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "integration-tables: FAIL no hand-off folder, run make handoff-folder"; exit 1; }
+	python3 flow/handoff/integration_tables.py --folder $(HANDOFF_DIR) --out doc/integration_tables.rst
