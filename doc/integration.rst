@@ -1,13 +1,84 @@
 Pekan-DCB integration guide
 ===========================
 
-Pekan-DCB is a hard block of about 5.94 x 2.08 mm in IHP SG13G2. It takes
-four layer streams from the transform engines on its west edge, a raster
-reference and the register ring, and sends one output pixel per clock to the
-output processor on its east edge. This guide gives what you need to place
-it in the chip, connect it and bring it up. The ports, registers and
-protocols are specified in the Pekan-DCB interface specification, and the
-design in the Pekan-DCB design specification.
+Pekan-DCB is a hard block in IHP SG13G2 that combines four warped video layers
+into one output pixel per clock at 100 MHz. It takes the four layer streams,
+the raster reference and the register ring on its west edge, and sends the
+output pixels and the ring on its east edge. Inside, one hardened partition
+(``dcb_layer``) is placed four times under the top (``pekan_dcb``). This guide
+gives what you need to place the block in a chip, connect it, time it and
+test it. The ports, registers and protocols are specified in the Pekan-DCB
+interface specification, and the design in the Pekan-DCB design
+specification.
+
+Every table in this guide that comes from the layout (outline, pins, supply
+shapes, currents, clock insertion delays, port budgets and scan chains) is
+generated from the hand-off folder by ``make integration-tables``, and its
+header names the routed databases it was read from. The tables committed
+here are those of the final sign-off runs (run 011). When the block is
+rebuilt, regenerate them from the new hand-off folder rather than editing
+them.
+
+Outline and pins
+----------------
+
+.. include:: integration_tables.rst
+   :start-after: .. outline-start
+   :end-before: .. outline-end
+
+Every signal pin of the block lies on its edge, as follows. Positions are
+the pin centres from the block's lower left corner, and each position range
+spans the group from its first pin to its last. The LEF view in the
+hand-off folder gives every pin's shape.
+
+.. include:: integration_tables.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+Blockages and keep-outs
+-----------------------
+
+The block's LEF obstructs each layer below over the share of the outline
+given here. Route no chip signal or supply over the block, on any layer, and
+reach each pin from outside the outline on its own layer.
+
+.. include:: integration_tables.rst
+   :start-after: .. blockages-start
+   :end-before: .. blockages-end
+
+The block needs no halo of its own. Its rows stop at its margins (8.16 um at
+the west and east edges, 11.34 um at the south and north edges), and nothing
+of it lies outside the outline. Your cells and fill next to the block must
+keep the kit's spacing rules to the pin and strap shapes on its edge.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. It has no power ring.
+TopMetal2 carries the supply in straps that run east to west over the whole
+block, one VDD and one VSS strap per pitch, and the strap ends on the west
+and east edges are the block's supply pins. Feed the straps at both ends.
+Inside, they join the partitions' TopMetal1 straps, which are the
+partitions' own supply pins.
+
+.. include:: integration_tables.rst
+   :start-after: .. supply-start
+   :end-before: .. supply-end
+
+The power and current below are from the sign-off power analysis of the
+testbench's workload at the typical corner (1.20 V, 25 C). The top's figure
+includes its four partitions and their SRAMs, so it is the current that your
+grid must bring to the strap ends.
+
+.. include:: integration_tables.rst
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+The static IR drop budget of the block is 3 % of the supply per rail,
+counted from the TopMetal2 strap ends. Because the drops of the two levels
+add, 1.5 % is held inside the partitions and 1.5 % in the top's own grid,
+and each level's sign-off run holds it to its share. The drop of your grid up
+to the strap ends comes on top of the 3 % and is yours to budget.
 
 Clocks
 ------
@@ -21,20 +92,120 @@ both, shift     40 ns    scan shift
 =============== ======== ==================================================
 
 Both clocks enter on the south edge. The block needs no phase relation
-between them, because every crossing inside it is synchronized. The video
-ports, the raster reference and the output pixels are timed on ``clk``, and
-the ring ports on ``ring_clk``. The external delays that the block assumes
-at its ports are listed in the interface specification, section Top ports.
-Your logic on the other side must meet them. The clock insertion delay of
-the block comes with its timing views.
+between them, because every crossing inside it is synchronized. The top's
+clock tree balances the registers of all four partitions with the top's own
+registers, so the whole block presents one insertion delay per clock.
 
-Resets
-------
+The insertion delay below runs from the clock port, with the
+``sg13g2_buf_2`` driver that the constraints put on it, to the registers'
+clock pins. Each figure is midway between the early and the late arrival of
+the rising edge, and the mean over the registers is the arrival that the
+port budgets count from. At the partition level the delay runs from the
+partition's own clock pins.
+
+.. include:: integration_tables.rst
+   :start-after: .. insertion-start
+   :end-before: .. insertion-end
+
+The top drives each partition's clock pins ahead of the top's registers by
+the partition's own insertion delay, as follows. A partition's registers
+are clocked at its pin arrival plus its own delay from the table above.
+
+.. include:: integration_tables.rst
+   :start-after: .. partition-clocks-start
+   :end-before: .. partition-clocks-end
+
+Inside each partition the SRAM clock pins hang on a buffer of their own at
+the clock root, so the SRAMs are clocked ahead of the partition's registers.
+The early clock gives that time to the SRAM read paths.
+
+.. include:: integration_tables.rst
+   :start-after: .. sram-clocks-start
+   :end-before: .. sram-clocks-end
+
+Port budgets
+------------
+
+The block expects the outside delays below at its ports. Each entry is the
+late and the early external delay (``set_input_delay`` or
+``set_output_delay`` ``-max`` and ``-min``), counted from the mean clock
+arrival at the block's registers, which the hand-off SDC names as a
+reference pin. Your logic on the other side must meet them. The budgets
+assume that every input is driven by an ``sg13g2_buf_2`` and every output
+loaded with 20 fF, 5 % early and late derates on cells and wires, and a
+clock uncertainty of 0.3 ns for setup and 0.05 ns for hold.
+
+.. include:: integration_tables.rst
+   :start-after: .. top-budgets-start
+   :end-before: .. top-budgets-end
+
+The resets have no clocked budget. They are asynchronous, and the bound of
+20 ns from each reset port to every flop applies in test mode, where the raw
+port drives the resets while the clocks run at 40 ns. In mode func the
+scan ports of the ``clk`` chains keep only their hold check, because
+``scan_en`` at 0 deselects every scan input. Sample ``scan_out`` only in
+shift.
+
+Each partition is timed inside the block against the budget below, one set
+for all four instances. A path between two partitions has 4.0 ns inside each
+of them, and the 2.0 ns left of the 10 ns period cover the channel, the
+skew between partitions and the setup uncertainty. The early budget of 0 ns
+is the fastest clock-to-output of a neighbour's register less the 100 ps
+allowed for skew between partitions, so every partition pads its own inputs
+for hold. The partition's budget SDC is in the hand-off folder.
+
+.. include:: integration_tables.rst
+   :start-after: .. partition-budgets-start
+   :end-before: .. partition-budgets-end
+
+Timing the block
+----------------
+
+You can time the block at the chip level through its Liberty views (slow,
+typical and fast), which carry the insertion delays above, or time it alone
+from its netlist, parasitics and SDC.
+
+Each hand-off SDC holds the committed constraints of its level and mode as
+the timer holds them after reading them the way sign-off does: with the
+mode set, the clock tree built and the clocks propagated, in one session of
+the slow, typical and fast corners. It therefore differs from the committed
+constraints only in form:
+
+- Each port budget names a fixed register clock pin as its reference pin,
+  the one nearest the mean clock arrival at all three corners, where the
+  committed constraints compute the reference with sign-off's helper.
+- The functional mode holds ``scan_en`` and ``test_mode`` at 0 without the
+  switch that lets the layout flow leave them free.
+- The clocks are propagated, every collection is expanded to single ports,
+  and each driving cell names no library, so each corner takes its own.
+
+The clocks, uncertainties, derates, case analysis and exceptions are the
+committed ones. The SDC is written again from the committed constraints at
+every hand-off, so a change belongs in the committed constraints, never in
+the hand-off SDC.
+
+Three settings of the timer are not part of any SDC, and sign-off uses
+them: on-chip variation analysis, and the recovery and removal checks and
+the clock gating checks switched on. Read the cell Liberty from the hand-off
+folder, which holds the copy that sign-off timed with. The kit's own
+``libs.ref`` copy of the standard cells is a later revision, which the open
+items describe.
+
+``make handoff`` ends with a check that does exactly this from the hand-off
+folder and the kit alone. It links each level from its netlist, reads its
+SPEF and SDC, times both modes at the slow and fast corners, and compares
+the worst setup and hold slack with the sign-off figures that the folder
+holds. It fails when a figure is more than 2 ps away or when a file of the
+MANIFEST is missing or changed, and ``make handoff-fault`` shows it failing
+on a folder with one SPEF left out.
+
+Resets and test mode
+--------------------
 
 ``rst_n`` and ``ring_rst_n`` are active low. You can assert them at any
 time, without a clock, and release them without a synchronizer, because the
-block synchronizes the release itself. Hold a reset low for at least four
-cycles of its clock. Each reset works alone.
+block synchronizes the release in each domain. Hold a reset low for at least
+four cycles of its clock. Each reset works alone.
 
 ============== ==================================================================
 Reset          Effect that the host sees
@@ -47,130 +218,113 @@ Reset          Effect that the host sees
                field goes on with the active set.
 ============== ==================================================================
 
-After either reset, and after power-up, write and commit a whole set as
-described below. The shadow registers have no reset, so their value after
-power-up is undefined until the host writes them. The first access after a
-reset is described in the interface specification, section Conflicts and
-special cases.
+To bring the block up after power-up:
 
-The first field after a ``clk`` reset can be partly transparent. Until
-the first ``ref_sof``, the block prepares line 0 at every line start, so a
-line 0 that an engine delivers early can be cleared again. In interlaced
-mode a raster that starts on the top field also sets ``parity_error`` once,
-so clear the status bits after the first field.
+1. Hold ``test_mode`` and ``scan_en`` at 0, and ``rst_n`` and
+   ``ring_rst_n`` low.
+2. Start ``clk`` and ``ring_clk``, and release both resets after four cycles
+   of each clock.
+3. Write and commit a whole register set over the ring, as the interface
+   specification describes in its register map. The shadow registers have no
+   reset, and after ``rst_n`` the active set has every layer disabled, so
+   write every register of the set before the first commit.
+4. Clear the status bits after the first field.
 
-Programming sequence
---------------------
-
-Registers are reached by 6-byte frames on the ring. Node 0 holds the raster,
-matte and layer registers, and nodes 1 to 4 hold the partitions' status.
-To load a new set of coefficients:
-
-1. Read COMMIT at node 0 until it reads 0.
-2. Write RASTER, MATTE_YK and MATTE_C, and the 16 registers of each layer
-   that you use. Write CONTROL with enable 0 for every layer that you do not
-   use.
-3. Write COMMIT with bit 0 set.
-4. Read COMMIT until it reads 0. The set is then active, from the field that
-   starts after its line 0 was prepared.
-5. Read STATUS at node 0. A refused write count other than 0 means that a
-   write arrived while a commit was pending. Clear the count with
-   STATUS_CLEAR bit 8 and load the whole set again.
-
-A read of a shadow register returns its defined fields and 0 in every other
-bit. Compare only those fields when you check a write, because RASTER
-bit 0, for example, always reads 0.
-
-A whole set is 67 writes. Back to back at 25 MHz the frames take about
-16 us, well within one field. You can write the shadows at any time,
-because a field only ever uses a committed set.
-
-Read STATUS of nodes 0 to 4 once per field to watch for late or short lines,
-misplaced TUSER, parity errors and raster overruns, and clear the bits with
-STATUS_CLEAR.
-
-Video engines and raster
-------------------------
-
-Each engine must honour ``tready``, set TUSER on the first beat of line 0
-and TLAST on the last beat of every line, and deliver each line before its
-port deadline. The deadline is counted from the ``clk`` edge that samples
-the line's ``ref_sol``, and it is 6 cycles earlier for ``layer0_`` than for
-``layer3_``. The interface specification, section Port deadline, gives it
-for each port. An engine may send the next line as soon as ``tready``
-allows, because the block holds back beats that arrive early. The raster reference must
-give a line period of at least the line length plus 256 cycles, which a
-1080-line raster at 74.25 MHz meets with a wide margin.
+``test_mode`` at 1 makes ``rst_n`` and ``ring_rst_n`` drive every flop's
+reset directly, past the synchronizers, so a shift never toggles a reset.
+Hold ``test_mode`` at 0 in mission mode.
 
 Scan
 ----
 
-=============== ================================================================
-Port            Use
-=============== ================================================================
-``scan_en``     1 while shifting
-``test_mode``   1 in every test mode, so that ``rst_n`` and ``ring_rst_n``
-                drive the flops' resets directly
-``scan_in[0]``  chain 0, the ``ring_clk`` flops, west edge
-``scan_in[1]``  chain 1, the ``clk`` flops, west edge
-``scan_out``    chain outputs, east edge
-=============== ================================================================
+Every flop of the block is a scan flop, and the chains are stitched by
+location after placement, one clock domain per chain. Chain m runs from
+``scan_in[m]`` on the west edge through the top's west region, the four
+partitions west to east and the top's east region to ``scan_out[m]`` on the
+east edge. Each partition's part of a chain, and the block's own, ends in a
+lockup latch that opens while its clock is low, so the next stage gets half a
+period of hold. The order of every flop is in the chain files of the hand-off
+folder.
 
-Shift both clocks at 40 ns. The chains are stitched after placement, so
-their lengths and order come with the final netlist. ``scan_out`` follows
-functional flops in mode func, so the chip must sample it only in shift, and
-its constraints time it for setup in mode shift alone.
+.. include:: integration_tables.rst
+   :start-after: .. scan-start
+   :end-before: .. scan-end
 
-Hand-off views
---------------
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and
+``ring_rst_n`` high, and run both clocks at 40 ns, which is the period that
+mode shift is timed at. Each chain shifts on its own clock. The clock gates
+take ``scan_en`` as their test enable, so every gated register shifts.
+Sample ``scan_out`` only in shift, because in mode func it follows
+functional flops.
 
-The repository's Makefile builds every view from the routed databases with
-``make handoff``, into ``build/handoff`` with a list of checksums. The README
-says which run they come from and whether it is signed off.
+Fill and density
+----------------
 
-=============== ==================================================================
-View            Content
-=============== ==================================================================
-GDS             flat layout of the block, partitions merged, and the partition's
-                own GDS
-LEF             abstracts of the block and of the partition, with outline, pins
-                and obstructions
-Liberty         timing views of the block and of the partition for the slow,
-                typical and fast corners, each written in a session of its own
-Netlist         Verilog netlists of the top and the partition with scan, fill
-                cells left out
-SPEF            extracted parasitics of the top and the partition, one extraction
-                each, which timing tools read at every corner
-SDC             constraints for modes func and shift at both levels
-Budgets         the partition's port budgets
-Bus plan        stations of the chain, the video buses, the setup bus and the
-                ring, with their slack on the routed design
-=============== ==================================================================
+The block has no metal or active fill, and its GDS has not been checked
+against the kit's density rules, so both are left to the chip's fill. The
+LEF obstructs every layer over the block, so a fill step that reads the LEF
+leaves the block empty. Run the chip's fill on the merged GDS with the
+block's area included, so that every window over the block meets the rules
+of the kit's density deck:
 
-Floorplan and power
--------------------
+============= ========================================== ==============
+Rule          Layer and window                           Density
+============= ========================================== ==============
+AFil.g, g1    Activ, whole chip                          35 % to 55 %
+AFil.g2, g3   Activ, any 800 x 800 um window             25 % to 65 %
+GFil.g        GatPoly, whole chip                        at least 15 %
+Mn.j, k       Metal1 to Metal5, whole chip               35 % to 60 %
+MnFil.h, k    Metal1 to Metal5 with fill, any 800 x 800  25 % to 75 %
+              um window
+TM1.c, d      TopMetal1, whole chip                      25 % to 70 %
+TM2.c, d      TopMetal2, whole chip                      25 % to 70 %
+============= ========================================== ==============
 
-======== ======================================================================
-Edge     Pins
-======== ======================================================================
-West     ``layer<n>_*``, ``ref_*``, ``ring_in_*``, ``scan_in``
-East     ``pix_*``, ``ring_out_*``, ``scan_out``
-South    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-         ``test_mode``
-======== ======================================================================
+Hand-off folder
+---------------
 
-The west pins lie between y = 910 um and 1207 um, and the east pins between
-910 um and 1000 um, on Metal3 and Metal5. ``clk`` and ``ring_clk`` enter
-near x = 3090 um on the south edge, and the resets and test controls near
-x = 169 um to 184 um. The LEF view gives the position of every pin.
+``make handoff`` builds the hand-off folder (``build/handoff``) from the
+routed databases and the sign-off runs, then runs its check. Every file is
+listed with its SHA-256 checksum in ``MANIFEST``.
 
-The block routes its signals up to TopMetal1. TopMetal2 carries its supply
-in straps 10 um wide at a 50 um pitch, one VDD and one VSS strap per pitch,
-which run east to west over the whole block. Connect VDD and VSS at the
-strap ends on the west and east edges of the block. Route no chip signal
-over the block.
+================= ==================================================================
+Folder            Content
+================= ==================================================================
+``odb``, ``def``  routed databases of the partition and the top. The DEF is the
+                  exchange format; the ODB is the layout flow's own database
+``gds``           the flat GDS of the block, partitions merged, and the
+                  partition's own GDS
+``lef``           abstracts of the block and of the partition
+``lib``           Liberty views of both levels at the slow, typical and fast
+                  corners
+``kit``           the standard-cell Liberty that sign-off timed with
+``netlist``       Verilog netlists of both levels with scan, fill cells left out
+``spef``          the parasitics that sign-off extracted for each level, one
+                  SPEF for each corner
+``sdc``           constraints of both levels in modes func and shift
+``budgets``       the partition's port budgets
+``scan``          the order of every scan chain at each level
+``timing``        the clock insertion delays of both levels
+``reference``     the sign-off figures the check compares with
+``doc``           the bus plan with its measured slack
+================= ==================================================================
 
-The block's static IR drop budget is 3 % of the supply per rail, measured
-from the TopMetal2 strap ends, of which 1.5 % is held inside the partitions
-and 1.5 % in the block's own grid. The drop of the chip grid up to the strap
-ends comes on top of it and is yours to budget.
+Open items
+----------
+
+- The block has no fill, and its densities were not measured. The chip's
+  fill must bring every layer within the rules above.
+- Sign-off timed the cells with an earlier revision of the standard-cell
+  Liberty (0.1.3) than the kit's own ``libs.ref`` copy (0.1.4). With the
+  later revision the hand-off check's sessions read 147 ps (partition) and
+  250 ps (top) less setup slack at the slow corner, and 33 ps and 34 ps less
+  hold slack at the fast corner. Every slack stays positive, but no sign-off
+  run used that revision.
+- Only modes func and shift are constrained. The capture cycle of a scan
+  test is not timed, so run it no faster than the shift clock until a capture
+  mode is added.
+- The block is to be rebuilt with a smaller outline (the partition about
+  1310 x 1965 um, the block about 5.8 x 2.0 mm), new pins and ten scan chains
+  at each level (chains 0 and 1 on ``ring_clk``, 2 to 9 on ``clk``, each at
+  most 2,000 flops at the top). Every table of this guide then changes and
+  must be regenerated from the new hand-off folder.

@@ -9,7 +9,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_PARTITIONS := dcb_layer
 
 # Sign-off times the cells with the flow platform's copy of the kit's Liberty
-# (revision 0.1.3). The kit's own libs.ref copy (0.1.4) reads about 250 ps less
+# (revision 0.1.3). The kit's own libs.ref copy (0.1.4) reads up to 250 ps less
 # setup slack at the slow corner, so the folder carries the copy that signed off.
 HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_CELL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
