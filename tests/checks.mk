@@ -24,7 +24,8 @@ checks: checks-selftest checks-scan checks-scan-faults checks-scan-paths checks-
 
 # Readers and verdicts of the checks on small made-up inputs, good and bad
 checks-selftest:
-	python3 -m pytest -q tests/scan/test_scan_shift.py tests/scan/test_scan_paths.py tests/flat/test_summary.py tools/test_check_log.py
+	python3 -m pytest -q tests/scan/test_scan_shift.py tests/scan/test_scan_paths.py tests/flat/test_summary.py tools/test_check_log.py \
+	  tests/handoff/test_handoff_readers.py
 
 # Netlist of a saved stage: database, netlist
 # The checks read the other areas' results as they stand and never rebuild them, so
