@@ -26,8 +26,6 @@ HANDOFF_pekan_dcb := $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RES
 	$(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(TOP_VIEW_DIR) $(TOP_DIR)/signoff $(TOP_DIR)/scan/chains.txt
 HANDOFF_LEVELS := dcb_layer pekan_dcb
 
-handoff: handoff-folder handoff-check
-
 handoff_source = $(word $(2),$(HANDOFF_$(1)))
 
 # Copy one level's layout, views and sign-off parasitics, and write its netlist
@@ -89,6 +87,9 @@ handoff-folder: top-views $(TOP_RESULTS)/$(TOP_DESIGN).gds $(LAYER_DIR)/9_final.
 
 # Time both levels from the folder alone and compare with sign-off
 HANDOFF_CHECK = python3 flow/handoff/check.py --sta "sta" --threads $(TOOL_THREADS) --jobs 2
+
+handoff: handoff-folder
+	$(HANDOFF_CHECK) --folder $(HANDOFF_DIR) --log-dir $(HANDOFF_LOGS)/check
 
 handoff-check:
 	$(HANDOFF_CHECK) --folder $(HANDOFF_DIR) --log-dir $(HANDOFF_LOGS)/check
