@@ -186,13 +186,14 @@ the hand-off SDC.
 
 Three settings of the timer are not part of any SDC, and sign-off uses
 them: on-chip variation analysis, and the recovery and removal checks and
-the clock gating checks switched on. Read the cell Liberty from the hand-off
-folder, which holds the copy that sign-off timed with. The kit's own
+the clock gating checks switched on. Read the standard-cell Liberty that
+sign-off timed with, the flow platform's copy of the kit's Liberty
+(``platforms/ihp-sg13g2/lib`` of the installed flow). The kit's own
 ``libs.ref`` copy of the standard cells is a later revision, which the open
 items describe.
 
 ``make handoff`` ends with a check that does exactly this from the hand-off
-folder and the kit alone. It links each level from its netlist, reads its
+folder, the kit's SRAM Liberty and that standard-cell Liberty alone. It links each level from its netlist, reads its
 SPEF and SDC, times both modes at the slow and fast corners, and compares
 the worst setup and hold slack with the sign-off figures that the folder
 holds. It fails when a figure is more than 2 ps away or when a file of the
@@ -297,7 +298,6 @@ Folder            Content
 ``lef``           abstracts of the block and of the partition
 ``lib``           Liberty views of both levels at the slow, typical and fast
                   corners
-``kit``           the standard-cell Liberty that sign-off timed with
 ``netlist``       Verilog netlists of both levels with scan, fill cells left out
 ``spef``          the parasitics that sign-off extracted for each level, one
                   SPEF for each corner

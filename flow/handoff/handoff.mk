@@ -10,9 +10,9 @@ HANDOFF_PARTITIONS := dcb_layer
 
 # Sign-off times the cells with the flow platform's copy of the kit's Liberty
 # (revision 0.1.3). The kit's own libs.ref copy (0.1.4) reads up to 250 ps less
-# setup slack at the slow corner, so the folder carries the copy that signed off.
-HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-HANDOFF_CELL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# setup slack at the slow corner, so the check reads the installed copy that
+# signed off, from where it stands.
+export HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # The hand-off SDC and the check run in OpenSTA, as sign-off does. The layout
 # tool's timer places the port budgets' reference pins differently and read the
@@ -70,10 +70,9 @@ endef
 # way, so the other order would redo the partition from its final stage.
 handoff-folder: top-views $(TOP_RESULTS)/$(TOP_DESIGN).gds $(LAYER_DIR)/9_final.gds layer-views
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	@mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,odb def gds lef lib kit netlist spef sdc budgets scan \
+	@mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF_DIR)/,odb def gds lef lib netlist spef sdc budgets scan \
 	  timing reference doc)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)))
-	$(foreach corner,$(HANDOFF_CELL_CORNERS),cp $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(corner).lib $(HANDOFF_DIR)/kit/;)
 	cp doc/bus_plan.rst doc/bus_plan_slack.rst $(HANDOFF_DIR)/doc/
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_clocks,$(level),$(corner))))
