@@ -100,7 +100,7 @@ floorplan-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 # Every step, with a count of passes and failures at the end
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff layer-check layer-floorplan-check \
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff layer-check layer-floorplan-check layer-chain-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer
 
 ci:
