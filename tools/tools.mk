@@ -49,7 +49,7 @@ endef
 comma := ,
 
 # Simulation: four-state, with the kit's SRAM model in its functional form
-SIMULATE_4STATE = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1
+SIMULATE_4STATE = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads $(TOOL_THREADS)
 
 # Gate-level simulation: a netlist with the kit's cell models, timing left out
 SIMULATE_GATES = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads $(TOOL_THREADS)
