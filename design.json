@@ -75,7 +75,8 @@
       "+test=commit",
       "+test=fields",
       "+test=lines",
-      "+test=matte"
+      "+test=matte",
+      "+test=reset_test"
     ],
     "timescale": "1ns/1ps"
   },

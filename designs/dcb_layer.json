@@ -91,7 +91,8 @@
       "+test=commit",
       "+test=fields",
       "+test=lines",
-      "+test=matte"
+      "+test=matte",
+      "+test=reset_test"
     ],
     "instance": "dut.u_layer0",
     "timescale": "1ns/1ps"

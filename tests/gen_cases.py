@@ -51,6 +51,12 @@ RESET_MARGIN = 12
 # A reset ends for the logic 3 cycles of its clock after the port rises.
 RESET_TAIL = 3
 
+# A hold stops both clocks in the low phase of a core cycle, raises
+# test_mode and pulses one reset. Both clocks are low only in cycles
+# 4k + 3, and the reset ends with the pulse, so the next edge already works.
+HOLD_PHASE = 3
+HOLD_CODES = {"core": 1, "ring": 2}
+
 # Port deadline D of the interface specification: TLAST of a line accepted
 # at slot 0 of a partition on edge E is merged if the line's sol reaches C0
 # on edge E + D or later.
@@ -236,6 +242,7 @@ class Scenario:
         self.ring = []
         self.ring_free = 0
         self.clk_resets = []
+        self.holds = []
         self.windows = []
         self.manual_events = []
         self.figures = False
@@ -268,6 +275,12 @@ class Scenario:
     def clk_reset(self, cycle, length):
         self.clk_resets.append((cycle, 0))
         self.clk_resets.append((cycle + length, 1))
+
+    def hold(self, cycle, which):
+        """Hold the clocks in cycle and pulse rst_n (core) or ring_rst_n (ring) in test mode."""
+        if cycle % RING_RATIO != HOLD_PHASE:
+            raise CaseError(f"{self.name}: hold at {cycle}, where the ring clock is not low")
+        self.holds.append((cycle, which))
 
     def ring_control(self, cycle, op):
         self.ring.append(RingOp(max(self.ring_free, ring_edge(cycle)), op))
@@ -367,6 +380,7 @@ class Scenario:
         write_hex(folder / "control.hex", [self.end_cycle, int(self.figures)], 16)
         write_hex(folder / "resets.hex", [(cycle << 32) | level for cycle, level in self.clk_resets], 16)
         write_hex(folder / "windows.hex", [(last << 32) | first for first, last in self.windows], 16)
+        write_hex(folder / "holds.hex", [(cycle << 32) | HOLD_CODES[which] for cycle, which in self.holds], 16)
         write_hex(folder / "raster.hex", [(ref.cycle << 32) | (ref.ref_field << 1) | int(ref.sof)
                                           for ref in self.refs], 16)
         for n in range(LAYERS):
@@ -425,6 +439,7 @@ class Simulation:
         self.core_reset()
         self.reset_start = 0
         self.released = None
+        self.release_margin = RESET_MARGIN
         self.events = []
         self.clears = []
         self.wipes = []
@@ -460,6 +475,9 @@ class Simulation:
                                 f"{event.low}..{event.high} on node {node}")
             if event.high + STATUS_MARGIN > capture:
                 continue
+            if any(event.high <= moment <= capture < moment + STATUS_MARGIN for moment in self.wipes):
+                raise CaseError(f"{self.sc.name}: status read at {capture} meets the reset of an event "
+                                f"on node {node}")
             if any(event.high <= moment <= capture for moment in self.wipes):
                 continue
             remaining = event.bits
@@ -510,18 +528,21 @@ class Simulation:
 
     # ring
 
+    def ring_clear(self, start):
+        self.refused = 0
+        self.scratch = [0] * model.NODES
+        for commit in self.commits:
+            if commit.taken is None and commit.cancelled is None:
+                commit.cancelled = start + 1
+            elif commit.taken is not None and abs(commit.taken - start) < PENDING_TAIL:
+                raise CaseError(f"{self.sc.name}: ring reset at {start} meets the take at {commit.taken}")
+
     def ring_event(self, op):
         start = ring_cycle(op.edge)
         if op.op == "reset":
             self.ring_in_reset = True
             self.ring_resets.append([start + 1, None])
-            self.refused = 0
-            self.scratch = [0] * model.NODES
-            for commit in self.commits:
-                if commit.taken is None and commit.cancelled is None:
-                    commit.cancelled = start + 1
-                elif commit.taken is not None and abs(commit.taken - start) < PENDING_TAIL:
-                    raise CaseError(f"{self.sc.name}: ring reset at {start} meets the take at {commit.taken}")
+            self.ring_clear(start)
             return
         if op.op == "release":
             self.ring_in_reset = False
@@ -583,7 +604,9 @@ class Simulation:
         return 0
 
     def check_frames(self):
-        """Frames that must come back may not meet a ring reset."""
+        """Frames that must come back may not meet a ring reset. A pulse in
+        test mode ends at once, so a frame whose first byte waits at the port
+        through the hold is taken on the first edge after it."""
         for op in self.sc.ring:
             if op.op != "frame" or op.kind != "returns":
                 continue
@@ -591,19 +614,38 @@ class Simulation:
             for low, high in self.ring_resets:
                 if low <= start + FRAME_SPAN and start <= high + RING_RATIO * (RESET_TAIL + 1):
                     raise CaseError(f"{self.sc.name}: frame at {start} meets the ring reset at {low}..{high}")
+            for cycle, which in self.sc.holds:
+                if which == "ring" and start + FRAME_SPAN > cycle - 1 and start < cycle - 1:
+                    raise CaseError(f"{self.sc.name}: frame at {start} meets the ring pulse at {cycle}")
+
+    def hold_event(self, cycle, which):
+        """Pulse in test mode between the falling edge of cycle and edge cycle + 1."""
+        if which == "ring":
+            self.ring_clear(cycle)
+            self.sc.log.append(f"cycle {cycle}: ring_rst_n pulsed in test mode")
+            return
+        if self.sc.lines and cycle < self.chain_busy_until + OUTPUT_TAIL:
+            self.sc.lines[-1] |= 1 << 16
+        self.core_reset()
+        self.wipes.append(cycle)
+        self.in_reset = False
+        self.released = cycle + 1
+        self.release_margin = 0
+        self.sc.log.append(f"cycle {cycle}: rst_n pulsed in test mode")
 
     # core
 
     def reset_event(self, cycle, level):
         if level == 0:
-            self.core_reset()
-            self.wipes.append(cycle)
             if self.sc.lines and cycle < self.chain_busy_until + OUTPUT_TAIL:
                 self.sc.lines[-1] |= 1 << 16
+            self.core_reset()
+            self.wipes.append(cycle)
             self.reset_start = cycle
         else:
             self.in_reset = False
             self.released = cycle
+            self.release_margin = RESET_MARGIN
             self.sc.windows.append((self.reset_start, cycle + RESET_TAIL))
 
     def ref_event(self, index, ref):
@@ -611,7 +653,7 @@ class Simulation:
         if self.in_reset:
             self.sc.log.append(f"cycle {edge}: ref_sol during reset")
             return
-        if self.released is not None and edge - self.released < RESET_MARGIN:
+        if self.released is not None and edge - self.released < self.release_margin:
             raise CaseError(f"{self.sc.name}: ref_sol at {edge} is too close to the reset release")
         if edge <= self.chain_busy_until + 2:
             if edge >= self.chain_busy_until - 2:
@@ -738,6 +780,8 @@ class Simulation:
             events.append((ref.cycle + 1, 2, index, "ref", ref))
         for cycle, level in sc.clk_resets:
             events.append((cycle, 1, 0, "reset", level))
+        for index, (cycle, which) in enumerate(sc.holds):
+            events.append((cycle + 1, 1, index, "hold", (cycle, which)))
         for index, op in enumerate(sc.ring):
             moment = ring_cycle(op.edge) + 1
             if op.op == "frame":
@@ -749,6 +793,8 @@ class Simulation:
                 self.ref_event(index, payload)
             elif kind == "reset":
                 self.reset_event(moment, payload)
+            elif kind == "hold":
+                self.hold_event(*payload)
             else:
                 self.ring_event(payload)
         self.check_frames()
@@ -1160,6 +1206,100 @@ def run_lines():
     return sc
 
 
+def run_reset_test():
+    sc = Scenario("reset_test", 43, SMALL + 512)
+    active = make_set(SMALL, 4, small_layers())
+
+    # Line starts fall in cycles 4k, so that a chain start sits in a
+    # station of the pipeline at the hold cycles r + 3 + 4j.
+    sc.line(start(sc, active) + 2)
+    sc.field(4)
+
+    # set sticky bits on both sides, and SCRATCH on every node
+    sc.field(4, deliveries={1: {1: Delivery("short", beats=40)}})
+    sc.stray_ref(sc.refs[-3].cycle + 50)
+    for node in range(model.NODES):
+        sc.write(node, model.REG_SCRATCH, 0x5A00_00A5 | (node << 12), sc.refs[-2].cycle + 100 if node == 0 else None)
+    sc.check_status()
+
+    # Layer 2 sends line 1 of nine beats ahead, then the next field's line 0,
+    # both before their headers. The queue of ten beats in front of the
+    # writer puts the TUSER beat into the skid entry of u_layer0's input
+    # slot 2 when line 0 starts.
+    line3 = sc.refs[-1].cycle
+    zero = line3 + sc.period
+    ahead = zero - 200
+    first_pixels = random_pixels(sc.rng, SMALL)
+    sc.refs[-1].deliveries[2] = Raw([
+        (line3 + 1 + ENGINE_LEAD, model.line_beats(first_pixels, 0)),
+        (ahead, model.line_beats(random_pixels(sc.rng, 18), 1)),
+        (ahead, model.line_beats(random_pixels(sc.rng, SMALL), 0)),
+    ], complete=True, pixels=first_pixels)
+
+    # A commit waits through the pulse and is taken at the first line start
+    # after it.
+    sc.commit(zero - 300)
+
+    # rst_n pulse while the field start is in C0 of u_layer0, with a ring
+    # read whose first byte waits at the port through the hold
+    sc.line(zero, sof=True, deliveries=NONE)
+    sc.read(0, model.REG_SCRATCH, zero + 2)
+    sc.hold(zero + 3, "core")
+    sc.read(0, model.REG_COMMIT)
+    take = sc.line(zero + sc.period)
+    sc.expect_event(2, RESYNC, take, take + HEADER_DONE + 120)
+    sc.field(4)
+    sc.check_status(sc.refs[-3].cycle + 300)
+    sc.clear_status()
+
+    # rst_n pulse while the field start is in the resolve's station, with a
+    # line start and a ring read in the first cycle after it
+    zero = sc.refs[-1].cycle + sc.period
+    sc.line(zero, sof=True, deliveries=NONE)
+    sc.read(5, model.REG_SCRATCH, zero + 18)
+    sc.hold(zero + 19, "core")
+    restart = sc.line(zero + 19)
+    sc.check_status(restart + 100)
+    sc.commit()
+    sc.line(restart + sc.period)
+    sc.field(4)
+    sc.check_status(sc.refs[-2].cycle + 300)
+
+    # refused writes behind a commit of the same set
+    sc.commit(sc.refs[-3].cycle + 300)
+    sc.write(0, model.REG_MATTE_YK, 0x0100_0100)
+    sc.field(4)
+    sc.check_status(sc.refs[-3].cycle + 300)
+
+    # ring_rst_n pulse in the middle of a line's output, with a ring read in
+    # the first ring cycle after it, then every register
+    sc.field(4)
+    pulse = sc.refs[-3].cycle + 1 + model.PIPELINE_LATENCY + 56
+    pulse += (HOLD_PHASE - pulse) % RING_RATIO
+    sc.read(5, model.REG_SCRATCH, pulse - 1)
+    sc.hold(pulse, "ring")
+    sc.check_status()
+    sc.read(0, model.REG_COMMIT)
+    for node in range(model.NODES):
+        sc.read(node, model.REG_ID)
+        sc.read(node, model.REG_SCRATCH)
+    for address in (model.REG_RASTER, model.REG_MATTE_YK, model.REG_MATTE_C, model.layer_reg(2, 0)):
+        sc.read(0, address)
+    sc.field(4)
+
+    # rst_n pulse in the middle of a line's output, while every tready is high
+    sc.field(3, deliveries={2: NONE})
+    pulse = sc.refs[-1].cycle + 1 + model.PIPELINE_LATENCY + 40
+    pulse += (HOLD_PHASE - pulse) % RING_RATIO
+    sc.read(1, model.REG_ID, pulse - 1)
+    sc.hold(pulse, "core")
+    sc.commit(pulse + 100)
+    sc.line()
+    sc.field(4, deliveries={3: NONE})
+    sc.check_status(sc.refs[-1].cycle + 300)
+    return sc
+
+
 RUNS = {
     "workload": run_workload,
     "reset_clk": run_reset_clk,
@@ -1168,6 +1308,7 @@ RUNS = {
     "fields": run_fields,
     "lines": run_lines,
     "matte": run_matte,
+    "reset_test": run_reset_test,
 }
 
 
