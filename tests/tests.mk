@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff early-signoff floorplan-selftest
+.PHONY: ci model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff early-signoff floorplan-selftest
 
 CI_DIR := build/ci
 SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -11,6 +11,7 @@ BENCH_SOURCES = $(1)/rtl/dcb_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/layer/*.sv $(1
 	tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/tb_case_pkg.sv tb/tb_layer_engine.sv tb/tb_pixel_checker.sv \
 	tb/tb_raster_source.sv tb/tb_ring_host.sv tb/pekan_dcb_tb.sv
 WRITER_FAULT := tests/faults/writer_lost_field_start.patch
+RESET_FAULT := tests/faults/reset_test_lost_valid_reset.patch
 
 # Reference model
 model-test:
@@ -50,6 +51,28 @@ bench-fault-writer:
 	  echo "bench-fault-writer: run lines failed as it must"; \
 	else \
 	  tail -12 $(CI_DIR)/bench-fault-writer.log; exit 1; \
+	fi
+
+# Pulse each reset in test mode with the clocks held: run reset_test must pass
+# the design and fail one whose output valid flop lost its reset
+bench-fault-reset:
+	@rm -rf $(CI_DIR)/bench-fault-reset && mkdir -p $(CI_DIR)/bench-fault-reset
+	$(SIMULATE_4STATE) $(call BENCH_SOURCES,.) --top pekan_dcb_tb +test=reset_test \
+	  > $(CI_DIR)/bench-reset.log 2>&1 || true
+	@grep -q "BENCH PASS" $(CI_DIR)/bench-reset.log \
+	  || { tail -12 $(CI_DIR)/bench-reset.log; echo "bench-fault-reset: run reset_test failed on the design"; exit 1; }
+	@echo "bench-fault-reset: run reset_test passed the design"
+	cp -r rtl $(CI_DIR)/bench-fault-reset/
+	cd $(CI_DIR)/bench-fault-reset && patch -s -p1 < $(CURDIR)/$(RESET_FAULT)
+	$(SIMULATE_4STATE) $(call BENCH_SOURCES,$(CI_DIR)/bench-fault-reset) --top pekan_dcb_tb +test=reset_test \
+	  > $(CI_DIR)/bench-fault-reset.log 2>&1 || true
+	@if grep -q "BENCH PASS" $(CI_DIR)/bench-fault-reset.log; then \
+	  echo "bench-fault-reset: run reset_test passed a design whose pix_tvalid lost its reset"; exit 1; \
+	elif grep -q "BENCH FAIL:.*reset value errors" $(CI_DIR)/bench-fault-reset.log; then \
+	  grep "not at reset value\|BENCH FAIL" $(CI_DIR)/bench-fault-reset.log; \
+	  echo "bench-fault-reset: run reset_test failed as it must"; \
+	else \
+	  tail -12 $(CI_DIR)/bench-fault-reset.log; exit 1; \
 	fi
 
 # Prove the partition's surviving writer mutant equivalent, and see the proof fail on a wider one
@@ -100,7 +123,7 @@ floorplan-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 # Every step, with a count of passes and failures at the end
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer mutant-proof bench-signoff layer-check layer-floorplan-check \
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff layer-check layer-floorplan-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer
 
 ci:
