@@ -1294,7 +1294,17 @@ def run_reset_test():
     sc.read(1, model.REG_ID, pulse - 1)
     sc.hold(pulse, "core")
     sc.commit(pulse + 100)
-    sc.line()
+
+    # Restart the raster in cycles 4k + 1 and pulse rst_n while the field
+    # start is in C3 of u_layer0, then run a whole field.
+    sc.line(sc.refs[-1].cycle + sc.period + 2)
+    sc.field(4)
+    zero = sc.refs[-1].cycle + sc.period
+    sc.line(zero, sof=True, deliveries=NONE)
+    sc.read(0, model.REG_ID, zero + 5)
+    sc.hold(zero + 6, "core")
+    sc.commit(zero + 100)
+    sc.line(zero + sc.period)
     sc.field(4, deliveries={3: NONE})
     sc.check_status(sc.refs[-1].cycle + 300)
     return sc
