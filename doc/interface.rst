@@ -213,7 +213,8 @@ Output pixels
 consecutive cycles. ``pix_tdata`` holds Y in [9:0], C in [19:10] and K in
 [29:20], shaped. C is Cb at even x and Cr at odd x. ``pix_tuser`` is 1 with
 the first pixel of line 0 of a field and ``pix_tlast`` with the last pixel
-of every line. There is no backpressure. The latency from ``ref_sol`` to
+of every line. Both are 0 in every cycle without a pixel. There is no
+backpressure. The latency from ``ref_sol`` to
 the first pixel of its line is given in the design specification, section
 Pipeline and latency.
 
@@ -444,4 +445,8 @@ bank or stream, and the order wherever it is free.
        released. A ring frame that starts within 4 ``ring_clk`` cycles after
        ``ring_rst_n`` rises can be lost, and so can a ``ref_sol`` within 4
        ``clk`` cycles after ``rst_n`` rises. Video ports show the end of a
-       reset by ``tready``.
+       reset by ``tready``. With ``test_mode`` at 1 the port drives the
+       reset of every flop directly, so the reset ends when the port rises,
+       and a ring frame or a ``ref_sol`` on the next edge of its clock is
+       taken. A pulse shorter than a clock period while the clocks are
+       stopped is a full reset there.
