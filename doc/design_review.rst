@@ -174,3 +174,21 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - ``lines``, whose fields of one line have sources that send ahead,
        and the CI step ``bench-fault-writer``, which runs it on a writer
        without the hold
+   * - R19
+     - No run pulsed a reset in test mode, where the bypass lets the port
+       act on every flop and the pulse can fall between two clock edges.
+       Test equipment checks the reset network this way, with the clocks
+       stopped. A flop without its reset could then keep a field start or a
+       video beat through the pulse, and four mutant survivors of runs 006
+       and 010, each such a flop, could differ only there.
+     - Moderate
+     - No change to the design, which passes. Run ``reset_test`` stops both
+       clocks, raises ``test_mode`` and pulses ``rst_n`` four times and
+       ``ring_rst_n`` once, each alone and for 0.4 clock periods. It checks
+       every output at its reset value while the clocks are held, reads
+       every ring register back, and sends a ring frame and traffic in the
+       first cycle after the release. The pixel checker fails ``pix_tuser``
+       or ``pix_tlast`` without a pixel in every run.
+     - ``reset_test`` at both levels, run 014, and the CI step
+       ``bench-fault-reset``, which runs it on a resolve whose ``pix_tvalid``
+       has no reset

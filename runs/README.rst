@@ -38,6 +38,8 @@ Run   Subject                                              Result
 010   Surviving mutants of the partition                   29 of 30 all, 17 of 20 control
 012   Stricter antenna check of the flat GDS               0 items
 013   Equivalence of the routed netlists with the RTL      partition equivalent, top no answer
+014   Reset pulses in test mode, mutants of both levels    top 29 of 30 all, 19 of 20 control,
+                                                           partition 30 of 30 and 18 of 20
 ===== ==================================================== ======================================
 
 Pictures
