@@ -117,9 +117,13 @@ Weak points
 - The line start in the first cycle after the pulse at cycle 11535 meets an
   active set that the reset has cleared, so it emits no pixels. The run
   shows that it disturbs nothing, not that it was taken.
-- The gate-level check of sign-off (gatesim) was not run with the new run,
-  and neither was a whole sign-off run of either level. Both would now run
-  ``reset_test`` on the netlists.
+- No whole sign-off run of either level has run ``reset_test``, so sign-off's
+  gate-level check (gatesim) has not run it. A copy of those runs, built from
+  the commands of the last sign-off runs, was run on the synthesized and
+  final netlists of both levels left in the previous build folder:
+  ``reset_test`` passes on all four from three random starts and from all
+  ones, and the other seven runs pass on them from one random start and from
+  all ones with the changed testbench.
 - The mutants by hand and the probe were run on copies of the RTL and the
   testbench in the build folder, which are not kept in the project.
 - The pulse falls only in the low phase of a cycle 4k + 3, with both clocks
