@@ -51,6 +51,12 @@ fail. It takes 2.3 s, and CI runs it::
   BENCH FAIL: 2 reset value errors;
   bench-fault-reset: run reset_test failed as it must
 
+The top's sign-off configuration lists the same patch as a fault, and
+sign-off's faults check, run alone, caught it in ``reset_test`` along with
+the two faults listed before (83 s)::
+
+  reset_test_lost_valid_reset | caught by bench:run/test=reset_test: BENCH FAIL: 2 reset value errors;
+
 Mutants
 -------
 

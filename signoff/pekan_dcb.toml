@@ -106,6 +106,12 @@ reason = "the shadow registers refuse writes while a commit is pending, and clk 
 patch = "tests/faults/writer_lost_field_start.patch"
 fails = "bench"
 
+# An output valid flop without its reset, which run reset_test must catch
+# when rst_n is pulsed in test mode in the middle of a line
+[[fault]]
+patch = "tests/faults/reset_test_lost_valid_reset.patch"
+fails = "bench"
+
 # A chain source flag without its reset, which the four-state reset check must catch
 [[fault]]
 name = "lost_reset"
