@@ -34,10 +34,10 @@ Cycle     Reset          State at the hold                                First 
 28183     ``rst_n``      field start in C3 of ``u_layer0``                ring read of an ID
 ========= ============== ================================================ =====================================
 
-After each pulse the run reads every STATUS, and after the ring pulse every
-ID, SCRATCH and COMMIT register and four shadows. It then commits the set
-and runs whole fields, which the pixel checker compares with the reference
-model. The pixel checker now also fails ``pix_tuser`` or ``pix_tlast`` in a
+The run reads every STATUS after the first three pulses and at its end,
+and every ID, SCRATCH and COMMIT register and four shadows after the ring
+pulse. After each ``rst_n`` pulse it commits the set again and runs whole
+fields, which the pixel checker compares with the reference model. The pixel checker now also fails ``pix_tuser`` or ``pix_tlast`` in a
 cycle without a pixel, in every run. The interface specification states
 both rules that the run relies on, in its sections Output pixels and
 Conflicts and special cases.
@@ -76,7 +76,7 @@ dcb_layer   all      29 of 30         30 of 30         26
 dcb_layer   control  17 of 20         18 of 20         14
 =========== ======== ================ ================ =====
 
-Three survivors were caught by ``reset_test``, each only there::
+Three of the earlier survivors are now caught, each by ``reset_test``::
 
   12,all,caught,test=reset_test,rtl/top/dcb_resolve.sv:49: u_resolve.station_sof is never reset
   10,all,caught,test=reset_test,rtl/layer/dcb_chain_station.sv:21: u_c0.out_sof is never reset
