@@ -316,3 +316,17 @@ include tests/checks.mk
 include flow/common/growth.mk
 
 include flow/handoff/handoff.mk
+
+# Every level from synthesis to GDS, both full sign-off runs, the cross-level
+# checks and the hand-off, in that order
+# Each step is a make of its own, so that the checks read the finished layouts
+# and the hand-off reads the sign-off runs.
+.PHONY: signoff
+signoff:
+	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
+	$(MAKE) top-gds top-balance top-views top-routed-picture
+	$(MAKE) layer-final-chain-check top-final-chain-check
+	$(MAKE) layer-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks
+	$(MAKE) handoff
