@@ -248,7 +248,7 @@ $(LAYER_DIR)/reports/routed.png: $(LAYER_DIR)/9_final.def
 
 # Full sign-off of the routed partition
 layer-signoff: $(LAYER_DIR)/9_final.gds $(LAYER_DIR)/reports/final.rpt
-	signoff run signoff/dcb_layer.toml --out $(LAYER_DIR)/signoff -j 8
+	signoff run signoff/dcb_layer.toml --out $(LAYER_DIR)/signoff -j 8 $(SIGNOFF_FLAGS)
 
 # Placement, its DEF and its equivalence, as each landing checks them
 layer-check: layer-place layer-def layer-equiv

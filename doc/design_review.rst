@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits and mode changes, and the budgets. Each row
 below is a case that failed under the plan as first written, with its fix
 and the test or run that covers it. Rows R12 to R17 were found in the plan's
-line sequencing after the first findings had been fixed. The Pekan-DCB
+line sequencing after the first findings had been fixed. Rows R19 to R27
+were found when the signed-off design was read as a block owner's
+hand-off, and were closed in one rebuild of both levels. The Pekan-DCB
 design specification and interface specification hold every fix.
 
 The test names are runs of the top-level testbench (``+test=NAME``). The
@@ -192,3 +194,68 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - ``reset_test`` at both levels, run 014, and the CI step
        ``bench-fault-reset``, which runs it on a resolve whose ``pix_tvalid``
        has no reset
+   * - R20
+     - The partition's outline came from the 0.35 mm2 cell estimate, while
+       the frozen netlist has 0.257 mm2 of cells, so the partition started
+       at 50.0 % utilization against the 52 % planned.
+     - Minor
+     - The floorplan stage derives the outline from the synthesized netlist
+       at 52 % of the core, about 1.5 times as tall as wide, on whole sites
+       and rows: 1317.12 x 1969.38 um, 52.0 %. The floorplan check's window
+       is 52 +- 1 %, and it fails the old outline at 50.0 %.
+     - Floorplan check (CI, case ``partition_utilization_low``), run 018
+   * - R21
+     - The top's channels were rounded up to whole sites, 40.32 um, over the
+       40 um allowed.
+     - Minor
+     - Rounded down to 39.84 um (83 sites). The floorplan check fails a
+       channel over 40 um.
+     - Floorplan check (case ``top_channel_wide``), run 018
+   * - R22
+     - The partition's grid had no Metal5 straps, unlike the plan.
+     - Minor
+     - Straps laid only over rails of their own net were tried at 8, 16 and
+       32 rows. Each stopped the grid stage with PDN-0179 in the spine's
+       rows, so the grid keeps its TopMetal1 straps and the departure stays.
+     - Run 017
+   * - R23
+     - The top's clk chain held 14,419 flops, so one scan load took 0.58 ms
+       at 25 MHz.
+     - Moderate
+     - Ten chains, two on ``ring_clk`` and eight on ``clk``, each cut from
+       its clock's flops in strips of equal count at each level and crossing
+       the partitions west to east with a lockup latch at every
+       ``scan_out``. The longest holds 1,805 flops, and the chains of one
+       clock are within 1 % of each other.
+     - Floorplan check's chain rules (stitched partition in CI, routed top
+       by ``make top-final-chain-check``), scan shift simulation of both
+       levels, scan path check, run 019
+   * - R24
+     - The routed top's equivalence proof gave no answer in 20 minutes, with
+       2,966 registers unmatched.
+     - Moderate
+     - Two steps, the synthesized netlist against the RTL and the routed
+       netlist against the synthesized one, so that registers match by name.
+     - ``make top-final-equiv`` in ``make checks``, run 015
+   * - R25
+     - The top's scan stitch, GDS merge and stage set-up repeated the
+       partition's.
+     - Minor
+     - One set of procedures serves both levels (``flow/common``).
+     - Both levels rebuilt with them, run 018
+   * - R26
+     - Flat hold was tabled at the fast corner only, while the specification
+       asks hold at both corners.
+     - Minor
+     - The flat sessions at the slow corner time hold too, and the summary
+       and the bus plan's slack table give it in both modes.
+     - ``make checks-flat`` with its self-test case, run 019
+   * - R27
+     - The partition grew from 14,982 synthesized cells to 20,161 placed and
+       the top from 14,422 to 24,291, some of it from the flow.
+     - Minor
+     - Ties share up to eight SRAM pins, placement keeps no trial buffers,
+       the top puts no diode at partition inputs, and a clock gate copy needs
+       eight registers. The partition now places 19,839 cells and the top
+       21,683.
+     - ``make layer-growth top-growth``, runs 016 and 018

@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff early-signoff floorplan-selftest
+.PHONY: ci ci-scan-top model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff early-signoff floorplan-selftest
 
 CI_DIR := build/ci
 SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -122,9 +122,17 @@ early-signoff: $(LAYER_DIR)/5_stitch.def $(LAYER_DIR)/views/dcb_layer.lef $(SYNT
 floorplan-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
+# Scan shift through the whole top, on its stitched netlist
+# The top is built through its scan stitch on the routed partition's views, which
+# takes seconds, and the shift of its ten chains takes about seven minutes.
+ci-scan-top: layer-views
+	$(MAKE) --no-print-directory top-stitch
+	$(MAKE) --no-print-directory checks-scan-top CHECK_TOP_ODB=$(TOP_RESULTS)/stitch.odb
+
 # Every step, with a count of passes and failures at the end
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff layer-check layer-floorplan-check layer-chain-check \
-	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer
+	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer \
+	ci-scan-top
 
 ci:
 	@passed=0; failed=0; missed=""; \
