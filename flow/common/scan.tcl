@@ -136,6 +136,47 @@ proc keep_off_end {order first} {
   concat [lreplace $order $keep-1 $keep-1] [list [lindex $order $keep-1]]
 }
 
+# Keep every strip of a section off a synchronizer first stage at its end
+# A strip made only of first stages trades one of them for an ordinary flop from
+# the strip that has most, so the counts stay equal.
+proc keep_strips_off_end {strips first} {
+  set count [llength $strips]
+  for {set index 0} {$index < $count} {incr index} {
+    set strip [lindex $strips $index]
+    if {![llength $strip]} continue
+    set ordinary [lmap inst $strip {expr {[$inst getName] in $first ? [continue] : $inst}}]
+    if {![llength $ordinary]} {
+      set donor -1
+      set donor_count 0
+      for {set other 0} {$other < $count} {incr other} {
+        set others [lrange [lindex $strips $other] 0 end-1]
+        set free [llength [lmap inst $others {expr {[$inst getName] in $first ? [continue] : $inst}}]]
+        if {$other != $index && $free > $donor_count} {
+          set donor $other
+          set donor_count $free
+        }
+      }
+      if {$donor < 0} {
+        error "scan: no ordinary flop to end a strip of synchronizer first stages"
+      }
+      set donor_strip [lindex $strips $donor]
+      set given -1
+      for {set position 0} {$position < [llength $donor_strip] - 1} {incr position} {
+        if {[[lindex $donor_strip $position] getName] ni $first} {
+          set given $position
+          break
+        }
+      }
+      set flop [lindex $donor_strip $given]
+      set donor_strip [linsert [lreplace $donor_strip $given $given] 0 [lindex $strip 0]]
+      set strip [concat [lrange $strip 1 end] [list $flop]]
+      lset strips $donor $donor_strip
+    }
+    lset strips $index [keep_off_end $strip $first]
+  }
+  return $strips
+}
+
 proc new_inst {block master name location} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation {*}$location

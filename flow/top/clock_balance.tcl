@@ -242,7 +242,28 @@ proc balance_drivers {clock view cells window} {
       if {[llength [get_pins -of_objects $input_net -filter "direction == input"]] != 1} break
       set driver [get_pins -of_objects $input_net -filter "direction == output"]
     }
-    if {![llength $drivers]} continue
+    # Put a trim buffer ahead of an early group that no buffer serves alone
+    # A group straight behind a clock gate copy has no driver of its own to resize.
+    if {![llength $drivers]} {
+      if {$latency >= $middle - $window / 2.0 || [llength $loads] == 0 \
+          || [get_property [get_cells -of_objects $loads] ref_name] eq $::env(PARTITION)} continue
+      set load [get_property $net capacitance]
+      set best {}
+      set miss [expr {$middle - $latency}]
+      foreach {cell intrinsic slope} $cells {
+        set delay [expr {$intrinsic + $slope * $load}]
+        if {abs($latency + $delay - $middle) < $miss} {
+          set miss [expr {abs($latency + $delay - $middle)}]
+          set best $cell
+        }
+      }
+      if {$best eq ""} continue
+      set buffer [insert_buffer -buffer_cell $best -load_pins $loads -buffer_name clock_trim -net_name clock_trim]
+      set_dont_touch $buffer
+      puts [format "balance: %s %s %.3f ns, trim buffer %s put in" $clock $name $latency $best]
+      incr changed
+      continue
+    }
     set touched {}
     foreach inst $drivers {
       set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]

@@ -33,7 +33,7 @@ export TOP_SUPPLY_LAYER = TopMetal2
 export TOP_CTS_CORNERS = slow fast
 export TOP_CTS_SKEW = 0.06
 # A clock gate gets a copy for each 150 um tile of its registers that holds eight
-# or more, one leaf's worth; smaller groups join the nearest larger one.
+# or more, one leaf's worth; a smaller group joins a larger one in a tile beside it.
 export TOP_CTS_GATE_SPAN_UM = 150
 export TOP_CTS_GATE_MIN_REGISTERS = 8
 export TOP_CTS_BALANCE_PS = 100

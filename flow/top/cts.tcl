@@ -31,26 +31,29 @@ foreach gate $gates {
   }
   if {[dict size $groups] < 2} continue
 
-  # Fold each group too small for a copy of its own into the nearest larger one
+  # Fold each group too small for a copy of its own into a larger one beside it
+  # A group with no larger neighbour keeps its own copy, so that no gated tree
+  # spans more than three tiles: the timer of the layout stages reads a long
+  # clock wire as faster than sign-off does.
   set smallest $::env(TOP_CTS_GATE_MIN_REGISTERS)
   set large [dict filter $groups script {tile members} {expr {[llength $members] >= $smallest}}]
-  if {[dict size $large] == 0} continue
+  set folded $large
   dict for {tile members} $groups {
     if {[dict exists $large $tile]} continue
     lassign $tile tile_x tile_y
-    set nearest {}
-    set nearest_distance -1
+    set nearest $tile
+    set nearest_count 0
     foreach other [dict keys $large] {
       lassign $other other_x other_y
-      set distance [expr {abs($other_x - $tile_x) + abs($other_y - $tile_y)}]
-      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set count [llength [dict get $large $other]]
+      if {max(abs($other_x - $tile_x), abs($other_y - $tile_y)) <= 1 && $count > $nearest_count} {
         set nearest $other
-        set nearest_distance $distance
+        set nearest_count $count
       }
     }
-    dict lappend large $nearest {*}$members
+    dict lappend folded $nearest {*}$members
   }
-  set groups $large
+  set groups $folded
   if {[dict size $groups] < 2} {
     continue
   }

@@ -34,7 +34,14 @@ if {$members == 0} {
 }
 
 # Buffer the ports, so that the port delays see a known driver and load
+# Setup repair took a reset port's buffer out of its most critical loads, so each
+# input's own net is kept to its buffer alone. The clock nets stay free for the tree.
 buffer_ports -inputs -outputs
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ni {clk ring_clk}} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 
 # Place the top's cells in its own regions
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -random_seed 1

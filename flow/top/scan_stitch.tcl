@@ -59,7 +59,7 @@ foreach {port count} $chain_counts {
     lset sections $index [concat [lindex $sections $index] [list $inst]]
   }
   puts "scan: $port flops by section west to east: [lmap section $sections {llength $section}], $count chains"
-  set strips [lmap section $sections {strip_orders $section $count}]
+  set strips [lmap section $sections {keep_strips_off_end [strip_orders $section $count] $first}]
 
   for {set part 0} {$part < $count} {incr part} {
 
@@ -75,9 +75,6 @@ foreach {port count} $chain_counts {
     set flops 0
     for {set index 0} {$index <= [llength $partitions]} {incr index} {
       set strip [lindex $strips $index $part]
-      if {$index == [llength $partitions]} {
-        set strip [keep_off_end $strip $first]
-      }
       set previous [link_flops $strip $previous]
       lappend order {*}[lmap inst $strip {$inst getName}]
       incr flops [llength $strip]
