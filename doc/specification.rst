@@ -692,10 +692,13 @@ SRAM read path, slow corner    10 - 7.5 data - 0.4 derate - 0.3 uncertainty = 1.
 Skew between partitions        100 ps between registers at every corner
 Static IR drop                 3 % per rail in all. The drops of the two levels add, so
                                the partition and the top hold 1.5 % each
-Cells                          16,000 per partition and 12,000 in the top (estimates).
-                               The first synthesis gave 15,336 per partition at S = 3. The
-                               frozen RTL gives 14,982 per partition and 14,422 of the top's
-                               own (``make synth``, run 007)
+Cells                          16,000 per partition (estimate). The first synthesis gave
+                               15,336 at S = 3, and the frozen RTL with ten scan chains
+                               gives 15,001 (run 018). The top plans 14,417 cells of its own,
+                               its measured size at synthesis (run 018), in place of the
+                               12,000 first estimated. The setup engine's shadow and active
+                               register sets (2,296 flops) and the west node's shadow words
+                               of every layer (2,124 flops) hold most of its 5,357 flops
 ============================== ============================================================
 
 The top's own port budgets are listed in the interface specification,
@@ -747,3 +750,10 @@ testbench covers at least 90 % of its lines and branches, which CI checks.
 From the freeze on, a change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, and its commit message must name that
 reason. Every such change reruns both levels' layout and sign-off.
+
+One change followed, at commit f90382a: the package widens the scan ports
+from two chains to ten (``SCAN_CHAINS``), because a review of the hand-off
+found one scan load of the top 14,419 cycles long (design review, row R23).
+No functional logic changed. Both levels were rebuilt and signed off again
+(run 018), and the routed netlists are proved equal to the RTL (run 015's
+proofs, run again on them).

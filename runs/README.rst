@@ -21,6 +21,10 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 009   both, flat         flat timing  +1.355   0        +0.083     n/a       n/a   four partitions and the top
 011   both               signed off   +1.531,  0        +0.085,    0         0     as runs 007 and 008
                                       +1.511            +0.092
+017   dcb_layer          grid         n/a      n/a      n/a        n/a       n/a   Metal5 straps: PDN-0179
+018   dcb_layer          signed off   +1.301   0        +0.106     0         0     19,839 / 347,269 um2
+018   pekan_dcb          signed off   +1.445   0        +0.094     0         0     21,835 / 534,943 um2
+019   both, flat         flat timing  +0.943   0        +0.073     n/a       n/a   four partitions and the top
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -42,12 +46,13 @@ Run   Subject                                              Result
                                                            partition 30 of 30 and 18 of 20
 015   Equivalence of the routed top, in two steps          equivalent in 13 s, changed gate found
 016   Cell growth of both levels by kind                   four kinds come from the flow
+019   Skew between partitions, scan shift of both levels   52 ps slow, ten chains shift through
 ===== ==================================================== ======================================
 
 Pictures
 --------
 
-``pictures/dcb_layer.png`` is the routed partition of run 007, drawn from its
+``pictures/dcb_layer.png`` is the routed partition of run 018, drawn from its
 DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png`` is the flat GDS
-of run 008 with the kit's layer colours, drawn by ``make top-routed-picture``.
+of run 018 with the kit's layer colours, drawn by ``make top-routed-picture``.
 Both are copies of the generated files under ``build/``.

@@ -16,16 +16,16 @@ dcb_layer,timed_endpoints,13760
 dcb_layer,wire_length_um,1.40208e+06
 pekan_dcb,bench_chain_latency_cycles,20
 pekan_dcb,bench_pixels_per_kcycle,1000
-pekan_dcb,cell_area_um2,554720
-pekan_dcb,core_area_um2,1.21566e+07
-pekan_dcb,die_area_um2,1.23248e+07
-pekan_dcb,excepted_endpoints,9152
+pekan_dcb,cell_area_um2,534943
+pekan_dcb,core_area_um2,1.17366e+07
+pekan_dcb,die_area_um2,1.19022e+07
+pekan_dcb,excepted_endpoints,9150
 pekan_dcb,exceptions,17
-pekan_dcb,hold_slack_ns,0.091839
+pekan_dcb,hold_slack_ns,0.093954
 pekan_dcb,max_delays_ns,30
 pekan_dcb,period_ns,10
-pekan_dcb,power_mw,129.902
-pekan_dcb,setup_slack_ns,1.51071
-pekan_dcb,synth_cells,14422
-pekan_dcb,timed_endpoints,27648
-pekan_dcb,wire_length_um,1.76324e+06
+pekan_dcb,power_mw,130.564
+pekan_dcb,setup_slack_ns,1.44461
+pekan_dcb,synth_cells,14417
+pekan_dcb,timed_endpoints,27566
+pekan_dcb,wire_length_um,1.78257e+06
