@@ -15,7 +15,7 @@ Every table in this guide that comes from the layout (outline, pins, supply
 shapes, currents, clock insertion delays, port budgets and scan chains) is
 generated from the hand-off folder by ``make integration-tables``, and its
 header names the routed databases it was read from. The tables committed
-here are those of the final sign-off runs (run 011). When the block is
+here are those of the sign-off runs of run 018. When the block is
 rebuilt, regenerate them from the new hand-off folder rather than editing
 them.
 
@@ -315,16 +315,14 @@ Open items
 - The block has no fill, and its densities were not measured. The chip's
   fill must bring every layer within the rules above.
 - Sign-off timed the cells with an earlier revision of the standard-cell
-  Liberty (0.1.3) than the kit's own ``libs.ref`` copy (0.1.4). With the
-  later revision the hand-off check's sessions read 147 ps (partition) and
+  Liberty (0.1.3) than the kit's own ``libs.ref`` copy (0.1.4). On the
+  layouts of run 011, the hand-off check's sessions read with the later
+  revision 147 ps (partition) and
   250 ps (top) less setup slack at the slow corner, and 33 ps and 34 ps less
   hold slack at the fast corner. Every slack stays positive, but no sign-off
   run used that revision.
 - Only modes func and shift are constrained. The capture cycle of a scan
   test is not timed, so run it no faster than the shift clock until a capture
   mode is added.
-- The block is to be rebuilt with a smaller outline (the partition about
-  1310 x 1965 um, the block about 5.8 x 2.0 mm), new pins and ten scan chains
-  at each level (chains 0 and 1 on ``ring_clk``, 2 to 9 on ``clk``, each at
-  most 2,000 flops at the top). Every table of this guide then changes and
-  must be regenerated from the new hand-off folder.
+- The partition's grid has no Metal5 straps (run 017), so the top joins it
+  on its TopMetal1 straps alone.

@@ -598,19 +598,21 @@ routed wires. The route stage puts a trim buffer ahead of each group that runs
 early by a buffer's delay or more, and an ECO stage (``make top-eco``) then
 times every early or late group with each buffer size on its last two drivers,
 keeps the size that brings it nearest the window holding most groups, and
-takes out trim buffers that overshoot. The spread of the group latencies that
-the balance report gives (``make top-balance``) is then as follows (run 008).
+takes out trim buffers that overshoot. A group behind a clock gate copy has no
+buffer of its own to resize, so the ECO puts a trim buffer ahead of it when it
+runs early. The spread of the group latencies that the balance report gives
+(``make top-balance``) is then as follows (run 018).
 
 ======== ========== ========== ==========
 Clock    Slow       Typical    Fast
 ======== ========== ========== ==========
-clk      90 ps      62 ps      54 ps
-ring_clk 85 ps      63 ps      53 ps
+clk      57 ps      53 ps      55 ps
+ring_clk 67 ps      63 ps      62 ps
 ======== ========== ========== ==========
 
-Flat timing of both levels (``make checks-skew``, run 009) gives at most 64 ps
+Flat timing of both levels (``make checks-skew``, run 019) gives at most 52 ps
 between the mean register arrivals of any two partitions or the top at the
-slow corner, and 34 ps at the fast corner.
+slow corner, and 43 ps at the fast corner.
 
 Inside a partition the SRAM clock pins hang on a buffer of their own at the
 clock root, apart from the register tree. On the routed partition at the slow
@@ -710,18 +712,19 @@ Bus plan
 Every bus is registered at both edges of each partition, so no path crosses
 more than one channel. The measured slack of every bus at every partition
 edge is given in the bus plan document, section Measured slack. The column
-below gives the worst of them (run 009).
+below gives the worst of them, setup at the slow corner and hold at the fast
+corner (run 019).
 
 ============== =================================================== ===========================
 Bus            Stations                                            Worst slack (ns)
 ============== =================================================== ===========================
-Chain          chain source register (top), C0 and C3 of each      +6.492 setup, +0.187 hold
+Chain          chain source register (top), C0 and C3 of each      +7.079 setup, +0.223 hold
                partition, R0 at the east end
-Video layer n  top skid buffer, then input and output skid buffer  +3.993 setup, +0.317 hold
+Video layer n  top skid buffer, then input and output skid buffer  +3.610 setup, +0.267 hold
                of each partition it crosses, slot n down to slot 0
-Setup bus      setup engine register, setup station in and out     +7.084 setup, +0.307 hold
+Setup bus      setup engine register, setup station in and out     +7.335 setup, +0.255 hold
                of each partition
-Ring           node 0, nodes 1 to 4 in the partitions, node 5      +33.726 setup, +0.282 hold
+Ring           node 0, nodes 1 to 4 in the partitions, node 5      +33.902 setup, +0.380 hold
 ============== =================================================== ===========================
 
 Layer n enters ``u_layer0`` at input slot n and moves down one slot in each

@@ -37,6 +37,15 @@ Scan chains at the top       2, of 2,790 and 14,419 10, of 1,392 to 1,805
 Clock spread, top, slow      90 ps                  57 ps clk, 67 ps ring_clk
 ============================ ====================== ======================
 
+The floorplan check, now holding the start utilization to 52 +- 1 %, fails
+the old outline's floorplan (run 007's database)::
+
+   check_floorplan: FAIL utilization: at the floorplan, cells 257422 um2 and SRAMs 1055785 um2
+   over the core 2626438 um2 is 50.0 % (start target 52 % +- 1)
+
+and passes the new one at 52.0 %. A channel over 40 um fails its macro
+check (test case ``top_channel_wide``).
+
 The static IR drops are the partition's and the top's own, with ideal
 supplies at each level's pins, so the two add to 0.329 % against the 3 %
 budget. The clock spread is that of the top's balance report, between the

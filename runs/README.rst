@@ -47,6 +47,7 @@ Run   Subject                                              Result
 015   Equivalence of the routed top, in two steps          equivalent in 13 s, changed gate found
 016   Cell growth of both levels by kind                   four kinds come from the flow
 019   Skew between partitions, scan shift of both levels   52 ps slow, ten chains shift through
+020   Stricter antenna check of the flat GDS, run 018      0 items
 ===== ==================================================== ======================================
 
 Pictures
