@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci ci-scan-top model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff early-signoff floorplan-selftest
+.PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff early-signoff floorplan-selftest
 
 CI_DIR := build/ci
 SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -129,10 +129,15 @@ ci-scan-top: layer-views
 	$(MAKE) --no-print-directory top-stitch
 	$(MAKE) --no-print-directory checks-scan-top CHECK_TOP_ODB=$(TOP_RESULTS)/stitch.odb
 
+# The top's two-step equivalence proof, on its stitched netlist
+ci-top-equiv: layer-views
+	$(MAKE) --no-print-directory top-stitch
+	$(MAKE) --no-print-directory top-final-equiv TOP_EQUIV_STAGE=stitch
+
 # Every step, with a count of passes and failures at the end
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff layer-check layer-floorplan-check layer-chain-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer \
-	ci-scan-top
+	ci-scan-top ci-top-equiv
 
 ci:
 	@passed=0; failed=0; missed=""; \

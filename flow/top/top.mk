@@ -235,12 +235,15 @@ $(TOP_REPORTS)/flat_gds.png: $(TOP_RESULTS)/$(TOP_DESIGN).gds flow/top/gds_pictu
 # The proof goes in two steps, because the routed netlist alone against the RTL gave no
 # answer: the synthesized netlist against the RTL, guided by the synthesis stages, then
 # the routed netlist against the synthesized one, whose register names it keeps.
-$(TOP_RESULTS)/final_logic.v: $(TOP_RESULTS)/final.odb
-	FLOW_DIR=flow/top STAGE_IN=$< NETLIST_OUT=$@ $(PNR) flow/layer/write_netlist.tcl \
-	  > $(TOP_DIR)/logs/write_final_logic.log 2>&1 || { tail -20 $(TOP_DIR)/logs/write_final_logic.log; exit 1; }
-	@python3 tools/check_log.py $(TOP_DIR)/logs/write_final_logic.log
+# CI, which builds the top through its scan stitch, proves that stage instead.
+TOP_EQUIV_STAGE ?= final
 
-$(TOP_RESULTS)/final_equiv.v: $(TOP_RESULTS)/final_logic.v flow/top/equiv_netlist.py
+$(TOP_RESULTS)/%_logic.v: $(TOP_RESULTS)/%.odb
+	FLOW_DIR=flow/top STAGE_IN=$< NETLIST_OUT=$@ $(PNR) flow/layer/write_netlist.tcl \
+	  > $(TOP_DIR)/logs/write_$*_logic.log 2>&1 || { tail -20 $(TOP_DIR)/logs/write_$*_logic.log; exit 1; }
+	@python3 tools/check_log.py $(TOP_DIR)/logs/write_$*_logic.log
+
+$(TOP_RESULTS)/%_equiv.v: $(TOP_RESULTS)/%_logic.v flow/top/equiv_netlist.py
 	python3 flow/top/equiv_netlist.py --netlist $< --instance u_layer0 --output $@
 
 # Settings of both steps and of their runs on a broken netlist
@@ -274,8 +277,8 @@ top-synth-equiv: $(TOP_NETLIST)
 	$(equivalence)
 
 top-route-equiv: EQ_DIR = $(TOP_DIR)/equiv-route
-top-route-equiv: EQ_NETLIST = $(TOP_RESULTS)/final_equiv.v
-top-route-equiv: $(TOP_NETLIST) $(TOP_RESULTS)/final_equiv.v
+top-route-equiv: EQ_NETLIST = $(TOP_RESULTS)/$(TOP_EQUIV_STAGE)_equiv.v
+top-route-equiv: $(TOP_NETLIST) $(TOP_RESULTS)/$(TOP_EQUIV_STAGE)_equiv.v
 	$(equivalence)
 
 # Show both steps failing on a netlist with one gate changed in the multiply-add
