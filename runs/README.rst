@@ -48,6 +48,8 @@ Run   Subject                                              Result
 016   Cell growth of both levels by kind                   four kinds come from the flow
 019   Skew between partitions, scan shift of both levels   52 ps slow, ten chains shift through
 020   Stricter antenna check of the flat GDS, run 018      0 items
+021   Release 1.0, clean checkout: make signoff, release   SIGNOFF PASS at both levels, all
+                                                           project scripts pass
 ===== ==================================================== ======================================
 
 Pictures
