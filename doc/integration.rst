@@ -173,7 +173,7 @@ constraints only in form:
 
 - Each port budget names a fixed register clock pin as its reference pin,
   the one nearest the mean clock arrival at all three corners, where the
-  committed constraints compute the reference with sign-off's helper.
+  committed constraints compute the reference with sign-off's SDC procedures.
 - The functional mode holds ``scan_en`` and ``test_mode`` at 0 without the
   switch that lets the layout flow leave them free.
 - The clocks are propagated, every collection is expanded to single ports,
