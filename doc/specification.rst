@@ -734,7 +734,7 @@ wires with the same extraction rules and the kit's cut resistance, and scales
 the capacitance by 1.12 at the slow corner and 0.88 at the fast one. The flow
 takes the same values, so that its extraction reads what sign-off reads:
 
-================ ============================================================
+================ ===================================================================
 Item             Value in the flow
 ================ ===================================================================
 Metal resistance The extraction rules' figure, 0.69 ohm/um on Metal1 and 0.44 ohm/um
