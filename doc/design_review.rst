@@ -9,7 +9,10 @@ line sequencing after the first findings had been fixed. Rows R19 to R27
 were found when the signed-off design was read as a block owner's
 hand-off, and were closed in one rebuild of both levels. Rows R28 to R32
 were found when release 1.0 was read as a block that goes on to the chip's
-tape-out, and were closed in release 1.1. The Pekan-DCB
+tape-out, and were closed in release 1.1. Rows R33 to R37 are the function
+of release 1.2 (design specification, section Release 1.2), and their
+tests are runs of the patched testbench in the copy that ``make
+eco-source`` makes. The Pekan-DCB
 design specification and interface specification hold every fix.
 
 The test names are runs of the top-level testbench (``+test=NAME``). The
@@ -309,3 +312,46 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        python-packages`` installs them, and ``make signoff`` checks them
        first.
      - Release 1.1 from an empty HOME, run 027
+   * - R33
+     - A layer at the far plane (Zl = 65535) never showed over the matte,
+       whose depth is 65535, nor over a sample that an earlier layer took at
+       65535, because release 1.1 selected only Zl < inZ.
+     - Moderate
+     - Release 1.2 selects Zl <= inZ, so a far layer shows over the matte and
+       the later of two far layers is in front.
+     - ``equal_depth`` (layers 0, 2 and 3 at the far plane), ``matte``
+       (layer 3 at the background depth), sign-off fault
+       ``eco_strict_compare``
+   * - R34
+     - Of two coplanar layers the earlier engine stayed in front, where the
+       processor's order of layers puts the later engine in front.
+     - Moderate
+     - Zl <= inZ selects the later layer at equal depth, and it blends over
+       the earlier one by its key.
+     - ``equal_depth`` (four layers on one sloped plane), ``matte`` (layer 2
+       level with layer 0), model test ``test_coplanar_layers``
+   * - R35
+     - With Zl <= inZ a transparent pixel of a coplanar layer could hide
+       the layer at its depth.
+     - Moderate
+     - None needed: K = 0 is never selected, because the line reader clears
+       the coverage mask where K = 0, as in release 1.1.
+     - ``equal_depth`` (keyed runs of K = 0 on the coplanar and far layers),
+       model test ``test_equal_depth``
+   * - R36
+     - At the edges of a layer a pixel holds subsamples at that layer's depth
+       and others nearer or behind, so a later layer at the same depth must be
+       selected in some subsamples of the pixel and not in the others.
+     - Minor
+     - None needed: depth is compared per subsample.
+     - ``equal_depth`` (slanted edges of layers at depths 4000 and 1500
+       under a full layer at 4000), model test ``test_equal_depth``
+   * - R37
+     - Software could not tell a die of release 1.2 from one of release 1.1.
+     - Minor
+     - The ID of ring nodes 1 to 4 reads 0x0DCB1001. It is bit 0 of the read
+       data at address 0x00, in the ``ring_clk`` domain. Nodes 0 and 5 keep
+       their IDs.
+     - Every run reads the ID of nodes 0 to 5 across the ring at its start,
+       and ``equal_depth`` reads them again during a line's output, with
+       SCRATCH and the addresses next to 0x00 in nodes 1 to 4

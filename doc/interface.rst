@@ -327,7 +327,7 @@ Nodes 1 to 4, one in each partition:
 ======== ============== ======== ===============================================
 Address  Name           Access   Fields
 ======== ============== ======== ===============================================
-0x00     ID             RO       0x0DCB1000
+0x00     ID             RO       0x0DCB1001 (0x0DCB1000 in release 1.1)
 0x02     STATUS         RO       [0] ``late_line``, [1] ``short_line``,
                                  [2] ``long_line``, [3] ``tuser_misplaced``,
                                  [4] ``resync_discard``
@@ -336,7 +336,7 @@ Address  Name           Access   Fields
 ======== ============== ======== ===============================================
 
 Node 5, the top's east node, has ID (0x00, RO, 0x0DCB5000) and SCRATCH
-(0x07, RW).
+(0x07, RW). The IDs of nodes 0 and 5 are the same in both releases.
 
 Shadow registers store only the fields in the tables above. A read returns
 those fields as last written and 0 in every other bit, RASTER bit 0
@@ -438,6 +438,12 @@ bank or stream, and the order wherever it is free.
        the sampled ``ref_field``. The first interlaced field after a ``clk``
        reset prepares line 0 for the bottom field, so a raster that starts on
        the top field sets ``parity_error`` once.
+   * - Two layers at one depth
+     - Where a later engine's layer lies at the depth of a chain subsample,
+       whether the matte (65535) or an earlier layer set that depth, the
+       later layer is selected and blends over the subsample by its key. A
+       layer pixel with K = 0 is never selected. Release 1.1 kept the
+       subsample, so the earlier layer or the matte stayed in front.
    * - Status clear and status set meet
      - Whether the bit reads 1 or 0 afterwards is free.
    * - Access just after a reset

@@ -98,7 +98,8 @@ and its key stays K.
 
 A subsample s of the incoming chain sample (inY, inC, inK, inZ) is selected
 when the layer covers it (coverage bit 1), the layer key K is not 0, and the
-layer depth Zl is strictly less than inZ. A selected subsample becomes::
+layer depth Zl is less than or equal to inZ (Zl <= inZ). A selected subsample
+becomes::
 
     outY = clamp(Ys + floor(((inY - 64)  * inv(K) + 512) / 1024), 0, 1023)
     outC = clamp(Cs + floor(((inC - 512) * inv(K) + 512) / 1024), 0, 1023)
@@ -109,11 +110,16 @@ For every 10-bit input the sums already lie between 0 and 1023, so the
 clamps never act. They stay as a guard, and a coverage point or a mutant on
 them cannot be told apart from the unclamped form.
 
-Other subsamples pass unchanged. A layer pixel with K = 0 is never selected,
-so it cannot hide a layer behind it. Because a selected subsample takes the
+Other subsamples pass unchanged. Of two layers at the same depth the later
+engine's is in front, and a layer at the far plane (Zl = 65535) shows over
+the matte. A layer pixel with K = 0 is never selected, so it cannot hide a
+layer behind it or at its own depth. Because a selected subsample takes the
 layer's depth, a translucent layer that lies behind an earlier partition's
 sample is lost. Results for keys between 0 and 1023 therefore depend on the
 order of the engines, which is the order of the partitions.
+
+Release 1.1 selected a subsample only where Zl was strictly less than inZ
+(see section Release 1.2).
 
 The chain source fills every subsample of pixel x with the background matte::
 
@@ -914,3 +920,63 @@ found one scan load of the top 14,419 cycles long (design review, row R23).
 No functional logic changed. Both levels were rebuilt and signed off again
 (run 018), and the routed netlists are proved equal to the RTL (run 015's
 proofs, run again on them).
+
+Release 1.2
+-----------
+
+Release 1.2 changes two things in the partition and nothing in the top:
+
+=========================== ================ ================
+Function                    Release 1.1      Release 1.2
+=========================== ================ ================
+Subsample selected where    Zl < inZ         Zl <= inZ
+ID of ring nodes 1 to 4     0x0DCB1000       0x0DCB1001
+=========================== ================ ================
+
+The strict compare had two faults. A layer whose depth reaches the far plane
+(Zl = 65535) never showed over the matte, whose depth is also 65535. Of two
+coplanar layers the earlier engine stayed in front, where the processor's
+order of layers puts the later engine in front. With Zl <= inZ a layer is
+selected over a sample at its own depth, whether the matte or an earlier
+layer gave that depth, so the later of two coplanar layers is in front. The
+rule that K = 0 is never selected stays, because the line reader clears the
+layer's coverage mask where K = 0, so a transparent pixel of a coplanar layer
+still hides nothing. The rest of the merge and the blend is unchanged.
+
+The partition's ring node carries the new ID so that software can tell the
+dies of the two releases apart. Nodes 0 and 5 are in the top, whose layout
+does not change, and keep their IDs (interface specification, section
+Register map).
+
+The change is made as a metal-only ECO of release 1.1's routed partition,
+with its spare cells. For this reason the RTL stays frozen at release 1.1:
+``rtl/``, ``tb/``, ``model/``, ``tests/`` and the flow scripts are left as
+they are, so that make still builds release 1.1's databases, which are the
+ECO's start. The change is held in two patches instead:
+
+==================== ===============================================================
+Patch                Content
+==================== ===============================================================
+``eco/rtl.patch``    the compare in ``dcb_merge`` and ``LAYER_ID`` in
+                     ``dcb_layer_ring_node``, and nothing else
+``eco/bench.patch``  the reference model, its tests, the testbench and the case
+                     generator
+==================== ===============================================================
+
+You make the patched copy with ``make eco-source``. It copies the sources to
+``build/eco/src``, applies both patches, writes the cases again with the
+patched generator, and writes design files whose paths lead into the copy.
+It stops if a hunk does not apply exactly. The release 1.2 sign-off
+configurations (``dcb_layer_eco`` and ``pekan_dcb_eco``) read their design
+from the copy, so for release 1.2 the reference model is the copy's
+``model/dcb_model.py``.
+
+The patched testbench adds the run ``equal_depth``. It has coplanar layers
+with keyed holes, layers at the far plane over the matte and over each
+other, and layers whose edges leave a pixel with some subsamples at the
+later layer's depth and others nearer or behind. It reads the ID of every
+node at its start and again during the output of a line. The case generator
+marks each output pixel whose value differs under release 1.1's rule, and
+the testbench counts the marked pixels that it sees right. Runs
+``equal_depth`` and ``matte`` must reach at least one such pixel, and fail
+when they reach none.
