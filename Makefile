@@ -318,7 +318,8 @@ include flow/common/growth.mk
 include flow/common/correlate.mk
 
 include flow/handoff/handoff.mk
--include eco/source.mk
+include eco/source.mk
+include eco/signoff.mk
 
 # Every level from synthesis to GDS, both full sign-off runs, the cross-level
 # checks and the hand-off, in that order

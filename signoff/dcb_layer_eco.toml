@@ -34,10 +34,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan and the chains are stitched after placement"
 
+# The patched RTL's synthesis is the reference of the ECO netlist's equivalence
 [files]
-synth = "build/synth/dcb_layer/netlist.v"
-def = "build/layer/9_final.def"
-gds = "build/layer/9_final.gds"
+synth = "build/eco/synth/dcb_layer/netlist.v"
+def = "build/eco/layer/10_eco.def"
+gds = "build/eco/layer/10_eco.gds"
+
+# Release 1.1's routed partition, rebuilt and checked against its SHA-256
+# The ECO reconnects four spare cells and routes their nets on Metal1 to Metal3, so
+# every cell, the clock tree, the pins and the upper masks stay as they were.
+[frozen]
+start = "build/layer/9_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.2 changes the partition's function by a metal-only ECO with its spare cells, on Metal1 to Metal3 and Via1 to Via2"
 
 # Each scan chain ends in a lockup latch on the falling clock phase
 [[allow]]
@@ -101,3 +111,27 @@ max = 1317.12
 [[goal]]
 figure = "die_height_um"
 max = 1969.38
+
+# Bounds of the ECO, set before it was run
+# Nets rerouted: the three comparator nets and the ID net that the patch adds, the
+# six nets whose pins change (_07291_, the three Z0 nets, _00661_ and _00717_) and
+# the four tie nets whose spare inputs the patch frees.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14

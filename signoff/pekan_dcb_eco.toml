@@ -50,18 +50,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan, and the chains are stitched after placement from scan_in through the west region's flops, the four partitions and the east region's flops to scan_out"
 
-# The hardened partition, placed four times, with its routed views and its own run
+# The hardened partition after the ECO, placed four times, with its views and its own run
+# The ECO's LEF is checked equal to release 1.1's, which the top's layout was built on.
 [[macro]]
 name = "dcb_layer"
-lef = "build/layer/views/dcb_layer.lef"
-gds = "build/layer/9_final.gds"
-lib = { slow = "build/layer/views/dcb_layer_slow.lib", typical = "build/layer/views/dcb_layer_typ.lib", fast = "build/layer/views/dcb_layer_fast.lib" }
-report = "build/layer/signoff/report.json"
+lef = "build/eco/layer/views/dcb_layer.lef"
+gds = "build/eco/layer/10_eco.gds"
+lib = { slow = "build/eco/layer/views/dcb_layer_slow.lib", typical = "build/eco/layer/views/dcb_layer_typ.lib", fast = "build/eco/layer/views/dcb_layer_fast.lib" }
+report = "build/eco/layer/signoff/report.json"
 
+# The top's own layout is release 1.1's; only its GDS takes the ECO partition
 [files]
 synth = "build/synth/pekan_dcb/netlist.v"
 def = "build/top/results/final.def"
-gds = "build/top/results/pekan_dcb.gds"
+gds = "build/eco/top/pekan_dcb.gds"
+
+# The top's database and DEF are release 1.1's byte for byte (make eco-top checks
+# their SHA-256). The frozen check refuses a DEF start that equals the final layout,
+# so it starts from release 1.1's final netlist, written from that database, and
+# holds ports, netlist, clock tree and logic; the checksum holds placement, pins,
+# outline and every layer.
+[frozen]
+start = "build/top/results/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "release 1.2 changes only the partition, by a metal-only ECO; the top takes its new views and GDS"
 
 # Each scan chain leaves the top through a lockup latch on the low clock phase
 [[allow]]
@@ -139,3 +151,16 @@ max = 5852.64
 [[goal]]
 figure = "die_height_um"
 max = 2033.64
+
+# Bounds of the ECO at the top, set before it was run
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
