@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import collections
 import json
 import math
 import re
@@ -947,10 +948,35 @@ def check_layers(level, design, settings, report):
                   problems)
 
 
-def spare_clusters(design, macros):
+def read_used_spares(path):
+    """Spare cells that a gate-level patch connects: its instances whose names start with spare.
+
+    Each line of the patch is an instance, a pin and a net.
+    """
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ParseError(f"cannot read the used spares {path}: {error}")
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise ParseError(f"{path}:{number}: unread patch line '{line.strip()}'")
+        if words[0].startswith("spare"):
+            used.add(words[0])
+    if not used:
+        raise ParseError(f"{path} names no spare cell")
+    return used
+
+
+def spare_clusters(design, macros, used=None):
     """Spare cells of each cluster, and the problems of their pins.
 
-    A spare's inputs must each come from a tie cell, and its outputs must drive nothing.
+    A free spare's inputs must each come from a tie cell, and its outputs must drive
+    nothing. A spare in the used list must have left its ties.
     """
     units = design["units"]
     drivers = {}
@@ -980,17 +1006,31 @@ def spare_clusters(design, macros):
         box = placed_box(component, macro, units)
         clusters.setdefault(int(match.group(1)), []).append(
             (name, component["master"], ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)))
+
+        # Find the pins that have left the ties
+        departed = []
         for pin_name, pin in macro["pins"].items():
             if pin["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_nets.get((name, pin_name))
             if pin["direction"] == "OUTPUT":
                 if net is not None and loads.get(net):
-                    problems.append(f"spare {name} drives {net}")
+                    departed.append(f"spare {name} drives {net}")
             elif net is None:
                 problems.append(f"spare {name}/{pin_name} is open")
             elif not design["components"].get(drivers.get(net), {}).get("master", "").startswith("sg13g2_tie"):
-                problems.append(f"spare {name}/{pin_name} is on {net}, which no tie cell drives")
+                departed.append(f"spare {name}/{pin_name} is on {net}, which no tie cell drives")
+
+        # Judge them against the list
+        if used is None:
+            problems.extend(departed)
+        elif name not in used:
+            problems.extend(f"{text}, and {name} is not listed as used" for text in departed)
+        elif not departed:
+            problems.append(f"spare {name} is listed as used, but its inputs are tied and its outputs open")
+    if used:
+        spares = {name for members in clusters.values() for name, _, _ in members}
+        problems.extend(f"the used spare {name} is no placed spare cell of the layout" for name in sorted(used - spares))
     return clusters, problems
 
 
@@ -1014,17 +1054,25 @@ def row_points(design, macros):
     return points
 
 
-def spare_problems(clusters, cells, others, pitch, points):
-    """Problems of the spares' mix, count and spread, and the figures for the report line."""
+def spare_problems(clusters, cells, others, pitch, points, used=frozenset()):
+    """Problems of the spares' mix, count and spread, and the figures for the report line.
+
+    Used spares count towards the share. A cluster's free cells must be its mix less
+    its used cells, and only clusters that still hold a free cell count for the reach.
+    """
     problems = []
-    wanted = sorted(cells)
+    wanted = collections.Counter(cells)
     for cluster, members in sorted(clusters.items()):
-        masters = sorted(master for _, master, _ in members)
-        if masters != wanted:
-            missing = [m for m in wanted if m not in masters]
-            extra = [m for m in masters if m not in wanted]
-            problems.append(f"cluster {cluster} lacks {missing} and holds {extra} beyond the mix")
+        given = collections.Counter(master for name, master, _ in members if name in used)
+        free = collections.Counter(master for name, master, _ in members if name not in used)
+        expected = wanted - given
+        if free != expected or given - wanted:
+            missing = sorted((expected - free).elements())
+            extra = sorted((free - expected + (given - wanted)).elements())
+            less = f" less its used {sorted(given.elements())}" if given else ""
+            problems.append(f"cluster {cluster} lacks {missing} and holds {extra} beyond the mix{less}")
     spares = sum(len(members) for members in clusters.values())
+    taken = sum(1 for members in clusters.values() for name, _, _ in members if name in used)
     share = 100.0 * spares / others if others else 0.0
     low, high = SPARE_SHARE_PCT
     if not low <= share <= high:
@@ -1032,7 +1080,7 @@ def spare_problems(clusters, cells, others, pitch, points):
                         f"outside {low:g} to {high:g} %")
     reach = pitch / math.sqrt(2) + SPARE_SHIFT_UM
     centres = [(sum(p[0] for _, _, p in members) / len(members), sum(p[1] for _, _, p in members) / len(members))
-               for members in clusters.values()]
+               for members in clusters.values() if any(name not in used for name, _, _ in members)]
     farthest = 0.0
     far_point = None
     for x, y in points:
@@ -1042,14 +1090,15 @@ def spare_problems(clusters, cells, others, pitch, points):
     if not points:
         problems.append("the design has no rows to hold spares")
     elif not centres:
-        problems.append("the design holds no spare cluster")
+        problems.append("the design holds no spare cluster with a free cell")
     elif farthest > reach:
         problems.append(f"the row point ({far_point[0]:.1f} {far_point[1]:.1f}) lies {farthest:.1f} um from the "
-                        f"nearest cluster, over {reach:.1f} um")
-    return problems, {"spares": spares, "share": share, "farthest": farthest, "reach": reach}
+                        f"nearest cluster with a free cell, over {reach:.1f} um")
+    return problems, {"spares": spares, "used": taken, "free": spares - taken, "share": share,
+                      "farthest": farthest, "reach": reach}
 
 
-def check_spares(level, design, macros, settings, report):
+def check_spares(level, design, macros, settings, report, used=None):
     pitch_key, cells_key = SPARE_SETTINGS[level]
     try:
         pitch = float(settings[pitch_key])
@@ -1058,18 +1107,30 @@ def check_spares(level, design, macros, settings, report):
         raise ParseError(f"setting {error} not found")
     except ValueError:
         raise ParseError(f"unread spare pitch '{settings[pitch_key]}'")
-    clusters, problems = spare_clusters(design, macros)
+    clusters, problems = spare_clusters(design, macros, used)
     others = sum(1 for name, c in design["components"].items()
                  if macros[c["master"]]["class"] != "BLOCK" and not SPARE_NAME.match(name)
                  and not re.match(r"sg13g2_(fill|decap)", c["master"]))
-    more, figures = spare_problems(clusters, cells, others, pitch, row_points(design, macros))
+    more, figures = spare_problems(clusters, cells, others, pitch, row_points(design, macros), used or frozenset())
     problems.extend(more)
+
+    # Print the cells that each cluster gave
+    for cluster, members in sorted(clusters.items()):
+        given = sorted(name for name, _, _ in members if name in (used or ()))
+        if given:
+            print(f"check_floorplan: cluster {cluster} gave {', '.join(given)}, "
+                  f"{len(members) - len(given)} of its {len(members)} spares free")
     farthest = f"{figures['farthest']:.1f} um" if clusters else "no distance"
+    count = f"{figures['spares']} spares"
+    pins = "inputs tied and outputs open"
+    if used is not None:
+        count += f" ({figures['used']} used, {figures['free']} free)"
+        pins = "free spares with " + pins
     report.result("spares", not problems,
-                  f"{len(clusters)} clusters of {len(cells)} cells, {figures['spares']} spares are "
+                  f"{len(clusters)} clusters of {len(cells)} cells, {count} are "
                   f"{figures['share']:.2f} % of the other {others} cells (wanted {SPARE_SHARE_PCT[0]:g} to "
                   f"{SPARE_SHARE_PCT[1]:g} %), the farthest row point at {farthest} from a cluster "
-                  f"(limit {figures['reach']:.1f} um at a {pitch:g} um pitch), inputs tied and outputs open",
+                  f"(limit {figures['reach']:.1f} um at a {pitch:g} um pitch), {pins}",
                   problems)
 
 
@@ -1135,6 +1196,7 @@ def main():
     parser.add_argument("--scan-domains", required=True, help="clock and chain count pairs, in chain order")
     parser.add_argument("--block-chains", help="the partition's chain order, for the chains that cross it")
     parser.add_argument("--spares", action="store_true", help="the stage must hold the spare cells")
+    parser.add_argument("--used-spares", help="gate-level patch whose spare cells have left their ties")
     args = parser.parse_args()
     report = Report()
     try:
@@ -1143,6 +1205,10 @@ def main():
             read_lef(path, macros, sites)
         print(f"check_floorplan: read {len(macros)} macros from {len(args.lef)} LEF files")
         settings = read_settings(args.settings)
+        used = None
+        if args.used_spares:
+            used = read_used_spares(args.used_spares)
+            print(f"check_floorplan: {len(used)} used spares in {args.used_spares}: {', '.join(sorted(used))}")
         design = read_def(args.def_file)
         print(f"check_floorplan: {args.level} {design['name']}: {len(design['components'])} instances, "
               f"{len(design['pins'])} pins, {len(design['rows'])} rows")
@@ -1162,9 +1228,9 @@ def main():
         block_chains = read_block_chains(args.block_chains) if args.block_chains else None
         check_scan(args.level, design, macros, report, scan_clocks, block_chains)
         check_layers(args.level, design, settings, report)
-        if args.spares or any(SPARE_NAME.match(name) for name in design["components"]):
+        if args.spares or used is not None or any(SPARE_NAME.match(name) for name in design["components"]):
             design["sites"] = sites
-            check_spares(args.level, design, macros, settings, report)
+            check_spares(args.level, design, macros, settings, report, used)
         else:
             print("check_floorplan: no spare cells at this stage, and none asked for")
         if args.level == "top":

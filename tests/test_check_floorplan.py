@@ -295,3 +295,114 @@ def test_layout_without_spares_fails():
     result = run("partition", settings=settings, extra=["--spares"])
     assert result.returncode == 1
     assert "FAIL spares: 0 clusters" in result.stdout
+
+
+def test_spare_mix_less_used_cells():
+    clusters, points = spare_grid(250, 1000, 600)
+    used = {"spare3_sg13g2_nand2_1"}
+    problems, figures = spare_rules().spare_problems(clusters, SPARE_CELLS, 2400, 250, points, used)
+    assert not problems
+    assert (figures["used"], figures["free"]) == (1, len(clusters) * len(SPARE_CELLS) - 1)
+    clusters[3] = [member for member in clusters[3] if member[0] not in used]
+    problems, _ = spare_rules().spare_problems(clusters, SPARE_CELLS, 2400, 250, points, used)
+    assert any(problem.startswith("cluster 3 lacks ['sg13g2_nand2_1']") for problem in problems)
+
+
+def test_spare_reach_of_used_cluster_fails():
+    clusters, points = spare_grid(250, 1000, 600)
+    used = {name for name, _, _ in clusters[0]}
+    problems, figures = spare_rules().spare_problems(clusters, SPARE_CELLS, 2400, 250, points, used)
+    assert figures["spares"] == len(clusters) * len(SPARE_CELLS)
+    assert [problem for problem in problems if "nearest cluster with a free cell" in problem]
+    assert not [problem for problem in problems if "%" in problem or "lacks" in problem]
+
+
+# Spare cells used by a patch: the partition case with two clusters of an inverter and an
+# OR gate, and enough other cells for their share
+SPARE_SETTINGS = "export LAYER_SPARE_PITCH_UM = 2000\nexport LAYER_SPARE_CELLS = sg13g2_inv_1 sg13g2_or2_1\n"
+SPARE_PATCH = """# Two spares of the made-up patch
+spare1_or2_1   A  chain_in_valid
+spare1_or2_1   X  eco_select
+u_eco_load     A  eco_select
+spare0_inv_1   A  rst_n
+spare0_inv_1   Y  eco_reset
+u_eco_load2    A  eco_reset
+"""
+
+
+def spare_layout(tmp_path, patch=SPARE_PATCH):
+    """Write the layout with spare1_or2_1 and spare0_inv_1 in use, its settings and its patch"""
+    text = LEVELS["partition"]["def"].read_text()
+    cells = [f"    - u_other{index} sg13g2_buf_1 + PLACED ( {20000 + 2400 * index} 808920 ) N ;" for index in range(300)]
+    cells += ["    - u_eco_load sg13g2_buf_1 + PLACED ( 1010000 808920 ) N ;",
+              "    - u_eco_load2 sg13g2_buf_1 + PLACED ( 310000 1198260 ) FS ;"]
+    for cluster, (x, y, orient) in enumerate([(300000, 1198260, "FS"), (1000000, 808920, "N")]):
+        cells += [f"    - spare{cluster}_inv_1 sg13g2_inv_1 + PLACED ( {x} {y} ) {orient} ;",
+                  f"    - spare{cluster}_or2_1 sg13g2_or2_1 + PLACED ( {x + 2000} {y} ) {orient} ;",
+                  f"    - spare{cluster}_tielow_0 sg13g2_tielo + PLACED ( {x + 5000} {y} ) {orient} ;"]
+    nets = ["    - spare0_low_0 ( spare0_tielow_0 L_LO ) ( spare0_or2_1 A ) ( spare0_or2_1 B ) + USE SIGNAL ;",
+            "    - spare1_low_0 ( spare1_tielow_0 L_LO ) ( spare1_inv_1 A ) ( spare1_or2_1 B ) + USE SIGNAL ;",
+            "    - eco_select ( spare1_or2_1 X ) ( u_eco_load A ) + USE SIGNAL ;",
+            "    - eco_reset ( spare0_inv_1 Y ) ( u_eco_load2 A ) + USE SIGNAL ;"]
+    for old, new in (("END COMPONENTS", "\n".join(cells) + "\nEND COMPONENTS"),
+                     ("END NETS", "\n".join(nets) + "\nEND NETS"),
+                     ("( PIN chain_in_valid ) ( u_ring_node.f0 D )", "( PIN chain_in_valid ) ( u_ring_node.f0 D ) ( spare1_or2_1 A )"),
+                     ("( u_lockup1 RESET_B )", "( u_lockup1 RESET_B ) ( spare0_inv_1 A )")):
+        assert text.count(old) == 1
+        text = text.replace(old, new)
+    design = tmp_path / "partition_spares.def"
+    design.write_text(text)
+    settings = tmp_path / "spares.mk"
+    settings.write_text(SPARE_SETTINGS)
+    listing = tmp_path / "patch.txt"
+    listing.write_text(patch)
+    return design, LEVELS["partition"]["settings"] + [settings], listing
+
+
+def test_used_spares_listed_pass(tmp_path):
+    design, settings, listing = spare_layout(tmp_path)
+    result = run("partition", design=design, settings=settings, extra=["--used-spares", str(listing)])
+    assert result.returncode == 0
+    assert "PASS spares: 2 clusters of 2 cells, 4 spares (2 used, 2 free)" in result.stdout
+    assert "cluster 1 gave spare1_or2_1, 1 of its 2 spares free" in result.stdout
+
+
+def test_used_spare_not_listed_fails(tmp_path):
+    patch = "\n".join(line for line in SPARE_PATCH.splitlines() if "spare0_inv_1" not in line) + "\n"
+    design, settings, listing = spare_layout(tmp_path, patch)
+    result = run("partition", design=design, settings=settings, extra=["--used-spares", str(listing)])
+    assert result.returncode == 1
+    assert "FAIL spares:" in result.stdout
+    assert "spare spare0_inv_1 drives eco_reset, and spare0_inv_1 is not listed as used" in result.stdout
+    assert "spare1_or2_1 is not listed" not in result.stdout
+
+
+def test_used_spares_without_list_fail(tmp_path):
+    design, settings, _ = spare_layout(tmp_path)
+    result = run("partition", design=design, settings=settings)
+    assert result.returncode == 1
+    assert "spare spare1_or2_1/A is on chain_in_valid, which no tie cell drives" in result.stdout
+
+
+def test_listed_spare_still_tied_fails(tmp_path):
+    design, settings, listing = spare_layout(tmp_path, SPARE_PATCH + "spare1_inv_1 A spare1_low_0\n")
+    result = run("partition", design=design, settings=settings, extra=["--used-spares", str(listing)])
+    assert result.returncode == 1
+    assert "spare spare1_inv_1 is listed as used, but its inputs are tied" in result.stdout
+
+
+def test_listed_spare_absent_fails(tmp_path):
+    design, settings, listing = spare_layout(tmp_path, SPARE_PATCH + "spare5_or2_1 A rst_n\n")
+    result = run("partition", design=design, settings=settings, extra=["--used-spares", str(listing)])
+    assert result.returncode == 1
+    assert "the used spare spare5_or2_1 is no placed spare cell" in result.stdout
+
+
+@pytest.mark.parametrize("patch", ["spare1_or2_1 A\n", "u_eco_load A eco_select\n", None])
+def test_unread_used_spares_fail(tmp_path, patch):
+    design, settings, listing = spare_layout(tmp_path, patch or "")
+    if patch is None:
+        listing.unlink()
+    result = run("partition", design=design, settings=settings, extra=["--used-spares", str(listing)])
+    assert result.returncode == 2
+    assert "ERROR" in result.stdout
