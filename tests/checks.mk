@@ -3,7 +3,7 @@
 .PHONY: checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults \
 	checks-scan-paths checks-scan-paths-layer checks-scan-paths-top \
 	checks-flat-sessions checks-flat checks-skew checks-flat-faults checks-selftest checks-equiv checks-equiv-top \
-	checks-equiv-faults
+	checks-equiv-faults layer-eco-chain-check
 
 CHECKS_DIR := build/checks
 CHECK_LAYER_DIR := build/layer
@@ -191,6 +191,16 @@ checks-equiv-faults: checks-equiv-top
 	$(call need_file,$(TOP_NETLIST))
 	$(call need_file,$(TOP_RESULTS)/final.odb)
 	$(CHECK_EQUIV) top-final-equiv-faults
+
+# Hold the ECO partition to the scan and spare cell targets, with the spares that its patch uses
+CHECK_USED_SPARES := eco/patch.txt
+
+layer-eco-chain-check: build/eco/layer/10_eco.def $(LAYER_DIR)/1_floorplan.def $(CHECK_USED_SPARES)
+	python3 tests/check_floorplan.py --level partition --def $< \
+	  --floorplan-def $(LAYER_DIR)/1_floorplan.def \
+	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --lef $(SRAM_LEF) --settings $(LAYER_DIR)/floorplan/floorplan.json --settings flow/layer/place.tcl \
+	  --settings flow/layer/config.mk --scan-domains "$(SCAN_DOMAINS)" --spares --used-spares $(CHECK_USED_SPARES)
 
 # Slack of every bus at every partition edge, for the bus plan
 BUS_TABLE_RUN ?= checks-flat
