@@ -3,16 +3,29 @@
 .PHONY: checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults \
 	checks-scan-paths checks-scan-paths-layer checks-scan-paths-top \
 	checks-flat-sessions checks-flat checks-skew checks-flat-faults checks-selftest checks-equiv checks-equiv-top \
-	checks-equiv-faults layer-eco-chain-check
+	checks-equiv-faults checks-equiv-eco checks-equiv-eco-fault layer-eco-chain-check
 
-CHECKS_DIR := build/checks
 CHECK_LAYER_DIR := build/layer
 CHECK_TOP_DIR := build/top/results
+CHECK_ECO_DIR := build/eco
 
-# Latest saved stage of each level
+# Latest saved stage of each level, and the sign-off runs of the release
 # The partition's stages are numbered, the top's are named. Set either variable on
-# the command line to check an older stage.
+# the command line to check an older stage. ECO=1 takes release 1.2's partition, the
+# ECO of release 1.1's, and both levels' ECO sign-off runs. The top's own database
+# and the scan chains are release 1.1's in both, and the results go to a folder of
+# their own so that both releases' stay side by side.
+ifeq ($(ECO),1)
+CHECKS_DIR := $(CHECK_ECO_DIR)/checks
+CHECK_LAYER_ODB ?= $(CHECK_ECO_DIR)/layer/10_eco.odb
+CHECK_LAYER_SIGNOFF := $(CHECK_ECO_DIR)/layer/signoff
+CHECK_TOP_SIGNOFF := $(CHECK_ECO_DIR)/top/signoff
+else
+CHECKS_DIR := build/checks
 CHECK_LAYER_ODB ?= $(lastword $(sort $(wildcard $(CHECK_LAYER_DIR)/[5-9]_*.odb)))
+CHECK_LAYER_SIGNOFF := $(CHECK_LAYER_DIR)/signoff
+CHECK_TOP_SIGNOFF := build/top/signoff
+endif
 CHECK_TOP_ODB ?= $(firstword $(wildcard $(addprefix $(CHECK_TOP_DIR)/,final.odb route.odb groute.odb cts.odb stitch.odb)))
 CHECK_LAYER_CHAINS := $(CHECK_LAYER_DIR)/scan/chains.txt
 CHECK_TOP_CHAINS := build/top/scan/chains.txt
@@ -115,15 +128,15 @@ define flat_level
 endef
 
 # Parasitics of a level at a corner: sign-off's when newer than the stage, else the snapshot's
-# level, build folder, stage database, corner
-spef_of = s=build/$(2)/signoff/parasitics/$(call corner_name,$(4)).spef; \
+# level, sign-off run, stage database, corner
+spef_of = s=$(2)/parasitics/$(call corner_name,$(4)).spef; \
 	if [ "$$s" -nt $(3) ]; then echo $$s; else echo $(FLAT_STAGE)/$(1).spef; fi
 
 # One session: mode, corner, output folder, top netlist, SDC, skew (0 or 1)
 define flat_session
 	@mkdir -p $(3)
-	layer_spef=$$($(call spef_of,dcb_layer,layer,$(CHECK_LAYER_ODB),$(2))); \
-	top_spef=$$($(call spef_of,pekan_dcb,top,$(CHECK_TOP_ODB),$(2))); \
+	layer_spef=$$($(call spef_of,dcb_layer,$(CHECK_LAYER_SIGNOFF),$(CHECK_LAYER_ODB),$(2))); \
+	top_spef=$$($(call spef_of,pekan_dcb,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_ODB),$(2))); \
 	echo "parasitics: $(1) $(2) partition from $$layer_spef, top from $$top_spef" | tee -a $(dir $(3))parasitics.txt; \
 	SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(call corner_name,$(2)) CHECK_CORNER=$(2) CHECK_OUT=$(3) \
 	  CHECK_LAYER_NETLIST=$(FLAT_STAGE)/dcb_layer.v CHECK_TOP_NETLIST=$(4) \
@@ -180,7 +193,7 @@ checks-flat-faults: checks-flat-sessions
 CHECK_EQUIV = $(MAKE) --no-print-directory -o $(SYNTH_DIR)/stamps/$(TOP_DESIGN).sha -o $(TOP_DIR)/stamps/final.sha \
 	TOOL_THREADS=4
 
-checks-equiv: checks-equiv-top checks-equiv-faults
+checks-equiv: checks-equiv-top checks-equiv-faults $(if $(filter 1,$(ECO)),checks-equiv-eco checks-equiv-eco-fault)
 
 checks-equiv-top:
 	$(call need_file,$(TOP_NETLIST))
@@ -192,10 +205,40 @@ checks-equiv-faults: checks-equiv-top
 	$(call need_file,$(TOP_RESULTS)/final.odb)
 	$(CHECK_EQUIV) top-final-equiv-faults
 
+# Equivalence of the ECO partition's netlist with the patched RTL, and release 1.1's
+# routed netlist failing the same proof
+# The proof is the routed partition's own, from reset with scan_en held at 0. Both
+# run on four threads, as the routed partition's recorded run did.
+CHECK_ECO_EQUIV := checks-equiv-eco checks-equiv-eco-fault
+$(CHECK_ECO_EQUIV): TOOL_THREADS = 4
+$(CHECK_ECO_EQUIV): EQ_TOP = dcb_layer
+$(CHECK_ECO_EQUIV): EQ_RTL = $(addprefix $(CHECK_ECO_DIR)/src/,$(LAYER_RTL))
+$(CHECK_ECO_EQUIV): EQ_STAGES = $(SYNTH_DIR)/dcb_layer/stages
+$(CHECK_ECO_EQUIV): EQ_REMOVE_PORTS = scan_out
+$(CHECK_ECO_EQUIV): EQ_CLOCKS = clk ring_clk
+$(CHECK_ECO_EQUIV): EQ_CONSTANTS = scan_en: 0
+$(CHECK_ECO_EQUIV): EQ_RESETS = rst_n: 0, ring_rst_n: 0
+$(CHECK_ECO_EQUIV): EQ_RESET_CYCLES = 4
+$(CHECK_ECO_EQUIV): EQ_GOLDEN_X = dont_care
+$(CHECK_ECO_EQUIV): EQ_WALL_S = 1800
+
+checks-equiv-eco: EQ_DIR = $(CHECKS_DIR)/equiv-eco
+checks-equiv-eco: EQ_NETLIST = $(CHECK_ECO_DIR)/layer/10_eco.v
+checks-equiv-eco-fault: EQ_DIR = $(CHECKS_DIR)/equiv-eco-fault
+checks-equiv-eco-fault: EQ_NETLIST = $(CHECK_LAYER_DIR)/9_final.v
+checks-equiv-eco-fault: EQ_EXPECT = different
+
+$(CHECK_ECO_EQUIV):
+	$(call need_file,$(EQ_NETLIST))
+	@for file in $(EQ_RTL); do \
+	  test -f $$file || { echo "checks: FAIL $$file is missing, run make eco-source"; exit 1; }; \
+	done
+	$(equivalence)
+
 # Hold the ECO partition to the scan and spare cell targets, with the spares that its patch uses
 CHECK_USED_SPARES := eco/patch.txt
 
-layer-eco-chain-check: build/eco/layer/10_eco.def $(LAYER_DIR)/1_floorplan.def $(CHECK_USED_SPARES)
+layer-eco-chain-check: $(CHECK_ECO_DIR)/layer/10_eco.def $(LAYER_DIR)/1_floorplan.def $(CHECK_USED_SPARES)
 	python3 tests/check_floorplan.py --level partition --def $< \
 	  --floorplan-def $(LAYER_DIR)/1_floorplan.def \
 	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
