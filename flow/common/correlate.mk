@@ -2,6 +2,17 @@
 
 .PHONY: correlate correlate-selftest
 
+# Release 1.1's routed levels and sign-off runs, or with ECO=1 the ECO partition and
+# both levels' ECO sign-off runs. The top's own layout is release 1.1's in both.
+ifeq ($(ECO),1)
+CORR_DIR ?= build/eco/correlate
+CORR_LAYER_RUN ?= build/eco/layer/signoff
+CORR_TOP_RUN ?= build/eco/top/signoff
+CORR_LAYER_ODB ?= build/eco/layer/10_eco.odb
+CORR_LAYER_DEF ?= build/eco/layer/10_eco.def
+CORR_VIEWS ?= build/eco/layer/views
+endif
+CORR_VIEWS ?= build/layer/views
 CORR_DIR ?= build/correlate
 CORR_LAYER_RUN ?= $(LAYER_DIR)/signoff
 CORR_TOP_RUN ?= build/top/signoff
@@ -14,11 +25,14 @@ CORR_CORNERS := slow fast
 CORR_KINDS := extracted global_routing placement
 corr_spef_slow := slow_1p08V_125C.spef
 corr_spef_fast := fast_1p32V_m40C.spef
+corr_views = PARTITION_LEF=$(CORR_VIEWS)/dcb_layer.lef PARTITION_SLOW_LIB=$(CORR_VIEWS)/dcb_layer_slow.lib \
+	PARTITION_TYP_LIB=$(CORR_VIEWS)/dcb_layer_typ.lib PARTITION_FAST_LIB=$(CORR_VIEWS)/dcb_layer_fast.lib
 
 # Time one level at each corner from sign-off's SPEF and from each of the flow's wire
 # models: level, sign-off run, database
 # Every session takes sign-off's functional mode, which holds the test controls low,
 # and the routed database, whose global routes are kept, so that all time one netlist.
+# The top's sessions time the partitions with the views that its sign-off run read.
 define corr_level
 	@test -f $(2)/report.json || { echo "correlate: FAIL no sign-off run in '$(2)'"; exit 1; }
 	@test -f $(3) || { echo "correlate: FAIL no routed database '$(3)'"; exit 1; }
@@ -27,7 +41,7 @@ define corr_level
 	  test -f $$spef || { echo "correlate: FAIL no SPEF '$$spef'"; exit 1; }; \
 	  for side in signoff $(CORR_KINDS); do \
 	    echo "correlate: $(1) $$corner $$side"; \
-	    SIGNOFF_MODE=func CORR_LEVEL=$(1) CORR_CORNER=$$corner CORR_SIDE=$$side \
+	    SIGNOFF_MODE=func CORR_LEVEL=$(1) CORR_CORNER=$$corner CORR_SIDE=$$side $(corr_views) \
 	      CORR_ODB=$(3) CORR_SPEF=$$spef CORR_OUT=$(CORR_DIR)/$(1)_$${corner}_$$side.tsv $(PNR) flow/common/correlate.tcl \
 	      > $(CORR_DIR)/$(1)_$${corner}_$$side.log 2>&1 || { tail -5 $(CORR_DIR)/$(1)_$${corner}_$$side.log; exit 1; }; \
 	  done; \
