@@ -334,30 +334,64 @@ def instance_names(folder, top, level):
 # Spare cells
 
 def read_spares(path):
-    """Spare cells of a DEF by cluster, each (master, x, y) at its lower left corner in um, tie cells left out"""
+    """Spare cells of a DEF by cluster, each (master, x, y, name) at its lower left corner in um, tie cells left out"""
     text = path.read_text()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     clusters = collections.defaultdict(list)
-    for found in re.finditer(r"^\s*- spare(\d+)_\S+ (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
-        cluster, master, x, y = found.groups()
+    for found in re.finditer(r"^\s*- (spare(\d+)_\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        name, cluster, master, x, y = found.groups()
         if not master.startswith("sg13g2_tie"):
-            clusters[int(cluster)].append((master, int(x) / units, int(y) / units))
+            clusters[int(cluster)].append((master, int(x) / units, int(y) / units, name))
     return clusters
 
 
+def read_used_spares(path):
+    """Spare cells that a level's gate-level patch connects, from its lines of instance, pin and net"""
+    used = set()
+    for line in path.read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            sys.exit(f"integration_tables: unread line in {path}: {line}")
+        if words[0].startswith("spare"):
+            used.add(words[0])
+    return used
+
+
+def used_rows(level, clusters, used):
+    """Spare cells that a patch took from each cluster, and the cells left there"""
+    rows = []
+    for cluster, members in sorted(clusters.items()):
+        taken = sorted(master.replace("sg13g2_", "") for master, _, _, name in members if name in used)
+        if taken:
+            x = sum(member[1] for member in members) / len(members)
+            y = sum(member[2] for member in members) / len(members)
+            rows.append([f"``{level}``", cluster, f"{x:.0f}, {y:.0f}", ", ".join(taken), len(members) - len(taken)])
+    return rows
+
+
 def spare_rows(folder, levels):
-    """Spare cell mix of each level, and its clusters' positions grouped in rows"""
+    """Spare cell mix of each level, its clusters' positions grouped in rows, and the cells that a patch used"""
     mix = []
     places = []
+    taken = []
     for level in levels:
         clusters = read_spares(folder / "def" / f"{level}.def")
         if not clusters:
             sys.exit(f"integration_tables: {level} has no spare cells")
-        masters = collections.Counter(master for members in clusters.values() for master, _, _ in members)
+        patch = folder / "eco" / f"{level}_patch.txt"
+        if patch.is_file():
+            used = read_used_spares(patch)
+            unknown = used - {name for members in clusters.values() for *_, name in members}
+            if unknown:
+                sys.exit(f"integration_tables: {patch} uses {sorted(unknown)}, which are no spare cells of {level}")
+            taken += used_rows(level, clusters, used)
+        masters = collections.Counter(master for members in clusters.values() for master, *_ in members)
         cells = ", ".join(("" if count == len(clusters) else f"{count / len(clusters):g} x ")
                           + master.replace("sg13g2_", "") for master, count in sorted(masters.items()))
         mix.append([f"``{level}``", len(clusters), cells, sum(masters.values())])
-        centres = sorted((sum(y for _, _, y in members) / len(members), sum(x for _, x, _ in members) / len(members))
+        centres = sorted((sum(y for _, _, y, _ in members) / len(members), sum(x for _, x, _, _ in members) / len(members))
                          for members in clusters.values())
         rows = []
         for y, x in centres:
@@ -368,8 +402,11 @@ def spare_rows(folder, levels):
                 rows.append(([y], [x]))
         for ys, xs in rows:
             places.append([f"``{level}``", f"{sum(ys) / len(ys):.0f}", len(xs), ", ".join(f"{x:.0f}" for x in sorted(xs))])
-    return (table(["Level", "Clusters", "Spare cells in each cluster", "Spare cells"], mix) + "\n\n"
+    text = (table(["Level", "Clusters", "Spare cells in each cluster", "Spare cells"], mix) + "\n\n"
             + table(["Level", "y (um)", "Clusters", "x (um)"], places))
+    if taken:
+        text += "\n\n" + table(["Level", "Cluster", "x, y (um)", "Cells used", "Cells left"], taken)
+    return text
 
 
 # Power

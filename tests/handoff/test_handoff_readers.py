@@ -103,6 +103,25 @@ def test_level_without_spares_fails(tmp_path):
         tables.spare_rows(tmp_path, ["top"])
 
 
+def test_spares_used_by_a_patch(tmp_path):
+    write_spares(tmp_path, "top", 3)
+    write_spares(tmp_path, "part", 2)
+    (tmp_path / "eco").mkdir()
+    (tmp_path / "eco" / "part_patch.txt").write_text("# patch\nspare1_mux2_1 A0 net_a\nspare1_mux2_1 X net_b\nu_logic A net_b\n")
+    text = tables.spare_rows(tmp_path, ["top", "part"])
+    rows = [line.split() for line in text.splitlines() if line.startswith("``")]
+    assert rows[-1] == ["``part``", "1", "101,", "22", "mux2_1", "1"]
+    assert len([row for row in rows if row[0] == "``top``"]) == 2
+
+
+def test_patch_of_an_unknown_spare_fails(tmp_path):
+    write_spares(tmp_path, "part", 2)
+    (tmp_path / "eco").mkdir()
+    (tmp_path / "eco" / "part_patch.txt").write_text("spare7_mux2_1 A0 net_a\n")
+    with pytest.raises(SystemExit):
+        tables.spare_rows(tmp_path, ["part"])
+
+
 def test_ranges():
     assert tables.ranges([0, 1, 2, 5, 7, 8]) == "0:2,5,7:8"
     assert tables.group_label(["layer0_tdata[0]", "layer0_tdata[1]", "layer1_tdata[0]", "layer1_tdata[1]"]) \
