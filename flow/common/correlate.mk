@@ -12,7 +12,6 @@ CORR_LAYER_ODB ?= build/eco/layer/10_eco.odb
 CORR_LAYER_DEF ?= build/eco/layer/10_eco.def
 CORR_VIEWS ?= build/eco/layer/views
 endif
-CORR_VIEWS ?= build/layer/views
 CORR_DIR ?= build/correlate
 CORR_LAYER_RUN ?= $(LAYER_DIR)/signoff
 CORR_TOP_RUN ?= build/top/signoff
@@ -25,14 +24,16 @@ CORR_CORNERS := slow fast
 CORR_KINDS := extracted global_routing placement
 corr_spef_slow := slow_1p08V_125C.spef
 corr_spef_fast := fast_1p32V_m40C.spef
-corr_views = PARTITION_LEF=$(CORR_VIEWS)/dcb_layer.lef PARTITION_SLOW_LIB=$(CORR_VIEWS)/dcb_layer_slow.lib \
-	PARTITION_TYP_LIB=$(CORR_VIEWS)/dcb_layer_typ.lib PARTITION_FAST_LIB=$(CORR_VIEWS)/dcb_layer_fast.lib
+corr_views = $(if $(CORR_VIEWS),PARTITION_LEF=$(CORR_VIEWS)/dcb_layer.lef \
+	PARTITION_SLOW_LIB=$(CORR_VIEWS)/dcb_layer_slow.lib PARTITION_TYP_LIB=$(CORR_VIEWS)/dcb_layer_typ.lib \
+	PARTITION_FAST_LIB=$(CORR_VIEWS)/dcb_layer_fast.lib)
 
 # Time one level at each corner from sign-off's SPEF and from each of the flow's wire
 # models: level, sign-off run, database
 # Every session takes sign-off's functional mode, which holds the test controls low,
 # and the routed database, whose global routes are kept, so that all time one netlist.
-# The top's sessions time the partitions with the views that its sign-off run read.
+# CORR_VIEWS names the partition views that the top's sign-off run read, where they
+# are not the ones that the top's layout was built on.
 define corr_level
 	@test -f $(2)/report.json || { echo "correlate: FAIL no sign-off run in '$(2)'"; exit 1; }
 	@test -f $(3) || { echo "correlate: FAIL no routed database '$(3)'"; exit 1; }
