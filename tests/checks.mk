@@ -12,9 +12,10 @@ CHECK_ECO_DIR := build/eco
 # Latest saved stage of each level, and the sign-off runs of the release
 # The partition's stages are numbered, the top's are named. Set either variable on
 # the command line to check an older stage. ECO=1 takes release 1.2's partition, the
-# ECO of release 1.1's, and both levels' ECO sign-off runs. The top's own database
-# and the scan chains are release 1.1's in both, and the results go to a folder of
-# their own so that both releases' stay side by side.
+# ECO of release 1.1's, and both levels' ECO sign-off runs, and writes to a folder of
+# its own so that both releases' results stay side by side. The top's own database,
+# the scan chains and the top's proof, which boxes the partitions, are release 1.1's
+# in both.
 ifeq ($(ECO),1)
 CHECKS_DIR := $(CHECK_ECO_DIR)/checks
 CHECK_LAYER_ODB ?= $(CHECK_ECO_DIR)/layer/10_eco.odb
