@@ -318,6 +318,7 @@ include flow/common/growth.mk
 include flow/common/correlate.mk
 
 include flow/handoff/handoff.mk
+-include eco/eco.mk
 
 # Every level from synthesis to GDS, both full sign-off runs, the cross-level
 # checks and the hand-off, in that order
