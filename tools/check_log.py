@@ -12,6 +12,7 @@ FAILURES = [
     (re.compile(r"\[ERROR "), "a step failed"),
     (re.compile(r"\[WARNING PSM-0039\]"), "an unconnected supply pin"),
     (re.compile(r"\[WARNING DPL-"), "an illegal placement"),
+    (re.compile(r"\[WARNING DRT-9953\]"), "an open or dead end in the wiring"),
 ]
 
 

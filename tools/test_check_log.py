@@ -30,6 +30,8 @@ def test_clean_log_passes(tmp_path):
     ("[ERROR GRT-0118] routing congestion too high.", "a step failed"),
     ("[WARNING PSM-0039] unconnected supply pin on u_sram/VDD!.", "an unconnected supply pin"),
     ("[WARNING DPL-0004] cell u_x is not legally placed.", "an illegal placement"),
+    ("[WARNING DRT-9953] Not marked, though sign-off can fail a finished layout for them: 4 open(s), dead end(s) "
+     "or other faults of wiring (check_wiring).", "an open or dead end in the wiring"),
 ])
 def test_each_failure_fails(tmp_path, line, meaning):
     result = run(tmp_path, CLEAN + line + "\n")
