@@ -1,11 +1,11 @@
 # Metal-only ECO of the partition on release 1.1's routed database
 
-.PHONY: eco eco-selftest eco-start eco-start-selftest
+.PHONY: eco eco-selftest eco-start eco-start-selftest eco-patch-selftest eco-check-selftest
 
 eco: 
 
 # Show each check of the ECO stage failing on a bad input
-eco-selftest: eco-start-selftest
+eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest
 
 # Names here start with ECO_: the top's stamps hash every TOP_* and PARTITION_*
 # variable, so a new one would rebuild the top's whole layout.
@@ -54,3 +54,63 @@ eco-start-selftest: $(ECO_START_LAYER) $(ECO_START_TOP)
 	@if python3 eco/check_start.py --sums $(ECO_SUMS) --read $(LAYER_DIR)/9_final.def=$(ECO_SELFTEST_DIR)/9_final.def; then \
 	  echo "eco-start-selftest: FAIL the changed copy passed"; exit 1; fi
 	@echo "eco-start-selftest: the start check stopped on a copy with one byte changed, as it must"
+
+# Edit the netlist and take the changed nets' wires off
+$(ECO_DIR)/patched.odb $(ECO_DIR)/patched.def $(ECO_NETS) &: eco/patch.tcl $(ECO_PATCH) $(LAYER_COMMON) $(ECO_DIR)/start.txt
+	$(call eco_step,eco/patch.tcl,patch,STAGE_IN=$(LAYER_DIR)/9_final.odb STAGE_ODB=$(ECO_DIR)/patched.odb \
+	  DEF_OUT=$(ECO_DIR)/patched.def ECO_PATCH=$(ECO_PATCH) ECO_NETS=$(ECO_NETS))
+
+# Route the changed nets in a scratch session with every other wire held
+$(ECO_DIR)/scratch/routed.def: eco/route.tcl tools/eco_hooks.tcl $(ECO_DIR)/patched.def $(ECO_NETS)
+	@mkdir -p $(@D)
+	$(call eco_step,eco/route.tcl,route,STAGE_IN=$(ECO_DIR)/patched.def DEF_OUT=$@ ECO_NETS=$(ECO_NETS) \
+	  REPORT_DIR=$(ECO_DIR)/reports ECO_HOOKS=tools/eco_hooks.tcl)
+	@grep -E "^Total wire length" $(ECO_DIR)/logs/route.log | head -4
+
+$(ECO_DIR)/scratch/wires.tcl: eco/wires.py $(ECO_DIR)/scratch/routed.def $(ECO_NETS)
+	python3 eco/wires.py --def $(ECO_DIR)/scratch/routed.def --nets $(ECO_NETS) --out $@ --others-unrouted
+
+# Splice the routed wires into the patched database, and read them back from its DEF
+$(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.def &: eco/splice.tcl eco/wires.py $(ECO_DIR)/patched.odb $(ECO_DIR)/scratch/wires.tcl
+	$(call eco_step,eco/splice.tcl,splice,STAGE_IN=$(ECO_DIR)/patched.odb STAGE_ODB=$(ECO_DIR)/10_eco.odb \
+	  DEF_OUT=$(ECO_DIR)/10_eco.def ECO_WIRES=$(ECO_DIR)/scratch/wires.tcl ECO_NETS=$(ECO_NETS))
+	python3 eco/wires.py --def $(ECO_DIR)/10_eco.def --nets $(ECO_NETS) --out $(ECO_DIR)/scratch/spliced.tcl
+	cmp $(ECO_DIR)/scratch/wires.tcl $(ECO_DIR)/scratch/spliced.tcl
+	@echo "eco: the ECO DEF holds the router's wires for every changed net"
+
+# Check the whole ECO database for routing and antenna violations
+$(ECO_DIR)/reports/eco_drc.rpt: eco/check.tcl $(ECO_DIR)/10_eco.odb
+	$(call eco_step,eco/check.tcl,check,STAGE_IN=$(ECO_DIR)/10_eco.odb REPORT_DIR=$(@D))
+
+# Each bad patch line must stop the netlist edit with its own message
+eco-patch-selftest: eco/patch.tcl $(LAYER_DIR)/9_final.odb
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@index=0; printf '%s\n' 'no_such_cell A _07291_|no instance no_such_cell' 'spare8_or2_1 Q _07291_|no pin Q on spare8_or2_1' \
+	  'spare8_or2_1 A no_such_net|no net no_such_net' '_19286_ A1 _07291_|_19286_/A1 is already on _07291_' | \
+	while IFS='|' read -r line expected; do \
+	  index=$$((index + 1)); echo "$$line" > $(ECO_SELFTEST_DIR)/patch_$$index.txt; \
+	  if STAGE_IN=$(LAYER_DIR)/9_final.odb STAGE_ODB=$(ECO_SELFTEST_DIR)/patch.odb DEF_OUT=$(ECO_SELFTEST_DIR)/patch.def \
+	    ECO_PATCH=$(ECO_SELFTEST_DIR)/patch_$$index.txt ECO_NETS=$(ECO_SELFTEST_DIR)/patch_nets.txt \
+	    $(PNR) eco/patch.tcl > $(ECO_SELFTEST_DIR)/patch_$$index.log 2>&1; then \
+	    echo "eco-patch-selftest: FAIL '$$line' was applied"; exit 1; fi; \
+	  grep -q "$$expected" $(ECO_SELFTEST_DIR)/patch_$$index.log \
+	    || { echo "eco-patch-selftest: FAIL '$$line' stopped without '$$expected'"; exit 1; }; \
+	  echo "eco-patch-selftest: '$$line' stopped the edit: $$expected"; \
+	done
+
+# A short between two changed nets, and a changed net left open, must each fail the check
+eco-check-selftest: eco/break_wires.py eco/splice.tcl eco/check.tcl $(ECO_DIR)/patched.odb $(ECO_DIR)/scratch/wires.tcl
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@for fault in short open; do \
+	  if [ $$fault = short ]; then breaks="--net _00661_ --short-to _00717_"; else breaks="--net eco_select0_lsb --open"; fi; \
+	  python3 eco/break_wires.py --wires $(ECO_DIR)/scratch/wires.tcl $$breaks --out $(ECO_SELFTEST_DIR)/$${fault}_wires.tcl || exit 1; \
+	  STAGE_IN=$(ECO_DIR)/patched.odb STAGE_ODB=$(ECO_SELFTEST_DIR)/$$fault.odb DEF_OUT=$(ECO_SELFTEST_DIR)/$$fault.def \
+	    ECO_WIRES=$(ECO_SELFTEST_DIR)/$${fault}_wires.tcl ECO_NETS=$(ECO_NETS) \
+	    $(PNR) eco/splice.tcl > $(ECO_SELFTEST_DIR)/$${fault}_splice.log 2>&1 || exit 1; \
+	  STAGE_IN=$(ECO_SELFTEST_DIR)/$$fault.odb REPORT_DIR=$(ECO_SELFTEST_DIR)/$${fault}_reports \
+	    $(PNR) eco/check.tcl > $(ECO_SELFTEST_DIR)/$${fault}_check.log 2>&1; check=$$?; \
+	  python3 tools/check_log.py $(ECO_SELFTEST_DIR)/$${fault}_check.log > $(ECO_SELFTEST_DIR)/$${fault}_log_check.txt; log=$$?; \
+	  if [ $$check -eq 0 ] && [ $$log -eq 0 ]; then echo "eco-check-selftest: FAIL the database with a $$fault passed"; exit 1; fi; \
+	  grep -h -E "^Error|^check_log: an" $(ECO_SELFTEST_DIR)/$${fault}_check.log $(ECO_SELFTEST_DIR)/$${fault}_log_check.txt; \
+	  echo "eco-check-selftest: the check failed on the $$fault, as it must"; \
+	done
