@@ -1,11 +1,12 @@
 # Metal-only ECO of the partition on release 1.1's routed database
 
-.PHONY: eco eco-selftest eco-start eco-start-selftest eco-patch-selftest eco-check-selftest
+.PHONY: eco eco-selftest eco-start eco-start-selftest eco-patch-selftest eco-check-selftest eco-layer \
+	eco-lef-selftest
 
-eco: 
+eco: eco-layer
 
 # Show each check of the ECO stage failing on a bad input
-eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest
+eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest eco-lef-selftest
 
 # Names here start with ECO_: the top's stamps hash every TOP_* and PARTITION_*
 # variable, so a new one would rebuild the top's whole layout.
@@ -114,3 +115,39 @@ eco-check-selftest: eco/break_wires.py eco/splice.tcl eco/check.tcl $(ECO_DIR)/p
 	  grep -h -E "^Error|^check_log: an" $(ECO_SELFTEST_DIR)/$${fault}_check.log $(ECO_SELFTEST_DIR)/$${fault}_log_check.txt; \
 	  echo "eco-check-selftest: the check failed on the $$fault, as it must"; \
 	done
+
+# Netlist and GDS, as the partition's own rules write them
+$(ECO_DIR)/10_eco.v: flow/layer/write_netlist.tcl $(ECO_DIR)/10_eco.odb
+	$(call eco_step,flow/layer/write_netlist.tcl,write_netlist,STAGE_IN=$(ECO_DIR)/10_eco.odb NETLIST_OUT=$@)
+
+$(ECO_DIR)/10_eco.gds: flow/common/gds.py $(ECO_DIR)/10_eco.def $(KIT_GDS) $(KIT_LEFS)
+	python3 flow/common/gds.py --def $(ECO_DIR)/10_eco.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  $(addprefix --gds ,$(KIT_GDS)) --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  --top dcb_layer --out $@
+
+# Views for the top, each corner in a session of its own
+# The abstract must equal release 1.1's, since the top's layout stages keep that one.
+ECO_VIEWS := $(ECO_DIR)/views/dcb_layer.lef $(foreach corner,slow typ fast,$(ECO_DIR)/views/dcb_layer_$(corner).lib)
+ECO_LEF_CHECK = cmp $(1) $(LAYER_DIR)/views/dcb_layer.lef && echo "eco: $(1) equals $(LAYER_DIR)/views/dcb_layer.lef"
+
+$(ECO_DIR)/views/dcb_layer.lef: flow/layer/views.tcl $(LAYER_COMMON) $(ECO_DIR)/10_eco.odb $(LAYER_DIR)/views/dcb_layer.lef
+	@mkdir -p $(@D)
+	$(call eco_step,flow/layer/views.tcl,views,STAGE_IN=$(ECO_DIR)/10_eco.odb LAYER_LEF=$@)
+	@$(call ECO_LEF_CHECK,$@) || { echo "eco: $@ differs from release 1.1's abstract"; exit 1; }
+
+$(ECO_DIR)/views/dcb_layer_%.lib: flow/layer/timing_view.tcl $(LAYER_COMMON) $(ECO_DIR)/10_eco.odb
+	@mkdir -p $(@D)
+	$(call eco_step,flow/layer/timing_view.tcl,timing_view_$*,STAGE_IN=$(ECO_DIR)/10_eco.odb LAYER_CORNER=$* LAYER_LIB=$@)
+
+# A copy of the abstract with one byte changed must fail the comparison
+eco-lef-selftest: $(ECO_DIR)/views/dcb_layer.lef
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	sed '0,/^VERSION 5\.8 ;/s//VERSION 5.9 ;/' $< > $(ECO_SELFTEST_DIR)/dcb_layer.lef
+	test "$$(cmp -l $< $(ECO_SELFTEST_DIR)/dcb_layer.lef | wc -l)" -eq 1
+	@if $(call ECO_LEF_CHECK,$(ECO_SELFTEST_DIR)/dcb_layer.lef); then \
+	  echo "eco-lef-selftest: FAIL the changed abstract passed"; exit 1; fi
+	@echo "eco-lef-selftest: the comparison failed on a changed abstract, as it must"
+
+# ECO layout stage with its views
+eco-layer: $(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.def $(ECO_DIR)/10_eco.v $(ECO_DIR)/10_eco.gds $(ECO_VIEWS) \
+	$(ECO_DIR)/reports/eco_drc.rpt
