@@ -1,12 +1,13 @@
 # Metal-only ECO of the partition on release 1.1's routed database
 
 .PHONY: eco eco-selftest eco-start eco-start-selftest eco-patch-selftest eco-check-selftest eco-layer \
-	eco-lef-selftest
+	eco-lef-selftest eco-report-selftest eco-masks-selftest
 
 eco: eco-layer
 
 # Show each check of the ECO stage failing on a bad input
-eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest eco-lef-selftest
+eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest eco-lef-selftest \
+	eco-report-selftest eco-masks-selftest
 
 # Names here start with ECO_: the top's stamps hash every TOP_* and PARTITION_*
 # variable, so a new one would rebuild the top's whole layout.
@@ -148,6 +149,70 @@ eco-lef-selftest: $(ECO_DIR)/views/dcb_layer.lef
 	  echo "eco-lef-selftest: FAIL the changed abstract passed"; exit 1; fi
 	@echo "eco-lef-selftest: the comparison failed on a changed abstract, as it must"
 
-# ECO layout stage with its views
+# ECO layout stage with its views and report
 eco-layer: $(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.def $(ECO_DIR)/10_eco.v $(ECO_DIR)/10_eco.gds $(ECO_VIEWS) \
-	$(ECO_DIR)/reports/eco_drc.rpt
+	$(ECO_DIR)/reports/eco_drc.rpt $(ECO_DIR)/reports/eco.rpt
+
+# Slack of the changed paths on the start and the ECO database
+$(ECO_DIR)/reports/timing_start.txt: eco/timing.tcl $(LAYER_COMMON) $(LAYER_DIR)/9_final.odb
+	@mkdir -p $(@D)
+	$(call eco_step,eco/timing.tcl,timing_start,STAGE_IN=$(LAYER_DIR)/9_final.odb ECO_TIMING=$@)
+
+$(ECO_DIR)/reports/timing_eco.txt: eco/timing.tcl $(LAYER_COMMON) $(ECO_DIR)/10_eco.odb
+	@mkdir -p $(@D)
+	$(call eco_step,eco/timing.tcl,timing_eco,STAGE_IN=$(ECO_DIR)/10_eco.odb ECO_TIMING=$@)
+
+# List the dont_touch cells and nets of the start and the ECO database
+$(ECO_DIR)/reports/flags_start.txt: eco/flags.tcl $(LAYER_COMMON) $(LAYER_DIR)/9_final.odb
+	@mkdir -p $(@D)
+	$(call eco_step,eco/flags.tcl,flags_start,STAGE_IN=$(LAYER_DIR)/9_final.odb ECO_FLAGS=$@)
+
+$(ECO_DIR)/reports/flags_eco.txt: eco/flags.tcl $(LAYER_COMMON) $(ECO_DIR)/10_eco.odb
+	@mkdir -p $(@D)
+	$(call eco_step,eco/flags.tcl,flags_eco,STAGE_IN=$(ECO_DIR)/10_eco.odb ECO_FLAGS=$@)
+
+# Compare each GDS layer of the ECO with the start's, through the hierarchy
+ECO_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_CHANGEABLE := Metal1 Via1 Metal2 Via2 Metal3
+
+$(ECO_DIR)/reports/masks.txt: eco/masks.py $(LAYER_DIR)/9_final.gds $(ECO_DIR)/10_eco.gds
+	python3 eco/masks.py --start $(LAYER_DIR)/9_final.gds --eco $(ECO_DIR)/10_eco.gds --layers $(ECO_LAYER_PROPERTIES) \
+	  --changeable "$(ECO_CHANGEABLE)" --threads $(TOOL_THREADS) --out $@ > $(ECO_DIR)/logs/masks.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/logs/masks.log; exit 1; }
+	@tail -1 $(ECO_DIR)/logs/masks.log
+
+# Compare the ECO layout with its start and fail on what it must keep
+ECO_REPORT_INPUTS := --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	--lef $(SRAM_LEF) --patch $(ECO_PATCH) --nets $(ECO_NETS) --timing-start $(ECO_DIR)/reports/timing_start.txt \
+	--timing-eco $(ECO_DIR)/reports/timing_eco.txt --masks $(ECO_DIR)/reports/masks.txt \
+	--flags-start $(ECO_DIR)/reports/flags_start.txt --flags-eco $(ECO_DIR)/reports/flags_eco.txt
+
+$(ECO_DIR)/reports/eco.rpt: eco/report.py $(LAYER_DIR)/9_final.def $(ECO_DIR)/10_eco.def $(ECO_PATCH) $(ECO_NETS) \
+		$(ECO_DIR)/reports/timing_start.txt $(ECO_DIR)/reports/timing_eco.txt $(ECO_DIR)/reports/masks.txt \
+		$(ECO_DIR)/reports/flags_start.txt $(ECO_DIR)/reports/flags_eco.txt $(ECO_DIR)/reports/eco_drc.rpt
+	python3 eco/report.py --start $(LAYER_DIR)/9_final.def --eco $(ECO_DIR)/10_eco.def $(ECO_REPORT_INPUTS) \
+	  --out $@ > $(ECO_DIR)/logs/report.log 2>&1 || { cat $(ECO_DIR)/logs/report.log; exit 1; }
+	@grep -E "^(  (added|removed|moved|resized) |  dont_touch|Nets rerouted|  total|  layers that differ|  all .* layers|Result)" $@
+
+# An ECO with a moved cell, a changed Metal4 wire and a spare freed by mistake must fail the report
+eco-report-selftest: eco/report.py $(ECO_DIR)/reports/eco.rpt
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	sed -e '/^    - spare0_inv_1 /s/PLACED ( \([0-9]*\) /PLACED ( 1\1 /' -e '0,/NEW Metal4 ( \([0-9]*\) /s//NEW Metal4 ( 1\1 /' \
+	  $(ECO_DIR)/10_eco.def > $(ECO_SELFTEST_DIR)/moved.def
+	grep -vx "inst spare0_inv_1" $(ECO_DIR)/reports/flags_eco.txt > $(ECO_SELFTEST_DIR)/flags_eco.txt
+	@if python3 eco/report.py --start $(LAYER_DIR)/9_final.def --eco $(ECO_SELFTEST_DIR)/moved.def $(ECO_REPORT_INPUTS) \
+	  --flags-eco $(ECO_SELFTEST_DIR)/flags_eco.txt --out $(ECO_SELFTEST_DIR)/moved.rpt > $(ECO_SELFTEST_DIR)/moved.log 2>&1; then \
+	  echo "eco-report-selftest: FAIL the changed layout passed"; exit 1; fi
+	@sed -n '/^Result/,$$p' $(ECO_SELFTEST_DIR)/moved.rpt
+	@grep -q "1 cells moved" $(ECO_SELFTEST_DIR)/moved.rpt && grep -q "held layer Metal4" $(ECO_SELFTEST_DIR)/moved.rpt \
+	  && grep -q "dont_touch cleared on .*spare0_inv_1" $(ECO_SELFTEST_DIR)/moved.rpt
+	@echo "eco-report-selftest: the report failed on each of the three faults, as it must"
+
+# The GDS comparison must fail where a layer that changes is taken as held
+eco-masks-selftest: eco/masks.py $(LAYER_DIR)/9_final.gds $(ECO_DIR)/10_eco.gds
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@if python3 eco/masks.py --start $(LAYER_DIR)/9_final.gds --eco $(ECO_DIR)/10_eco.gds --layers $(ECO_LAYER_PROPERTIES) \
+	  --changeable "$(filter-out Metal3,$(ECO_CHANGEABLE))" --threads $(TOOL_THREADS) --out $(ECO_SELFTEST_DIR)/masks.txt \
+	  > $(ECO_SELFTEST_DIR)/masks.log 2>&1; then echo "eco-masks-selftest: FAIL Metal3 passed as held"; exit 1; fi
+	@tail -1 $(ECO_SELFTEST_DIR)/masks.log
+	@echo "eco-masks-selftest: the comparison failed on Metal3 taken as held, as it must"
