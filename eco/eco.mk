@@ -1,9 +1,9 @@
 # Metal-only ECO of the partition on release 1.1's routed database
 
 .PHONY: eco eco-selftest eco-start eco-start-selftest eco-patch-selftest eco-check-selftest eco-layer \
-	eco-lef-selftest eco-report-selftest eco-masks-selftest
+	eco-lef-selftest eco-report-selftest eco-masks-selftest eco-top eco-top-masks
 
-eco: eco-layer
+eco: eco-layer eco-top eco-top-masks
 
 # Show each check of the ECO stage failing on a bad input
 eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest eco-lef-selftest \
@@ -216,3 +216,25 @@ eco-masks-selftest: eco/masks.py $(LAYER_DIR)/9_final.gds $(ECO_DIR)/10_eco.gds
 	  > $(ECO_SELFTEST_DIR)/masks.log 2>&1; then echo "eco-masks-selftest: FAIL Metal3 passed as held"; exit 1; fi
 	@tail -1 $(ECO_SELFTEST_DIR)/masks.log
 	@echo "eco-masks-selftest: the comparison failed on Metal3 taken as held, as it must"
+
+# Top GDS with the ECO partition merged, the top's own layout held to its sum
+$(ECO_TOP_DIR)/$(TOP_DESIGN).gds: flow/common/gds.py $(ECO_TOP_DIR)/start.txt $(ECO_DIR)/10_eco.gds $(ECO_DIR)/views/dcb_layer.lef
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	python3 flow/common/gds.py --def $(TOP_RESULTS)/final.def \
+	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef --lef $(ECO_DIR)/views/dcb_layer.lef \
+	  --gds $(TOP_CELL_GDS) --partition $(PARTITION)=$(ECO_DIR)/10_eco.gds \
+	  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP_DESIGN) --out $@ \
+	  > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_TOP_DIR)/logs/gds.log
+
+eco-top: $(ECO_TOP_DIR)/$(TOP_DESIGN).gds
+
+# Compare the merged top GDS with release 1.1's, layer by layer
+$(ECO_TOP_DIR)/masks.txt: eco/masks.py $(TOP_RESULTS)/$(TOP_DESIGN).gds $(ECO_TOP_DIR)/$(TOP_DESIGN).gds
+	python3 eco/masks.py --start $(TOP_RESULTS)/$(TOP_DESIGN).gds --eco $(ECO_TOP_DIR)/$(TOP_DESIGN).gds \
+	  --layers $(ECO_LAYER_PROPERTIES) --changeable "$(ECO_CHANGEABLE)" --threads $(TOOL_THREADS) --out $@ \
+	  > $(ECO_TOP_DIR)/logs/masks.log 2>&1 || { tail -5 $(ECO_TOP_DIR)/logs/masks.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/logs/masks.log
+	@awk '$$3 > 0 {print "masks: " $$1 " " $$2 " " $$3 " polygons differ"}' $@
+
+eco-top-masks: $(ECO_TOP_DIR)/masks.txt
