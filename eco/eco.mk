@@ -1,9 +1,9 @@
 # Metal-only ECO of the partition on release 1.1's routed database
 
 .PHONY: eco eco-selftest eco-start eco-start-selftest eco-patch-selftest eco-check-selftest eco-layer \
-	eco-lef-selftest eco-report-selftest eco-masks-selftest eco-top eco-top-masks
+	eco-lef-selftest eco-report-selftest eco-masks-selftest eco-top eco-top-masks eco-picture
 
-eco: eco-layer eco-top eco-top-masks
+eco: eco-layer eco-top eco-top-masks eco-picture
 
 # Show each check of the ECO stage failing on a bad input
 eco-selftest: eco-start-selftest eco-patch-selftest eco-check-selftest eco-lef-selftest \
@@ -238,3 +238,12 @@ $(ECO_TOP_DIR)/masks.txt: eco/masks.py $(TOP_RESULTS)/$(TOP_DESIGN).gds $(ECO_TO
 	@awk '$$3 > 0 {print "masks: " $$1 " " $$2 " " $$3 " polygons differ"}' $@
 
 eco-top-masks: $(ECO_TOP_DIR)/masks.txt
+
+# Picture of the ECO partition with one changed net drawn over it
+ECO_PICTURE_NET := _07291_
+
+$(ECO_DIR)/reports/eco_net.png: eco/net_picture.py eco/wires.py $(ECO_DIR)/10_eco.gds $(ECO_DIR)/10_eco.def
+	python3 eco/net_picture.py --gds $(ECO_DIR)/10_eco.gds --def $(ECO_DIR)/10_eco.def --net $(ECO_PICTURE_NET) \
+	  --layers $(ECO_LAYER_PROPERTIES) --width 1000 --out $@
+
+eco-picture: $(ECO_DIR)/reports/eco_net.png
