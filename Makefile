@@ -319,6 +319,7 @@ include flow/common/correlate.mk
 
 include flow/handoff/handoff.mk
 include eco/source.mk
+include eco/eco.mk
 include eco/signoff.mk
 
 # Every level from synthesis to GDS, both full sign-off runs, the cross-level
