@@ -143,7 +143,7 @@ ci-top-equiv: layer-views
 # Every step, with a count of passes and failures at the end
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff eco-bench-signoff layer-check layer-floorplan-check layer-chain-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer \
-	ci-scan-top ci-top-equiv
+	ci-scan-top ci-top-equiv eco-layer checks-equiv-eco checks-equiv-eco-fault layer-eco-chain-check
 
 ci:
 	@passed=0; failed=0; missed=""; \
