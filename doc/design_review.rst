@@ -355,3 +355,92 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Every run reads the ID of nodes 0 to 5 across the ring at its start,
        and ``equal_depth`` reads them again during a line's output, with
        SCRATCH and the addresses next to 0x00 in nodes 1 to 4
+   * - R38
+     - The ID's new bit 0 must stay in the ring clock's domain. A patch gate
+       taken from a cluster in the video logic, or joined to a ``clk``
+       signal, would read the ID across a clock boundary.
+     - Moderate
+     - The AND gate for bit 0 comes from the cluster nearest the ring node
+       (``spare7``, 68 um away) and joins two nets of the node's own read
+       decode, both in ``ring_clk``.
+     - Sign-off's crossings check on the ECO partition (4 of 4) and its
+       gatesim runs, which read every node's ID on the routed ECO netlist,
+       run 030; ring read path slack in the ECO report, run 030
+   * - R39
+     - The spare OR gates lie 90 to 180 um from their comparators, and the
+       shared net ``_07291_`` grows from 30 to 462 um, which lengthens the
+       compare's paths into the select and depth registers.
+     - Minor
+     - None needed: the paths through the new gates keep +3.116 ns of setup
+       at the slow corner in the flow's timing, against +3.490 ns for the
+       select registers' worst path, which does not pass through them.
+     - ECO report and sign-off slack of the ECO partition, run 030
+   * - R40
+     - An ECO on a scan design can break a chain or take a spare flop that a
+       chain or the clock tree needs.
+     - Minor
+     - The patch uses two-input gates only; no spare flop is touched, and the
+       chains and the clock tree are those of release 1.1.
+     - Scan shift and scan path checks on the ECO netlist, frozen
+       ``clock_tree`` and ``base_layers``, run 030
+   * - R41
+     - Without a frozen check an ECO can move, resize or add cells, or
+       reroute wires on masks that are meant to stay, without any check
+       failing.
+     - Major
+     - Both levels have an ECO sign-off configuration with a ``[frozen]``
+       table against release 1.1 and goals set before the ECO was run.
+     - Sign-off frozen and goals checks of both levels, run 030
+   * - R42 (E1)
+     - The generic ECO round of the layout notes removes every core spacer
+       cell, which in this kit includes ``sg13g2_decap_8``, so all 73,966 decap
+       cells of a partition would go. Its plain detailed route also moves
+       neighbours and clock trunks on the masks to be held.
+     - Major
+     - The ECO stage removes no filler and places nothing. A scratch session
+       from the patched DEF holds every other net as special wiring, routes
+       only the 14 changed nets on Metal1 to Metal3, and splices their wires
+       back.
+     - Frozen ``base_layers`` and the held layers Via3 to TopMetal1 at
+       sign-off, and the ECO report's decap, filler, tie and clock buffer
+       counts, run 030
+   * - R43 (E2)
+     - The top's floorplan and clock tree stamps hash the partition's
+       Liberty, so views written from the ECO database would rebuild the
+       top's whole layout, which would then no longer be release 1.1's.
+     - Major
+     - The top's layout stages keep the views of the ECO's start. Only the
+       GDS merge, the top's sign-off, flat timing and the hand-off take the
+       ECO's views and GDS.
+     - The top's final database and DEF against release 1.1's SHA-256 in
+       ``make eco-top``, and the top's frozen check, run 030
+   * - R44 (E3)
+     - 220 spares over 20,070 other cells are 1.096 %, so a patch of 20 gates
+       would leave fewer than 1 %, and the mix rule would fail every cluster
+       that gave a cell.
+     - Moderate
+     - The floorplan check reads the used spares from ``eco/patch.txt``. It
+       holds used and free spares together to 1 % to 2 %, each cluster's
+       free cells to the mix less its used ones, and the reach only of
+       clusters with free cells.
+     - ``make layer-eco-chain-check``, and the same check failing on the ECO
+       layout with ``spare13_or2_1`` left off the list, run 030
+   * - R45 (E4)
+     - A bound on rerouted nets of "the patch's nets and the neighbours that
+       the record names" grows with whatever the router moves, so it cannot
+       fail.
+     - Moderate
+     - ``nets_rerouted`` is bounded at 14 before the run: the patch's four
+       new nets, the six nets whose pins change and the four freed tie
+       nets.
+     - Goals of the partition's ECO sign-off run, run 030
+   * - R46 (E5)
+     - The start database cannot be shown equal to release 1.1's from a clean
+       checkout, because the hand-off checksums lie in ``build/`` and the GDS
+       and SPEF carry dates.
+     - Moderate
+     - ``eco/start.sha256`` holds the SHA-256 of release 1.1's final
+       partition and top databases and DEFs from a clean build of its
+       commit. The ECO stage stops when the rebuilt start differs.
+     - ``make eco-start-selftest`` stopping on a copy with one byte changed,
+       run 030, and the clean checkout of run 031

@@ -15,7 +15,7 @@ Every table in this guide that comes from the layout (outline, pins, supply
 shapes, currents, clock insertion delays, port budgets, scan chains and spare
 cells) is generated from the hand-off folder by ``make integration-tables``,
 and its header names the routed databases it was read from. The tables
-committed here are those of the sign-off runs of run 026 (release 1.1). When
+committed here are those of the sign-off runs of run 030 (release 1.2). When
 the block is rebuilt, regenerate them from the new hand-off folder rather
 than editing them.
 
@@ -345,6 +345,37 @@ To use a spare, move its input pins from the tie net to the nets of the
 fix, connect its output, and route only the changed nets. A spare flop
 takes its clock from a nearby leaf net of the clock tree, and its hold must
 then be checked again.
+
+Release 1.2 uses four spares of the partition, listed in the last table
+above and in ``eco/patch.txt``: an ``or2_1`` in clusters 8, 9 and 13 for the
+depth compare of the three subsamples, and the ``and2_1`` of cluster 7 for
+bit 0 of the ring node's ID. The floorplan check counts them with the free
+spares and takes the reach only from clusters that still hold free cells.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the partition by a metal-only ECO of release 1.1's
+layout. Against release 1.1 only these masks change, in every partition
+instance:
+
+=========== =================================================
+Mask        Change
+=========== =================================================
+Metal1      pin access of the four spares and the gates they drive
+Via1, Via2  vias of the 14 rerouted nets
+Metal2      wires of the 14 rerouted nets
+Metal3      wires of the 14 rerouted nets
+=========== =================================================
+
+Every other layer, from the base layers to TopMetal2, is release 1.1's.
+The partition's LEF is equal to release 1.1's, so the pins, obstructions and
+outline do not change. Its timing views are written again from the ECO
+database. The paths through the new gates keep more than 3 ns of setup
+slack at the slow corner inside the partition. The block's top-level layout, its ports,
+budgets, clock insertion delays and scan chains are those of release 1.1.
+Take the GDS, the partition's timing views and netlist of release 1.2 from
+the hand-off folder written by ``make handoff ECO=1``.
 
 Fill and density
 ----------------

@@ -34,6 +34,10 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 026   dcb_layer          signed off   +1.434   0        +0.111     0         0     20,356 / 356,372 um2
 026   pekan_dcb          signed off   +1.657   0        +0.096     0         0     22,737 / 546,632 um2
 026   both, flat         flat timing  +1.579   0        +0.059     n/a       n/a   four partitions and the top
+030   dcb_layer          ECO, signed  +1.434   0        +0.111     0         0     20,356 / 356,372 um2, 4 spares
+                         off                                                           used
+030   pekan_dcb          signed off   +1.657   0        +0.096     0         0     22,737 / 546,632 um2, as 026
+030   both, flat         flat timing  +1.579   0        +0.058     n/a       n/a   four partitions and the top
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -68,6 +72,10 @@ Run   Subject                                              Result
 027   Release 1.1, clean checkout: make signoff, release   SIGNOFF PASS at both levels, all
                                                            project scripts pass
 028   Stricter antenna check of the flat GDS, run 026      0 items
+029   Release 1.2's function on the patched copy           bench passes on it, fails on release
+                                                           1.1's RTL and routed netlist
+030   ECO equivalence, frozen check, spare rule, scan      proved equal, 0 changes on held items,
+                                                           52 ps fast, chains shift through
 ===== ==================================================== ======================================
 
 Pictures
@@ -76,4 +84,6 @@ Pictures
 ``pictures/dcb_layer.png`` is the routed partition of run 026, drawn from its
 DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png`` is the flat GDS
 of run 026 with the kit's layer colours, drawn by ``make top-routed-picture``.
-Both are copies of the generated files under ``build/``.
+``pictures/dcb_layer_eco.png`` is the ECO partition of run 030 with the patch's
+net ``_07291_`` drawn over it, by ``make eco-picture``. All three are copies of
+the generated files under ``build/``.
