@@ -76,6 +76,8 @@ Run   Subject                                              Result
                                                            1.1's RTL and routed netlist
 030   ECO equivalence, frozen check, spare rule, scan      proved equal, 0 changes on held items,
                                                            52 ps fast, chains shift through
+031   Release 1.2, clean checkout: make signoff, release   SIGNOFF PASS at both levels, all
+                                                           project scripts pass
 ===== ==================================================== ======================================
 
 Pictures
