@@ -18,6 +18,10 @@ SHA-256 of release 1.1's final databases and DEFs at both levels::
    start: build/top/results/final.odb matches (d04d477ac3372704)
    start: build/top/results/final.def matches (f5ddaa8866c92a3a)
 
+A clean checkout of release 1.1's own commit (636990d), with an empty build
+folder and an empty HOME, gave the same four checksums from
+``make layer-final top-final`` in 127 s.
+
 The ECO database, DEF, netlist, LEF and timing views equal run 030's byte
 for byte. The ECO partition's GDS carries dates, so it was compared as a
 layout: an XOR of all 36 layers against run 030's GDS finds no difference.
@@ -44,6 +48,5 @@ it, the flow against sign-off, and the hand-off check (8 of 8).
 CI (``.ci/run``) on a fresh clone of 58618c1 with an empty HOME: 25 steps
 passed, 0 failed, in 14 min 18 s.
 
-Not run for this release: the stricter antenna deck on the flat GDS (run 028
-ran it on release 1.1's, outside make and CI), the density rules and metal
-fill.
+Not run for this release: the density rules and metal fill. The stricter
+antenna deck ran on run 030's flat GDS outside make and CI (run 032).

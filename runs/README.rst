@@ -78,6 +78,7 @@ Run   Subject                                              Result
                                                            52 ps fast, chains shift through
 031   Release 1.2, clean checkout: make signoff, release   SIGNOFF PASS at both levels, all
                                                            project scripts pass
+032   Stricter antenna check of the flat GDS, run 030      0 items
 ===== ==================================================== ======================================
 
 Pictures
