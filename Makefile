@@ -314,6 +314,7 @@ layer-final-equiv: $(LAYER_DIR)/9_final.v
 
 include tests/tests.mk
 include tests/checks.mk
+include tests/release.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
 

@@ -1,0 +1,37 @@
+# Earlier releases rebuilt from their commits and compared with their committed checksums
+
+.PHONY: release-1.2-check release-sums-selftest
+
+RELEASE_1_2_COMMIT := 58618c1
+RELEASE_1_2_SUMS := releases/release-1.2.sums
+RELEASE_1_2_DIR := build/release-1.2
+RELEASE_1_2_SRC ?= $(RELEASE_1_2_DIR)/src
+
+# A clean checkout of the release commit with a build folder of its own, its layouts
+# and ECO rebuilt as its own make builds them, then every listed file compared.
+release-1.2-check:
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "release: FAIL commit $(RELEASE_1_2_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_2_DIR)/src $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_DIR)/checkout.log 2>&1
+	$(MAKE) -C $(RELEASE_1_2_DIR)/src eco-layer eco-top > $(RELEASE_1_2_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
+	python3 tests/release_sums.py check --root $(RELEASE_1_2_DIR)/src --list $(RELEASE_1_2_SUMS)
+
+# The comparison stopping on a copy of the rebuilt files with one byte of the DEF changed
+RELEASE_SELFTEST_DIR := build/release-selftest
+release-sums-selftest:
+	@test -f $(RELEASE_1_2_SRC)/build/eco/layer/10_eco.def \
+	  || { echo "release: FAIL no rebuilt release 1.2 in $(RELEASE_1_2_SRC), run make release-1.2-check"; exit 1; }
+	rm -rf $(RELEASE_SELFTEST_DIR) && mkdir -p $(RELEASE_SELFTEST_DIR)
+	cd $(RELEASE_1_2_SRC) && cp --parents $$(awk '!/^#/ && NF == 3 {print $$3}' $(CURDIR)/$(RELEASE_1_2_SUMS)) \
+	  $(CURDIR)/$(RELEASE_SELFTEST_DIR)/
+	sed -i '0,/^DESIGN dcb_layer/s/^DESIGN dcb_layer/DESIGN dcb_layeR/' $(RELEASE_SELFTEST_DIR)/build/eco/layer/10_eco.def
+	@if python3 tests/release_sums.py check --root $(RELEASE_SELFTEST_DIR) --list $(RELEASE_1_2_SUMS) \
+	    > $(RELEASE_SELFTEST_DIR)/check.log 2>&1; then \
+	  cat $(RELEASE_SELFTEST_DIR)/check.log; echo "release: FAIL the changed copy passed"; exit 1; \
+	fi
+	@grep "FAIL build/eco/layer/10_eco.def differs" $(RELEASE_SELFTEST_DIR)/check.log \
+	  || { cat $(RELEASE_SELFTEST_DIR)/check.log; exit 1; }
+	@echo "release: the comparison stopped on the changed copy, as it must"
