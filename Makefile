@@ -319,9 +319,6 @@ include flow/common/growth.mk
 include flow/common/correlate.mk
 
 include flow/handoff/handoff.mk
-include eco/source.mk
-include eco/eco.mk
-include eco/signoff.mk
 
 # Python packages that the flow and the checks import, from requirements.txt
 .PHONY: python-packages python-check
@@ -334,24 +331,12 @@ python-check:
 	  echo "python-check: $$module found"; \
 	done
 
-# Release 1.2: release 1.1's layouts as the ECO's start, the ECO, both full
-# sign-off runs on it, the cross-level checks and the hand-off, in that order
+# Release: both levels' layouts, their full sign-off runs, the cross-level checks and
+# the hand-off, in that order
 # Each step is a make of its own, so that the checks read the finished layouts
 # and the hand-off reads the sign-off runs.
-.PHONY: signoff signoff-release-1.1
+.PHONY: signoff
 signoff: python-check
-	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
-	$(MAKE) top-gds top-balance top-views top-routed-picture
-	$(MAKE) eco eco-synth eco-source
-	$(MAKE) eco-selftest
-	$(MAKE) layer-eco-chain-check top-final-chain-check
-	$(MAKE) eco-layer-signoff
-	$(MAKE) eco-top-signoff
-	$(MAKE) checks ECO=1
-	$(MAKE) handoff ECO=1
-
-# Release 1.1's sign-off, on the ECO's start
-signoff-release-1.1: python-check
 	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
 	$(MAKE) top-gds top-balance top-views top-routed-picture
 	$(MAKE) layer-final-chain-check top-final-chain-check

@@ -76,7 +76,8 @@
       "+test=fields",
       "+test=lines",
       "+test=matte",
-      "+test=reset_test"
+      "+test=reset_test",
+      "+test=equal_depth"
     ],
     "timescale": "1ns/1ps"
   },

@@ -92,7 +92,8 @@
       "+test=fields",
       "+test=lines",
       "+test=matte",
-      "+test=reset_test"
+      "+test=reset_test",
+      "+test=equal_depth"
     ],
     "instance": "dut.u_layer0",
     "timescale": "1ns/1ps"

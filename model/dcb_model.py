@@ -40,7 +40,7 @@ REG_LAYER_BASE = 0x10
 
 # identification values
 ID_TOP_WEST = 0x0DCB0000
-ID_LAYER = 0x0DCB1000
+ID_LAYER = 0x0DCB1001
 ID_TOP_EAST = 0x0DCB5000
 
 # node 0 status bits
@@ -107,15 +107,21 @@ def blend(layer, sample, depth):
     return out_y, out_c, out_k, depth
 
 
-def selected(covered, key, depth, in_depth):
-    return bool(covered) and key != 0 and depth < in_depth
+def selected(covered, key, depth, in_depth, strict=False):
+    """A covered subsample under a key is selected when the layer is nearer or at the same depth.
+
+    strict gives the rule of release 1.1, nearer only, which the cases use to
+    find the pixels that the change decides.
+    """
+    nearer = depth < in_depth if strict else depth <= in_depth
+    return bool(covered) and key != 0 and nearer
 
 
-def merge_pixel(samples, layer, mask, depth):
+def merge_pixel(samples, layer, mask, depth, strict=False):
     """Merge one layer pixel into one chain pixel (list of S subsamples)."""
     result = []
     for s, sample in enumerate(samples):
-        if selected((mask >> s) & 1, layer[2], depth, sample[3]):
+        if selected((mask >> s) & 1, layer[2], depth, sample[3], strict):
             result.append(blend(layer, sample, depth))
         else:
             result.append(tuple(sample))
@@ -348,7 +354,7 @@ def prepare_line(layer, line, parity, interlace, length, video, word_count=None,
     )
 
 
-def merge_line(chain, prepared, ready, due_line=None):
+def merge_line(chain, prepared, ready, due_line=None, strict=False):
     """Merge a prepared layer line into the chain pixels of one line.
 
     A line that is not ready, disabled, or prepared for another line than
@@ -365,7 +371,7 @@ def merge_line(chain, prepared, ready, due_line=None):
             continue
         if x >= len(prepared.video):
             raise ValueError(f"word count {prepared.word_count} exceeds the {len(prepared.video)} video pixels")
-        result.append(merge_pixel(samples, prepared.video[x], prepared.masks[x], prepared.depths[x]))
+        result.append(merge_pixel(samples, prepared.video[x], prepared.masks[x], prepared.depths[x], strict))
     return result
 
 
@@ -527,6 +533,13 @@ def ring_output(frame, read_value=0):
     return ring_frame(fields["write"], fields["hop"] - NODES, fields["address"], fields["data"])
 
 
+def node_id(node, subsamples=SUBSAMPLES):
+    """ID register of ring node 0 to 5."""
+    if node == 0:
+        return ID_TOP_WEST + subsamples
+    return ID_LAYER if node < NODES - 1 else ID_TOP_EAST
+
+
 class TopRegisters:
     """Ring side of node 0; the caller says whether a commit is pending at each access."""
 
@@ -557,7 +570,7 @@ class TopRegisters:
     def read(self, address, pending=False, sticky=0):
         """Read value; sticky holds the parity_error and ref_overrun bits."""
         if address == REG_ID:
-            return ID_TOP_WEST + self.subsamples
+            return node_id(0, self.subsamples)
         if address == REG_COMMIT:
             return int(pending)
         if address == REG_STATUS:

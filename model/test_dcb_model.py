@@ -136,10 +136,64 @@ def test_depth_order():
     result = m.expected_line(active, 1, 0, [first, [], second, []], [True, False, True, False])
     assert result.beats[0][0] == pixel_word(800, 520, 1023)
 
-    # equal depth keeps the earlier layer
+    # equal depth gives the later layer
     active.layers[2] = full_layer(100)
     result = m.expected_line(active, 1, 0, [first, [], second, []], [True, False, True, False])
+    assert result.beats[0][0] == pixel_word(800, 520, 1023)
+
+    # a later layer behind the earlier one stays hidden
+    active.layers[2] = full_layer(101)
+    result = m.expected_line(active, 1, 0, [first, [], second, []], [True, False, True, False])
     assert result.beats[0][0] == pixel_word(300, 500, 1023)
+
+
+def test_equal_depth():
+    far = m.Z_BACKGROUND
+    matte = (300, 600, 1023, far)
+
+    # a layer at the far plane shows over the matte, and not under the strict rule
+    assert m.merge_pixel([matte] * 3, (700, 400, 1023), 0b111, far) == [(700, 400, 1023, far)] * 3
+    assert m.merge_pixel([matte] * 3, (700, 400, 1023), 0b111, far, strict=True) == [matte] * 3
+
+    # a key of 0 at equal depth is never selected
+    assert m.merge_pixel([matte] * 3, (700, 400, 0), 0b111, far) == [matte] * 3
+
+    # a later far layer over a sample that an earlier one took at 65535
+    taken = m.merge_pixel([matte] * 3, (700, 400, 512), 0b011, far)
+    later = m.merge_pixel(taken, (100, 900, 1023), 0b110, far)
+    assert later[0] == taken[0]
+    assert later[1:] == [(100, 900, 1023, far)] * 2
+    assert taken[1] != matte
+
+    # equal in subsample 0, nearer in 1, behind in 2: only 2 keeps its sample
+    samples = [(500, 500, 1023, 4000), (500, 500, 1023, 4001), (200, 700, 1023, 3999)]
+    merged = m.merge_pixel(samples, (900, 100, 1023), 0b111, 4000)
+    assert merged == [(900, 100, 1023, 4000)] * 2 + [samples[2]]
+    strict = m.merge_pixel(samples, (900, 100, 1023), 0b111, 4000, strict=True)
+    assert strict == [samples[0], (900, 100, 1023, 4000), samples[2]]
+
+    # a translucent layer at equal depth blends over the earlier one: Y 503 + (700 - 64) * 511 / 1024
+    blended = m.merge_pixel([(700, 512, 1023, 100)], (940, 512, 512), 0b1, 100)
+    assert blended == [(503 + ((636 * 511 + 512) >> 10), 512, 512 + ((1023 * 511 + 512) >> 10), 100)]
+
+
+def test_coplanar_layers():
+    active = flat_set(4, matte=(200, 400, 600, 1023))
+    active.layers[0] = full_layer(3000)
+    active.layers[1] = full_layer(3000)
+    first = [(300, 500, 1023)] * 4
+    second = [(800, 520, 1023), (800, 520, 0), (800, 520, 1023), (800, 520, 0)]
+    ready = [True, True, False, False]
+
+    # the later engine is in front where its key is not 0
+    result = m.expected_line(active, 1, 0, [first, second, [], []], ready)
+    assert [beat[0] for beat in result.beats] == [pixel_word(800, 520, 1023), pixel_word(300, 500, 1023)] * 2
+
+    # both at the far plane, over the matte
+    active.layers[0] = full_layer(m.Z_BACKGROUND)
+    active.layers[1] = full_layer(m.Z_BACKGROUND)
+    result = m.expected_line(active, 1, 0, [first, second, [], []], ready)
+    assert [beat[0] for beat in result.beats] == [pixel_word(800, 520, 1023), pixel_word(300, 500, 1023)] * 2
 
 
 def test_coverage_and_depth_by_hand():
@@ -443,6 +497,12 @@ def test_register_map():
     assert len(registers) == 3 + 4 * 16
     assert registers[m.layer_reg(2, 1)] == 0xFFFFFFFF
     assert m.ActiveSet.from_registers(registers) == active
+
+
+def test_node_ids():
+    assert [m.node_id(node) for node in range(m.NODES)] == \
+        [0x0DCB0003, 0x0DCB1001, 0x0DCB1001, 0x0DCB1001, 0x0DCB1001, 0x0DCB5000]
+    assert m.node_id(0, 4) == 0x0DCB0004
 
 
 def test_top_registers():

@@ -83,6 +83,12 @@ reason = "the clear mask is held for a whole ring frame and read in clk only whe
 patch = "tests/faults/writer_lost_field_start.patch"
 fails = "bench"
 
+# A merge that takes a layer only where it is strictly nearer, as release 1.1
+# did, which runs equal_depth and matte must catch
+[[fault]]
+patch = "tests/faults/strict_compare.patch"
+fails = "bench"
+
 # Outline derived at RTL freeze, which the top's floorplan is built around
 [[goal]]
 figure = "die_width_um"

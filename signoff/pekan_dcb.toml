@@ -112,6 +112,12 @@ fails = "bench"
 patch = "tests/faults/reset_test_lost_valid_reset.patch"
 fails = "bench"
 
+# A merge that takes a layer only where it is strictly nearer, as release 1.1
+# did, which runs equal_depth and matte must catch
+[[fault]]
+patch = "tests/faults/strict_compare.patch"
+fails = "bench"
+
 # A chain source flag without its reset, which the four-state reset check must catch
 [[fault]]
 name = "lost_reset"

@@ -246,6 +246,7 @@ class Scenario:
         self.windows = []
         self.manual_events = []
         self.figures = False
+        self.equal_depth = False
         self.end_cycle = None
         self.engine_lines = [[] for _ in range(LAYERS)]
         self.engine_beats = [[] for _ in range(LAYERS)]
@@ -377,7 +378,7 @@ class Scenario:
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
-        write_hex(folder / "control.hex", [self.end_cycle, int(self.figures)], 16)
+        write_hex(folder / "control.hex", [self.end_cycle, int(self.figures) | int(self.equal_depth) << 1], 16)
         write_hex(folder / "resets.hex", [(cycle << 32) | level for cycle, level in self.clk_resets], 16)
         write_hex(folder / "windows.hex", [(last << 32) | first for first, last in self.windows], 16)
         write_hex(folder / "holds.hex", [(cycle << 32) | HOLD_CODES[which] for cycle, which in self.holds], 16)
@@ -389,7 +390,7 @@ class Scenario:
                       [(last << 65) | (user << 64) | data for data, user, last in self.engine_beats[n]], 17)
         write_hex(folder / "ring.hex", [ring_entry(index, op) for index, op in enumerate(self.ring)], 48)
         write_hex(folder / "lines.hex", self.lines, 16)
-        write_hex(folder / "pixels.hex", self.pixels, 8)
+        write_hex(folder / "pixels.hex", self.pixels, 9)
 
 
 def ring_entry(index, op):
@@ -583,7 +584,7 @@ class Simulation:
         node, address = op.node, op.address
         if node == 0:
             if address == model.REG_ID:
-                return model.ID_TOP_WEST + model.SUBSAMPLES
+                return model.node_id(0)
             if address == model.REG_COMMIT:
                 return int(self.pending(capture))
             if address == model.REG_STATUS:
@@ -596,7 +597,7 @@ class Simulation:
                 return self.shadows[address]
             return 0
         if address == model.REG_ID:
-            return model.ID_LAYER if node <= 4 else model.ID_TOP_EAST
+            return model.node_id(node)
         if address == model.REG_SCRATCH:
             return self.scratch[node]
         if address == model.REG_STATUS and node <= 4:
@@ -692,6 +693,9 @@ class Simulation:
 
     def emit_line(self, index, ref, edge, length):
         chain = model.chain_source_line(replace(self.chain_set, line_length=length))
+
+        # The strict rule's chain marks the pixels that a layer at the sample's depth decides.
+        strict = chain
         merged = []
         for n in range(LAYERS):
             self.due[n] = 0 if ref.sof else self.due[n] + 1
@@ -701,6 +705,7 @@ class Simulation:
                 prepared = model.prepare_line(bank.layer, bank.line, bank.parity, bank.interlace,
                                               bank.length, bank.pixels, bank.word_count)
                 chain = model.merge_line(chain, prepared, True)
+                strict = model.merge_line(strict, prepared, True, strict=True)
                 merged.append(n)
             elif bank.enable:
                 moment = edge + CHAIN_START + STAGES_PER_LAYER * n
@@ -710,7 +715,9 @@ class Simulation:
         last = len(chain) - 1
         for x, samples in enumerate(chain):
             user = int(ref.sof and x == 0)
-            self.sc.pixels.append((user << 31) | (int(x == last) << 30) | model.resolve_pixel(samples))
+            word = model.resolve_pixel(samples)
+            equal = int(word != model.resolve_pixel(strict[x]))
+            self.sc.pixels.append((equal << 32) | (user << 31) | (int(x == last) << 30) | word)
         self.sc.lines.append(((index + 1) << 32) | length)
 
     def prepare(self, n, ref, edge, line, parity):
@@ -801,6 +808,8 @@ class Simulation:
         last_ring = ring_cycle(sc.ring[-1].edge) + FRAME_SPAN if sc.ring else 0
         last_ref = sc.refs[-1].cycle + sc.period if sc.refs else 0
         sc.end_cycle = max(last_ring, last_ref, self.chain_busy_until + OUTPUT_TAIL) + 100
+        if sc.equal_depth and not any(word >> 32 for word in sc.pixels):
+            raise CaseError(f"{sc.name}: no pixel is decided by a layer at the sample's depth")
 
 
 # Runs
@@ -849,7 +858,7 @@ def run_matte():
 
     # Layer 0 is translucent over a transparent matte, layer 1 has a keyed
     # hole over layer 2, and layer 3 lies at the background depth, so that
-    # it must never be selected.
+    # it shows only over the matte.
     layers = [
         quad([(10.4, -1), (60.7, -1), (58.1, 12), (12.9, 12)], 1000),
         quad([(50.5, 0.3), (110.25, -1), (110, 12), (50, 12)], 1500),
@@ -896,6 +905,7 @@ def run_matte():
     sc.field(4, deliveries={0: panes, 1: early, 2: panes, 3: panes})
     sc.field(4, deliveries={line: panes for line in range(3)} | {3: NONE})
     sc.check_status(sc.refs[-1].cycle + 400)
+    sc.equal_depth = True
     return sc
 
 
@@ -1310,6 +1320,99 @@ def run_reset_test():
     return sc
 
 
+FAR = 0x7FFFFFFF
+
+
+def keyed_pixels(rng, length):
+    """Straight pixels whose keys come in runs of 0, 1023, 512 and any other value."""
+    keys = []
+    while len(keys) < length:
+        key = rng.choice((0, 0, 1023, 1023, 512, rng.randint(1, 1022)))
+        keys.extend([key] * rng.randint(3, 12))
+    return [(rng.randint(64, 940), rng.randint(64, 960), key) for key in keys[:length]]
+
+
+def keyed_lines(rng, layers):
+    """Deliveries of keyed pixels for the given layers on each of 4 lines."""
+    return {line: {n: Delivery(pixels=keyed_pixels(rng, SMALL)) for n in layers} for line in range(4)}
+
+
+def far_plane(layer):
+    """The layer moved to depth 65535 at every pixel."""
+    return replace(layer, zc=FAR, zx=0, zy=0)
+
+
+def check_layer_ids(sc, cycle=None):
+    """Read the ID of every node, then SCRATCH and the addresses next to ID in each partition.
+
+    SCRATCH holds bit 0 at 1 in nodes 1 and 3 and at 0 in nodes 2 and 4.
+    """
+    sc.check_ids(cycle)
+    for node in range(1, 5):
+        sc.write(node, model.REG_SCRATCH, 0xFFFF_FFFE ^ node)
+        sc.read(node, model.REG_SCRATCH)
+        for address in neighbours([model.REG_ID]):
+            sc.read(node, address)
+        sc.read(node, model.REG_ID)
+
+
+def run_equal_depth():
+    sc = Scenario("equal_depth", 47, SMALL + 512)
+    matte = (300, 600, 400, 1023)
+
+    # Four layers on one sloped plane, each covering less than the one
+    # before. Where a later layer's key is not 0 it lies in front, and its
+    # keyed holes show the earlier layers.
+    plane = (3000, 2.5, 7)
+    coplanar = make_set(SMALL, 4, [
+        quad([(-8, -8), (200, -8), (200, 40), (-8, 40)], *plane),
+        quad([(10.3, -1), (100.6, 0.5), (96.2, 16), (14.9, 15)], *plane),
+        quad([(30.5, 1.25), (120.25, -1), (118, 14.5), (38, 16)], *plane),
+        quad([(50.2, -1), (80.7, -1), (90.1, 16), (44.9, 16)], *plane),
+    ], matte=matte)
+    solid = Delivery(pixels=[(500, 300, 1023)] * SMALL)
+    sc.line(start(sc, coplanar), deliveries={0: solid})
+    for _ in range(2):
+        lines = keyed_lines(sc.rng, (1, 2, 3))
+        sc.field(4, deliveries={line: lines[line] | {0: solid} for line in range(4)})
+
+    # Layers 0 and 2 at the far plane, which meet on a band, layer 1 nearer
+    # across the middle, and layer 3 at the far plane over the whole frame.
+    # Layer 3 shows over the matte and over the samples that layers 0 and
+    # 2 took at 65535, and never over layer 1.
+    far = make_set(SMALL, 4, [
+        far_plane(quad([(-8, -8), (70.4, -8), (60.8, 40), (-8, 40)], 0)),
+        quad([(40.5, 0.5), (90.25, -1), (85, 15), (45, 14)], 2000, 10),
+        far_plane(quad([(50.3, -8), (200, -8), (200, 40), (64.6, 40)], 0)),
+        far_plane(full_frame(0)),
+    ], matte=matte)
+    sc.program(far, sc.refs[-4].cycle + 100, coplanar)
+    sc.commit()
+    sc.field(4, deliveries=keyed_lines(sc.rng, range(LAYERS)))
+    check_layer_ids(sc, sc.refs[-3].cycle + 60)
+    sc.field(4, deliveries=keyed_lines(sc.rng, range(LAYERS)))
+
+    # Layer 0 at depth 4000 and layer 1 at 1500 with slanted edges, layer 2
+    # level with layer 0 over the whole frame. At the edges of layer 0 a
+    # pixel has subsamples at 4000 and at 65535, and at those of layer 1
+    # subsamples at 4000 and at 1500, so layer 2 is selected at equal depth
+    # in some subsamples of such a pixel and is nearer or behind in the others.
+    edges = make_set(SMALL, 4, [
+        quad([(20.3, -1), (90.6, 3.25), (70.2, 16), (5.9, 15)], 4000),
+        quad([(30.55, 2.4), (60.15, -1), (75.8, 12.6), (25.35, 15)], 1500),
+        full_frame(4000 << 15),
+        far_plane(full_frame(0)),
+    ], matte=matte)
+    sc.program(edges, sc.refs[-4].cycle + 100, far)
+    sc.commit()
+    sc.field(4, deliveries=keyed_lines(sc.rng, (2, 3)))
+    sc.field(4, deliveries=keyed_lines(sc.rng, (2, 3)))
+    check_layer_ids(sc, sc.refs[-2].cycle + 60)
+    sc.check_status(sc.refs[-1].cycle + 400)
+    sc.equal_depth = True
+    return sc
+
+
 RUNS = {
     "workload": run_workload,
     "reset_clk": run_reset_clk,
@@ -1319,6 +1422,7 @@ RUNS = {
     "lines": run_lines,
     "matte": run_matte,
     "reset_test": run_reset_test,
+    "equal_depth": run_equal_depth,
 }
 
 

@@ -1,7 +1,7 @@
 # Checks of every landing
 
 .PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff \
-	eco-bench-signoff early-signoff floorplan-selftest
+	early-signoff floorplan-selftest
 
 CI_DIR := build/ci
 SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
@@ -109,11 +109,6 @@ bench-signoff:
 	signoff run signoff/pekan_dcb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
 	signoff run signoff/dcb_layer.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
 
-# Testbench, coverage and mutants of release 1.2, on the patched copy at both levels
-eco-bench-signoff: eco-model-test
-	signoff run signoff/pekan_dcb_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/signoff-pekan_dcb_eco
-	signoff run signoff/dcb_layer_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/signoff-dcb_layer_eco
-
 # Constraints of each level before routing
 # The partition is judged once its chains are stitched, so that the scan ports'
 # exceptions meet real paths.
@@ -141,9 +136,9 @@ ci-top-equiv: layer-views
 	$(MAKE) --no-print-directory top-final-equiv TOP_EQUIV_STAGE=stitch
 
 # Every step, with a count of passes and failures at the end
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff eco-bench-signoff layer-check layer-floorplan-check layer-chain-check \
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff layer-check layer-floorplan-check layer-chain-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer \
-	ci-scan-top ci-top-equiv eco-layer checks-equiv-eco checks-equiv-eco-fault layer-eco-chain-check
+	ci-scan-top ci-top-equiv
 
 ci:
 	@passed=0; failed=0; missed=""; \

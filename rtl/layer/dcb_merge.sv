@@ -40,11 +40,11 @@ module dcb_merge
   logic signed [21:0]    y_base;
   logic signed [21:0]    c_base;
 
-  // select the subsamples where the layer is nearer, and take its depth there
+  // select the subsamples where the layer is not behind, and take its depth there
   always_comb begin
     merged = in_data;
     for (int s = 0; s < SUBSAMPLES; s++) begin
-      select[s] = layer_live && layer_mask[s] && layer_z < in_data[SUB_W*s + Z_LSB +: 16];
+      select[s] = layer_live && layer_mask[s] && layer_z <= in_data[SUB_W*s + Z_LSB +: 16];
       if (select[s]) begin
         merged[SUB_W*s + Z_LSB +: 16] = layer_z;
       end
