@@ -10,7 +10,7 @@ import sys
 
 # Floorplan and scan targets
 START_UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 1.0
+UTILIZATION_TOLERANCE_PCT = 0.5
 MAX_CHANNEL_UM = 40.0
 PARTITION_SIGNAL_TOP = "Metal5"
 PARTITION_GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
@@ -473,8 +473,8 @@ def check_utilization(level, design, macros, sites, report, stage):
         high = START_UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
         report.result("utilization", low <= utilization <= high,
                       f"at the {stage}, cells {cell_area:.0f} um2 and SRAMs {macro_area:.0f} um2 over the core "
-                      f"{core_area:.0f} um2 is {utilization:.1f} % (start target {START_UTILIZATION_PCT:.0f} % "
-                      f"+- {UTILIZATION_TOLERANCE_PCT:.0f}); the rows outside the SRAMs are "
+                      f"{core_area:.0f} um2 is {utilization:.2f} % (start target {START_UTILIZATION_PCT:.0f} % "
+                      f"+- {UTILIZATION_TOLERANCE_PCT:.1f}); the rows outside the SRAMs are "
                       f"{100.0 * cell_area / row_area:.1f} % full")
     else:
         report.result("utilization", True, f"at the {stage}, cells {cell_area:.0f} um2 over the top's own rows "

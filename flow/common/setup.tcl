@@ -1,6 +1,8 @@
 # Kit and stage set-up of both levels
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Liberty of the cells and the SRAM: the flow platform's copy, which sign-off times with
+set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # Take the layout tool's own options from its hooks
 source $::env(PNR_HOOKS)
@@ -20,7 +22,7 @@ proc load_corners {corners views} {
   set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $::kit/sg13g2_stdcell/lib/[dict get $::corner_cells $corner].lib
+    read_liberty -corner $corner $::liberty/[dict get $::corner_cells $corner].lib
     foreach view [dict get $views $corner] {
       read_liberty -corner $corner $view
     }

@@ -1,6 +1,8 @@
 # Flat timing across both levels
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Liberty of the cells and the SRAM: the flow platform's copy, which sign-off times with
+set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner $::env(CHECK_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set out $::env(CHECK_OUT)
@@ -12,8 +14,8 @@ set corner_libs {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corner_libs $corner] cells sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib
+read_liberty $liberty/$cells.lib
+read_liberty $liberty/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib
 
 # Link the top with every partition in place
 read_verilog $::env(CHECK_LAYER_NETLIST)

@@ -1,7 +1,9 @@
 # Netlist and parasitics of a saved stage
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Liberty of the cells and the SRAM: the flow platform's copy, which sign-off times with
+set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $liberty/sg13g2_stdcell_typ_1p20V_25C.lib
 read_db $::env(CHECK_ODB)
 
 # Write the netlist without the cells that hold no logic

@@ -13,7 +13,7 @@ proc corner_libraries {folder level corner} {
   global corners
   lassign [dict get $corners $corner] cells sram
   set libs [list $::env(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$cells.lib \
-    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram.lib]
+    $::env(HANDOFF_CELL_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram.lib]
 
   set reader [open $folder/netlist/$level.v]
   set netlist [read $reader]

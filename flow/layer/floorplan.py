@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import math
 import re
 import sys
 
@@ -12,10 +11,12 @@ ROW_H = 3.78
 H_TRACK = 0.42
 V_TRACK = 0.48
 
-# Outline targets
-# The start utilization counts the synthesized cells and the SRAMs over the core.
-START_UTILIZATION = 0.52
-ASPECT = 1.5
+# Outline of release 1.2, fixed for every later netlist, so that the top's floorplan
+# stays as it is. It was derived at 52 % start utilization of the frozen netlist's
+# cells and SRAMs over the core, about 1.5 times as tall as wide; the start
+# utilization is now only reported, and the floorplan check holds it.
+DIE_W = 1317.12
+DIE_H = 1969.38
 
 # Core inset, a whole number of sites and rows, so rows and tracks start on the die grid
 CORE_X0 = 20 * SITE_W
@@ -135,16 +136,17 @@ def main():
     sram_w, sram_h = read_macro_size(args.sram_lef, args.sram)
     print(f"floorplan: {len(ports)} port bits, SRAM {sram_w} x {sram_h} um")
 
-    # Size the core for the start utilization, about 1.5 times as tall as wide
+    # The core inside the fixed outline, on whole sites and rows
     cells, count = cell_area(args.netlist, args.top, read_cell_sizes(args.cell_lef), args.sram)
     srams = 4 * sram_w * sram_h
-    core_area = (cells + srams) / START_UTILIZATION
-    core_w = round(math.sqrt(core_area / ASPECT) / SITE_W) * SITE_W
-    core_rows = round(core_area / core_w / ROW_H)
+    core_w = round(round((DIE_W - 2 * CORE_X0) / SITE_W) * SITE_W, 3)
+    core_rows = int(round((DIE_H - 2 * CORE_Y0) / ROW_H))
     core_x1 = round(CORE_X0 + core_w, 3)
     core_y1 = round(CORE_Y0 + core_rows * ROW_H, 3)
     die_w = round(core_x1 + CORE_X0, 3)
     die_h = round(core_y1 + CORE_Y0, 3)
+    if abs(die_w - DIE_W) > 1e-6 or abs(die_h - DIE_H) > 1e-6:
+        fail(f"the fixed outline {DIE_W} x {DIE_H} um is not on whole sites and rows ({die_w} x {die_h})")
     utilization = 100.0 * (cells + srams) / (core_w * core_rows * ROW_H)
     print(f"floorplan: {count} cells of {cells:.0f} um2 and SRAMs of {srams:.0f} um2 over a core of "
           f"{round(core_w / SITE_W)} sites by {core_rows} rows, {utilization:.1f} %")

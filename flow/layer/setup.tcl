@@ -14,5 +14,5 @@ if {[info exists ::env(LAYER_CORNER)]} {
 }
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 load_corners $corners [dict map {corner sram_corner} $sram_corners {
-  list $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  list $liberty/${sram}_$sram_corner.lib
 }]
