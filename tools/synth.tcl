@@ -3,11 +3,12 @@
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set_thread_count $::env(SYNTH_THREADS)
 
-# Read the slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+# Read the slow corner, macros last, from the flow platform's Liberty, which sign-off times with
+read_liberty $liberty/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $liberty/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef

@@ -2,8 +2,9 @@
 
 TOOL_THREADS := 4
 KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_SLOW_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+# Liberty of the slow corner: the flow platform's copy, which sign-off times with
+KIT_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Synthesis: gatesyn runs tools/synth.tcl on SYNTH_* from the environment
 SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
