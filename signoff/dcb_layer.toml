@@ -97,3 +97,14 @@ max = 1317.12
 [[goal]]
 figure = "die_height_um"
 max = 1969.38
+
+# Release 1.3: neither level's power on the workload rises above release 1.2's
+# (run 030), measured in the same window
+[[goal]]
+figure = "power_mw"
+max = 30.09
+
+[[goal]]
+figure = "workload_ns"
+min = 172471
+max = 172471

@@ -133,3 +133,14 @@ max = 5852.64
 [[goal]]
 figure = "die_height_um"
 max = 2033.64
+
+# Release 1.3: neither level's power on the workload rises above release 1.2's
+# (run 030), measured in the same window
+[[goal]]
+figure = "power_mw"
+max = 130.88
+
+[[goal]]
+figure = "workload_ns"
+min = 172471
+max = 172471
