@@ -13,10 +13,10 @@ export LAYER_CTS_SKEW = 0.15
 # Each covers the mean and three deviations of the amount by which the stage's wire
 # estimate reads slack above sign-off's, on the worst 300 endpoints at either corner
 # (make correlate).
-export LAYER_CTS_SETUP_MARGIN = 0.545
-export LAYER_CTS_HOLD_MARGIN = 0.12
-export LAYER_GROUTE_SETUP_MARGIN = 0.28
-export LAYER_GROUTE_HOLD_MARGIN = 0.075
+export LAYER_CTS_SETUP_MARGIN = 0.68
+export LAYER_CTS_HOLD_MARGIN = 0.125
+export LAYER_GROUTE_SETUP_MARGIN = 0.315
+export LAYER_GROUTE_HOLD_MARGIN = 0.09
 
 # Routing
 # Global routes read setup some tenths of a nanosecond worse than extraction

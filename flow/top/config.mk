@@ -39,7 +39,7 @@ export TOP_CTS_GATE_MIN_REGISTERS = 8
 export TOP_CTS_BALANCE_PS = 100
 # Repair margins cover the mean and three deviations of the amount by which the wire
 # estimate reads slack above sign-off's (make correlate).
-export TOP_CTS_SETUP_MARGIN = 0.84
+export TOP_CTS_SETUP_MARGIN = 0.365
 export TOP_CTS_HOLD_MARGIN = 0.09
 
 # Global and detailed route
@@ -49,8 +49,8 @@ export TOP_ROUTE_ADJUST_METAL2 = 0.3
 export TOP_ROUTE_ADJUST_METAL3 = 0.3
 export TOP_ROUTE_ADJUST_UPPER = 0.1
 # Their hold margin covers the global-route estimate and the extraction both.
-export TOP_ROUTE_SETUP_MARGIN = 0.56
-export TOP_ROUTE_HOLD_MARGIN = 0.07
+export TOP_ROUTE_SETUP_MARGIN = 0.44
+export TOP_ROUTE_HOLD_MARGIN = 0.095
 export TOP_ROUTE_SETUP_LIMIT = -0.2
 export TOP_ROUTE_ANTENNA_MARGIN = 10
 export TOP_ROUTE_SECONDS = 2400
