@@ -58,5 +58,11 @@ SIMULATE_4STATE = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --th
 # Gate-level simulation: a netlist with the kit's cell models, timing left out
 SIMULATE_GATES = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads $(TOOL_THREADS)
 
+# Activity of a netlist run as SAIF: poppy's Verilator front end, registers from random values
+SIMULATE_ACTIVITY = poppy verilate --binary --timing --trace-saif --trace-underscore --x-initial unique \
+	--x-assign unique -Wno-PINMISSING --timescale 1ns/1ps -DFUNCTIONAL -j $(TOOL_THREADS)
+# Run options of the model that SIMULATE_ACTIVITY builds: fixed seed, random register start
+ACTIVITY_RUN_OPTIONS = +verilator+seed+1 +verilator+rand+reset+2
+
 # Layout steps that take options of laypnr's own source these hooks
 export PNR_HOOKS := tools/pnr_hooks.tcl
