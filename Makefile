@@ -317,6 +317,7 @@ include tests/checks.mk
 include tests/release.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
+include flow/power/power.mk
 
 include flow/handoff/handoff.mk
 

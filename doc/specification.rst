@@ -866,6 +866,155 @@ sg13g2_decap_4   1.92 x 3.78  17.92 fF   2.469     0.330 nA
 The decap cells of a partition leak 54 uW at the typical corner, 0.2 % of
 its power (run 024).
 
+Power
+-----
+
+Targets
+~~~~~~~
+
+Release 1.3 brings the block's power on the workload down by at least 10 %
+and holds every other target of release 1.2. The block's power is the top's
+own logic plus the four partitions, each measured in its own instance
+(``u_layer0`` to ``u_layer3``), on the testbench's workload run at the
+typical corner (1.2 V, 25 C) with extracted parasitics. It must be at most
+90 % of release 1.2's figure measured the same way on a build of release
+1.2's commit. Sign-off measures a partition only in ``u_layer0`` and counts
+that figure for each copy at the top, which hides the instances'
+differences, so its ``power_mw`` figures only have to stay at or below
+release 1.2's (30.09 and 130.88 mW), and the measured window
+(``workload_ns``, 172,471 ns) is held as a goal at both levels.
+
+``make power-instances`` simulates the workload on the routed netlists of
+both levels (each partition instance is the routed partition), writes the
+switching activity as SAIF, and times five power runs (the top's own cells,
+and each partition instance with its own activity) on sign-off's extracted
+parasitics. A partition's outputs carry the port budget's 20 fF, not the
+top's wires. ``make block-power`` adds the five runs and fails above 90 % of
+release 1.2's block figure, which is committed in ``flow/power``. On
+release 1.2 the method reads ``u_layer0`` at 30.070 mW and the top's own
+logic at 10.540 mW, against sign-off's 30.09 and 10.53 mW (run 035).
+
+The timer weighs an SRAM's clock energy by the duties of its enables as if
+they were independent, though read enable is the inverse of write enable.
+Weighed by the states that the run counts, the 16 SRAMs take about 57.1 mW
+against the timer's 46.7 mW. Sign-off and ``make power-instances`` read the
+same way, so the figures compare, but every power figure here is about 8 %
+low on this account. The change of release 1.3 does not touch the SRAMs.
+
+Analysis of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 on the workload (run 035), in mW:
+
+========================== ====== ======== ======== ======== ======== =======
+Group                      Top    u_layer0 u_layer1 u_layer2 u_layer3 Block
+========================== ====== ======== ======== ======== ======== =======
+SRAMs                      0      12.109   12.109   11.953   11.950   48.121
+Registers                  5.103  10.867   10.974   10.979   11.001   48.924
+Clock tree                 4.296  5.048    5.048    5.048    5.048    24.488
+Clock gates                0.421  0.079    0.079    0.079    0.079    0.738
+Hold and repair buffers    0.459  0.707    0.746    0.667    0.639    3.218
+Other logic                0.248  1.202    1.281    1.290    1.148    5.169
+Fill and decap cells       0.014  0.057    0.057    0.057    0.057    0.242
+Total                      10.540 30.070   30.294   30.073   29.922   130.899
+Leakage (in the above)     0.021  0.065    0.065    0.065    0.065    0.281
+========================== ====== ======== ======== ======== ======== =======
+
+The four instances differ by under 1.3 %. Instances 1 to 3 clock the skid
+buffers of the video slots that they do not use as often as the others,
+with no data moving, so those cost as much as busy ones. Of the
+partitions' 120.4 mW, ``u_banks`` takes 60.0 (its SRAMs 48.1), the video
+stations 20.2, the edge walker 14.6, the merge 7.7, the blend, C0 and C3
+stations 3.6 to 3.9 each, the reader 2.9 and the setup station 1.9. In the
+top, the setup engine takes 3.1 mW, the resolve 1.6, the west node 1.3 and
+the four input stations 3.8.
+
+Register groups of the four partitions together. Edges are the share of
+the 17,247 workload cycles in which the group's clock rises; new values the
+share of those edges on which an output bit changes. 11,520 cycles carry a
+pixel.
+
+============================ ======== ======= ======= =========== ================
+Registers                    Bits     Power   Edges   New values  Row
+============================ ======== ======= ======= =========== ================
+Video stations, skid data    3,472    15.25   1.00    0.064       A1
+and outputs
+Chain C0, C1 (merge), C2     2,208    10.76   1.00    0.15 - 0.17 A2
+(blend), C3 data
+C1 bases, key, inverse       256      1.21    1.00    0.02 - 0.15 A2
+SRAM read data               784      3.07    1.00    0.013-0.06  A3
+SRAM address, write data     552      2.67    1.00    0.06 - 0.37 A3
+Setup station words          304      1.43    1.00    0.009       A4
+Edge walker values           1,536    5.3     0.78    0 - 0.25    none, gated
+Top input stations           540      2.37    1.00    0.106       A5
+Top setup engine shadows     2,296    1.33    0.13    0.006       A6
+============================ ======== ======= ======= =========== ================
+
+Each SRAM reads 0.25 words per output pixel and writes 0.25 (``mdbuf0``
+0.333). A partition reads one video and one mask/depth word for every two
+pixels of its line, from the bank that holds the line, which is the fewest
+that the function needs; the writes are the line's words as they arrive.
+The SRAMs are already enabled only on an access, so row A7 finds nothing to
+save there.
+
+The clock tree of each partition has about 840 buffers, 683 of them
+leaves, which drive fewer than four sinks each on average under the tree
+builder's 60 um cluster bound (row A8). Its power is 5.0 mW a partition. In
+the top the tree takes 4.3 mW, and 812 copies of the shadow words' clock
+gates stand scattered over the west region (row A6). The top's hold and
+repair buffers take 0.46 mW. Its hold buffers were not traced to their
+paths in this release; the clock balance, which delays some of the top's
+branches to meet the partitions' arrival, is the likely cause, not measured
+(row A9).
+
+Measures
+~~~~~~~~
+
+Each measure names the row that asks for it. Savings are estimates before
+layout; the measured ones follow below.
+
+==== ======================================= ============ ================= ==========================
+Row  Measure                                 Estimate     Cost              Decision
+==== ======================================= ============ ================= ==========================
+A1   Clock gate on each skid buffer's data   8 to 12 mW   14 gates a        taken (M1)
+     and output register, open only on a     (instances   partition;
+     beat; idle slots never open             1 to 3 most) enables from the
+                                                          slot's ports
+A2   Clock gate on the C0, C1, C2 and C3     3 to 4 mW    4 gates a         taken (M2)
+     data registers, open on the stage's                  partition
+     input valid
+A4   Clock gates on the setup station's      1.2 mW       2 gates a         taken (M3)
+     word and output registers                            partition
+A8   Leaf clusters of up to 8 sinks over     2 to 3 mW    longer leaf       taken (M4)
+     120 um instead of 60 um                              wires, skew
+A3   Gate the SRAM read data, address and    about 4 mW   changes the SRAM  not taken: the proof of
+     write data registers                                 pins' values      release 1.3 compares the
+                                                          outside accesses  SRAMs at their pins
+A5   Gate the top's input stations           about 2 mW   4 x 2 gates       not taken: tried, the top's
+                                                                            boundary registers then
+                                                                            spread 107 ps at the fast
+                                                                            corner, over the 100 ps
+                                                                            window (run 036)
+A6   Shadow-word gates in groups beside      under 1 mW   placement groups  not taken: under 1 % of
+     their registers                                      at the top        the block, at a risk to
+                                                                            the top's closure
+A7   SRAM enables only on a new word         none         none              nothing to do: already so
+A9   Fewer top hold buffers by another       under 0.5 mW a new clock       not taken: under 0.4 % of
+     clock balance                                        balance            the block
+A10  Sizing recovery on paths with slack     under 1 mW   repair runs       not taken: the registers
+                                                                            and the tree dominate
+==== ======================================= ============ ================= ==========================
+
+The gates of M1 to M3 are instances of the project's clock gate
+(``dcb_clock_gate``, the kit's latch-based gate), with the test enable on
+``scan_en``, so that shift clocks every flop. Each gated register is one
+that a receiver reads only with its valid (interface specification,
+section Data defined only with a valid): a skid buffer's output is read
+while ``out_valid`` is high and its skid entry while ``skid_valid`` is
+high; a chain stage's data while its valid is high; the setup words while
+their valid is high. The equivalence of the gated RTL with release 1.2's is
+proved on that basis (section Equivalence of release 1.3).
+
 Bus plan
 --------
 
@@ -924,7 +1073,7 @@ proofs, run again on them).
 Release 1.2
 -----------
 
-Release 1.2 changes two things in the partition and nothing in the top:
+Release 1.2 changed two things in the partition and nothing in the top:
 
 =========================== ================ ================
 Function                    Release 1.1      Release 1.2
@@ -944,34 +1093,17 @@ layer's coverage mask where K = 0, so a transparent pixel of a coplanar layer
 still hides nothing. The rest of the merge and the blend is unchanged.
 
 The partition's ring node carries the new ID so that software can tell the
-dies of the two releases apart. Nodes 0 and 5 are in the top, whose layout
-does not change, and keep their IDs (interface specification, section
-Register map).
+dies apart. Nodes 0 and 5 are in the top and keep their IDs (interface
+specification, section Register map).
 
-The change is made as a metal-only ECO of release 1.1's routed partition,
-with its spare cells. For this reason the RTL stays frozen at release 1.1:
-``rtl/``, ``tb/``, ``model/``, ``tests/`` and the flow scripts are left as
-they are, so that make still builds release 1.1's databases, which are the
-ECO's start. The change is held in two patches instead:
+Release 1.2 itself was a metal-only ECO of release 1.1's routed partition,
+made with its spare cells, while the sources stayed at release 1.1 and the
+change was held in two patches. From release 1.3 on, the change is part of
+the sources: the RTL, the bench, the reference model and the case
+generator carry it, and the full-layer revision is laid out from them.
+Release 1.2 is rebuilt from its own commit (README, section Status).
 
-==================== ===============================================================
-Patch                Content
-==================== ===============================================================
-``eco/rtl.patch``    the compare in ``dcb_merge`` and ``LAYER_ID`` in
-                     ``dcb_layer_ring_node``, and nothing else
-``eco/bench.patch``  the reference model, its tests, the testbench and the case
-                     generator
-==================== ===============================================================
-
-You make the patched copy with ``make eco-source``. It copies the sources to
-``build/eco/src``, applies both patches, writes the cases again with the
-patched generator, and writes design files whose paths lead into the copy.
-It stops if a hunk does not apply exactly. The release 1.2 sign-off
-configurations (``dcb_layer_eco`` and ``pekan_dcb_eco``) read their design
-from the copy, so for release 1.2 the reference model is the copy's
-``model/dcb_model.py``.
-
-The patched testbench adds the run ``equal_depth``. It has coplanar layers
+The testbench's run ``equal_depth`` came with this change. It has coplanar layers
 with keyed holes, layers at the far plane over the matte and over each
 other, and layers whose edges leave a pixel with some subsamples at the
 later layer's depth and others nearer or behind. It reads the ID of every
