@@ -258,6 +258,35 @@ Bits    Header field
 [11:0]  line length in pixels
 ======= =============================================
 
+Data defined only with a valid
+------------------------------
+
+Each data output below is defined only in a cycle in which its valid is 1. A
+receiver must not read it in any other cycle: from release 1.3 the registers
+behind it load only on a beat, so it holds its last beat, or its power-up
+value before the first one, where release 1.2 passed on whatever came (on the
+chain, the matte that the chain source sends with valid at 0 in blanking).
+This is a change of release 1.3 for all four; inside the block no receiver
+reads them in another cycle, which the proof below shows.
+
+============================================== ===================== ===============
+Data                                           Valid                 Since
+============================================== ===================== ===============
+``pix_tdata``                                  ``pix_tvalid``        release 1.3
+``chain_out_data`` (each partition)            ``chain_out_valid``   release 1.3
+``vid_out_tdata``, ``vid_out_tuser``,          ``vid_out_tvalid[j]`` release 1.3
+``vid_out_tlast`` of slot j (each partition)
+``setup_out_hop``, ``setup_out_index``,        ``setup_out_valid``   release 1.3
+``setup_out_data`` (each partition)
+============================================== ===================== ===============
+
+``pix_tuser`` and ``pix_tlast`` stay 0 in every cycle without a pixel
+(section Output pixels), and every valid, ready, start and end flag, the
+ring and the scan outputs are defined in every cycle, as before. The
+equivalence of release 1.3 with release 1.2 is proved on these terms: each
+data output above is masked with its valid in both designs (design
+specification, section Power).
+
 Register ring
 -------------
 

@@ -8,6 +8,11 @@ export LAYER_PLACE_DENSITY = 0.60
 # Clock tree
 # A skew bound well inside the port window of the clock check
 export LAYER_CTS_SKEW = 0.15
+# Leaf clusters of up to 8 sinks (the kit's fanout limit) over this diameter.
+# At 60 um the leaves held under four sinks on average. At 120 um the tree has
+# 234 fewer leaf buffers and the partition 0.68 mW less power; at 200 um fewer
+# buffers still, but longer leaf wires and 0.19 mW more than at 120 um.
+export LAYER_CTS_CLUSTER_UM = 120
 
 # Repair margins
 # Each covers the mean and three deviations of the amount by which the stage's wire
@@ -34,5 +39,6 @@ export LAYER_SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nor2_
 
 # Decoupling
 # The target is the specification's, in pF, as are the cells' capacitances at 1.2 V.
-export LAYER_DECAP_TARGET_PF = 2560
+# It asks more than the rows hold, so the flow places what fits.
+export LAYER_DECAP_TARGET_PF = 3080
 export LAYER_DECAP_CELLS = sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792

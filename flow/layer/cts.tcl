@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # Build the register trees
 # The kit's fanout limit of 8 holds on clock nets too, and bounding the skew
 # keeps the tree from spending it on data paths.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $::env(LAYER_CTS_CLUSTER_UM) \
   {*}[tree_options $::env(LAYER_CTS_SKEW)] -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16
 source $::env(COMMON_FLOW_DIR)/spares.tcl

@@ -362,9 +362,10 @@ proc balance_drivers {clock view cells window} {
     }
     # Put a trim buffer ahead of a group that stays early at its slowest drivers
     # The routed wires' vias make some leaf groups early by more than a smaller
-    # driver can give.
+    # driver can give, and a partition's pair of drivers can step from late to
+    # early past the window, with no size between.
     # Later rounds only resize, so that every new buffer is timed on routed wires.
-    if {$::balance_may_insert && $best_latency < $middle - $window / 2.0 && [llength $loads] && ![feeds_partition $loads]} {
+    if {$::balance_may_insert && $best_latency < $middle - $window / 2.0 && [llength $loads]} {
       incr changed [add_trim $clock $view $name $net $loads $best_latency $middle $cells]
     }
     if {$best eq $start} continue

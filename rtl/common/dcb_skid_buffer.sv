@@ -1,10 +1,12 @@
 // Two-entry skid buffer
 
 module dcb_skid_buffer #(
-  parameter int WIDTH = 66
+  parameter int WIDTH = 66,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
   output logic             in_ready,
@@ -18,6 +20,10 @@ module dcb_skid_buffer #(
   logic             accept;
   logic             load_out;
   logic             skid_valid_next;
+  logic             out_load;
+  logic             skid_load;
+  logic             out_clk;
+  logic             skid_clk;
 
   assign accept = in_valid & in_ready;
   assign load_out = out_ready | ~out_valid;
@@ -47,13 +53,45 @@ module dcb_skid_buffer #(
     end
   end
 
-  // move data without reset
-  always_ff @(posedge clk) begin
-    if (load_out) begin
+  // Clock the data only on a beat: out_data is read only while out_valid is
+  // high, and skid_data only while skid_valid is high.
+  assign out_load = load_out && (skid_valid || accept);
+  assign skid_load = !skid_valid && accept;
+
+  if (GATED) begin : g_gated
+    dcb_clock_gate u_out_gate (
+      .clk     (clk),
+      .enable  (out_load),
+      .scan_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    dcb_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (skid_load),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!skid_valid) begin
+
+    always_ff @(posedge skid_clk) begin
       skid_data <= in_data;
+    end
+  end else begin : g_free
+    assign out_clk = clk;
+    assign skid_clk = clk;
+
+    // move data on every clock, without reset
+    always_ff @(posedge clk) begin
+      if (load_out) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
+      if (!skid_valid) begin
+        skid_data <= in_data;
+      end
     end
   end
 

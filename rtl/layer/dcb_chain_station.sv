@@ -5,6 +5,7 @@ module dcb_chain_station
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [CHAIN_W-1:0] in_data,
   input  logic               in_valid,
   input  logic               in_sof,
@@ -32,8 +33,17 @@ module dcb_chain_station
     end
   end
 
-  // register the samples
-  always_ff @(posedge clk) begin
+  // register the samples of valid pixels only; out_data is read with out_valid
+  logic data_clk;
+
+  dcb_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_data <= in_data;
   end
 

@@ -138,6 +138,7 @@ module dcb_layer
   dcb_chain_station u_c0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_data   (chain_in_data),
     .in_valid  (chain_in_valid),
     .in_sof    (chain_in_sof),
@@ -154,6 +155,7 @@ module dcb_layer
   dcb_merge u_merge (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_data    (c0_data),
     .in_valid   (c0_valid),
     .in_sof     (c0_sof),
@@ -182,6 +184,7 @@ module dcb_layer
   dcb_blend u_blend (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_data      (c1_data),
     .in_select    (c1_select),
     .layer_y_base (c1_y_base),
@@ -203,6 +206,7 @@ module dcb_layer
   dcb_chain_station u_c3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_data   (c2_data),
     .in_valid  (c2_valid),
     .in_sof    (c2_sof),
@@ -219,6 +223,7 @@ module dcb_layer
   dcb_video_stations u_stations (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .vid_in_tdata   (vid_in_tdata),
     .vid_in_tvalid  (vid_in_tvalid),
     .vid_in_tuser   (vid_in_tuser),
@@ -241,6 +246,7 @@ module dcb_layer
   dcb_setup_station u_setup (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (setup_in_valid),
     .in_hop      (setup_in_hop),
     .in_index    (setup_in_index),

@@ -5,6 +5,7 @@ module dcb_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // chain pixel at C0
   input  logic [CHAIN_W-1:0]    in_data,
@@ -72,7 +73,17 @@ module dcb_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the C1 data of valid pixels only, read with out_valid
+  logic data_clk;
+
+  dcb_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_data <= merged;
     out_select <= select;
     out_y_base <= y_base;

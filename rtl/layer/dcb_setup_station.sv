@@ -5,6 +5,7 @@ module dcb_setup_station
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [1:0]               in_hop,
   input  logic [SETUP_INDEX_W-1:0] in_index,
@@ -22,6 +23,26 @@ module dcb_setup_station
   logic [1:0]               word_hop;
   logic [SETUP_INDEX_W-1:0] word_index;
   logic [31:0]              word_data;
+  logic                     pass;
+  logic                     word_clk;
+  logic                     out_clk;
+
+  // clock each word register only for a valid word
+  assign pass = word_valid && word_hop != 2'd0;
+
+  dcb_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  dcb_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (pass),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
 
   // register the word at the west pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -32,7 +53,7 @@ module dcb_setup_station
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     word_hop <= in_hop;
     word_index <= in_index;
     word_data <= in_data;
@@ -48,11 +69,11 @@ module dcb_setup_station
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= word_valid && word_hop != 2'd0;
+      out_valid <= pass;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     out_hop <= word_hop - 2'd1;
     out_index <= word_index;
     out_data <= word_data;

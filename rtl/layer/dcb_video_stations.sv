@@ -5,6 +5,7 @@ module dcb_video_stations
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // partition video ports
   input  logic [BEAT_W*IN_SLOTS-1:0]  vid_in_tdata,
@@ -60,6 +61,7 @@ module dcb_video_stations
     ) u_station (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_data   (in_beat[n]),
       .in_valid  (in_valid[n]),
       .in_ready  (in_ready[n]),
@@ -83,6 +85,7 @@ module dcb_video_stations
     ) u_station (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_data   (pass_beat[n + 1]),
       .in_valid  (pass_valid[n + 1]),
       .in_ready  (pass_ready[n + 1]),

@@ -143,11 +143,15 @@ module pekan_dcb
 
   // register each layer bus at the west edge, feeding slot n of the first partition
   for (genvar n = 0; n < LAYERS; n++) begin : gen_station
+    // The top's stations keep a free clock: gated, they put the top's boundary
+    // registers outside the clock balance window.
     dcb_skid_buffer #(
-      .WIDTH (66)
+      .WIDTH (66),
+      .GATED (1'b0)
     ) u_station (
       .clk       (clk),
       .rst_n     (core_rst_n[TOP]),
+      .scan_en   (scan_en),
       .in_data   (layer_in[n]),
       .in_valid  (layer_in_valid[n]),
       .in_ready  (layer_in_ready[n]),
