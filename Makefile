@@ -318,6 +318,7 @@ include tests/release.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
 include flow/power/power.mk
+include flow/power/clock_tree.mk
 
 include flow/handoff/handoff.mk
 
@@ -332,10 +333,11 @@ python-check:
 	  echo "python-check: $$module found"; \
 	done
 
-# Release: both levels' layouts, their full sign-off runs, the cross-level checks and
-# the hand-off, in that order
+# Release: both levels' layouts, their full sign-off runs, the block's power on the
+# workload, the cross-level checks and the hand-off, in that order
 # Each step is a make of its own, so that the checks read the finished layouts
-# and the hand-off reads the sign-off runs.
+# and the hand-off reads the sign-off runs. The decap check comes last: it
+# reports the listed miss of the partition's decap at a pixel cycle.
 .PHONY: signoff
 signoff: python-check
 	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
@@ -343,5 +345,8 @@ signoff: python-check
 	$(MAKE) layer-final-chain-check top-final-chain-check
 	$(MAKE) layer-signoff
 	$(MAKE) top-signoff
+	$(MAKE) power-instances power-analysis clock-tree
+	$(MAKE) block-power
 	$(MAKE) checks
 	$(MAKE) handoff
+	$(MAKE) decap-check
