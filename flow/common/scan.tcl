@@ -52,6 +52,12 @@ proc first_stages {domains} {
   set found {}
   dict for {port flops} $domains {
     foreach inst $flops {
+      # The first stage of a two-flop synchronizer, whose input may also be a
+      # port or a constant, as in the reset synchronizers
+      if {[string match {*.meta$*} [$inst getName]]} {
+        lappend found [$inst getName]
+        continue
+      }
       foreach iterm [[[$inst findITerm D] getNet] getITerms] {
         if {[$iterm getIoType] ne "OUTPUT"} continue
         set driver [[$iterm getInst] getName]
