@@ -157,9 +157,14 @@ foreach cell [concat [get_fanin -to $into -startpoints_only -only_cells] \
 
 # Clock arrival at every flop of each partition and at the top's boundary flops
 # The late arrival counts at the slow corner and the early one at the fast corner.
+# A flop behind a clock gate whose enable is a constant 0 in this context (the
+# skid buffers of a partition's unused video slots) gets no clock at all; it is
+# listed apart and has no arrival to compare.
 set arrivals [open $out/clock_arrivals.tsv w]
+set stopped [open $out/clock_stopped.txt w]
 foreach clock {clk ring_clk} {
   set count 0
+  set stopped_count 0
   foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
     set cell [get_property $pin instance]
     if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
@@ -169,6 +174,11 @@ foreach clock {clk ring_clk} {
       set group top
     }
     with_output_to_variable text {report_arrival -digits 6 $pin}
+    if {[string trim $text] eq "" && [llength [get_property $pin clocks]] == 0} {
+      puts $stopped [join [list $mode $corner $clock [get_full_name $pin]] \t]
+      incr stopped_count
+      continue
+    }
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text - early late]} {
       error "flat: unread arrival at [get_full_name $pin]: $text"
     }
@@ -176,6 +186,7 @@ foreach clock {clk ring_clk} {
     puts $arrivals [join [list $mode $corner $clock $group [get_full_name $pin] $arrival] \t]
     incr count
   }
-  puts "flat: $clock arrival at $count flops"
+  puts "flat: $clock arrival at $count flops, $stopped_count flops whose clock a constant stops"
 }
 close $arrivals
+close $stopped
