@@ -1,61 +1,31 @@
 name,figure,value
 dcb_layer,bench_chain_latency_cycles,20
 dcb_layer,bench_pixels_per_kcycle,1000
-dcb_layer,cell_area_um2,356372
+dcb_layer,cell_area_um2,344767
 dcb_layer,core_area_um2,2.52666e+06
 dcb_layer,die_area_um2,2.59391e+06
 dcb_layer,excepted_endpoints,52
 dcb_layer,exceptions,13
-dcb_layer,hold_slack_ns,0.110519
+dcb_layer,hold_slack_ns,0.08581
 dcb_layer,max_delays_ns,10
 dcb_layer,period_ns,10
-dcb_layer,power_mw,30.0869
-dcb_layer,setup_slack_ns,1.4341
-dcb_layer,synth_cells,15001
-dcb_layer,timed_endpoints,13760
-dcb_layer,wire_length_um,1.4125e+06
-dcb_layer_eco,bench_chain_latency_cycles,20
-dcb_layer_eco,bench_pixels_per_kcycle,1000
-dcb_layer_eco,cell_area_um2,356372
-dcb_layer_eco,core_area_um2,2.52666e+06
-dcb_layer_eco,die_area_um2,2.59391e+06
-dcb_layer_eco,excepted_endpoints,52
-dcb_layer_eco,exceptions,13
-dcb_layer_eco,hold_slack_ns,0.110518
-dcb_layer_eco,max_delays_ns,10
-dcb_layer_eco,period_ns,10
-dcb_layer_eco,power_mw,30.0903
-dcb_layer_eco,setup_slack_ns,1.43404
-dcb_layer_eco,synth_cells,14911
-dcb_layer_eco,timed_endpoints,13760
-dcb_layer_eco,wire_length_um,1.41405e+06
+dcb_layer,power_mw,26.2834
+dcb_layer,setup_slack_ns,1.65719
+dcb_layer,synth_cells,13964
+dcb_layer,timed_endpoints,13800
+dcb_layer,wire_length_um,1.40278e+06
 pekan_dcb,bench_chain_latency_cycles,20
 pekan_dcb,bench_pixels_per_kcycle,1000
-pekan_dcb,cell_area_um2,546632
+pekan_dcb,cell_area_um2,553154
 pekan_dcb,core_area_um2,1.17366e+07
 pekan_dcb,die_area_um2,1.19022e+07
 pekan_dcb,excepted_endpoints,9150
 pekan_dcb,exceptions,17
-pekan_dcb,hold_slack_ns,0.096369
+pekan_dcb,hold_slack_ns,0.118694
 pekan_dcb,max_delays_ns,30
 pekan_dcb,period_ns,10
-pekan_dcb,power_mw,130.878
-pekan_dcb,setup_slack_ns,1.65665
+pekan_dcb,power_mw,115.394
+pekan_dcb,setup_slack_ns,1.68197
 pekan_dcb,synth_cells,14417
-pekan_dcb,timed_endpoints,27554
-pekan_dcb,wire_length_um,1.85385e+06
-pekan_dcb_eco,bench_chain_latency_cycles,20
-pekan_dcb_eco,bench_pixels_per_kcycle,1000
-pekan_dcb_eco,cell_area_um2,546632
-pekan_dcb_eco,core_area_um2,1.17366e+07
-pekan_dcb_eco,die_area_um2,1.19022e+07
-pekan_dcb_eco,excepted_endpoints,9150
-pekan_dcb_eco,exceptions,17
-pekan_dcb_eco,hold_slack_ns,0.096369
-pekan_dcb_eco,max_delays_ns,30
-pekan_dcb_eco,period_ns,10
-pekan_dcb_eco,power_mw,130.892
-pekan_dcb_eco,setup_slack_ns,1.65665
-pekan_dcb_eco,synth_cells,14417
-pekan_dcb_eco,timed_endpoints,27554
-pekan_dcb_eco,wire_length_um,1.85385e+06
+pekan_dcb,timed_endpoints,27340
+pekan_dcb,wire_length_um,1.72782e+06
