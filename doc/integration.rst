@@ -99,17 +99,42 @@ grid must bring to the strap ends.
    :start-after: .. power-start
    :end-before: .. power-end
 
+Sign-off counts the partition as measured in ``u_layer0`` for each of the
+four instances. The instances differ, since each uses fewer video slots than
+the one before it and the unused slots' stations stay unclocked from release
+1.3 on. Measured each in its own instance on the same workload (run 036,
+``make power-instances``):
+
+=================== ========== ============ =================================
+Instance            Power      Current      Over one line's pixels
+=================== ========== ============ =================================
+Top's own logic     10.29 mW   8.6 mA       11.1 mW (baseline, run 034)
+``u_layer0``        26.28 mW   21.9 mA      36.9 mW, 30.8 mA (sign-off)
+``u_layer1``        25.89 mW   21.6 mA      n/a
+``u_layer2``        25.04 mW   20.9 mA      n/a
+``u_layer3``        24.21 mW   20.2 mA      n/a
+Block               111.72 mW  93.1 mA      n/a
+=================== ========== ============ =================================
+
+A cycle that carries pixels draws more than the workload's average, since a
+third of the workload's cycles carry none: size the supply's response for the
+pixel figure. All power figures read the SRAMs about 8 % low, because the
+timer weighs their clock energy by their enables as if they were independent
+(Pekan-DCB design specification, section Power).
+
 The static IR drop budget of the block is 3 % of the supply per rail,
 counted from the TopMetal2 strap ends. Because the drops of the two levels
 add, 1.5 % is held inside the partitions and 1.5 % in the top's own grid,
 and each level's sign-off run holds it to its share. The drop of your grid up
 to the strap ends comes on top of the 3 % and is yours to budget.
 
-The block carries its own decoupling, 10.8 nF in all, in decap cells
-(``sg13g2_decap_8`` and ``sg13g2_decap_4``) that sit in the rows of both
-levels. It is sized to hold the droop of one cycle's switched charge within
-7 % of the supply (Pekan-DCB design specification, section Decoupling), with
-5 % added to the derived figure. The cells were placed before detailed
+The block carries its own decoupling, 12.0 nF in all (2.85 nF in each
+partition, 0.61 nF in the top), in decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) that sit in the rows of both levels. It is sized from the
+switched charge of a cycle that carries pixels, against a droop of 7 % of the
+supply (Pekan-DCB design specification, section Decoupling). The top meets
+that; a partition needs 3.08 nF, more than its rows hold, and droops 7.5 % at
+such a cycle. The cells were placed before detailed
 routing, where each level's grid analysis showed the largest drop, and fill
 takes the rest of the rows. Your own decoupling needs to cover only your grid
 and package.
@@ -346,36 +371,25 @@ fix, connect its output, and route only the changed nets. A spare flop
 takes its clock from a nearby leaf net of the clock tree, and its hold must
 then be checked again.
 
-Release 1.2 uses four spares of the partition, listed in the last table
-above and in ``eco/patch.txt``: an ``or2_1`` in clusters 8, 9 and 13 for the
-depth compare of the three subsamples, and the ``and2_1`` of cluster 7 for
-bit 0 of the ring node's ID. The floorplan check counts them with the free
-spares and takes the reach only from clusters that still hold free cells.
+Release 1.2 used four spares of the partition for its metal-only ECO.
+Release 1.3 is laid out anew, so every spare of both levels is free again.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the partition by a metal-only ECO of release 1.1's
-layout. Against release 1.1 only these masks change, in every partition
-instance:
+Release 1.3 is a full-layer revision of release 1.2: the function is release
+1.2's, and every mask is new. The block's outline, ports, pin places, supply
+pins and partition outline are release 1.2's. What changes for integration:
 
-=========== =================================================
-Mask        Change
-=========== =================================================
-Metal1      pin access of the four spares and the gates they drive
-Via1, Via2  vias of the 14 rerouted nets
-Metal2      wires of the 14 rerouted nets
-Metal3      wires of the 14 rerouted nets
-=========== =================================================
-
-Every other layer, from the base layers to TopMetal2, is release 1.1's.
-The partition's LEF is equal to release 1.1's, so the pins, obstructions and
-outline do not change. Its timing views are written again from the ECO
-database. The paths through the new gates keep more than 3 ns of setup
-slack at the slow corner inside the partition. The block's top-level layout, its ports,
-budgets, clock insertion delays and scan chains are those of release 1.1.
-Take the GDS, the partition's timing views and netlist of release 1.2 from
-the hand-off folder written by ``make handoff ECO=1``.
+- The data outputs of the pixel stream, the sample chain, the video slots
+  and the setup bus are defined only while their valid is high; between
+  beats they hold their last value (Pekan-DCB interface specification,
+  section Data defined only with a valid).
+- The block draws 14.6 % less power on the workload, and a partition's
+  decap is larger (see Power above).
+- The hand-off folder holds one SDC for each level, mode and corner, since
+  the port budgets' reference pins follow the registers' mean arrival at
+  each corner.
 
 Fill and density
 ----------------
@@ -420,7 +434,8 @@ Folder            Content
 ``netlist``       Verilog netlists of both levels with scan, fill cells left out
 ``spef``          the parasitics that sign-off extracted for each level, one
                   SPEF for each corner
-``sdc``           constraints of both levels in modes func and shift
+``sdc``           constraints of both levels in modes func and shift, one file
+                  for each corner (``LEVEL_MODE_CORNER.sdc``)
 ``budgets``       the partition's port budgets
 ``scan``          the order of every scan chain at each level
 ``timing``        the clock insertion delays of both levels

@@ -74,9 +74,9 @@ def main():
         level = reference["level"]
         modes = sorted({key.split("/")[0] for key in reference["slack"]})
         for mode in modes:
-            if not (folder / "sdc" / f"{level}_{mode}.sdc").is_file():
-                faults.append(f"sdc/{level}_{mode}.sdc is missing")
             for corner in args.corners.split():
+                if not (folder / "sdc" / f"{level}_{mode}_{corner}.sdc").is_file():
+                    faults.append(f"sdc/{level}_{mode}_{corner}.sdc is missing")
                 jobs.append((level, mode, corner, reference["slack"][f"{mode}/{corner}"]))
 
     # Time each level, mode and corner in a session of its own

@@ -49,12 +49,12 @@ define handoff_level
 
 endef
 
-# Write one level's SDC of one mode from the committed constraints
+# Write one level's SDC of one mode and corner from the committed constraints
 define handoff_sdc
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
-	  HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_STA) flow/handoff/write_sdc.tcl \
-	  > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
-	@grep "^write_sdc: $(1) $(2) slow" $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	  HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc $(HANDOFF_STA) flow/handoff/write_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; exit 1; }
+	@grep "^write_sdc: $(1) $(2) $(3)" $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log
 
 endef
 
@@ -75,13 +75,13 @@ handoff-folder: $(HANDOFF_VIEWS)
 	  timing reference doc)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)))
 	cp doc/bus_plan.rst doc/bus_plan_slack.rst $(HANDOFF_DIR)/doc/
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(level),$(mode),$(corner)))))
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_clocks,$(level),$(corner))))
 	$(foreach level,$(HANDOFF_LEVELS),cat $(HANDOFF_LOGS)/clocks_$(level)_*.tsv | awk 'NR == 1 || $$1 != "level"' \
 	  > $(HANDOFF_DIR)/timing/$(level)_clocks.tsv;)
-	$(foreach level,$(HANDOFF_PARTITIONS),{ echo "# Port budgets of $(level), from its hand-off SDC of mode func"; \
+	$(foreach level,$(HANDOFF_PARTITIONS),{ echo "# Port budgets of $(level), from its hand-off SDC of mode func at the slow corner"; \
 	  grep -E "^(set_input_delay|set_output_delay|set_driving_cell|set_load|set_max_fanout) " \
-	    $(HANDOFF_DIR)/sdc/$(level)_func.sdc; } > $(HANDOFF_DIR)/budgets/$(level).sdc;)
+	    $(HANDOFF_DIR)/sdc/$(level)_func_slow.sdc; } > $(HANDOFF_DIR)/budgets/$(level).sdc;)
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed with checksums in MANIFEST"
 

@@ -450,7 +450,7 @@ def main():
     levels = [top] + partitions
     modes = sorted({key.split("/")[0] for key in references[top]["slack"]})
 
-    _, shift_clocks, _ = read_sdc(folder / "sdc" / f"{top}_shift.sdc")
+    _, shift_clocks, _ = read_sdc(folder / "sdc" / f"{top}_shift_slow.sdc")
     registers, block_pins = insertion_rows(folder, levels, partitions)
     chains, longest, count = scan_rows(folder, top, partitions, shift_clocks)
     run = ", ".join(f"{level} DEF {references[level]['def_sha256'][:8]} signed off {references[level]['verdict']}"

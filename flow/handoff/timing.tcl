@@ -17,7 +17,7 @@ read_spef $folder/spef/${level}_$corner.spef
 # Read the mode's constraints
 # Recovery, removal and clock gating checks are switches of the timer, not of the
 # SDC, and sign-off turns them on.
-read_sdc $folder/sdc/${level}_$mode.sdc
+read_sdc $folder/sdc/${level}_${mode}_$corner.sdc
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 puts [format "timing: %s %s %s setup %.6f hold %.6f" $level $mode $corner [worst_slack -max] [worst_slack -min]]

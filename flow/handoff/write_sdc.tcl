@@ -7,7 +7,10 @@ set source_sdc $::env(HANDOFF_SDC)
 set out $::env(HANDOFF_OUT)
 source [file join [file dirname [info script]] corners.tcl]
 
-# Load the three sign-off corners at once
+# Load the one corner of this SDC, as sign-off times each corner in a session of
+# its own: the port budgets' reference pins stand at the registers' mean arrival,
+# which moves with the corner.
+set corners [dict filter $corners key $::env(HANDOFF_CORNER)]
 define_corners {*}[dict keys $corners]
 dict for {corner files} $corners {
   foreach lib [corner_libraries $folder $level $corner] {

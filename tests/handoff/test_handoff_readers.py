@@ -161,7 +161,8 @@ def test_check_fails_when_the_timer_fails(tmp_path, monkeypatch, capsys):
     write_manifest(tmp_path)
     (tmp_path / "reference").mkdir()
     (tmp_path / "sdc").mkdir()
-    (tmp_path / "sdc" / "top_func.sdc").write_text("")
+    for corner in ("slow", "fast"):
+        (tmp_path / "sdc" / f"top_func_{corner}.sdc").write_text("")
     slack = {f"func/{corner}": {"setup_ns": 1.0, "hold_ns": 0.1} for corner in ("slow", "fast")}
     (tmp_path / "reference" / "top.json").write_text(json.dumps({"level": "top", "slack": slack}))
     monkeypatch.setattr(sys, "argv", ["check.py", "--folder", str(tmp_path), "--sta", "false",
