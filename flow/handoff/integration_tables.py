@@ -210,7 +210,7 @@ def budget_cell(port, delays, notes):
 
 
 def budget_rows(folder, level, modes, pins):
-    parsed = {mode: read_sdc(folder / "sdc" / f"{level}_{mode}.sdc") for mode in modes}
+    parsed = {mode: read_sdc(folder / "sdc" / f"{level}_{mode}_slow.sdc") for mode in modes}
     ports = sorted(name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND"))
     groups = collections.defaultdict(list)
     for port in ports:

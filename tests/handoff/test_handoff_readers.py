@@ -40,13 +40,13 @@ def write_folder(folder, partition_chains=CHAINS):
                 lines.append(f"{command} {value} -clock [get_clocks {{{clock}}}] -{side} -add_delay "
                              f"-reference_pin [get_pins {{r/CLK}}] [get_ports {{{port}}}]")
     lines.append("set_false_path -setup\\\n    -to [get_ports {scan_out[9]}]")
-    (folder / "sdc" / "top_shift.sdc").write_text("\n".join(lines) + "\n")
-    (folder / "sdc" / "top_func.sdc").write_text("\n".join(lines) + "\n")
+    for mode in ("shift", "func"):
+        (folder / "sdc" / f"top_{mode}_slow.sdc").write_text("\n".join(lines) + "\n")
 
 
 def test_ten_chains(tmp_path):
     write_folder(tmp_path)
-    _, clocks, _ = tables.read_sdc(tmp_path / "sdc" / "top_shift.sdc")
+    _, clocks, _ = tables.read_sdc(tmp_path / "sdc" / "top_shift_slow.sdc")
     text, longest, count = tables.scan_rows(tmp_path, "top", ["part"], clocks)
     assert count == CHAINS
     assert longest == 3 + 2 * CHAINS + 1
@@ -68,7 +68,7 @@ def test_budget_groups_follow_the_clocks(tmp_path):
 
 def test_missing_partition_chain_fails(tmp_path):
     write_folder(tmp_path, partition_chains=CHAINS - 1)
-    _, clocks, _ = tables.read_sdc(tmp_path / "sdc" / "top_shift.sdc")
+    _, clocks, _ = tables.read_sdc(tmp_path / "sdc" / "top_shift_slow.sdc")
     with pytest.raises(SystemExit):
         tables.scan_rows(tmp_path, "top", ["part"], clocks)
 
