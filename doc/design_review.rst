@@ -12,7 +12,11 @@ were found when release 1.0 was read as a block that goes on to the chip's
 tape-out, and were closed in release 1.1. Rows R33 to R37 are the function
 of release 1.2 (design specification, section Release 1.2), and their
 tests are runs of the patched testbench in the copy that ``make
-eco-source`` makes. The Pekan-DCB
+eco-source`` made then; rows R38 to R46 are release 1.2's ECO, whose stage
+and targets live in its commit (58618c1) and left main with the fold. Rows
+R47 to R57 are release 1.3, the full-layer revision that takes in release
+1.2's change and brings the block's power down, and rows R58 to R62 (P1 to
+P5) are the faults that the review of its plan found. The Pekan-DCB
 design specification and interface specification hold every fix.
 
 The test names are runs of the top-level testbench (``+test=NAME``). The
@@ -444,3 +448,130 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        commit. The ECO stage stops when the rebuilt start differs.
      - ``make eco-start-selftest`` stopping on a copy with one byte changed,
        run 030, and the clean checkout of run 031
+   * - R47
+     - Release 1.2's change lives in patches against release 1.1's sources,
+       so a full-layer revision would lay out release 1.1's function.
+     - Major
+     - The patches go into ``rtl/``, ``tb/``, ``model/`` and
+       ``tests/gen_cases.py`` and nothing else; ``equal_depth`` joins the
+       bench's runs. The ECO stage and its configurations leave main.
+     - ``signoff lock`` with the locked bench, the bench at both levels, and
+       the regenerated cases' checksums equal to release 1.2's copy, runs 033
+       and 036
+   * - R48
+     - Clocking a skid buffer's 62-bit output and skid entry on every cycle
+       costs as much in an idle slot as in a busy one (15.25 mW of the
+       partitions' 120.4 mW, 6.4 % of edges loading a new value).
+     - Major
+     - Two clock gates a station (14 a partition), open when the output
+       takes a beat or the entry fills; test enable on ``scan_en``.
+     - The masked equivalence proof and its fault, scan shift of both
+       levels, sign-off's gatesim, clocks and power, run 036
+   * - R49
+     - The chain's C0, C1, C2 and C3 data registers load on every cycle,
+       though a third of the workload's cycles carry no pixel.
+     - Moderate
+     - One clock gate a stage, open on the stage's input valid.
+     - As R48, run 036
+   * - R50
+     - The setup station's word and output registers load on every cycle
+       for a bus that carries a word on under 1 % of them.
+     - Minor
+     - Two clock gates, open on the incoming valid and on the pass
+       condition.
+     - As R48, run 036
+   * - R51
+     - Gated data registers hold their last beat, or their power-up value,
+       where release 1.2 passed on whatever came with valid low.
+     - Major
+     - The interface specification states which data outputs are defined
+       only with their valid, as a change of release 1.3.
+     - The masked equivalence proof (R58), run 036
+   * - R52
+     - Enabling the SRAMs only when a new word is needed could save their
+       read energy.
+     - Minor
+     - None needed: each SRAM reads 0.25 and writes 0.25 words per output
+       pixel, the fewest that the function needs, and is enabled only on an
+       access. The SRAMs' pins are unchanged.
+     - The SRAM access counts of ``make power-analysis``, run 035
+   * - R53
+     - The flow timed with the kit's Liberty 0.1.4 and sign-off with the
+       flow platform's 0.1.3, so the flow read setup about 0.15 ns low.
+     - Moderate
+     - Synthesis, layout, flat timing and the equivalence reference read the
+       platform's Liberty; the repair margins were derived again.
+     - ``make correlate`` on the baseline (22 and 24 ps mean setup
+       difference), run 034
+   * - R54
+     - Gating the top's input stations moved the top's boundary registers
+       107 ps apart at the fast corner.
+     - Moderate
+     - The top's stations keep a free clock (``GATED = 0``); 2 mW of the
+       block are left unsaved.
+     - ``make top-balance``, run 036
+   * - R55
+     - The partition's tree built leaves of under four sinks under a 60 um
+       cluster bound, and gated branches added 174 buffers.
+     - Minor
+     - Clusters of up to 8 sinks over 120 um (``LAYER_CTS_CLUSTER_UM``).
+     - Sign-off's power of ``u_layer0`` at 60, 120 and 200 um, run 036
+   * - R56
+     - A goal on power alone lets the measured window move, and sign-off's
+       figure counts ``u_layer0`` four times.
+     - Major
+     - Goals on ``power_mw`` at release 1.2's figures and on ``workload_ns``
+       at 172,471 ns at both levels, set before the first layout of a
+       measure; the block's power from its five runs in ``make
+       block-power``.
+     - Sign-off goals of both levels, and ``make block-power`` (85.4 %),
+       run 036
+   * - R57
+     - A reset synchronizer's first stage was not known to the scan stitch,
+       so a chain part could end on it.
+     - Moderate
+     - The stitch also keeps every stage named ``meta`` of the two-flop
+       synchronizer off a chain's end.
+     - Sign-off's crossings check of the top, run 036
+   * - R58 (P1)
+     - Valid-based clock gating cannot pass an equivalence proof on raw
+       outputs: a gated station holds the line's last pixel through
+       blanking, and gated registers keep their power-up value.
+     - Major
+     - The proof runs through a wrapper outside ``rtl/`` that masks each
+       data output with its valid in both designs, with the SRAMs compared
+       at their unchanged pins; a gate opening a cycle late at a line's
+       start must fail it.
+     - ``make equiv-release``, its fault, run 036
+   * - R59 (P2)
+     - The top's power counts one instance four times, so savings in
+       ``u_layer1`` to ``u_layer3`` never show.
+     - Major
+     - The target is on the block with each partition measured in its own
+       instance, at most 90 % of release 1.2's measured the same way.
+     - ``make block-power`` and ``make block-power-selftest``, runs 035 and
+       036
+   * - R60 (P3)
+     - Decap derived from a gated average is too small for a cycle that
+       carries pixels.
+     - Major
+     - The switched capacitance comes from a power run over one line's
+       pixels; the target is never below release 1.2's unless that charge
+       falls. The partition's rows hold 2.85 nF of the 3.08 nF needed, a
+       listed miss (7.5 % droop, release 1.2 8.6 %).
+     - ``make decap-check``, run 036
+   * - R61 (P4)
+     - Release 1.2's rebuild had no checksum to compare against.
+     - Moderate
+     - ``releases/release-1.2.sums`` from run 031's clean build;
+       ``make release-1.2-check`` rebuilds the commit and stops on a
+       difference.
+     - The comparison, and ``make release-sums-selftest`` stopping on a
+       changed copy, run 033
+   * - R62 (P5)
+     - A listed power goal cannot end at SIGNOFF PASS.
+     - Minor
+     - With a listed goal the release is recorded from full runs and the
+       README says that it is not signed off. No goal is listed: both
+       levels pass with their power goals.
+     - The release run record, run 037

@@ -465,9 +465,11 @@ times the width, on whole sites (0.48 um) and rows (3.78 um), the core is
 2704 sites by 515 rows, 1297.92 x 1946.70 um (52.0 %). The core is inset by
 9.6 um at the west and east edges and by 11.34 um at the south and north
 edges, so that rows and tracks start on the die grid, and the outline is
-1317.12 x 1969.38 um (2.594 mm2). The floorplan stage
-(``flow/layer/floorplan.py``) makes this derivation from the synthesized
-netlist, and the floorplan check holds the start utilization to 52 +- 1 %.
+1317.12 x 1969.38 um (2.594 mm2). From release 1.3 the floorplan stage
+(``flow/layer/floorplan.py``) takes this outline as fixed, so that the top's
+floorplan stays as it is, and only reports the start utilization; the
+floorplan check holds it to 52 +- 0.5 %. The revision's netlist of 13,964
+cells (0.250 mm2) gives 51.7 %, the baseline's 52.2 % (runs 034 and 036).
 
 The cell count grows with S, because the chain, the merge, the blend and the
 mask/depth word all scale with it. S is therefore set after the first
@@ -760,21 +762,22 @@ slow and fast corners, of the mean plus three standard deviations of flow
 slack minus sign-off slack, rounded up to 5 ps (none where the flow reads
 less slack than sign-off). You can rerun the comparison on the current
 layouts and sign-off runs with ``make correlate``. The settings were derived
-on the release 1.0 layouts (run 023):
+again on release 1.3's baseline layouts (run 034), which the flow times with
+sign-off's Liberty; release 1.0's figures (run 023) stand beside them:
 
-=============================== ===================== ========== ==========
-Setting                         Wire model            Need (ns)  Set (ns)
-=============================== ===================== ========== ==========
-``LAYER_CTS_SETUP_MARGIN``      placement             0.541      0.545
-``LAYER_CTS_HOLD_MARGIN``       placement             0.116      0.12
-``LAYER_GROUTE_SETUP_MARGIN``   global routes         0.276      0.28
-``LAYER_GROUTE_HOLD_MARGIN``    global routes         0.070      0.075
-``TOP_CTS_SETUP_MARGIN``        placement             0.836      0.84
-``TOP_CTS_HOLD_MARGIN``         placement             0.088      0.09
-``TOP_ROUTE_SETUP_MARGIN``      global routes         0.558      0.56
-``TOP_ROUTE_HOLD_MARGIN``       global routes,        0.069      0.07
+=============================== ===================== ========== ========== ==========
+Setting                         Wire model            Need (ns)  Set (ns)   Run 023
+=============================== ===================== ========== ========== ==========
+``LAYER_CTS_SETUP_MARGIN``      placement             0.675      0.68       0.545
+``LAYER_CTS_HOLD_MARGIN``       placement             0.125      0.125      0.12
+``LAYER_GROUTE_SETUP_MARGIN``   global routes         0.311      0.315      0.28
+``LAYER_GROUTE_HOLD_MARGIN``    global routes         0.087      0.09       0.075
+``TOP_CTS_SETUP_MARGIN``        placement             0.361      0.365      0.84
+``TOP_CTS_HOLD_MARGIN``         placement             0.090      0.09       0.09
+``TOP_ROUTE_SETUP_MARGIN``      global routes         0.437      0.44       0.56
+``TOP_ROUTE_HOLD_MARGIN``       global routes,        0.094      0.095      0.07
                                 extracted wires
-=============================== ===================== ========== ==========
+=============================== ===================== ========== ========== ==========
 
 The setup margins are large because the placement and global-route estimates
 spread widely on long data paths (a standard deviation of 0.13 to 0.27 ns at
@@ -782,8 +785,10 @@ the slow corner). They cost little, because both levels meet setup by more
 than 1.1 ns at sign-off. On the extracted wires the flow reads clock arrivals
 within 9 ps of sign-off's on average, and hold slack within 2 ps. Its
 extraction gives data nets about 4 % and clock nets 7 to 9 % more capacitance
-than sign-off's, so setup slack at the slow corner reads 19 to 47 ps low.
-=======
+than sign-off's. With the same Liberty on both sides (run 034), the flow's
+extracted setup slack at the slow corner reads 22 ps below sign-off's on
+average at the partition and 24 ps at the top, and hold within 3 ps.
+
 Decoupling
 ----------
 
@@ -836,17 +841,45 @@ Decap area, sg13g2_decap_8      0.872 mm2     0.181 mm2
 Free row area before decap      1.042 mm2     0.718 mm2
 =============================== ============= =============
 
-The flow places 5 % more than these targets, because the rebuild that
-brings the decap also moves the power: run 024 measured 0.4 % more at the
-partition and 7.7 % more in the top's own logic (11.55 mW, 186 more hold
-buffers), which by the same derivation needs 0.58 nF. The settings are
-2.56 nF for each partition (``LAYER_DECAP_TARGET_PF``) and 0.61 nF for the
-top (``TOP_ROUTE_DECAP_TARGET_PF``). The decap area is the target at the
-density of ``sg13g2_decap_8`` given below. The target is 11.7 times the partition's switched capacitance and 6.8
-times the top's, on either side of the usual ten times. The top needs less
-because its long idle nets already hold much of the charge. The partition's
-decap takes 84 % of its free row area, and the four partitions together hold
-9.7 nF.
+Release 1.1 placed 5 % more than these targets (2.56 nF for each partition,
+``LAYER_DECAP_TARGET_PF``, and 0.61 nF for the top,
+``TOP_ROUTE_DECAP_TARGET_PF``), because the rebuild that brought the decap
+also moved the power: run 024 measured 0.4 % more at the partition and 7.7 %
+more in the top's own logic (11.55 mW), which by the same derivation needs
+0.58 nF.
+
+The average power of the workload understates the charge of a cycle that
+carries pixels, since a third of the workload's cycles carry none. From
+release 1.3 the switched capacitance comes from sign-off's power over the
+pixels of one line alone (84,620 to 103,620 ns of the workload, 1,900 cycles
+in which every partition carries a pixel), in configurations of their own
+(``signoff/*_pixels.toml``) apart from the release runs, and the decap is
+never set below release 1.2's target unless that charge falls.
+``make decap-check`` derives the need from that run and compares it with the
+decap that the route placed (run 036):
+
+=============================== ============= ============= =============
+Pixel window                    Release 1.2   Revision      Top, own
+                                partition     partition     logic
+=============================== ============= ============= =============
+Power, leakage left out         38.99 mW      36.88 mW      11.10 mW [1]
+Switched capacitance C_sw       270.7 pF      256.1 pF      77.1 pF
+Intrinsic capacitance C_i       327 pF        327 pF        484 pF
+Decap needed C_d                3.27 nF       3.08 nF       0.54 nF
+Decap placed                    2.56 nF       2.85 nF       0.61 nF
+Droop at a pixel cycle          8.6 %         7.5 %         6.6 %
+=============================== ============= ============= =============
+
+[1] The baseline's top (run 034); the revision's top is in run 036.
+
+Release 1.2's partition already drooped 8.6 % at a pixel cycle, over the
+7 % allowed, although its decap met the average's derivation. The
+revision's gates bring the need down to 3.08 nF, and the target is set
+there (``LAYER_DECAP_TARGET_PF`` = 3,080). The partition's rows hold only
+2.85 nF: the decap then fills 98 % of the rows' free area (1.023 mm2), and
+the routing stays clean. The droop of 7.5 % at a pixel cycle is a listed
+miss, smaller than release 1.2's. The intrinsic capacitances are run 018's,
+not measured again. The top's target stays at 0.61 nF, above its need.
 
 The kit has two decap cells. Their capacitance was measured in ngspice from
 the kit's CDL netlist and MOS models at the typical corner (25 C), as the
