@@ -158,7 +158,11 @@ $(POWER_PIXELS)/pekan_dcb/report.json: signoff/pekan_dcb_pixels.toml $(TOP_RESUL
 	@grep "^figures" $(POWER_PIXELS)-pekan_dcb.log
 
 decap-check: power-pixels
+	@status=0; \
 	python3 flow/power/decap_need.py --level dcb_layer --report $(POWER_PIXELS)/dcb_layer/report.json \
-	  --intrinsic-pf $(DECAP_INTRINSIC_PF_dcb_layer) --route-log $(LAYER_DIR)/logs/route.log --setting-pf $(LAYER_DECAP_TARGET_PF)
+	  --intrinsic-pf $(DECAP_INTRINSIC_PF_dcb_layer) --route-log $(LAYER_DIR)/logs/route.log \
+	  --setting-pf $(LAYER_DECAP_TARGET_PF) || status=1; \
 	python3 flow/power/decap_need.py --level pekan_dcb --own --report $(POWER_PIXELS)/pekan_dcb/report.json \
-	  --intrinsic-pf $(DECAP_INTRINSIC_PF_pekan_dcb) --route-log $(TOP_DIR)/logs/route.log --setting-pf $(TOP_ROUTE_DECAP_TARGET_PF)
+	  --intrinsic-pf $(DECAP_INTRINSIC_PF_pekan_dcb) --route-log $(TOP_DIR)/logs/route.log \
+	  --setting-pf $(TOP_ROUTE_DECAP_TARGET_PF) || status=1; \
+	exit $$status
