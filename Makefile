@@ -315,6 +315,7 @@ layer-final-equiv: $(LAYER_DIR)/9_final.v
 include tests/tests.mk
 include tests/checks.mk
 include tests/release.mk
+include tests/equiv/release.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
 include flow/power/power.mk

@@ -266,8 +266,12 @@ receiver must not read it in any other cycle: from release 1.3 the registers
 behind it load only on a beat, so it holds its last beat, or its power-up
 value before the first one, where release 1.2 passed on whatever came (on the
 chain, the matte that the chain source sends with valid at 0 in blanking).
-This is a change of release 1.3 for all four; inside the block no receiver
-reads them in another cycle, which the proof below shows.
+This is a change of release 1.3 for all four. Inside the partition one
+receiver does read such data outside its valid: the video writer's count of
+the words of its bank follows the head beat's TUSER and TLAST also in cycles
+without a beat, so it can close a bank at another cycle than release 1.2
+did. The equivalence proof of release 1.3 finds this (design specification,
+section Equivalence of release 1.3); it is an open item of release 1.3.
 
 ============================================== ===================== ===============
 Data                                           Valid                 Since

@@ -1048,6 +1048,54 @@ high; a chain stage's data while its valid is high; the setup words while
 their valid is high. The equivalence of the gated RTL with release 1.2's is
 proved on that basis (section Equivalence of release 1.3).
 
+Equivalence of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate must never change what a receiver may read. Release 1.3's RTL is
+proved equal to release 1.2's (the fold commit, 8a1f09b) by ``make
+equiv-release-layer`` for the partition and ``make equiv-release-top`` for
+the whole top with the partitions inside. Both designs run side by side from
+reset with ``scan_en`` held at 0, through a wrapper outside ``rtl/``
+(``tests/equiv/release``) that shows each data output only while its valid is
+high (interface specification, section Data defined only with a valid); every
+other output is compared in every cycle. The SRAMs stay boxes whose pins are
+compared, except that both sides drive zeros on ``A_DIN`` outside a write
+cycle, which the kit's memory reads only with ``A_MEN`` and ``A_WEN`` high.
+The multipliers are cut alike in both. The proof is a k-induction, helped by
+relations between the releases' registers that it proves with the rest: each
+gated register equals its partner while its valid is high
+(``held_layer.txt``, ``held_top.txt``). It assumes nothing else, so no RTL
+assertion stands for an assumption.
+
+The equivalence checker was tried first. With registers free and mode reset
+it found no relation between the releases' registers, since a gated data
+register equals its partner only while its valid is high: it ended
+undecided, or reported a difference from a pairing by names with no trace.
+The proof therefore runs in Yosys with the open model checker, as the
+checker's notes allow where it fails.
+
+On release 1.3 as laid out, the partition's proof finds a difference
+(run 036): the video writer's ``count_after`` follows ``write``, which reads
+the head beat's TUSER and TLAST also in cycles without a valid beat, and
+sets ``video_done`` from it. Release 1.2 passed the input's value through the
+station in such a cycle, release 1.3 holds the last beat, so the two can
+close a bank at different cycles and write the SRAM differently. With the
+writer counting only a taken beat (``writer_counts_beats.patch``, applied to
+release 1.3 in the proof only; ``make equiv-release-writer-fix``) the proof
+passes. The fix changes the RTL and was found after release 1.3's layouts
+were signed off, so it is left to the next revision and the proof's failure
+is an open item. The locked bench passes on both releases. The top's proof
+was not decided within its time.
+
+``make equiv-release-fault`` plants a gate that opens a cycle late at a
+line's start (C0's gate on ``out_valid`` instead of ``in_valid``) on the writer's fix, and requires the proof to find the difference, with its
+trace. ``make
+equiv-release-open-gates`` holds each gate open in turn: the chain, merge,
+blend and setup gates held open stay equivalent, so mutants that only keep
+them open cannot be caught by any bench; the skid buffers' two gates held
+open are not equivalent, since a stalled output or a full skid entry is then
+overwritten (run 036).
+
 Bus plan
 --------
 

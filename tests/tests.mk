@@ -138,7 +138,7 @@ ci-top-equiv: layer-views
 # Every step, with a count of passes and failures at the end
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff layer-check layer-floorplan-check layer-chain-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer \
-	ci-scan-top ci-top-equiv block-power-selftest
+	ci-scan-top ci-top-equiv block-power-selftest equiv-release-layer equiv-release-fault
 
 ci:
 	@passed=0; failed=0; missed=""; \
