@@ -1046,7 +1046,8 @@ section Data defined only with a valid): a skid buffer's output is read
 while ``out_valid`` is high and its skid entry while ``skid_valid`` is
 high; a chain stage's data while its valid is high; the setup words while
 their valid is high. The equivalence of the gated RTL with release 1.2's is
-proved on that basis (section Equivalence of release 1.3).
+checked on that basis (section Equivalence of release 1.3), where the
+partition's proof fails: an open item.
 
 Equivalence of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1082,19 +1083,25 @@ station in such a cycle, release 1.3 holds the last beat, so the two can
 close a bank at different cycles and write the SRAM differently. With the
 writer counting only a taken beat (``writer_counts_beats.patch``, applied to
 release 1.3 in the proof only; ``make equiv-release-writer-fix``) the proof
-passes. The fix changes the RTL and was found after release 1.3's layouts
-were signed off, so it is left to the next revision and the proof's failure
-is an open item. The locked bench passes on both releases. The top's proof
-was not decided within its time.
+still finds a difference at the same pins, in the other direction, so a
+second cause remains, not traced in this release. Whether either needs an
+input that breaks the video bus's rules (the trace drops a slot's TVALID
+before its transfer) was not decided. The fix changes the RTL and was found
+after release 1.3's layouts were signed off. The proof's failure is an open
+item of release 1.3; the locked bench passes on both releases. The top's
+proof was not decided within its time.
 
 ``make equiv-release-fault`` plants a gate that opens a cycle late at a
-line's start (C0's gate on ``out_valid`` instead of ``in_valid``) on the writer's fix, and requires the proof to find the difference, with its
-trace. ``make
-equiv-release-open-gates`` holds each gate open in turn: the chain, merge,
-blend and setup gates held open stay equivalent, so mutants that only keep
-them open cannot be caught by any bench; the skid buffers' two gates held
-open are not equivalent, since a stalled output or a full skid entry is then
-overwritten (run 036).
+line's start (C0's gate on ``out_valid`` instead of ``in_valid``) on the
+writer's fix, and requires the proof to find the difference; since the proof
+of the fixed writer does not pass, the fault's run says nothing yet and the
+target fails. ``make equiv-release-open-gates`` holds each gate open in turn.
+On an earlier version of the miter in run 036, whose partition proof then
+passed, the chain, merge, blend and setup gates held open stayed equivalent
+(so mutants that only keep them open cannot be caught by any bench), and the
+skid buffers' two gates held open did not, since a stalled output or a full
+skid entry is then overwritten; these were not repeated on the landed
+miter.
 
 Bus plan
 --------
