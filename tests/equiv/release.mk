@@ -1,6 +1,7 @@
 # Release 1.3's clock gates against release 1.2's RTL
 
-.PHONY: equiv-release-layer equiv-release-top equiv-release-writer-fix equiv-release-fault equiv-release-open-gates
+.PHONY: equiv-release-layer equiv-release-top equiv-release-writer-fix equiv-release-top-writer-fix equiv-release-fault \
+	equiv-release-open-gates
 
 # Both releases run side by side from reset with scan_en low, and every data
 # output is shown only with its valid. The SRAMs stay boxes compared at their
@@ -22,8 +23,6 @@ RELEASE_EQUIV_FILES := tests/equiv/release
 RELEASE_EQUIV_FAULT := tests/faults/gate_late_at_line_start.patch
 # RTL of release 1.3, the side under proof
 RELEASE_EQUIV_RTL ?= rtl
-# Patches for both releases, to try a change that both would take
-RELEASE_EQUIV_BOTH ?=
 # Solver time of each task, in seconds
 RELEASE_EQUIV_TIMEOUT ?= 1800
 
@@ -31,16 +30,16 @@ RELEASE_EQUIV_TIMEOUT ?= 1800
 release_sources = $(1)/rtl/dcb_pkg.sv $(foreach level,$(2),$$(echo $(1)/rtl/$(level)/*.sv))
 
 # One proof: folder, wrapper module, levels, hold lists, patches of release 1.3,
-# verdict that passes (equivalent or different)
+# verdict that passes (equivalent or different), patches of both releases
 define release_proof
 	@rm -rf $(1) && mkdir -p $(1)/gold $(1)/gate
 	@git cat-file -e $(RELEASE_1_2_RTL_COMMIT)^{commit} 2>/dev/null \
 	  || { echo "release-equiv: FAIL commit $(RELEASE_1_2_RTL_COMMIT) of release 1.2 is not in this clone"; exit 1; }
-	@echo "release-equiv: $(2), release 1.2 from $(RELEASE_1_2_RTL_COMMIT), release 1.3 from $(RELEASE_EQUIV_RTL)$(if $(5), with $(5))"
+	@echo "release-equiv: $(2), release 1.2 from $(RELEASE_1_2_RTL_COMMIT), release 1.3 from $(RELEASE_EQUIV_RTL)$(if $(5), with $(5))$(if $(7), both with $(7))"
 	git archive $(RELEASE_1_2_RTL_COMMIT) rtl | tar -x -C $(1)/gold
 	cp -r $(RELEASE_EQUIV_RTL)/. $(1)/gate/rtl
 	@$(foreach patch,$(5),patch -s -d $(1)/gate -p1 < $(patch) &&) true
-	@$(foreach patch,$(RELEASE_EQUIV_BOTH),patch -s -d $(1)/gold -p1 < $(patch) && patch -s -d $(1)/gate -p1 < $(patch) &&) true
+	@$(foreach patch,$(7),patch -s -d $(1)/gold -p1 < $(patch) && patch -s -d $(1)/gate -p1 < $(patch) &&) true
 	@cmp -s $(1)/gold/rtl/common/dcb_sram_1024x64.sv $(1)/gate/rtl/common/dcb_sram_1024x64.sv \
 	  || { echo "release-equiv: FAIL the SRAM wrapper differs between the releases"; exit 1; }
 	@for side in gold gate; do patch -s -d $(1)/$$side -p1 < $(RELEASE_EQUIV_FILES)/sram_write_data.patch || exit 1; done
@@ -87,18 +86,24 @@ equiv-release-layer:
 equiv-release-top:
 	$(call release_proof,$(RELEASE_EQUIV_DIR)/top,pekan_dcb_masked,common layer top,$(RELEASE_TOP_HOLD),,equivalent)
 
-# Release 1.3 with the writer's proposed fix, which counts a word only with a beat
-# taken (the partition's proof above finds the writer reading its head beat
-# without a valid)
+# Both releases with the writer's proposed fix, which counts a word only with a
+# beat taken. The partition's proof above finds the writer reading its head beat
+# without a valid, and release 1.2 reads it there too: it can close a bank in a
+# cycle without a beat. The fix on release 1.3 alone parts the releases the other
+# way, so it goes on both, and the proof then shows that the gates change nothing
+# else.
 RELEASE_WRITER_FIX := $(RELEASE_EQUIV_FILES)/writer_counts_beats.patch
 equiv-release-writer-fix:
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/writer-fix,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),$(RELEASE_WRITER_FIX),equivalent)
+	$(call release_proof,$(RELEASE_EQUIV_DIR)/writer-fix,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),,equivalent,$(RELEASE_WRITER_FIX))
+
+equiv-release-top-writer-fix:
+	$(call release_proof,$(RELEASE_EQUIV_DIR)/top-writer-fix,pekan_dcb_masked,common layer top,$(RELEASE_TOP_HOLD),,equivalent,$(RELEASE_WRITER_FIX))
 
 # The chain station's gate opening a cycle late at a line's start must part the
 # releases. A difference says something only where the releases are proved alike,
 # so it is planted on the writer's fix, whose proof runs first.
 equiv-release-fault: equiv-release-writer-fix
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/fault,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),$(RELEASE_WRITER_FIX) $(RELEASE_EQUIV_FAULT),different)
+	$(call release_proof,$(RELEASE_EQUIV_DIR)/fault,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),$(RELEASE_EQUIV_FAULT),different,$(RELEASE_WRITER_FIX))
 
 # Each gate of release 1.3 held open, with the verdict that it must reach
 # A skid buffer's gates held open let a stalled or skid beat be overwritten, so
@@ -124,9 +129,9 @@ equiv-release-open-gates: equiv-release-writer-fix
 	  echo "release-equiv: gate of $$file on $$enable held open"; \
 	  $(MAKE) --no-print-directory release-open-gate RELEASE_EQUIV_RTL=$$rtl \
 	    RELEASE_OPEN_DIR=$(RELEASE_EQUIV_DIR)/open-gates/$$name RELEASE_OPEN_VERDICT=$$verdict \
-	    RELEASE_OPEN_PATCHES=$(RELEASE_WRITER_FIX) || exit 1; \
+	    || exit 1; \
 	done
 
 .PHONY: release-open-gate
 release-open-gate:
-	$(call release_proof,$(RELEASE_OPEN_DIR)/proof,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),$(RELEASE_OPEN_PATCHES),$(RELEASE_OPEN_VERDICT))
+	$(call release_proof,$(RELEASE_OPEN_DIR)/proof,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),,$(RELEASE_OPEN_VERDICT),$(RELEASE_WRITER_FIX))
