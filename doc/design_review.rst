@@ -486,7 +486,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Major
      - The interface specification states which data outputs are defined
        only with their valid, as a change of release 1.3.
-     - The masked equivalence proof (R58), run 036
+     - The masked equivalence proof (R58), run 036, which finds the video
+       writer reading its head beat outside the valid: open
    * - R52
      - Enabling the SRAMs only when a new word is needed could save their
        read energy.
@@ -542,7 +543,11 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        data output with its valid in both designs, with the SRAMs compared
        at their unchanged pins; a gate opening a cycle late at a line's
        start must fail it.
-     - ``make equiv-release``, its fault, run 036
+     - ``make equiv-release-layer``, run 036: the partition's proof finds a
+       difference (the video writer reads its head beat outside the valid),
+       an open item. ``make equiv-release-fault``, run 037: with the writer's
+       fix on both releases the partition's proof passes and the late gate
+       is found different; the top's proof with the fix is undecided
    * - R59 (P2)
      - The top's power counts one instance four times, so savings in
        ``u_layer1`` to ``u_layer3`` never show.

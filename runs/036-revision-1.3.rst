@@ -116,3 +116,34 @@ survived in the baseline's draw. At the top: number 5, C3's ``out_sol``
 without its reset, and number 100 (control), a case match of the setup
 engine stuck at 1. The bench is locked, so no run was added for them; they
 are listed open.
+
+Equivalence with release 1.2
+----------------------------
+
+The equivalence checker, with registers free and mode reset, found no relation
+between the releases' registers (undecided after 488 s of a 1,200 s budget,
+or a difference from a pairing by names with no trace), so the proof of the
+gated RTL against release 1.2's runs in Yosys and SBY (``make
+equiv-release-layer``): both releases side by side from reset with
+``scan_en`` at 0, each data output shown only with its valid, the SRAMs
+compared at their pins, and the gated registers held equal to their partners
+while their valid is high. On the partition it finds a difference::
+
+   trace: box pin box:u_layer.u_banks.u_vbuf0.u_sram:A_MEN parts at step 8: release 1.2 0x1, release 1.3 0x0
+   release-equiv: FAIL dcb_layer_masked must be equivalent
+
+The video writer's ``count_after`` follows ``write``, which reads the head
+beat's TUSER and TLAST in cycles without a valid beat, and sets
+``video_done`` from it; the gated station holds the last beat there where
+release 1.2 passed the input through. With the writer counting only a taken
+beat (a proposed patch, applied in the proof only) the proof still finds the
+write pins parting at step 8, the other way round, so a second cause remains.
+The trace's stimulus drops a slot's TVALID before its transfer, so it was not
+decided whether a source that keeps the bus's rules reaches either. The
+locked bench passes on release 1.3. The late-gate fault rests on the fixed
+writer and so does not run to its verdict, and the top's proof was not
+decided within its 30-minute time. These are open items of release 1.3.
+Run 037 applies the writer's fix to both releases instead: release 1.2's
+writer reads the head beat outside the valid too, so the fix on one side
+alone parts them the other way. The partition's proof then passes and the
+late-gate fault is found different.

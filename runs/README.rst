@@ -38,6 +38,11 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
                          off                                                           used
 030   pekan_dcb          signed off   +1.657   0        +0.096     0         0     22,737 / 546,632 um2, as 026
 030   both, flat         flat timing  +1.579   0        +0.058     n/a       n/a   four partitions and the top
+034   dcb_layer          signed off   +1.763   0        +0.092     0         0     20,869 / 358,765 um2, baseline
+034   pekan_dcb          signed off   +2.116   0        +0.072     0         0     22,794 / 549,377 um2, baseline
+036   dcb_layer          signed off   +1.657   0        +0.086     0         0     18,673 / 344,767 um2, gated
+036   pekan_dcb          signed off   +1.682   0        +0.119     0         0     23,641 / 553,154 um2
+036   both, flat         flat timing  +1.657   0        +0.041     n/a       n/a   four partitions and the top
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -79,14 +84,23 @@ Run   Subject                                              Result
 031   Release 1.2, clean checkout: make signoff, release   SIGNOFF PASS at both levels, all
                                                            project scripts pass
 032   Stricter antenna check of the flat GDS, run 030      0 items
+033   Release 1.2 rebuilt from its commit, checksums       9 of 9 files equal, the check stops on
+                                                           a changed copy
+035   Power of release 1.2 and the baseline per instance   130.899 and 132.108 mW, within 0.1 %
+                                                           of sign-off
+036   Measures, block power, equivalence with release 1.2  111.724 mW (85.4 %); masked proof
+                                                           finds a difference: open
+037   Release 1.3, clean checkout: make signoff, release   SIGNOFF PASS at both levels with
+                                                           --release; decap a listed miss
 ===== ==================================================== ======================================
 
 Pictures
 --------
 
-``pictures/dcb_layer.png`` is the routed partition of run 026, drawn from its
-DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png`` is the flat GDS
-of run 026 with the kit's layer colours, drawn by ``make top-routed-picture``.
+``pictures/dcb_layer.png`` is the routed partition of run 037 (release 1.3),
+drawn from its DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png``
+is the flat GDS of run 037 with the kit's layer colours, drawn by ``make
+top-routed-picture``.
 ``pictures/dcb_layer_eco.png`` is the ECO partition of run 030 with the patch's
 net ``_07291_`` drawn over it, by ``make eco-picture``. All three are copies of
 the generated files under ``build/``.
