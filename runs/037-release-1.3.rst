@@ -71,5 +71,12 @@ and the top with the same fix on both (``make equiv-release-top-writer-fix``)::
 Release 1.3 as it stands is still not proved equal to release 1.2
 (``make equiv-release-layer`` fails, run 036): an open item.
 
+CI (``.ci/run``) on a fresh clone of de55a27 with an empty HOME: 23 steps
+in 10 min 17 s, 22 passed, and ``equiv-release-layer`` failed, the listed
+miss::
+
+   ci: failed steps: equiv-release-layer
+   22 passed, 1 failed
+
 Not run for this release: the density rules and metal fill, and the stricter
 antenna deck.
