@@ -1080,22 +1080,22 @@ On release 1.3 as laid out, the partition's proof finds a difference
 the head beat's TUSER and TLAST also in cycles without a valid beat, and
 sets ``video_done`` from it. Release 1.2 passed the input's value through the
 station in such a cycle, release 1.3 holds the last beat, so the two can
-close a bank at different cycles and write the SRAM differently. With the
-writer counting only a taken beat (``writer_counts_beats.patch``, applied to
-release 1.3 in the proof only; ``make equiv-release-writer-fix``) the proof
-still finds a difference at the same pins, in the other direction, so a
-second cause remains, not traced in this release. Whether either needs an
-input that breaks the video bus's rules (the trace drops a slot's TVALID
-before its transfer) was not decided. The fix changes the RTL and was found
-after release 1.3's layouts were signed off. The proof's failure is an open
-item of release 1.3; the locked bench passes on both releases. The top's
-proof was not decided within its time.
+close a bank at different cycles and write the SRAM differently. Release
+1.2's writer reads the head beat outside the valid as well, so the writer
+that counts only a taken beat (``writer_counts_beats.patch``, in the proof
+only) goes on both releases (``make equiv-release-writer-fix``): the
+partition's proof then passes (run 037), which shows that the gates change
+nothing else that a receiver may read. Applied to release 1.3 alone it parts
+the releases the other way. The fix changes the RTL and was found after
+release 1.3's layouts were signed off, so it is left to the next revision.
+The proof of release 1.3 as it stands failing is an open item of release
+1.3; the locked bench passes on both releases. The top's proof, with the fix
+on both, was not decided within its time (run 037).
 
 ``make equiv-release-fault`` plants a gate that opens a cycle late at a
 line's start (C0's gate on ``out_valid`` instead of ``in_valid``) on the
-writer's fix, and requires the proof to find the difference; since the proof
-of the fixed writer does not pass, the fault's run says nothing yet and the
-target fails. ``make equiv-release-open-gates`` holds each gate open in turn.
+writer's fix in both releases, and requires the proof to find the
+difference; it does (run 037). ``make equiv-release-open-gates`` holds each gate open in turn.
 On an earlier version of the miter in run 036, whose partition proof then
 passed, the chain, merge, blend and setup gates held open stayed equivalent
 (so mutants that only keep them open cannot be caught by any bench), and the
