@@ -2,7 +2,10 @@
 
 module dcb_skid_buffer #(
   parameter int WIDTH = 66,
-  parameter bit GATED = 1'b1
+  parameter bit GATED = 1'b1,
+  // top bits of out_data that load on every free slot, as without a gate, for
+  // a receiver that reads them while out_valid is low
+  parameter int FREE_MSBS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -54,7 +57,8 @@ module dcb_skid_buffer #(
   end
 
   // Clock the data only on a beat: out_data is read only while out_valid is
-  // high, and skid_data only while skid_valid is high.
+  // high, except its FREE_MSBS top bits, and skid_data only while skid_valid
+  // is high.
   assign out_load = load_out && (skid_valid || accept);
   assign skid_load = !skid_valid && accept;
 
@@ -73,8 +77,22 @@ module dcb_skid_buffer #(
       .gclk    (skid_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-      out_data <= skid_valid ? skid_data : in_data;
+    if (FREE_MSBS == 0) begin : g_all_gated
+      always_ff @(posedge out_clk) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
+    end else begin : g_msbs_free
+      localparam int LOW_W = WIDTH - FREE_MSBS;
+
+      always_ff @(posedge out_clk) begin
+        out_data[LOW_W-1:0] <= skid_valid ? skid_data[LOW_W-1:0] : in_data[LOW_W-1:0];
+      end
+
+      always_ff @(posedge clk) begin
+        if (load_out) begin
+          out_data[WIDTH-1:LOW_W] <= skid_valid ? skid_data[WIDTH-1:LOW_W] : in_data[WIDTH-1:LOW_W];
+        end
+      end
     end
 
     always_ff @(posedge skid_clk) begin

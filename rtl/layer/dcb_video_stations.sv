@@ -29,7 +29,10 @@ module dcb_video_stations
 );
 
   // Beat bits [63:60] carry nothing, so the stations hold 60 data bits and
-  // drive zeros there.
+  // drive zeros there. TUSER and TLAST (station bits 61:60) load on every free
+  // slot, as in release 1.2: the video writer reads them at slot 0 also in
+  // cycles without a beat, and in the top slot 0 of the next partition is fed
+  // by output slot 0 of this one.
   localparam int STATION_W = 62;
 
   logic [IN_SLOTS-1:0][STATION_W-1:0]  in_beat;
@@ -57,7 +60,8 @@ module dcb_video_stations
     assign in_beat[n] = {vid_in_tlast[n], vid_in_tuser[n], vid_in_tdata[BEAT_W*n +: 60]};
 
     dcb_skid_buffer #(
-      .WIDTH (STATION_W)
+      .WIDTH     (STATION_W),
+      .FREE_MSBS (2)
     ) u_station (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -81,7 +85,8 @@ module dcb_video_stations
   // output stations at the east edge, one slot lower
   for (genvar n = 0; n < OUT_SLOTS; n++) begin : g_out
     dcb_skid_buffer #(
-      .WIDTH (STATION_W)
+      .WIDTH     (STATION_W),
+      .FREE_MSBS (2)
     ) u_station (
       .clk       (clk),
       .rst_n     (rst_n),

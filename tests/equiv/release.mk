@@ -1,6 +1,6 @@
 # Release 1.3's clock gates against release 1.2's RTL
 
-.PHONY: equiv-release-layer equiv-release-top equiv-release-writer-fix equiv-release-top-writer-fix equiv-release-fault \
+.PHONY: equiv-release-layer equiv-release-top equiv-release-fault \
 	equiv-release-open-gates
 
 # Both releases run side by side from reset with scan_en low, and every data
@@ -86,24 +86,11 @@ equiv-release-layer:
 equiv-release-top:
 	$(call release_proof,$(RELEASE_EQUIV_DIR)/top,pekan_dcb_masked,common layer top,$(RELEASE_TOP_HOLD),,equivalent)
 
-# Both releases with the writer's proposed fix, which counts a word only with a
-# beat taken. The partition's proof above finds the writer reading its head beat
-# without a valid, and release 1.2 reads it there too: it can close a bank in a
-# cycle without a beat. The fix on release 1.3 alone parts the releases the other
-# way, so it goes on both, and the proof then shows that the gates change nothing
-# else.
-RELEASE_WRITER_FIX := $(RELEASE_EQUIV_FILES)/writer_counts_beats.patch
-equiv-release-writer-fix:
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/writer-fix,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),,equivalent,$(RELEASE_WRITER_FIX))
-
-equiv-release-top-writer-fix:
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/top-writer-fix,pekan_dcb_masked,common layer top,$(RELEASE_TOP_HOLD),,equivalent,$(RELEASE_WRITER_FIX))
-
 # The chain station's gate opening a cycle late at a line's start must part the
 # releases. A difference says something only where the releases are proved alike,
-# so it is planted on the writer's fix, whose proof runs first.
-equiv-release-fault: equiv-release-writer-fix
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/fault,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),$(RELEASE_EQUIV_FAULT),different,$(RELEASE_WRITER_FIX))
+# so the partition's proof runs first.
+equiv-release-fault: equiv-release-layer
+	$(call release_proof,$(RELEASE_EQUIV_DIR)/fault,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),$(RELEASE_EQUIV_FAULT),different)
 
 # Each gate of release 1.3 held open, with the verdict that it must reach
 # A skid buffer's gates held open let a stalled or skid beat be overwritten, so
@@ -117,7 +104,7 @@ RELEASE_OPEN_GATES := \
 	layer/dcb_setup_station.sv:in_valid:equivalent \
 	layer/dcb_setup_station.sv:pass:equivalent
 
-equiv-release-open-gates: equiv-release-writer-fix
+equiv-release-open-gates: equiv-release-layer
 	@rm -rf $(RELEASE_EQUIV_DIR)/open-gates && mkdir -p $(RELEASE_EQUIV_DIR)/open-gates
 	@for gate in $(RELEASE_OPEN_GATES); do \
 	  file=$${gate%%:*}; rest=$${gate#*:}; enable=$${rest%%:*}; verdict=$${rest#*:}; \
@@ -134,4 +121,4 @@ equiv-release-open-gates: equiv-release-writer-fix
 
 .PHONY: release-open-gate
 release-open-gate:
-	$(call release_proof,$(RELEASE_OPEN_DIR)/proof,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),,$(RELEASE_OPEN_VERDICT),$(RELEASE_WRITER_FIX))
+	$(call release_proof,$(RELEASE_OPEN_DIR)/proof,dcb_layer_masked,common layer,$(RELEASE_LAYER_HOLD),,$(RELEASE_OPEN_VERDICT))

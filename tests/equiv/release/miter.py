@@ -253,6 +253,32 @@ def miter(args):
         fail("the designs' outputs or box pins differ")
     registers = {n[2:]: w for n, w in gold_out.items() if n.startswith("q:") and gate_out.get(n) == w}
 
+    # A register that release 1.3 holds in parts, each part its own flip-flops
+    # named name[msb:lsb] (a part behind a clock gate and a part on the free
+    # clock), meets release 1.2's whole register part by part.
+    gold_registers = {n[2:]: w for n, w in gold_out.items() if n.startswith("q:")}
+    gate_registers = {n[2:]: w for n, w in gate_out.items() if n.startswith("q:")}
+    parts = {}
+    for name, w in gate_registers.items():
+        found = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", name)
+        if found and found.group(1) in gold_registers and found.group(1) not in gate_registers:
+            msb, lsb = int(found.group(2)), int(found.group(3))
+            if msb - lsb + 1 != w:
+                fail(f"register {name} has {w} bits")
+            parts.setdefault(found.group(1), []).append((lsb, msb, name))
+    gold_slice = {}
+    for whole, pieces in sorted(parts.items()):
+        bits = sorted(b for lsb, msb, _ in pieces for b in range(lsb, msb + 1))
+        if bits != list(range(gold_registers[whole])):
+            fail(f"the parts of {whole} in release 1.3 do not cover its {gold_registers[whole]} bits in release 1.2")
+        for lsb, msb, name in pieces:
+            registers[name] = msb - lsb + 1
+            gold_slice[name] = f"{escaped('gold.q:' + whole)}[{msb}:{lsb}]"
+    gold_wholes = {whole: gold_registers[whole] for whole in parts}
+
+    def gold_q(name):
+        return gold_slice.get(name, escaped("gold.q:" + name))
+
     # match the hold list to registers: a gated line holds a register that only
     # release 1.3 clocks through a gate, a follows line holds its register always
     gated = set(open(args.gate + ".gated").read().split()) - set(open(args.gold + ".gated").read().split())
@@ -298,8 +324,13 @@ def miter(args):
     declarations += [f"  input {width(inputs[n])}{escaped('free:' + n)}" for n in cut_in]
     lines.append(",\n".join(declarations))
     lines.append(");")
+    def side_registers(side):
+        if side == "gate":
+            return sorted(registers.items())
+        return sorted([(r, w) for r, w in registers.items() if r not in gold_slice] + list(gold_wholes.items()))
+
     for side in ("gold", "gate"):
-        for n, w in sorted(outputs.items()) + [(f"q:{r}", w) for r, w in sorted(registers.items())]:
+        for n, w in sorted(outputs.items()) + [(f"q:{r}", w) for r, w in side_registers(side)]:
             lines.append(f"  wire {width(w)}{escaped(side + '.' + n)};")
     for n in cut_in:
         same = " && ".join(f"{escaped('gold.' + o)} == {escaped('gate.' + o)}" for o in operands[n])
@@ -308,7 +339,7 @@ def miter(args):
         connections = [f"    .{escaped(n)}({escaped(side + '.' + n if side == 'gate' and n in cut_in else n)})"
                        for n in sorted(inputs)]
         connections += [f"    .{escaped(n)}({escaped(side + '.' + n)})" for n in sorted(outputs)]
-        connections += [f"    .{escaped('q:' + r)}({escaped(side + '.q:' + r)})" for r in sorted(registers)]
+        connections += [f"    .{escaped('q:' + r)}({escaped(side + '.q:' + r)})" for r, _ in side_registers(side)]
         lines.append(f"  {side} u_{side} (\n" + ",\n".join(connections) + "\n  );")
 
     lines += [
@@ -322,7 +353,7 @@ def miter(args):
         f"    if (age < 8'd{args.reset_steps}) assume (rst_n == 1'b0 && ring_rst_n == 1'b0);",
     ]
     for r in sorted(registers):
-        lines.append(f"    if ($initstate) assume ({escaped('gold.q:' + r)} == {escaped('gate.q:' + r)});")
+        lines.append(f"    if ($initstate) assume ({gold_q(r)} == {escaped('gate.q:' + r)});")
     for n in sorted(outputs):
         if n.startswith("cut:"):
             continue
@@ -332,7 +363,7 @@ def miter(args):
             lines.append(f"    if (age >= 8'd{args.reset_steps}) assert ({escaped('gold.' + n)} == {escaped('gate.' + n)});")
     lines.append("`ifdef LEMMAS")
     for r in sorted(registers):
-        same = f"{escaped('gold.q:' + r)} == {escaped('gate.q:' + r)}"
+        same = f"{gold_q(r)} == {escaped('gate.q:' + r)}"
         if r in held:
             valid = " || ".join(f"(|{escaped('gate.q:' + q)})" for q in held[r])
             lines.append(f"    if ({valid}) assert ({same});")
@@ -341,7 +372,8 @@ def miter(args):
     lines += ["`endif", "  end", "", "endmodule", ""]
     open(args.output, "w").write("\n".join(lines))
     print(f"miter: {len(outputs)} outputs and box pins, {len(cut_in)} cut results, {len(registers)} registers, "
-          f"{len(gated & set(registers))} of them gated in release 1.3 alone, {len(held)} held by their valids")
+          f"{len(gated & set(registers))} of them gated in release 1.3 alone, {len(held)} held by their valids, "
+          f"{len(gold_wholes)} met in parts")
 
 
 def main():
