@@ -486,8 +486,9 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Major
      - The interface specification states which data outputs are defined
        only with their valid, as a change of release 1.3.
-     - The masked equivalence proof (R58), run 036, which finds the video
-       writer reading its head beat outside the valid: open
+     - The masked equivalence proof (R58): in run 036 it found the video
+       writer reading its head beat's TUSER and TLAST outside the valid, so
+       those bits load on every free slot again; it passes in run 038
    * - R52
      - Enabling the SRAMs only when a new word is needed could save their
        read energy.
@@ -543,11 +544,12 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        data output with its valid in both designs, with the SRAMs compared
        at their unchanged pins; a gate opening a cycle late at a line's
        start must fail it.
-     - ``make equiv-release-layer``, run 036: the partition's proof finds a
-       difference (the video writer reads its head beat outside the valid),
-       an open item. ``make equiv-release-fault``, run 037: with the writer's
-       fix on both releases the partition's proof passes and the late gate
-       is found different; the top's proof with the fix is undecided
+     - ``make equiv-release-layer``, runs 036 and 037: the partition's proof
+       found a difference, since the video writer reads its head beat's
+       TUSER and TLAST outside the valid and the gated stations held them.
+       Run 038: with those two bits back on the free clock the partition's
+       proof against release 1.2's RTL passes, and ``make
+       equiv-release-fault`` finds the late gate different
    * - R59 (P2)
      - The top's power counts one instance four times, so savings in
        ``u_layer1`` to ``u_layer3`` never show.

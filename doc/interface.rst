@@ -266,20 +266,19 @@ receiver must not read it in any other cycle: from release 1.3 the registers
 behind it load only on a beat, so it holds its last beat, or its power-up
 value before the first one, where release 1.2 passed on whatever came (on the
 chain, the matte that the chain source sends with valid at 0 in blanking).
-This is a change of release 1.3 for all four. Inside the partition one
-receiver does read such data outside its valid: the video writer's count of
-the words of its bank follows the head beat's TUSER and TLAST also in cycles
-without a beat, so it can close a bank at another cycle than release 1.2
-did. The equivalence proof of release 1.3 finds this (design specification,
-section Equivalence of release 1.3); it is an open item of release 1.3.
+This is a change of release 1.3 for all four. The video stations' TUSER and
+TLAST are not among them: inside the partition the video writer reads the
+head beat's TUSER and TLAST also in cycles without a beat, and in the top
+slot 0 of a partition is fed by output slot 0 of the one before, so every
+video station loads those two bits on every free slot, as in release 1.2,
+and ``vid_out_tuser`` and ``vid_out_tlast`` behave as they did.
 
 ============================================== ===================== ===============
 Data                                           Valid                 Since
 ============================================== ===================== ===============
 ``pix_tdata``                                  ``pix_tvalid``        release 1.3
 ``chain_out_data`` (each partition)            ``chain_out_valid``   release 1.3
-``vid_out_tdata``, ``vid_out_tuser``,          ``vid_out_tvalid[j]`` release 1.3
-``vid_out_tlast`` of slot j (each partition)
+``vid_out_tdata`` of slot j (each partition)   ``vid_out_tvalid[j]`` release 1.3
 ``setup_out_hop``, ``setup_out_index``,        ``setup_out_valid``   release 1.3
 ``setup_out_data`` (each partition)
 ============================================== ===================== ===============

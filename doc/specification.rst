@@ -1045,9 +1045,10 @@ that a receiver reads only with its valid (interface specification,
 section Data defined only with a valid): a skid buffer's output is read
 while ``out_valid`` is high and its skid entry while ``skid_valid`` is
 high; a chain stage's data while its valid is high; the setup words while
-their valid is high. The equivalence of the gated RTL with release 1.2's is
-checked on that basis (section Equivalence of release 1.3), where the
-partition's proof fails: an open item.
+their valid is high. The video stations' TUSER and TLAST bits are the
+exception: the video writer reads them at slot 0 also without a beat, so
+they stay on the free clock. The equivalence of the gated RTL with release
+1.2's is proved on that basis (section Equivalence of release 1.3).
 
 Equivalence of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1075,27 +1076,34 @@ undecided, or reported a difference from a pairing by names with no trace.
 The proof therefore runs in Yosys with the open model checker, as the
 checker's notes allow where it fails.
 
-On release 1.3 as laid out, the partition's proof finds a difference
-(run 036): the video writer's ``count_after`` follows ``write``, which reads
-the head beat's TUSER and TLAST also in cycles without a valid beat, and
-sets ``video_done`` from it. Release 1.2 passed the input's value through the
-station in such a cycle, release 1.3 holds the last beat, so the two can
-close a bank at different cycles and write the SRAM differently. Release
-1.2's writer reads the head beat outside the valid as well, so the writer
-that counts only a taken beat (``writer_counts_beats.patch``, in the proof
-only) goes on both releases (``make equiv-release-writer-fix``): the
-partition's proof then passes (run 037), which shows that the gates change
-nothing else that a receiver may read. Applied to release 1.3 alone it parts
-the releases the other way. The fix changes the RTL and was found after
-release 1.3's layouts were signed off, so it is left to the next revision.
-The proof of release 1.3 as it stands failing is an open item of release
-1.3; the locked bench passes on both releases. The top's proof, with the fix
-on both, was not decided within its time (run 037).
+On release 1.3 as first laid out (runs 036 and 037), the partition's proof
+found a difference: the video writer's ``count_after`` follows ``write``,
+which reads the head beat's TUSER and TLAST also in cycles without a valid
+beat, and sets ``video_done`` from it. Release 1.2's station loaded those
+bits on every free slot, release 1.3's gated station held the last beat, so
+the two could close a bank at different cycles and write the SRAM
+differently. The gate changed what a receiver reads, so the gate was
+narrowed: each video station now clocks its TUSER and TLAST bits of the
+output register on the free clock, as in release 1.2 (``FREE_MSBS`` of the
+skid buffer), and only the 60 data bits behind the gate. In the top, slot 0
+of a partition is fed by output slot 0 of the one before, so every station
+of the partition keeps the two bits free. The miter meets such a register,
+whole in release 1.2 and in two parts in release 1.3, part by part: the data
+part equals its partner while ``out_valid`` is high, the TUSER and TLAST
+part always. On that RTL the partition's proof against release 1.2's RTL,
+unchanged, passes (run 038). The writer's reading outside the valid stays
+in both releases as release 1.2's function: on a header line whose bank
+lacks one word, a cycle without a beat closes the bank, and the line's last
+beat is then dropped. This follows from the writer's code; no run shows it,
+the locked bench passes on both releases, and whether its streams ever
+leave such a gap was not measured. The proof shows only that both releases
+do the same. It is a listed weakness of the function, left to the next
+revision.
 
 ``make equiv-release-fault`` plants a gate that opens a cycle late at a
-line's start (C0's gate on ``out_valid`` instead of ``in_valid``) on the
-writer's fix in both releases, and requires the proof to find the
-difference; it does (run 037). ``make equiv-release-open-gates`` holds each gate open in turn.
+line's start (C0's gate on ``out_valid`` instead of ``in_valid``) in release
+1.3, after the partition's proof has passed, and requires the proof to find
+the difference; it does (run 038). ``make equiv-release-open-gates`` holds each gate open in turn.
 On an earlier version of the miter in run 036, whose partition proof then
 passed, the chain, merge, blend and setup gates held open stayed equivalent
 (so mutants that only keep them open cannot be caught by any bench), and the

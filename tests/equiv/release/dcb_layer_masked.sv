@@ -109,8 +109,10 @@ module dcb_layer_masked
 
   for (genvar n = 0; n < OUT_SLOTS; n++) begin : g_slot
     assign vid_out_tdata[BEAT_W*n +: BEAT_W] = vid_out_tvalid[n] ? vid_data[BEAT_W*n +: BEAT_W] : '0;
-    assign vid_out_tuser[n] = vid_out_tvalid[n] && vid_user[n];
-    assign vid_out_tlast[n] = vid_out_tvalid[n] && vid_last[n];
+    // TUSER and TLAST load on every free slot in both releases, so they are
+    // shown in every cycle
+    assign vid_out_tuser[n] = vid_user[n];
+    assign vid_out_tlast[n] = vid_last[n];
   end
 
   assign setup_out_hop = setup_out_valid ? setup_hop : '0;
