@@ -1103,13 +1103,14 @@ revision.
 ``make equiv-release-fault`` plants a gate that opens a cycle late at a
 line's start (C0's gate on ``out_valid`` instead of ``in_valid``) in release
 1.3, after the partition's proof has passed, and requires the proof to find
-the difference; it does (run 038). ``make equiv-release-open-gates`` holds each gate open in turn.
-On an earlier version of the miter in run 036, whose partition proof then
-passed, the chain, merge, blend and setup gates held open stayed equivalent
-(so mutants that only keep them open cannot be caught by any bench), and the
-skid buffers' two gates held open did not, since a stalled output or a full
-skid entry is then overwritten; these were not repeated on the landed
-miter.
+the difference; it does (run 038). ``make equiv-release-open-gates`` holds each gate open in turn (run 038).
+The chain, merge, blend and setup gates held open stay equivalent, so
+mutants that only keep them open cannot be caught by any bench. The skid
+buffer's output gate held open is found different, since a stalled output is
+then overwritten. Its skid gate held open was not decided: the induction
+fails and the bounded search for a trace stopped at step 9 of 20 at its
+1,800 s limit, so the target ends with a failure there; in run 036, on an
+earlier miter, that case was found different.
 
 Bus plan
 --------
