@@ -1,31 +1,31 @@
 name,figure,value
 dcb_layer,bench_chain_latency_cycles,20
 dcb_layer,bench_pixels_per_kcycle,1000
-dcb_layer,cell_area_um2,344767
+dcb_layer,cell_area_um2,349998
 dcb_layer,core_area_um2,2.52666e+06
 dcb_layer,die_area_um2,2.59391e+06
 dcb_layer,excepted_endpoints,52
 dcb_layer,exceptions,13
-dcb_layer,hold_slack_ns,0.08581
+dcb_layer,hold_slack_ns,0.089145
 dcb_layer,max_delays_ns,10
 dcb_layer,period_ns,10
-dcb_layer,power_mw,26.2834
-dcb_layer,setup_slack_ns,1.65719
-dcb_layer,synth_cells,13964
+dcb_layer,power_mw,26.798
+dcb_layer,setup_slack_ns,1.52939
+dcb_layer,synth_cells,14004
 dcb_layer,timed_endpoints,13800
-dcb_layer,wire_length_um,1.40278e+06
+dcb_layer,wire_length_um,1.42304e+06
 pekan_dcb,bench_chain_latency_cycles,20
 pekan_dcb,bench_pixels_per_kcycle,1000
-pekan_dcb,cell_area_um2,553154
+pekan_dcb,cell_area_um2,554751
 pekan_dcb,core_area_um2,1.17366e+07
 pekan_dcb,die_area_um2,1.19022e+07
 pekan_dcb,excepted_endpoints,9150
 pekan_dcb,exceptions,17
-pekan_dcb,hold_slack_ns,0.118694
+pekan_dcb,hold_slack_ns,0.12636
 pekan_dcb,max_delays_ns,30
 pekan_dcb,period_ns,10
-pekan_dcb,power_mw,115.394
-pekan_dcb,setup_slack_ns,1.68197
+pekan_dcb,power_mw,117.769
+pekan_dcb,setup_slack_ns,1.53958
 pekan_dcb,synth_cells,14417
-pekan_dcb,timed_endpoints,27340
-pekan_dcb,wire_length_um,1.72782e+06
+pekan_dcb,timed_endpoints,27326
+pekan_dcb,wire_length_um,1.75363e+06
