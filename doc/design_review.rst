@@ -526,8 +526,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        at 172,471 ns at both levels, set before the first layout of a
        measure; the block's power from its five runs in ``make
        block-power``.
-     - Sign-off goals of both levels, and ``make block-power`` (85.4 %),
-       run 036
+     - Sign-off goals of both levels, and ``make block-power`` (85.4 % in
+       run 036, 87.1 % in run 038)
    * - R57
      - A reset synchronizer's first stage was not known to the scan stitch,
        so a chain part could end on it.

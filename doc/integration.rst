@@ -102,18 +102,18 @@ grid must bring to the strap ends.
 Sign-off counts the partition as measured in ``u_layer0`` for each of the
 four instances. The instances differ, since each uses fewer video slots than
 the one before it and the unused slots' stations stay unclocked from release
-1.3 on. Measured each in its own instance on the same workload (run 036,
-``make power-instances``):
+1.3 on. Measured each in its own instance on the same workload (run 038,
+``make power-instances``), with the current at 1.2 V:
 
 =================== ========== ============ =================================
 Instance            Power      Current      Over one line's pixels
 =================== ========== ============ =================================
-Top's own logic     10.29 mW   8.6 mA       11.1 mW (baseline, run 034)
-``u_layer0``        26.28 mW   21.9 mA      36.9 mW, 30.8 mA (sign-off)
-``u_layer1``        25.89 mW   21.6 mA      n/a
-``u_layer2``        25.04 mW   20.9 mA      n/a
-``u_layer3``        24.21 mW   20.2 mA      n/a
-Block               111.72 mW  93.1 mA      n/a
+Top's own logic     10.61 mW   8.8 mA       11.4 mW, 9.5 mA (decap run)
+``u_layer0``        26.80 mW   22.3 mA      37.6 mW, 31.4 mA (decap run)
+``u_layer1``        26.41 mW   22.0 mA      n/a
+``u_layer2``        25.53 mW   21.3 mA      n/a
+``u_layer3``        24.72 mW   20.6 mA      n/a
+Block               114.06 mW  95.1 mA      n/a
 =================== ========== ============ =================================
 
 A cycle that carries pixels draws more than the workload's average, since a

@@ -856,21 +856,20 @@ in which every partition carries a pixel), in configurations of their own
 (``signoff/*_pixels.toml``) apart from the release runs, and the decap is
 never set below release 1.2's target unless that charge falls.
 ``make decap-check`` derives the need from that run and compares it with the
-decap that the route placed (run 036):
+decap that the route placed (run 038; run 036 gave 7.5 % for the
+partition):
 
 =============================== ============= ============= =============
 Pixel window                    Release 1.2   Revision      Top, own
                                 partition     partition     logic
 =============================== ============= ============= =============
-Power, leakage left out         38.99 mW      36.88 mW      11.10 mW [1]
-Switched capacitance C_sw       270.7 pF      256.1 pF      77.1 pF
+Power, leakage left out         38.99 mW      37.56 mW      11.40 mW
+Switched capacitance C_sw       270.7 pF      260.8 pF      79.2 pF
 Intrinsic capacitance C_i       327 pF        327 pF        484 pF
-Decap needed C_d                3.27 nF       3.08 nF       0.54 nF
-Decap placed                    2.56 nF       2.85 nF       0.61 nF
-Droop at a pixel cycle          8.6 %         7.5 %         6.6 %
+Decap needed C_d                3.27 nF       3.14 nF       0.57 nF
+Decap placed                    2.56 nF       2.83 nF       0.61 nF
+Droop at a pixel cycle          8.6 %         7.6 %         6.8 %
 =============================== ============= ============= =============
-
-[1] The baseline's top (run 034); the revision's top is in run 036.
 
 Release 1.2's partition already drooped 8.6 % at a pixel cycle, over the
 7 % allowed, although its decap met the average's derivation. The

@@ -43,6 +43,9 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 036   dcb_layer          signed off   +1.657   0        +0.086     0         0     18,673 / 344,767 um2, gated
 036   pekan_dcb          signed off   +1.682   0        +0.119     0         0     23,641 / 553,154 um2
 036   both, flat         flat timing  +1.657   0        +0.041     n/a       n/a   four partitions and the top
+038   dcb_layer          signed off   +1.529   0        +0.089     0         0     19,074 / 349,998 um2
+038   pekan_dcb          signed off   +1.540   0        +0.126     0         0     23,643 / 554,751 um2
+038   both, flat         flat timing  +1.553   0        +0.107     n/a       n/a   four partitions and the top
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -92,14 +95,16 @@ Run   Subject                                              Result
                                                            finds a difference: open
 037   Release 1.3, clean checkout: make signoff, release   SIGNOFF PASS at both levels with
                                                            --release; decap a listed miss
+038   Video stations' TUSER and TLAST on the free clock    masked proof against release 1.2
+                                                           passes; 114.062 mW (87.1 %)
 ===== ==================================================== ======================================
 
 Pictures
 --------
 
-``pictures/dcb_layer.png`` is the routed partition of run 037 (release 1.3),
+``pictures/dcb_layer.png`` is the routed partition of run 038 (release 1.3),
 drawn from its DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png``
-is the flat GDS of run 037 with the kit's layer colours, drawn by ``make
+is the flat GDS of run 038 with the kit's layer colours, drawn by ``make
 top-routed-picture``.
 ``pictures/dcb_layer_eco.png`` is the ECO partition of run 030 with the patch's
 net ``_07291_`` drawn over it, by ``make eco-picture``. All three are copies of
