@@ -1105,11 +1105,11 @@ line's start (C0's gate on ``out_valid`` instead of ``in_valid``) in release
 the difference; it does (run 038). ``make equiv-release-open-gates`` holds each gate open in turn (run 038).
 The chain, merge, blend and setup gates held open stay equivalent, so
 mutants that only keep them open cannot be caught by any bench. The skid
-buffer's output gate held open is found different, since a stalled output is
-then overwritten. Its skid gate held open was not decided: the induction
-fails and the bounded search for a trace stopped at step 9 of 20 at its
-1,800 s limit, so the target ends with a failure there; in run 036, on an
-earlier miter, that case was found different.
+buffer's two gates held open are found different, since a stalled output or
+a full skid entry is then overwritten. Where the induction fails, a bounded
+search from reset looks for a trace up to step 20; it runs on ABC's
+``bmc3``, since the SMT engine stopped at step 9 of the skid-entry case at
+its 1,800 s limit, where ``bmc3`` found the difference at step 10 in 190 s.
 
 Bus plan
 --------

@@ -49,9 +49,12 @@ The first run, with TUSER and TLAST still masked, passed in 122 s. ``make
 equiv-release-open-gates`` held each gate of release 1.3 open: the chain,
 merge, blend, setup-input and setup-pass gates stay equivalent (103 to 116 s
 each) and the skid buffer's output gate is found different. The skid
-buffer's skid-entry gate held open was not decided: the induction failed and
-the bounded search for a trace stopped at step 9 of 20 at its 1,800 s limit,
-so the target fails there; it is listed. The whole top's proof (``make
+buffer's skid-entry gate held open was not decided at first: the induction
+failed and the SMT engine's bounded search for a trace stopped at step 9 of
+20 at its 1,800 s limit. The trace task now runs on ABC's ``bmc3``, which
+found that difference at step 10 in 190 s; with it the fault and all seven
+open gates reach their verdicts (``make equiv-release-fault
+equiv-release-open-gates``). The whole top's proof (``make
 equiv-release-top``, 966 registers, 16 met in parts) ended undecided after
 3,603 s, its two tasks each at the 1,800 s limit.
 
