@@ -564,9 +564,9 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Major
      - The switched capacitance comes from a power run over one line's
        pixels; the target is never below release 1.2's unless that charge
-       falls. The partition's rows hold 2.85 nF of the 3.08 nF needed, a
-       listed miss (7.5 % droop, release 1.2 8.6 %).
-     - ``make decap-check``, run 036
+       falls. The partition's rows hold 2.83 nF of the 3.14 nF needed, a
+       listed miss (7.6 % droop, release 1.2 8.6 %).
+     - ``make decap-check``, runs 036, 038 and 039
    * - R61 (P4)
      - Release 1.2's rebuild had no checksum to compare against.
      - Moderate
@@ -581,4 +581,4 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - With a listed goal the release is recorded from full runs and the
        README says that it is not signed off. No goal is listed: both
        levels pass with their power goals.
-     - The release run record, run 037
+     - The release run records, run 037 (withdrawn) and run 039

@@ -97,12 +97,15 @@ Run   Subject                                              Result
                                                            --release; decap a listed miss
 038   Video stations' TUSER and TLAST on the free clock    masked proof against release 1.2
                                                            passes; 114.062 mW (87.1 %)
+039   Release 1.3 (d9541b3), clean checkout: make         SIGNOFF PASS at both levels with
+      signoff, release                                     --release; decap a listed miss
 ===== ==================================================== ======================================
 
 Pictures
 --------
 
-``pictures/dcb_layer.png`` is the routed partition of run 038 (release 1.3),
+``pictures/dcb_layer.png`` is the routed partition of run 038 (release 1.3,
+rebuilt byte for byte in run 039),
 drawn from its DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png``
 is the flat GDS of run 038 with the kit's layer colours, drawn by ``make
 top-routed-picture``.
