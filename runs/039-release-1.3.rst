@@ -59,3 +59,10 @@ from main, on commits 7e1afed to cb51d67, which all hold d9541b3's RTL
 (run 038): the partition's proof passes, the
 late-gate fault is found, and CI passed 23 of 23 steps. The whole top's
 proof was not decided within its time.
+
+CI on a fresh clone of 9e5680e, the commit that records this run, with an
+empty HOME::
+
+   ci: failed steps: none
+   23 passed, 0 failed
+   real	14m22.370s
