@@ -1090,7 +1090,9 @@ of the partition keeps the two bits free. The miter meets such a register,
 whole in release 1.2 and in two parts in release 1.3, part by part: the data
 part equals its partner while ``out_valid`` is high, the TUSER and TLAST
 part always. On that RTL the partition's proof against release 1.2's RTL,
-unchanged, passes (run 038). The writer's reading outside the valid stays
+unchanged, passes (run 038). The whole top's proof is not decided within
+its time: the induction reaches its 1,800 s limit, and the bounded search
+finds no difference through step 18 of 20 (run 039). The writer's reading outside the valid stays
 in both releases as release 1.2's function: on a header line whose bank
 lacks one word, a cycle without a beat closes the bank, and the line's last
 beat is then dropped. This follows from the writer's code; no run shows it,

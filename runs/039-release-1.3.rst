@@ -58,7 +58,10 @@ The release proof against release 1.2's RTL and CI were run on the same day
 from main, on commits 7e1afed to cb51d67, which all hold d9541b3's RTL
 (run 038): the partition's proof passes, the
 late-gate fault is found, and CI passed 23 of 23 steps. The whole top's
-proof was not decided within its time.
+proof (``make equiv-release-top``, on cb51d67) was not decided: the
+induction reached its 1,800 s limit, and the bounded search on ABC's
+``bmc3`` found no difference through step 18 of 20 before its own limit,
+3,603 s in all.
 
 CI on a fresh clone of 9e5680e, the commit that records this run, with an
 empty HOME::
