@@ -322,6 +322,10 @@ include flow/power/power.mk
 include flow/power/clock_tree.mk
 
 include flow/handoff/handoff.mk
+include eco/source.mk
+include eco/eco.mk
+include eco/signoff.mk
+include flow/common/antenna.mk
 
 # Python packages that the flow and the checks import, from requirements.txt
 .PHONY: python-packages python-check
@@ -334,13 +338,29 @@ python-check:
 	  echo "python-check: $$module found"; \
 	done
 
-# Release: both levels' layouts, their full sign-off runs, the block's power on the
-# workload, the cross-level checks and the hand-off, in that order
+# Release 1.4: release 1.3's layouts as the ECO's start, the ECO and its self-tests,
+# both full sign-off runs on it, the block's power on the workload, the cross-level
+# checks and the hand-off, in that order
 # Each step is a make of its own, so that the checks read the finished layouts
 # and the hand-off reads the sign-off runs. The decap check comes last: it
 # reports the listed miss of the partition's decap at a pixel cycle.
-.PHONY: signoff
+.PHONY: signoff signoff-release-1.3
 signoff: python-check
+	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
+	$(MAKE) top-gds top-balance top-views top-routed-picture
+	$(MAKE) eco eco-synth eco-source
+	$(MAKE) eco-selftest
+	$(MAKE) layer-eco-chain-check layer-eco-chain-selftest top-final-chain-check
+	$(MAKE) eco-layer-signoff
+	$(MAKE) eco-top-signoff
+	$(MAKE) power-instances power-analysis clock-tree ECO=1
+	$(MAKE) block-power ECO=1
+	$(MAKE) checks ECO=1
+	$(MAKE) handoff ECO=1
+	$(MAKE) decap-check ECO=1
+
+# Release 1.3's sign-off, on the ECO's start
+signoff-release-1.3: python-check
 	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
 	$(MAKE) top-gds top-balance top-views top-routed-picture
 	$(MAKE) layer-final-chain-check top-final-chain-check

@@ -1,6 +1,6 @@
 # Earlier releases rebuilt from their commits and compared with their committed checksums
 
-.PHONY: release-1.2-check release-sums-selftest
+.PHONY: release-1.2-check release-1.3-check release-sums-selftest
 
 RELEASE_1_2_COMMIT := 58618c1
 RELEASE_1_2_SUMS := releases/release-1.2.sums
@@ -18,6 +18,21 @@ release-1.2-check:
 	$(MAKE) -C $(RELEASE_1_2_DIR)/src eco-layer eco-top > $(RELEASE_1_2_DIR)/build.log 2>&1 \
 	  || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
 	python3 tests/release_sums.py check --root $(RELEASE_1_2_DIR)/src --list $(RELEASE_1_2_SUMS)
+
+RELEASE_1_3_COMMIT := d9541b3
+RELEASE_1_3_SUMS := releases/release-1.3.sums
+RELEASE_1_3_DIR := build/release-1.3
+
+# Release 1.3 the same way: its final partition, views and top from their own targets
+release-1.3-check:
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "release: FAIL commit $(RELEASE_1_3_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_3_DIR)/src $(RELEASE_1_3_COMMIT) > $(RELEASE_1_3_DIR)/checkout.log 2>&1
+	$(MAKE) -C $(RELEASE_1_3_DIR)/src layer-final layer-final-netlist layer-gds layer-views top-final top-gds \
+	  > $(RELEASE_1_3_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/build.log; exit 1; }
+	python3 tests/release_sums.py check --root $(RELEASE_1_3_DIR)/src --list $(RELEASE_1_3_SUMS)
 
 # The comparison stopping on a copy of the rebuilt files with one byte of the DEF changed
 RELEASE_SELFTEST_DIR := build/release-selftest

@@ -2,6 +2,19 @@
 
 .PHONY: power-instances power-inputs power-analysis block-power block-power-selftest
 
+# ECO=1 measures release 1.4: the ECO partition, its views and parasitics, the ECO
+# sign-off runs' parasitics of the top, and the patched copy's bench and cases
+ifeq ($(ECO),1)
+POWER_DIR ?= build/eco/power
+POWER_LAYER_NETLIST ?= build/eco/layer/10_eco.v
+POWER_LAYER_SPEF ?= build/eco/layer/signoff/parasitics/typ_1p20V_25C.spef
+POWER_LAYER_DEF ?= build/eco/layer/10_eco.def
+POWER_LAYER_LEF ?= build/eco/layer/views/dcb_layer.lef
+POWER_LAYER_VIEW ?= build/eco/layer/views/dcb_layer_typ.lib
+POWER_TOP_SPEF ?= build/eco/top/signoff/parasitics/typ_1p20V_25C.spef
+POWER_CASES ?= build/eco/src/tests/cases
+POWER_DESIGN ?= build/eco/src/design.json
+endif
 POWER_DIR ?= build/power/current
 POWER_LAYER_NETLIST ?= build/layer/9_final.v
 POWER_LAYER_SPEF ?= build/layer/signoff/parasitics/typ_1p20V_25C.spef
@@ -21,7 +34,8 @@ POWER_KIT_LEFS := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REFS)/sg1
 	$(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 POWER_SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_DESIGN ?= design.json
+POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 POWER_RUNS := top u_layer0 u_layer1 u_layer2 u_layer3
 
 POWER_INPUTS = $(POWER_LAYER_NETLIST) $(POWER_LAYER_SPEF) $(POWER_LAYER_DEF) $(POWER_LAYER_LEF) $(POWER_LAYER_VIEW) \
@@ -141,19 +155,31 @@ block-power-selftest:
 # decap that such a cycle needs against the decap placed
 .PHONY: power-pixels decap-check
 POWER_PIXELS := build/power/pixels
+POWER_PIXELS_CONFIG := signoff/%_pixels.toml
+POWER_PIXELS_LAYER_GDS := $(LAYER_DIR)/9_final.gds
+POWER_PIXELS_TOP_GDS := $(TOP_RESULTS)/$(TOP_DESIGN).gds
+POWER_PIXELS_LAYER_RUN := $(LAYER_DIR)/signoff/report.json
+# ECO=1 measures release 1.4's layouts, whose decap is release 1.3's
+ifeq ($(ECO),1)
+POWER_PIXELS := build/eco/power/pixels
+POWER_PIXELS_CONFIG := signoff/%_eco_pixels.toml
+POWER_PIXELS_LAYER_GDS := build/eco/layer/10_eco.gds
+POWER_PIXELS_TOP_GDS := build/eco/top/$(TOP_DESIGN).gds
+POWER_PIXELS_LAYER_RUN := build/eco/layer/signoff/report.json
+endif
 # Capacitance of each level's nets at rest (design specification, section Decoupling)
 DECAP_INTRINSIC_PF_dcb_layer := 327
 DECAP_INTRINSIC_PF_pekan_dcb := 484
 
 power-pixels: $(POWER_PIXELS)/dcb_layer/report.json $(POWER_PIXELS)/pekan_dcb/report.json
 
-$(POWER_PIXELS)/dcb_layer/report.json: signoff/dcb_layer_pixels.toml $(LAYER_DIR)/9_final.gds
-	signoff run signoff/dcb_layer_pixels.toml --only power -j 4 --out $(@D) > $(POWER_PIXELS)-dcb_layer.log 2>&1 \
+$(POWER_PIXELS)/dcb_layer/report.json: $(subst %,dcb_layer,$(POWER_PIXELS_CONFIG)) $(POWER_PIXELS_LAYER_GDS)
+	signoff run $(subst %,dcb_layer,$(POWER_PIXELS_CONFIG)) --only power -j 4 --out $(@D) > $(POWER_PIXELS)-dcb_layer.log 2>&1 \
 	  || { tail -5 $(POWER_PIXELS)-dcb_layer.log; exit 1; }
 	@grep "^figures" $(POWER_PIXELS)-dcb_layer.log
 
-$(POWER_PIXELS)/pekan_dcb/report.json: signoff/pekan_dcb_pixels.toml $(TOP_RESULTS)/$(TOP_DESIGN).gds $(LAYER_DIR)/signoff/report.json
-	signoff run signoff/pekan_dcb_pixels.toml --only power -j 4 --out $(@D) > $(POWER_PIXELS)-pekan_dcb.log 2>&1 \
+$(POWER_PIXELS)/pekan_dcb/report.json: $(subst %,pekan_dcb,$(POWER_PIXELS_CONFIG)) $(POWER_PIXELS_TOP_GDS) $(POWER_PIXELS_LAYER_RUN)
+	signoff run $(subst %,pekan_dcb,$(POWER_PIXELS_CONFIG)) --only power -j 4 --out $(@D) > $(POWER_PIXELS)-pekan_dcb.log 2>&1 \
 	  || { tail -5 $(POWER_PIXELS)-pekan_dcb.log; exit 1; }
 	@grep "^figures" $(POWER_PIXELS)-pekan_dcb.log
 
