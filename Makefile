@@ -316,6 +316,7 @@ include tests/tests.mk
 include tests/checks.mk
 include tests/release.mk
 include tests/equiv/release.mk
+include tests/equiv/narrow.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
 include flow/power/power.mk
@@ -325,6 +326,7 @@ include flow/handoff/handoff.mk
 include eco/source.mk
 include eco/eco.mk
 include eco/signoff.mk
+include eco/bench.mk
 include flow/common/antenna.mk
 
 # Python packages that the flow and the checks import, from requirements.txt

@@ -239,11 +239,9 @@ $(ECO_TOP_DIR)/masks.txt: eco/masks.py $(TOP_RESULTS)/$(TOP_DESIGN).gds $(ECO_TO
 
 eco-top-masks: $(ECO_TOP_DIR)/masks.txt
 
-# Picture of the ECO partition with one changed net drawn over it
-ECO_PICTURE_NET := eco_count_select
-
-$(ECO_DIR)/reports/eco_net.png: eco/net_picture.py eco/wires.py $(ECO_DIR)/10_eco.gds $(ECO_DIR)/10_eco.def
-	python3 eco/net_picture.py --gds $(ECO_DIR)/10_eco.gds --def $(ECO_DIR)/10_eco.def --net $(ECO_PICTURE_NET) \
+# Picture of the ECO partition with every rerouted net drawn over it
+$(ECO_DIR)/reports/eco_net.png: eco/net_picture.py eco/wires.py $(ECO_DIR)/10_eco.gds $(ECO_DIR)/10_eco.def $(ECO_NETS)
+	python3 eco/net_picture.py --gds $(ECO_DIR)/10_eco.gds --def $(ECO_DIR)/10_eco.def --nets $(ECO_NETS) \
 	  --layers $(ECO_LAYER_PROPERTIES) --width 1000 --out $@
 
 eco-picture: $(ECO_DIR)/reports/eco_net.png

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a partition with one net drawn over it"""
+"""Picture of a partition with the ECO's nets drawn over it"""
 
 import argparse
 import sys
@@ -43,7 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--net", required=True)
+    parser.add_argument("--nets", required=True, help="file of the nets to mark, one a line")
     parser.add_argument("--layers", required=True, help="layer properties (.lyp)")
     parser.add_argument("--mark-um", type=float, default=4.0, help="width of the net's mark")
     parser.add_argument("--width", type=int, default=1000)
@@ -69,19 +69,24 @@ def main():
     # The DEF's coordinates are in nanometres, so the GDS must be too.
     if abs(layout.dbu - 0.001) > 1e-9:
         sys.exit(f"picture: {args.gds} has a database unit of {layout.dbu} um, not 0.001")
-    boxes = net_boxes(args.def_file, args.net, round(args.mark_um * 500))
+    names = open(args.nets).read().split()
+    if not names:
+        sys.exit(f"picture: {args.nets} names no net")
     mark = layout.layer(*MARK_LAYER)
+    boxes = []
+    for name in names:
+        boxes += net_boxes(args.def_file, name, round(args.mark_um * 500))
     for box in boxes:
         top.shapes(mark).insert(box)
     node = lay.LayerPropertiesNode()
     node.source = f"{MARK_LAYER[0]}/{MARK_LAYER[1]}"
-    node.name = args.net
+    node.name = "ECO nets"
     node.fill_color = 0xFFFFFF
     node.frame_color = 0xFFFFFF
     node.dither_pattern = 0
     node.width = 2
     view.insert_layer(view.end_layers(), node)
-    print(f"picture: {args.net} marked with {len(boxes)} boxes of {args.mark_um} um")
+    print(f"picture: {len(names)} nets marked with {len(boxes)} boxes of {args.mark_um} um")
 
     # Save the whole partition, keeping its aspect ratio
     view.zoom_fit()

@@ -25,8 +25,9 @@ $(ECO_SYNTH)/dcb_layer/netlist.v: $(ECO_SYNTH)/stamps/dcb_layer.sha
 	@python3 tools/count_cells.py $(@D)/cells.rpt --budget 16000
 
 # Full sign-off of each level on the ECO database
+ECO_SIGNOFF_JOBS ?= 8
 eco-layer-signoff: eco-source eco-synth eco-layer
-	signoff run signoff/dcb_layer_eco.toml --out build/eco/layer/signoff -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/dcb_layer_eco.toml --out build/eco/layer/signoff -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco-top-signoff: eco-source eco-top
-	signoff run signoff/pekan_dcb_eco.toml --out build/eco/top/signoff -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/pekan_dcb_eco.toml --out build/eco/top/signoff -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

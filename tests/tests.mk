@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff \
+.PHONY: ci ci-scan-top ci-top-equiv ci-eco eco-bench-signoff model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff \
 	early-signoff floorplan-selftest
 
 CI_DIR := build/ci
@@ -104,10 +104,22 @@ mutant-proof:
 	  tail -5 $(MUTANT_DIR)/wide/sby.log; exit 1; \
 	fi
 
-# Testbench on the RTL at both levels, with its coverage and mutants
+# Testbench on release 1.3's RTL at both levels
 bench-signoff:
-	signoff run signoff/pekan_dcb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
+	signoff run signoff/pekan_dcb.toml --only lock,design,bench -j 8 --out $(CI_DIR)/signoff-pekan_dcb
 	signoff run signoff/dcb_layer.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
+
+# Testbench of release 1.4 on the patched copy at both levels, with run pauses,
+# the top's coverage and the mutants of both levels
+eco-bench-signoff: eco-model-test
+	signoff run signoff/pekan_dcb_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb_eco
+	signoff run signoff/dcb_layer_eco.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-dcb_layer_eco
+
+# The ECO stage on the routed partition that CI builds, its netlist on run pauses,
+# its proofs against the patched RTL and release 1.3's netlist, and its spares
+ci-eco: layer-gds
+	$(MAKE) --no-print-directory eco-layer
+	$(MAKE) --no-print-directory eco-bench-fixed-netlist checks-equiv-eco checks-equiv-eco-fault layer-eco-chain-check
 
 # Constraints of each level before routing
 # The partition is judged once its chains are stitched, so that the scan ports'
@@ -136,9 +148,13 @@ ci-top-equiv: layer-views
 	$(MAKE) --no-print-directory top-final-equiv TOP_EQUIV_STAGE=stitch
 
 # Every step, with a count of passes and failures at the end
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff layer-check layer-floorplan-check layer-chain-check \
-	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer \
-	ci-scan-top ci-top-equiv block-power-selftest equiv-release-layer equiv-release-fault
+# The whole top's scan shift (ci-scan-top, about seven minutes) runs in make checks
+# alone, since release 1.4 leaves the top's layout as it was.
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff eco-bench-signoff \
+	eco-bench-fault-rtl eco-bench-fixed-rtl eco-probe-pauses eco-probe-selftest layer-check layer-floorplan-check layer-chain-check \
+	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv eco-bench-fault-netlist checks-scan-layer checks-scan-faults \
+	checks-scan-paths-layer ci-top-equiv block-power-selftest equiv-release-layer equiv-release-fault eco-narrow eco-narrow-unassumed \
+	eco-narrow-wrong-fix ci-eco
 
 ci:
 	@passed=0; failed=0; missed=""; \

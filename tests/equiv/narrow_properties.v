@@ -1,0 +1,17 @@
+// Proof properties
+
+module narrow_assume (
+  input holds
+);
+
+  always @* assume (holds);
+
+endmodule
+
+module narrow_assert (
+  input holds
+);
+
+  always @* assert (holds);
+
+endmodule
