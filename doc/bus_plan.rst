@@ -71,4 +71,4 @@ register uses at that edge.
 
 The scan rows include the half-cycle path from each partition's lockup latch
 to the next partition's first scan flop, which is the smallest setup slack in
-the functional session (+2.525 ns, into ``u_layer2``) and carries data only in shift.
+the functional session (+1.553 ns, into ``u_layer1``, run 041) and carries data only in shift.

@@ -16,8 +16,13 @@ eco-source`` made then; rows R38 to R46 are release 1.2's ECO, whose stage
 and targets live in its commit (58618c1) and left main with the fold. Rows
 R47 to R57 are release 1.3, the full-layer revision that takes in release
 1.2's change and brings the block's power down, and rows R58 to R62 (P1 to
-P5) are the faults that the review of its plan found. The Pekan-DCB
-design specification and interface specification hold every fix.
+P5) are the faults that the review of its plan found. Rows R63 to R69 are
+release 1.4, the metal-only ECO of release 1.3's routed partition that
+fixes the video writer's count (design specification, section Release
+1.4), whose bench runs are those of the patched copy that ``make
+eco-source`` makes, and rows R70 to R74 (W1 to W5) are the faults found in review of
+that change. The Pekan-DCB design specification, interface specification
+and integration guide hold every fix.
 
 The test names are runs of the top-level testbench (``+test=NAME``). The
 floorplan check is ``tests/check_floorplan.py``, which runs in CI.
@@ -582,3 +587,125 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        README says that it is not signed off. No goal is listed: both
        levels pass with their power goals.
      - The release run records, run 037 (withdrawn) and run 039
+   * - R63
+     - A cycle without a beat at slot 0 while the write bank lacked exactly
+       one word set ``video_done``, because ``count_after`` followed
+       ``write``. The bank closed one word short, the line's last beat was
+       dropped with no status bit, and the layer was transparent at the
+       line's last two pixels, in every release up to 1.3.
+     - Major
+     - ``count_after`` follows ``write_valid``, so a word counts toward the
+       bank's end only with a beat. The patch moves five loads of the count
+       select to the inverted write strobe, with no spare cell.
+     - ``pauses`` (a pause before a line's last beat): fails on release
+       1.3's RTL and passes on the patched copy, run 040
+   * - R64
+     - A fix at the count must leave pauses elsewhere alone: before other
+       beats of a line, where the bank lacks more than one word, and around
+       a field's start, where a TUSER beat is held until a fresh line-0 bank
+       opens and is then written to word 0.
+     - Moderate
+     - None needed: the patched count differs from release 1.3's only in a
+       cycle without a beat, and the hold and ready rules, the line tracking
+       and every status event are unchanged.
+     - ``pauses`` (pauses before other beats of a line and before and after
+       a field's first beat), run 040
+   * - R65
+     - Software must tell a die that drops beats from one that does not.
+       The ID's changed bits must stay in the ring clock's domain, since a
+       patch gate joined to a ``clk`` net would read the ID across a clock
+       boundary.
+     - Moderate
+     - The ID of ring nodes 1 to 4 reads 0x0DCB1002. Bit 0 falls by moving
+       one pin of the node's own read logic to a copy of its capture strobe,
+       and bit 1 rises through ``spare7_or2_1`` and ``spare7_mux2_1`` of
+       cluster 7, beside the node, on nets of the node's capture strobe,
+       address decode and read data, all in ``ring_clk``. Nodes 0 and 5 keep
+       their IDs.
+     - Every run reads the ID of nodes 0 to 5 across the ring at its start,
+       run 040; sign-off's crossings check and gatesim runs on the ECO
+       partition, which read every node's ID on the routed ECO netlist, and
+       the ring read path in the ECO report, run 041
+   * - R66
+     - The spare OR gate of cluster 8 and its wires, about 150 um each way,
+       lie on the count select's path into ``video_done``, the status
+       events and ``written``.
+     - Minor
+     - None needed: the ``video_done`` path keeps +2.724 ns of setup slack
+       at the slow corner (+3.865 ns before) and +0.287 ns of hold at the
+       fast corner, and the worst path through the new gate +1.698 ns; the
+       partition's worst setup slack is unchanged.
+     - ECO report and sign-off slack of the ECO partition, run 041
+   * - R67
+     - An ECO on a scan design can break a chain or take a spare flop that a
+       chain or the clock tree needs.
+     - Minor
+     - The patch uses two-input gates only, no spare flop is touched, and the
+       chains and the clock tree are those of release 1.3.
+     - Scan shift and scan path checks on the ECO netlist, frozen
+       ``clock_tree`` and ``base_layers``, run 041
+   * - R68
+     - Without a frozen check against release 1.3 the ECO could move,
+       resize or add cells, or change masks that must stay, without any
+       check failing.
+     - Major
+     - Both levels have an ECO sign-off configuration with a ``[frozen]``
+       table against release 1.3 and goals set before the ECO was run. The
+       ECO stage starts only from release 1.3's databases, held to their
+       checksums.
+     - Sign-off frozen and goals checks of both levels, run 041
+   * - R69
+     - A test that shows the fix where it must differ does not show that it
+       differs nowhere else.
+     - Moderate
+     - Release 1.3's partition RTL is proved equal to the copy with the
+       writer patch on every output and SRAM pin in every cycle, under one
+       assumption that excludes the closes from a count without a beat.
+     - ``make eco-narrow``, and ``make eco-narrow-unassumed`` finding the
+       dropped beat without the assumption, run 040
+   * - R70 (W1)
+     - Every die so far carries the fault, not only those of releases 1.2
+       and 1.3: the writer is the same in releases 1.0 to 1.3.
+     - Serious
+     - The integration guide lists every layer ID below 0x0DCB1002
+       (releases 1.0 to 1.3) as carrying the fault, with the rule that a
+       source must keep on those dies.
+     - The writer's source is the same file in the commits of releases 1.0
+       to 1.3 (28969cc, 636990d, 58618c1, d9541b3), and ``pauses`` fails on
+       release 1.3's RTL, run 040
+   * - R71 (W2)
+     - The symptom was described as a dropped beat, which reads as a stale
+       word. The reader takes the short word count as the line's length, so
+       the layer is transparent at the line's last two pixels, and no status
+       bit is set.
+     - Moderate
+     - The documents give the symptom as two transparent pixels at the
+       line's end, where the layers behind or the matte show, with no status
+       bit.
+     - The first failing pixels in the record of ``pauses`` on release 1.3,
+       run 040
+   * - R72 (W3)
+     - A pause delays TLAST, so a line already on the port deadline becomes
+       late, and a test that pauses near the deadline would fail for that
+       reason and not for the count.
+     - Moderate
+     - The rule holds while the line's TLAST meets the port deadline, and
+       the interface specification says so.
+     - ``pauses`` keeps every pause clear of the deadline, run 040
+   * - R73 (W4)
+     - The narrowness proof's assumption must not hide the cycles that it
+       judges.
+     - Major
+     - It assumes only ``!(write && !write_valid && bank_open && count_after
+       == header_words)`` on release 1.3's writer, and nothing on the
+       patched copy.
+     - ``make eco-narrow-wrong-fix``: a fix that closes the bank two words
+       short at a pause is found different under the assumption, run 040
+   * - R74 (W5)
+     - A metal-only ECO cannot add decap, so release 1.4 cannot pass the
+       decap check, and a done condition that asks for it cannot be met.
+     - Moderate
+     - The decap check stays in ``make signoff`` as a listed failure with
+       its figure: 2.83 nF placed against 3.14 nF needed, 7.6 % droop at a
+       pixel cycle.
+     - ``make decap-check``, run 042

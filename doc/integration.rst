@@ -15,9 +15,9 @@ Every table in this guide that comes from the layout (outline, pins, supply
 shapes, currents, clock insertion delays, port budgets, scan chains and spare
 cells) is generated from the hand-off folder by ``make integration-tables``,
 and its header names the routed databases it was read from. The tables
-committed here are those of the sign-off runs of run 030 (release 1.2). When
-the block is rebuilt, regenerate them from the new hand-off folder rather
-than editing them.
+committed here are those of release 1.4's hand-off folder (run 041).
+When the block is rebuilt, regenerate them from the new hand-off folder
+rather than editing them.
 
 Outline and pins
 ----------------
@@ -128,30 +128,30 @@ add, 1.5 % is held inside the partitions and 1.5 % in the top's own grid,
 and each level's sign-off run holds it to its share. The drop of your grid up
 to the strap ends comes on top of the 3 % and is yours to budget.
 
-The block carries its own decoupling, 12.0 nF in all (2.85 nF in each
+The block carries its own decoupling, 11.9 nF in all (2.83 nF in each
 partition, 0.61 nF in the top), in decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``) that sit in the rows of both levels. It is sized from the
 switched charge of a cycle that carries pixels, against a droop of 7 % of the
 supply (Pekan-DCB design specification, section Decoupling). The top meets
-that; a partition needs 3.08 nF, more than its rows hold, and droops 7.5 % at
-such a cycle. The cells were placed before detailed
-routing, where each level's grid analysis showed the largest drop, and fill
-takes the rest of the rows. Your own decoupling needs to cover only your grid
-and package.
+that. A partition needs 3.14 nF at such a cycle, more than its rows hold,
+and droops 7.6 %. Release 1.4 changes no cell, so its decap is release
+1.3's. The cells were placed before detailed routing, where each level's
+grid analysis showed the largest drop, and fill takes the rest of the rows.
+Your own decoupling needs to cover only your grid and package.
 
 =================== ========= ========= =========== ============= ============
-Level               Derived   Set       Decap cells Placed        Placed area
+Level               Needed    Set       Decap cells Placed        Placed area
                     (nF)      (nF)                  (nF)          (um2)
 =================== ========= ========= =========== ============= ============
-Partition, each     2.44      2.56      73,966      2.560         919,707
-Top, own rows       0.504     0.61      17,870      0.609         219,288
-Block               10.26     10.85     313,734     10.849        3,898,116
+Partition, each     3.14      3.08      81,609      2.833         1,017,389
+Top, own rows       0.57      0.61      17,770      0.610         219,281
+Block               13.13     12.93     344,206     11.942        4,288,835
 =================== ========= ========= =========== ============= ============
 
-The figures are those of run 026. The top's route and ECO stages took out 18
-of its decap cells where new or resized clock buffers needed the sites. A
-placed-cell count of the block leaves the decap cells out, as it leaves out
-fill.
+The need is that of a cycle that carries pixels (run 038), and the cells
+and their capacitance are counted in the routed databases of release 1.3,
+which release 1.4 keeps. A placed-cell count of the block leaves the decap
+cells out, as it leaves out fill.
 
 Clocks
 ------
@@ -372,7 +372,89 @@ takes its clock from a nearby leaf net of the clock tree, and its hold must
 then be checked again.
 
 Release 1.2 used four spares of the partition for its metal-only ECO.
-Release 1.3 is laid out anew, so every spare of both levels is free again.
+Release 1.3 was laid out anew, so every spare of both levels was free again.
+Release 1.4's ECO uses three spares of the partition: the ``or2_1`` of
+cluster 8, the nearest to the video writer, for the writer's fix, and the
+``or2_1`` and ``mux2_1`` of cluster 7, beside the ring node, for bit 1 of
+the ID. Each of the four instances carries the same patch (run 041):
+
+===================== ===================== ===========================================
+Clusters              Used                  Free
+===================== ===================== ===========================================
+Partition, cluster 7  ``or2_1``, ``mux2_1`` 8 (``inv_1``, ``inv_4``, ``nand2_1``,
+                                            ``nor2_1``, ``and2_1``, ``xor2_1``,
+                                            ``buf_4``, ``sdfrbpq_1``)
+Partition, cluster 8  ``or2_1``             9 (the other nine of the mix)
+Partition, other 20   none                  200, all ten in each
+Partition, all 22     3                     217 of 220
+Top, all 38           none                  380
+===================== ===================== ===========================================
+
+The lines of the patch are in the hand-off folder
+(``eco/dcb_layer_patch.txt``).
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO of release 1.3's routed partition. The
+video writer counts a word toward the end of its bank only in a cycle in
+which it takes a beat, and ring nodes 1 to 4 read ID 0x0DCB1002. What
+changes for integration:
+
+- A layer source may pause before any beat of a line, the last beat
+  included, as long as the line's TLAST still meets the port deadline
+  (Pekan-DCB interface specification, section Pauses). Dies of earlier
+  releases need the rule in section Dies of earlier releases.
+- No cell is added, removed, moved or resized, and the block's outline,
+  pins, supply shapes and blockages are release 1.3's. The top's own layout
+  does not change, and its four instances take the new partition.
+- The partition's masks that change are Metal1, Via1, Metal2, Via2 and
+  Metal3, in the partition's GDS and in the block's GDS merged with it (run
+  041). Every other mask is release 1.3's.
+- The hand-off folder holds the ECO partition's netlist, parasitics, timing
+  views and GDS, the block's GDS merged with it, the top's timing views
+  written again on the ECO partition's, and the patch's lines.
+- The partition's decap is release 1.3's and still falls short at a cycle
+  that carries pixels (see Power above).
+
+Dies of earlier releases
+------------------------
+
+Every die made before release 1.4 carries a fault in the video writer. You
+can tell the dies apart by the ID register of ring nodes 1 to 4 (address
+0x00, one node in each partition), read over the ring as the Pekan-DCB
+interface specification describes in its register map. Nodes 0 and 5 read
+0x0DCB0003 and 0x0DCB5000 in every release, so they do not tell the dies
+apart.
+
+=========== ============ ==============================================
+Layer ID    Releases     Video writer
+=========== ============ ==============================================
+0x0DCB1000  1.0 and 1.1  drops a line's last beat at a pause
+0x0DCB1001  1.2 and 1.3  drops a line's last beat at a pause
+0x0DCB1002  1.4          a pause before any beat is safe
+=========== ============ ==============================================
+
+On a die whose layer ID is below 0x0DCB1002, the write bank of a partition
+closes one word short when its slot 0 has no beat for a cycle while the bank
+lacks exactly one word of the line. The line's last beat is then discarded,
+no status bit is set, and the layer is transparent at the line's last two
+pixels, where the layers behind it or the matte show. The stations between
+the port and slot 0 are skid buffers that pass beats at full rate, so a
+pause at ``layer<n>_`` reaches slot 0 unless beats already wait in the
+stations. On those dies a layer source must therefore:
+
+- keep ``layer<n>_tvalid`` asserted from the transfer of each line's
+  second-to-last beat until its last beat transfers. Present the last beat
+  in the cycle after the second-to-last one transfers, and hold it until
+  ``layer<n>_tready`` takes it, as AXI4-Stream requires.
+- not use a line length of 2 pixels. A line of one beat lacks one word from
+  the moment its header arrives, so no rule at the port covers it.
+
+Pauses before any other beat and between lines are safe on every die, and
+so is a wait for ``tready``, since the stations then hold the beats. A
+source that cannot keep the rule should be paired only with dies that read
+0x0DCB1002.
 
 Release 1.3
 -----------
@@ -441,6 +523,7 @@ Folder            Content
 ``timing``        the clock insertion delays of both levels
 ``reference``     the sign-off figures the check compares with
 ``doc``           the bus plan with its measured slack
+``eco``           the lines of release 1.4's gate-level patch of the partition
 ================= ==================================================================
 
 Open items

@@ -155,13 +155,32 @@ Rule Condition                                Outcome
 ==== ======================================== =================================================
 
 The video of a bank is complete when TLAST of line d is accepted or
-length/2 words are written, whichever comes first. Only the header word
-clears the bank's word count and flags. The other words of a line only load
-the edge walker, so they leave the bank's state alone whenever they arrive.
+length/2 words are written, whichever comes first. A word counts only when
+a beat is written, so a cycle without a beat at slot 0 never completes a
+bank. Only the header word clears the bank's word count and flags. The other
+words of a line only load the edge walker, so they leave the bank's state
+alone whenever they arrive.
 In normal operation slot 0 accepts the beats of line n + 1 only after the
 header of line n + 1 has arrived, which happens after the chain start of
 line n. Until the first header after a reset, ``tready`` of input slot 0
 stays 0, while the other slots pass beats as usual.
+
+Pauses
+~~~~~~
+
+A source may pause before any beat of a line, the last beat included, and
+the layer is merged exactly as without the pause, provided the line's TLAST
+still meets the port deadline (section Port deadline). A pause delays
+TLAST, so a line whose TLAST was already on the deadline becomes late.
+
+Dies whose ring nodes 1 to 4 read a layer ID below 0x0DCB1002 (releases 1.0
+to 1.3, section Register map) count a word toward the bank's length also in
+a cycle without a beat. On those dies, a cycle without a beat at slot 0
+while the bank lacks exactly one word completes the bank one word short.
+The line's last beat is then discarded with no status bit, the word count
+is length/2 - 1, and the layer is transparent at the line's last two
+pixels. The Pekan-DCB integration guide, section Dies of earlier releases,
+gives what a source must do on those dies.
 
 Port deadline
 ~~~~~~~~~~~~~
@@ -359,7 +378,8 @@ Nodes 1 to 4, one in each partition:
 ======== ============== ======== ===============================================
 Address  Name           Access   Fields
 ======== ============== ======== ===============================================
-0x00     ID             RO       0x0DCB1001 (0x0DCB1000 in release 1.1)
+0x00     ID             RO       0x0DCB1002 (0x0DCB1001 in releases 1.2 and
+                                 1.3, 0x0DCB1000 in releases 1.0 and 1.1)
 0x02     STATUS         RO       [0] ``late_line``, [1] ``short_line``,
                                  [2] ``long_line``, [3] ``tuser_misplaced``,
                                  [4] ``resync_discard``
@@ -368,7 +388,8 @@ Address  Name           Access   Fields
 ======== ============== ======== ===============================================
 
 Node 5, the top's east node, has ID (0x00, RO, 0x0DCB5000) and SCRATCH
-(0x07, RW). The IDs of nodes 0 and 5 are the same in both releases.
+(0x07, RW). The IDs of nodes 0 and 5 are the same in every release.
+Software tells the releases apart by the ID of nodes 1 to 4.
 
 Shadow registers store only the fields in the tables above. A read returns
 those fields as last written and 0 in every other bit, RASTER bit 0
@@ -433,6 +454,12 @@ bank or stream, and the order wherever it is free.
    * - Early TLAST
      - The word count is the number of beats written and ``short_line`` is set.
        Pixels from word count times 2 on are merged as transparent.
+   * - Pause before a line's last beat
+     - The bank waits for the beat, and the line is merged in full if its
+       TLAST meets the port deadline. Releases 1.0 to 1.3 completed the bank
+       one word short when slot 0 had no beat while it lacked one word, and
+       showed the line's last two pixels transparent with no status bit
+       (section Pauses).
    * - Long line
      - Beats past length/2 are discarded through TLAST and ``long_line`` is
        set. The line itself is merged normally.

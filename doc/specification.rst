@@ -251,8 +251,12 @@ mask/depth SRAM. Each bank keeps a copy of its header (enable, line number,
 length), a video word count and flags for complete video and complete
 depth. When the header word of a line arrives, it becomes the write bank's
 header, and the walker starts to walk that line. Depth is complete after
-``length/2`` words. The writer's rules for each beat are given in the
-interface specification, section Video input.
+``length/2`` words. Video is complete when the writer accepts the line's
+TLAST or has written ``length/2`` words. The word count advances only in a
+cycle in which a beat is written, so a cycle without a beat at slot 0 never
+completes a bank (from release 1.4, see section Release 1.4). The writer's
+rules for each beat are given in the interface specification, section Video
+input.
 
 When bank W is complete, the line reader reads its first two video words and
 its first two mask/depth words into prefetch registers. At the chain ``sol``
@@ -873,12 +877,14 @@ Droop at a pixel cycle          8.6 %         7.6 %         6.8 %
 
 Release 1.2's partition already drooped 8.6 % at a pixel cycle, over the
 7 % allowed, although its decap met the average's derivation. The
-revision's gates bring the need down to 3.08 nF, and the target is set
-there (``LAYER_DECAP_TARGET_PF`` = 3,080). The partition's rows hold only
-2.85 nF: the decap then fills 98 % of the rows' free area (1.023 mm2), and
-the routing stays clean. The droop of 7.5 % at a pixel cycle is a listed
-miss, smaller than release 1.2's. The intrinsic capacitances are run 018's,
-not measured again. The top's target stays at 0.61 nF, above its need.
+revision's gates brought the need down to 3.08 nF in run 036, and the
+target is set there (``LAYER_DECAP_TARGET_PF`` = 3,080). The partition's
+rows hold only 2.83 nF (2.85 nF in run 036): the decap then takes nearly
+all of the rows' free area (1.023 mm2), and the routing stays clean. The
+droop of 7.6 % at a pixel cycle is a listed miss, smaller than release
+1.2's. Release 1.4 keeps release 1.3's cells, so the miss carries over
+unchanged (run 042). The intrinsic capacitances are run 018's, not measured
+again. The top's target stays at 0.61 nF, above its need.
 
 The kit has two decap cells. Their capacitance was measured in ngspice from
 the kit's CDL netlist and MOS models at the typical corner (25 C), as the
@@ -1092,14 +1098,11 @@ part equals its partner while ``out_valid`` is high, the TUSER and TLAST
 part always. On that RTL the partition's proof against release 1.2's RTL,
 unchanged, passes (run 038). The whole top's proof is not decided within
 its time: the induction reaches its 1,800 s limit, and the bounded search
-finds no difference through step 18 of 20 (run 039). The writer's reading outside the valid stays
-in both releases as release 1.2's function: on a header line whose bank
+finds no difference through step 18 of 20 (run 039). In both releases the
+writer's count also advanced in cycles without a beat: on a line whose bank
 lacks one word, a cycle without a beat closes the bank, and the line's last
-beat is then dropped. This follows from the writer's code; no run shows it,
-the locked bench passes on both releases, and whether its streams ever
-leave such a gap was not measured. The proof shows only that both releases
-do the same. It is a listed weakness of the function, left to the next
-revision.
+beat is then dropped. The proof shows only that both releases do the same.
+Release 1.4 fixes the count (section Release 1.4).
 
 ``make equiv-release-fault`` plants a gate that opens a cycle late at a
 line's start (C0's gate on ``out_valid`` instead of ``in_valid``) in release
@@ -1210,3 +1213,100 @@ marks each output pixel whose value differs under release 1.1's rule, and
 the testbench counts the marked pixels that it sees right. Runs
 ``equal_depth`` and ``matte`` must reach at least one such pixel, and fail
 when they reach none.
+
+Release 1.4
+-----------
+
+Release 1.4 changes two things in the partition and nothing in the top:
+
+=========================== ====================== ======================
+Function                    Release 1.3            Release 1.4
+=========================== ====================== ======================
+A word counts toward the    in every cycle in      only in a cycle in
+bank's length/2 words       which the line's bank  which a beat is
+(``count_after``)           has room (``write``)   written (``write_valid``)
+ID of ring nodes 1 to 4     0x0DCB1001             0x0DCB1002
+=========================== ====================== ======================
+
+The writer of every release up to 1.3 computed ``count_after`` from
+``write``, which is true on the line being written whenever the bank has
+room, with or without a beat at slot 0. When the bank lacked exactly one
+word and slot 0's stream had no beat for a cycle, ``count_after`` reached
+length/2, ``video_done`` was set and the bank closed one word short. The
+line's last beat then found the bank complete and was discarded. No status
+bit was set, because ``short_line`` is flagged only while the bank has room
+and ``long_line`` only once length/2 words are written. The line reader
+takes the word count as the line's length, so the layer was transparent at
+the line's last two pixels, where the layers behind it or the matte showed.
+AXI4-Stream lets a source pause before any beat, so a transform engine can
+cause this on any line. With ``count_after`` on ``write_valid`` a cycle
+without a beat leaves the count alone. Nothing else in the writer changes:
+the hold and ready rules, the stream's line tracking and every status event
+are release 1.3's.
+
+The partition's ring node carries the new ID so that software can tell a
+die that drops beats from one that does not. Every layer ID below
+0x0DCB1002 carries the fault (releases 1.0 to 1.3). Nodes 0 and 5 are in
+the top, whose layout does not change, and keep their IDs.
+
+Release 1.4 is a metal-only ECO of release 1.3's routed partition (commit
+d9541b3), because the base layers are already made. Only Metal1 to Metal3
+and Via1 and Via2 change, and no cell is added, removed, moved or resized.
+The patch lines are in ``eco/patch.txt``:
+
+============================ ==================================================
+Change                       Patch
+============================ ==================================================
+Count only with a beat       ``spare8_or2_1`` ORs ``_00499_``, which is low
+                             only while slot 0 holds a beat, into the first
+                             input of the count select's OR gate ``_19005_``,
+                             so the select reads a cycle without a beat as no
+                             write. The write strobe and the ``written``
+                             register's path stay as they are
+ID bit 0 falls               input C1 of ``_11655_`` moves from the address
+                             0x00 decode to ``net14282``, a copy of the
+                             capture's low-active strobe
+ID bit 1 rises               ``spare7_or2_1`` ORs the address 0x00 decode into
+                             the next ``read_hold[1]``, and ``spare7_mux2_1``
+                             takes that value at a capture
+============================ ==================================================
+
+The patch touches only nets that release 1.3 routes on Metal1 to Metal3,
+since the ECO routes them again there. Three cells of the spare clusters
+nearest the writer (cluster 8) and the ring node (cluster 7) are used, and
+the equivalence checker proves the patched netlist equal to the patched RTL
+(run 041).
+
+The top's own layout does not change, and its four instances take the new
+partition (run 041). The decap cannot change in a metal-only ECO, so the
+partition's decap miss of release 1.3 carries over (section Decoupling).
+
+As for release 1.2, the sources stay at the previous release. The RTL, the
+bench, the reference model and the case generator are release 1.3's, and
+release 1.4's change is held in patches (``eco/rtl-writer.patch``,
+``eco/rtl-id.patch`` and ``eco/bench.patch``), which ``make eco-source``
+applies to a copy under ``build/eco/src``. Each patch must apply exactly.
+
+The testbench's run ``pauses`` came with this change. It pauses the stream
+before a line's last beat while the bank lacks one word, before other beats
+of a line, and around a field's start, and it keeps every TLAST clear of the
+port deadline. It fails on release 1.3's RTL, where the line's last two
+pixels are transparent, and passes on the patched copy (run 040).
+
+A proof checks that the change is narrow. Release 1.3's partition RTL runs
+beside a copy that carries only the writer patch, from reset with
+``scan_en`` at 0, and every output and SRAM pin is compared in every cycle,
+unmasked (``make eco-narrow``). The proof assumes one thing, on release
+1.3's writer alone::
+
+   !(write && !write_valid && bank_open && count_after == header_words)
+
+which excludes the cycles in which release 1.3 would close the bank from a
+count without a beat. One invariant of release 1.3's writer is asserted and
+proved with it (while the bank is open and not complete, fewer than
+length/2 words are written), since the induction otherwise starts from
+states that no run reaches. Under the assumption the two are equivalent
+(88 s, run 040). Without the assumption the proof
+finds the dropped beat (``make eco-narrow-unassumed``), and a wrong fix that
+closes the bank two words short at a pause is found different under it
+(``make eco-narrow-wrong-fix``, run 040).

@@ -46,6 +46,10 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 038   dcb_layer          signed off   +1.529   0        +0.089     0         0     19,074 / 349,998 um2
 038   pekan_dcb          signed off   +1.540   0        +0.126     0         0     23,643 / 554,751 um2
 038   both, flat         flat timing  +1.553   0        +0.107     n/a       n/a   four partitions and the top
+041   dcb_layer          ECO, signed  +1.529   0        +0.089     0         0     19,074 / 349,998 um2, 3 spares
+                         off                                                           used
+041   pekan_dcb          signed off   +1.540   0        +0.126     0         0     23,643 / 554,751 um2, as 038
+041   both, flat         flat timing  +1.553   0        +0.107     n/a       n/a   four partitions and the top
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -99,6 +103,10 @@ Run   Subject                                              Result
                                                            passes; 114.062 mW (87.1 %)
 039   Release 1.3 (d9541b3), clean checkout: make         SIGNOFF PASS at both levels with
       signoff, release                                     --release; decap a listed miss
+040   Release 1.4's function: run pauses, the probe, the   fails on release 1.3, passes on 1.4;
+      narrowness proof                                     proof equivalent in 88 s
+041   Release 1.4's metal-only ECO of release 1.3's        0 cells changed, 11 nets, Metal1 to
+      partition, sign-off, closure                         Metal3; SIGNOFF PASS, 114.06 mW
 ===== ==================================================== ======================================
 
 Pictures
@@ -109,6 +117,7 @@ rebuilt byte for byte in run 039),
 drawn from its DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png``
 is the flat GDS of run 038 with the kit's layer colours, drawn by ``make
 top-routed-picture``.
-``pictures/dcb_layer_eco.png`` is the ECO partition of run 030 with the patch's
-net ``_07291_`` drawn over it, by ``make eco-picture``. All three are copies of
+``pictures/dcb_layer_eco.png`` is release 1.4's ECO partition of run 041 with
+the 11 rerouted nets drawn over it in white, by ``make eco-picture``: the ring
+node's patch on the left, the writer's on the right. All three are copies of
 the generated files under ``build/``.

@@ -14,6 +14,21 @@ dcb_layer,setup_slack_ns,1.52939
 dcb_layer,synth_cells,14004
 dcb_layer,timed_endpoints,13800
 dcb_layer,wire_length_um,1.42304e+06
+dcb_layer_eco,bench_chain_latency_cycles,20
+dcb_layer_eco,bench_pixels_per_kcycle,1000
+dcb_layer_eco,cell_area_um2,349998
+dcb_layer_eco,core_area_um2,2.52666e+06
+dcb_layer_eco,die_area_um2,2.59391e+06
+dcb_layer_eco,excepted_endpoints,52
+dcb_layer_eco,exceptions,13
+dcb_layer_eco,hold_slack_ns,0.089141
+dcb_layer_eco,max_delays_ns,10
+dcb_layer_eco,period_ns,10
+dcb_layer_eco,power_mw,26.7983
+dcb_layer_eco,setup_slack_ns,1.5294
+dcb_layer_eco,synth_cells,14025
+dcb_layer_eco,timed_endpoints,13800
+dcb_layer_eco,wire_length_um,1.42423e+06
 pekan_dcb,bench_chain_latency_cycles,20
 pekan_dcb,bench_pixels_per_kcycle,1000
 pekan_dcb,cell_area_um2,554751
@@ -29,3 +44,18 @@ pekan_dcb,setup_slack_ns,1.53958
 pekan_dcb,synth_cells,14417
 pekan_dcb,timed_endpoints,27326
 pekan_dcb,wire_length_um,1.75363e+06
+pekan_dcb_eco,bench_chain_latency_cycles,20
+pekan_dcb_eco,bench_pixels_per_kcycle,1000
+pekan_dcb_eco,cell_area_um2,554751
+pekan_dcb_eco,core_area_um2,1.17366e+07
+pekan_dcb_eco,die_area_um2,1.19022e+07
+pekan_dcb_eco,excepted_endpoints,9150
+pekan_dcb_eco,exceptions,17
+pekan_dcb_eco,hold_slack_ns,0.12636
+pekan_dcb_eco,max_delays_ns,30
+pekan_dcb_eco,period_ns,10
+pekan_dcb_eco,power_mw,117.77
+pekan_dcb_eco,setup_slack_ns,1.53946
+pekan_dcb_eco,synth_cells,14417
+pekan_dcb_eco,timed_endpoints,27326
+pekan_dcb_eco,wire_length_um,1.75363e+06

@@ -7,32 +7,31 @@ RELEASE_1_2_SUMS := releases/release-1.2.sums
 RELEASE_1_2_DIR := build/release-1.2
 RELEASE_1_2_SRC ?= $(RELEASE_1_2_DIR)/src
 
-# A clean checkout of the release commit with a build folder of its own, its layouts
-# and ECO rebuilt as its own make builds them, then every listed file compared.
-release-1.2-check:
-	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "release: FAIL commit $(RELEASE_1_2_COMMIT) is not in this clone's history"; exit 1; }
-	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
+# A clean checkout of a release commit with a build folder of its own, its layouts
+# rebuilt as its own make builds them, then every listed file compared: commit,
+# folder, targets, list
+define release_check
+	@git cat-file -e $(1)^{commit} 2>/dev/null \
+	  || { echo "release: FAIL commit $(1) is not in this clone's history"; exit 1; }
+	rm -rf $(2) && mkdir -p $(2)
 	git worktree prune
-	git worktree add --detach $(RELEASE_1_2_DIR)/src $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_DIR)/checkout.log 2>&1
-	$(MAKE) -C $(RELEASE_1_2_DIR)/src eco-layer eco-top > $(RELEASE_1_2_DIR)/build.log 2>&1 \
-	  || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
-	python3 tests/release_sums.py check --root $(RELEASE_1_2_DIR)/src --list $(RELEASE_1_2_SUMS)
+	git worktree add --detach $(2)/src $(1) > $(2)/checkout.log 2>&1
+	$(MAKE) -C $(2)/src $(3) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	python3 tests/release_sums.py check --root $(2)/src --list $(4)
+endef
+
+# Release 1.2: its ECO on release 1.1's layouts
+release-1.2-check:
+	$(call release_check,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR),eco-layer eco-top,$(RELEASE_1_2_SUMS))
 
 RELEASE_1_3_COMMIT := d9541b3
 RELEASE_1_3_SUMS := releases/release-1.3.sums
 RELEASE_1_3_DIR := build/release-1.3
 
-# Release 1.3 the same way: its final partition, views and top from their own targets
+# Release 1.3: its final partition, views and top
 release-1.3-check:
-	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "release: FAIL commit $(RELEASE_1_3_COMMIT) is not in this clone's history"; exit 1; }
-	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)
-	git worktree prune
-	git worktree add --detach $(RELEASE_1_3_DIR)/src $(RELEASE_1_3_COMMIT) > $(RELEASE_1_3_DIR)/checkout.log 2>&1
-	$(MAKE) -C $(RELEASE_1_3_DIR)/src layer-final layer-final-netlist layer-gds layer-views top-final top-gds \
-	  > $(RELEASE_1_3_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/build.log; exit 1; }
-	python3 tests/release_sums.py check --root $(RELEASE_1_3_DIR)/src --list $(RELEASE_1_3_SUMS)
+	$(call release_check,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),layer-final layer-final-netlist layer-gds layer-views \
+	  top-final top-gds,$(RELEASE_1_3_SUMS))
 
 # The comparison stopping on a copy of the rebuilt files with one byte of the DEF changed
 RELEASE_SELFTEST_DIR := build/release-selftest
