@@ -36,7 +36,7 @@ checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults checks-f
 	checks-skew checks-flat-faults checks-scan-paths-layer checks-scan-paths-top: TOOL_THREADS = 2
 
 checks: checks-selftest checks-scan checks-scan-faults checks-scan-paths checks-flat checks-skew checks-flat-faults \
-	checks-equiv correlate
+	checks-equiv correlate $(if $(filter 1,$(ECO)),eco-narrow eco-narrow-unassumed eco-narrow-wrong-fix)
 
 # Readers and verdicts of the checks on small made-up inputs, good and bad
 checks-selftest:

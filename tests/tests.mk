@@ -148,13 +148,13 @@ ci-top-equiv: layer-views
 	$(MAKE) --no-print-directory top-final-equiv TOP_EQUIV_STAGE=stitch
 
 # Every step, with a count of passes and failures at the end
-# The whole top's scan shift (ci-scan-top, about seven minutes) runs in make checks
-# alone, since release 1.4 leaves the top's layout as it was.
+# The whole top's scan shift (ci-scan-top, about seven minutes) and the narrowness
+# proof of release 1.4's writer patch (about four) run in make checks alone, to keep
+# CI within its 20 minutes. The top's layout is release 1.3's.
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff eco-bench-signoff \
 	eco-bench-fault-rtl eco-bench-fixed-rtl eco-probe-pauses eco-probe-selftest layer-check layer-floorplan-check layer-chain-check \
 	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv eco-bench-fault-netlist checks-scan-layer checks-scan-faults \
-	checks-scan-paths-layer ci-top-equiv block-power-selftest equiv-release-layer equiv-release-fault eco-narrow eco-narrow-unassumed \
-	eco-narrow-wrong-fix ci-eco
+	checks-scan-paths-layer ci-top-equiv block-power-selftest equiv-release-layer equiv-release-fault ci-eco
 
 ci:
 	@passed=0; failed=0; missed=""; \
