@@ -640,8 +640,9 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - An ECO on a scan design can break a chain or take a spare flop that a
        chain or the clock tree needs.
      - Minor
-     - The patch uses two-input gates only, no spare flop is touched, and the
-       chains and the clock tree are those of release 1.3.
+     - The patch uses combinational spares only (two OR gates and a mux), no
+       spare flop is touched, and the chains and the clock tree are those of
+       release 1.3.
      - Scan shift and scan path checks on the ECO netlist, frozen
        ``clock_tree`` and ``base_layers``, run 041
    * - R68
@@ -708,4 +709,4 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - The decap check stays in ``make signoff`` as a listed failure with
        its figure: 2.83 nF placed against 3.14 nF needed, 7.6 % droop at a
        pixel cycle.
-     - ``make decap-check``, run 042
+     - ``make decap-check``, runs 041 and 042
