@@ -107,6 +107,8 @@ Run   Subject                                              Result
       narrowness proof                                     proof equivalent in 88 s
 041   Release 1.4's metal-only ECO of release 1.3's        0 cells changed, 11 nets, Metal1 to
       partition, sign-off, closure                         Metal3; SIGNOFF PASS, 114.06 mW
+042   Release 1.4 (01ec0a8), clean checkout: make          SIGNOFF PASS at both levels with
+      signoff, release                                     --release; decap a listed miss
 ===== ==================================================== ======================================
 
 Pictures
@@ -118,6 +120,7 @@ drawn from its DEF by ``make layer-routed-picture``. ``pictures/pekan_dcb.png``
 is the flat GDS of run 038 with the kit's layer colours, drawn by ``make
 top-routed-picture``.
 ``pictures/dcb_layer_eco.png`` is release 1.4's ECO partition of run 041 with
-the 11 rerouted nets drawn over it in white, by ``make eco-picture``: the ring
+the 11 rerouted nets drawn over it in white, by ``make eco-picture`` (rebuilt
+byte for byte in run 042): the ring
 node's patch on the left, the writer's on the right. All three are copies of
 the generated files under ``build/``.
