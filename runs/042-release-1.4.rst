@@ -56,8 +56,9 @@ checksums, 9 of 9 files equal (4 min 31 s).
 CI (``.ci/run``, which calls ``make ci``) ran on fresh clones with an empty
 HOME. On 01ec0a8, with the narrowness proof among its steps, 32 of 32 passed
 in 16 min 49 s beside this run's build; the narrowness proof then moved to
-``make checks ECO=1`` (f03ba2f), and on c027009 29 of 29 passed in 15 min 38
-s beside the build and in 11 min 51 s on an otherwise idle machine. The
+``make checks ECO=1`` (f03ba2f), where 29 of 29 passed in 15 min 38 s beside
+the build, and on c027009 29 of 29 passed in 11 min 51 s on an otherwise
+idle machine. The
 commits after c027009 change only documents.
 
 Every figure of the README's table equals run 041's. Not run here: the
