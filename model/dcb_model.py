@@ -40,7 +40,7 @@ REG_LAYER_BASE = 0x10
 
 # identification values
 ID_TOP_WEST = 0x0DCB0000
-ID_LAYER = 0x0DCB1001
+ID_LAYER = 0x0DCB2000
 ID_TOP_EAST = 0x0DCB5000
 
 # node 0 status bits

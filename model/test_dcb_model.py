@@ -501,7 +501,7 @@ def test_register_map():
 
 def test_node_ids():
     assert [m.node_id(node) for node in range(m.NODES)] == \
-        [0x0DCB0003, 0x0DCB1001, 0x0DCB1001, 0x0DCB1001, 0x0DCB1001, 0x0DCB5000]
+        [0x0DCB0003, 0x0DCB2000, 0x0DCB2000, 0x0DCB2000, 0x0DCB2000, 0x0DCB5000]
     assert m.node_id(0, 4) == 0x0DCB0004
 
 
