@@ -315,6 +315,7 @@ layer-final-equiv: $(LAYER_DIR)/9_final.v
 include tests/tests.mk
 include tests/checks.mk
 include tests/release.mk
+include flow/paths/paths.mk
 include tests/equiv/release.mk
 include tests/equiv/narrow.mk
 include flow/common/growth.mk
