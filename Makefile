@@ -249,7 +249,7 @@ $(LAYER_DIR)/reports/routed.png: $(LAYER_DIR)/9_final.def
 
 # Full sign-off of the routed partition
 layer-signoff: $(LAYER_DIR)/9_final.gds $(LAYER_DIR)/reports/final.rpt
-	signoff run signoff/dcb_layer.toml --out $(LAYER_DIR)/signoff -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/dcb_layer_150.toml --out $(LAYER_DIR)/signoff -j 8 $(SIGNOFF_FLAGS)
 
 # Placement, its DEF and its equivalence, as each landing checks them
 layer-check: layer-place layer-def layer-equiv
@@ -316,18 +316,12 @@ include tests/tests.mk
 include tests/checks.mk
 include tests/release.mk
 include flow/paths/paths.mk
-include tests/equiv/release.mk
-include tests/equiv/narrow.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
 include flow/power/power.mk
 include flow/power/clock_tree.mk
 
 include flow/handoff/handoff.mk
-include eco/source.mk
-include eco/eco.mk
-include eco/signoff.mk
-include eco/bench.mk
 include flow/common/antenna.mk
 
 # Python packages that the flow and the checks import, from requirements.txt
@@ -341,29 +335,12 @@ python-check:
 	  echo "python-check: $$module found"; \
 	done
 
-# Release 1.4: release 1.3's layouts as the ECO's start, the ECO and its self-tests,
-# both full sign-off runs on it, the block's power on the workload, the cross-level
-# checks and the hand-off, in that order
+# Both levels to GDS, both full sign-off runs, the block's power on the workload,
+# the cross-level checks and the hand-off, in that order
 # Each step is a make of its own, so that the checks read the finished layouts
-# and the hand-off reads the sign-off runs. The decap check comes last: it
-# reports the listed miss of the partition's decap at a pixel cycle.
-.PHONY: signoff signoff-release-1.3
+# and the hand-off reads the sign-off runs. The decap check comes last.
+.PHONY: signoff
 signoff: python-check
-	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
-	$(MAKE) top-gds top-balance top-views top-routed-picture
-	$(MAKE) eco eco-synth eco-source
-	$(MAKE) eco-selftest
-	$(MAKE) layer-eco-chain-check layer-eco-chain-selftest top-final-chain-check
-	$(MAKE) eco-layer-signoff
-	$(MAKE) eco-top-signoff
-	$(MAKE) power-instances power-analysis clock-tree ECO=1
-	$(MAKE) block-power ECO=1
-	$(MAKE) checks ECO=1
-	$(MAKE) handoff ECO=1
-	$(MAKE) decap-check ECO=1
-
-# Release 1.3's sign-off, on the ECO's start
-signoff-release-1.3: python-check
 	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
 	$(MAKE) top-gds top-balance top-views top-routed-picture
 	$(MAKE) layer-final-chain-check top-final-chain-check

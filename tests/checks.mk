@@ -3,30 +3,18 @@
 .PHONY: checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults \
 	checks-scan-paths checks-scan-paths-layer checks-scan-paths-top \
 	checks-flat-sessions checks-flat checks-skew checks-flat-faults checks-selftest checks-equiv checks-equiv-top \
-	checks-equiv-faults checks-equiv-eco checks-equiv-eco-fault layer-eco-chain-check layer-eco-chain-selftest
+	checks-equiv-faults
 
 CHECK_LAYER_DIR := build/layer
 CHECK_TOP_DIR := build/top/results
-CHECK_ECO_DIR := build/eco
 
-# Latest saved stage of each level, and the sign-off runs of the release
+# Latest saved stage of each level, and the sign-off runs
 # The partition's stages are numbered, the top's are named. Set either variable on
-# the command line to check an older stage. ECO=1 takes release 1.4's partition, the
-# ECO of release 1.3's, and both levels' ECO sign-off runs, and writes to a folder of
-# its own so that both releases' results stay side by side. The top's own database,
-# the scan chains and the top's proof, which boxes the partitions, are release 1.3's
-# in both.
-ifeq ($(ECO),1)
-CHECKS_DIR := $(CHECK_ECO_DIR)/checks
-CHECK_LAYER_ODB ?= $(CHECK_ECO_DIR)/layer/10_eco.odb
-CHECK_LAYER_SIGNOFF := $(CHECK_ECO_DIR)/layer/signoff
-CHECK_TOP_SIGNOFF := $(CHECK_ECO_DIR)/top/signoff
-else
+# the command line to check an older stage.
 CHECKS_DIR := build/checks
 CHECK_LAYER_ODB ?= $(lastword $(sort $(wildcard $(CHECK_LAYER_DIR)/[5-9]_*.odb)))
 CHECK_LAYER_SIGNOFF := $(CHECK_LAYER_DIR)/signoff
 CHECK_TOP_SIGNOFF := build/top/signoff
-endif
 CHECK_TOP_ODB ?= $(firstword $(wildcard $(addprefix $(CHECK_TOP_DIR)/,final.odb route.odb groute.odb cts.odb stitch.odb)))
 CHECK_LAYER_CHAINS := $(CHECK_LAYER_DIR)/scan/chains.txt
 CHECK_TOP_CHAINS := build/top/scan/chains.txt
@@ -36,7 +24,7 @@ checks checks-scan checks-scan-layer checks-scan-top checks-scan-faults checks-f
 	checks-skew checks-flat-faults checks-scan-paths-layer checks-scan-paths-top: TOOL_THREADS = 2
 
 checks: checks-selftest checks-scan checks-scan-faults checks-scan-paths checks-flat checks-skew checks-flat-faults \
-	checks-equiv correlate $(if $(filter 1,$(ECO)),eco-narrow eco-narrow-unassumed eco-narrow-wrong-fix)
+	checks-equiv correlate
 
 # Readers and verdicts of the checks on small made-up inputs, good and bad
 checks-selftest:
@@ -194,7 +182,7 @@ checks-flat-faults: checks-flat-sessions
 CHECK_EQUIV = $(MAKE) --no-print-directory -o $(SYNTH_DIR)/stamps/$(TOP_DESIGN).sha -o $(TOP_DIR)/stamps/final.sha \
 	TOOL_THREADS=4
 
-checks-equiv: checks-equiv-top checks-equiv-faults $(if $(filter 1,$(ECO)),checks-equiv-eco checks-equiv-eco-fault)
+checks-equiv: checks-equiv-top checks-equiv-faults
 
 checks-equiv-top:
 	$(call need_file,$(TOP_NETLIST))
@@ -205,58 +193,6 @@ checks-equiv-faults: checks-equiv-top
 	$(call need_file,$(TOP_NETLIST))
 	$(call need_file,$(TOP_RESULTS)/final.odb)
 	$(CHECK_EQUIV) top-final-equiv-faults
-
-# Equivalence of the ECO partition's netlist with the patched RTL, and release 1.3's
-# routed netlist failing the same proof
-# The proof is the routed partition's own, from reset with scan_en held at 0. Both
-# run on four threads, as the routed partition's recorded run did.
-CHECK_ECO_EQUIV := checks-equiv-eco checks-equiv-eco-fault
-$(CHECK_ECO_EQUIV): TOOL_THREADS = 4
-$(CHECK_ECO_EQUIV): EQ_TOP = dcb_layer
-$(CHECK_ECO_EQUIV): EQ_RTL = $(addprefix $(CHECK_ECO_DIR)/src/,$(LAYER_RTL))
-$(CHECK_ECO_EQUIV): EQ_STAGES = $(SYNTH_DIR)/dcb_layer/stages
-$(CHECK_ECO_EQUIV): EQ_REMOVE_PORTS = scan_out
-$(CHECK_ECO_EQUIV): EQ_CLOCKS = clk ring_clk
-$(CHECK_ECO_EQUIV): EQ_CONSTANTS = scan_en: 0
-$(CHECK_ECO_EQUIV): EQ_RESETS = rst_n: 0, ring_rst_n: 0
-$(CHECK_ECO_EQUIV): EQ_RESET_CYCLES = 4
-$(CHECK_ECO_EQUIV): EQ_GOLDEN_X = dont_care
-$(CHECK_ECO_EQUIV): EQ_WALL_S = 1800
-
-checks-equiv-eco: EQ_DIR = $(CHECKS_DIR)/equiv-eco
-checks-equiv-eco: EQ_NETLIST = $(CHECK_ECO_DIR)/layer/10_eco.v
-checks-equiv-eco-fault: EQ_DIR = $(CHECKS_DIR)/equiv-eco-fault
-checks-equiv-eco-fault: EQ_NETLIST = $(CHECK_LAYER_DIR)/9_final.v
-checks-equiv-eco-fault: EQ_EXPECT = different
-
-$(CHECK_ECO_EQUIV):
-	$(call need_file,$(EQ_NETLIST))
-	@for file in $(EQ_RTL); do \
-	  test -f $$file || { echo "checks: FAIL $$file is missing, run make eco-source"; exit 1; }; \
-	done
-	$(equivalence)
-
-# Hold the ECO partition to the scan and spare cell targets, with the spares that its patch uses
-CHECK_USED_SPARES := eco/patch.txt
-
-layer-eco-chain-check: $(CHECK_ECO_DIR)/layer/10_eco.def $(LAYER_DIR)/1_floorplan.def $(CHECK_USED_SPARES)
-	python3 tests/check_floorplan.py --level partition --def $< \
-	  --floorplan-def $(LAYER_DIR)/1_floorplan.def \
-	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	  --lef $(SRAM_LEF) --settings $(LAYER_DIR)/floorplan/floorplan.json --settings flow/layer/place.tcl \
-	  --settings flow/layer/config.mk --scan-domains "$(SCAN_DOMAINS)" --spares --used-spares $(CHECK_USED_SPARES)
-
-# The same check with one used spare left off the patch's list must fail
-CHECK_SPARES_SELFTEST := $(CHECKS_DIR)/spares-selftest
-layer-eco-chain-selftest: $(CHECK_ECO_DIR)/layer/10_eco.def $(LAYER_DIR)/1_floorplan.def $(CHECK_USED_SPARES)
-	@mkdir -p $(CHECK_SPARES_SELFTEST)
-	grep -v "^spare7_or2_1 " $(CHECK_USED_SPARES) > $(CHECK_SPARES_SELFTEST)/patch.txt
-	@if $(MAKE) --no-print-directory layer-eco-chain-check CHECK_USED_SPARES=$(CHECK_SPARES_SELFTEST)/patch.txt \
-	    > $(CHECK_SPARES_SELFTEST)/check.log 2>&1; then \
-	  cat $(CHECK_SPARES_SELFTEST)/check.log; echo "layer-eco-chain-selftest: FAIL the list without spare7_or2_1 passed"; exit 1; fi
-	@grep -i "spare7_or2_1" $(CHECK_SPARES_SELFTEST)/check.log \
-	  || { tail -5 $(CHECK_SPARES_SELFTEST)/check.log; echo "layer-eco-chain-selftest: FAIL the check stopped without naming spare7_or2_1"; exit 1; }
-	@echo "layer-eco-chain-selftest: the check failed on a list without spare7_or2_1, as it must"
 
 # Slack of every bus at every partition edge, for the bus plan
 BUS_TABLE_RUN ?= checks-flat

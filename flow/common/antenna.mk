@@ -2,9 +2,9 @@
 
 .PHONY: antenna-strict antenna-report-selftest
 
-ANTENNA_DIR := build/eco/antenna
+ANTENNA_DIR := build/antenna
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS ?= build/eco/top/$(TOP_DESIGN).gds
+ANTENNA_GDS ?= $(TOP_RESULTS)/$(TOP_DESIGN).gds
 
 # A run-time copy of the kit's deck, changed by its substitutions, then the whole GDS on one thread
 antenna-strict: flow/common/antenna_strict.py flow/common/antenna_report.py $(ANTENNA_GDS)

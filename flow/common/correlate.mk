@@ -2,16 +2,7 @@
 
 .PHONY: correlate correlate-selftest
 
-# Release 1.3's routed levels and sign-off runs, or with ECO=1 the ECO partition and
-# both levels' ECO sign-off runs. The top's own layout is release 1.3's in both.
-ifeq ($(ECO),1)
-CORR_DIR ?= build/eco/correlate
-CORR_LAYER_RUN ?= build/eco/layer/signoff
-CORR_TOP_RUN ?= build/eco/top/signoff
-CORR_LAYER_ODB ?= build/eco/layer/10_eco.odb
-CORR_LAYER_DEF ?= build/eco/layer/10_eco.def
-CORR_VIEWS ?= build/eco/layer/views
-endif
+# The routed levels and their sign-off runs
 CORR_DIR ?= build/correlate
 CORR_LAYER_RUN ?= $(LAYER_DIR)/signoff
 CORR_TOP_RUN ?= build/top/signoff

@@ -18,23 +18,6 @@ export HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_STA := sta -no_init -threads $(TOOL_THREADS) -exit
 
 # Sources of each level: database, DEF, GDS, LEF, Liberty folder, sign-off run, scan chains
-# ECO=1 hands off release 1.4: the ECO partition with its views, the top's GDS merged
-# with it, and both levels' ECO sign-off runs. The top's own layout and LEF are
-# release 1.3's, and its timing views are written again on the ECO partition's.
-HANDOFF_ECO := build/eco
-HANDOFF_ECO_VIEWS := $(HANDOFF_ECO)/top/views
-ifeq ($(ECO),1)
-HANDOFF_DIR := $(HANDOFF_ECO)/handoff
-HANDOFF_LOGS := $(HANDOFF_ECO)/handoff-logs
-HANDOFF_dcb_layer := $(HANDOFF_ECO)/layer/10_eco.odb $(HANDOFF_ECO)/layer/10_eco.def $(HANDOFF_ECO)/layer/10_eco.gds \
-	$(HANDOFF_ECO)/layer/views/dcb_layer.lef $(HANDOFF_ECO)/layer/views $(HANDOFF_ECO)/layer/signoff $(LAYER_DIR)/scan/chains.txt
-HANDOFF_pekan_dcb := $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(HANDOFF_ECO)/top/$(TOP_DESIGN).gds \
-	$(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(HANDOFF_ECO_VIEWS) $(HANDOFF_ECO)/top/signoff $(TOP_DIR)/scan/chains.txt
-HANDOFF_VIEWS := $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(foreach corner,slow typ fast,$(HANDOFF_ECO_VIEWS)/$(TOP_DESIGN)_$(corner).lib) \
-	$(HANDOFF_ECO)/top/$(TOP_DESIGN).gds $(HANDOFF_ECO)/layer/10_eco.gds $(HANDOFF_ECO)/layer/views/dcb_layer.lef \
-	$(foreach corner,slow typ fast,$(HANDOFF_ECO)/layer/views/dcb_layer_$(corner).lib)
-HANDOFF_PATCH := eco/patch.txt
-else
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := build/handoff-logs
 HANDOFF_dcb_layer := $(LAYER_DIR)/9_final.odb $(LAYER_DIR)/9_final.def $(LAYER_DIR)/9_final.gds \
@@ -42,8 +25,6 @@ HANDOFF_dcb_layer := $(LAYER_DIR)/9_final.odb $(LAYER_DIR)/9_final.def $(LAYER_D
 HANDOFF_pekan_dcb := $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def $(TOP_RESULTS)/$(TOP_DESIGN).gds \
 	$(TOP_VIEW_DIR)/$(TOP_DESIGN).lef $(TOP_VIEW_DIR) $(TOP_DIR)/signoff $(TOP_DIR)/scan/chains.txt
 HANDOFF_VIEWS := top-views $(TOP_RESULTS)/$(TOP_DESIGN).gds $(LAYER_DIR)/9_final.gds layer-views
-HANDOFF_PATCH :=
-endif
 HANDOFF_LEVELS := dcb_layer pekan_dcb
 
 handoff_source = $(word $(2),$(HANDOFF_$(1)))
@@ -85,17 +66,6 @@ define handoff_clocks
 
 endef
 
-# Time the top on the ECO partition's views, one session for each corner
-$(HANDOFF_ECO_VIEWS)/$(TOP_DESIGN)_%.lib: flow/top/views.tcl $(TOP_RESULTS)/final.odb $(TOP_VIEW_SDC) \
-		$(HANDOFF_ECO)/layer/views/dcb_layer.lef $(HANDOFF_ECO)/layer/views/dcb_layer_%.lib
-	@mkdir -p $(@D) $(HANDOFF_ECO)/top/logs
-	TOP_CORNERS=$* TOP_SDC=$(TOP_VIEW_SDC) TOP_LIB=$@ PARTITION_LEF=$(HANDOFF_ECO)/layer/views/dcb_layer.lef \
-	  PARTITION_SLOW_LIB=$(HANDOFF_ECO)/layer/views/dcb_layer_slow.lib PARTITION_TYP_LIB=$(HANDOFF_ECO)/layer/views/dcb_layer_typ.lib \
-	  PARTITION_FAST_LIB=$(HANDOFF_ECO)/layer/views/dcb_layer_fast.lib \
-	  $(PNR) flow/top/views.tcl > $(HANDOFF_ECO)/top/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_ECO)/top/logs/views_$*.log; exit 1; }
-	@python3 tools/check_log.py $(HANDOFF_ECO)/top/logs/views_$*.log
-
 # List the top's views first: a partition stage reached through the top's stages
 # takes the top's settings into its stamp, and the saved stamps were written that
 # way, so the other order would redo the partition from its final stage.
@@ -105,7 +75,6 @@ handoff-folder: $(HANDOFF_VIEWS)
 	  timing reference doc)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)))
 	cp doc/bus_plan.rst doc/bus_plan_slack.rst $(HANDOFF_DIR)/doc/
-	$(if $(HANDOFF_PATCH),mkdir -p $(HANDOFF_DIR)/eco && cp $(HANDOFF_PATCH) $(HANDOFF_DIR)/eco/dcb_layer_patch.txt)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(level),$(mode),$(corner)))))
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_clocks,$(level),$(corner))))
 	$(foreach level,$(HANDOFF_LEVELS),cat $(HANDOFF_LOGS)/clocks_$(level)_*.tsv | awk 'NR == 1 || $$1 != "level"' \

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 
@@ -11,12 +12,11 @@ ROW_H = 3.78
 H_TRACK = 0.42
 V_TRACK = 0.48
 
-# Outline of release 1.2, fixed for every later netlist, so that the top's floorplan
-# stays as it is. It was derived at 52 % start utilization of the frozen netlist's
-# cells and SRAMs over the core, about 1.5 times as tall as wide; the start
-# utilization is now only reported, and the floorplan check holds it.
-DIE_W = 1317.12
-DIE_H = 1969.38
+# Outline: the synthesized cells and the SRAMs at 52 % of the core, which is 1.5
+# times as tall as wide. Once the RTL is frozen, the outline is fixed with --die so
+# that later netlists keep the top's floorplan.
+START_UTILIZATION = 0.52
+ASPECT = 1.5
 
 # Core inset, a whole number of sites and rows, so rows and tracks start on the die grid
 CORE_X0 = 20 * SITE_W
@@ -130,23 +130,30 @@ def main():
     parser.add_argument("--sram", default="RM_IHPSG13_1P_1024x64_c2_bm_bist")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a fixed outline in um, else one derived from the netlist")
     args = parser.parse_args()
 
     ports = read_ports(args.netlist, args.top)
     sram_w, sram_h = read_macro_size(args.sram_lef, args.sram)
     print(f"floorplan: {len(ports)} port bits, SRAM {sram_w} x {sram_h} um")
 
-    # The core inside the fixed outline, on whole sites and rows
+    # Size the core at the start utilization, on whole sites and rows, or take the fixed outline
     cells, count = cell_area(args.netlist, args.top, read_cell_sizes(args.cell_lef), args.sram)
     srams = 4 * sram_w * sram_h
-    core_w = round(round((DIE_W - 2 * CORE_X0) / SITE_W) * SITE_W, 3)
-    core_rows = int(round((DIE_H - 2 * CORE_Y0) / ROW_H))
+    if args.die:
+        core_w = round(round((args.die[0] - 2 * CORE_X0) / SITE_W) * SITE_W, 3)
+        core_rows = int(round((args.die[1] - 2 * CORE_Y0) / ROW_H))
+    else:
+        core_area = (cells + srams) / START_UTILIZATION
+        core_w = round(math.ceil((core_area / ASPECT) ** 0.5 / SITE_W) * SITE_W, 3)
+        core_rows = math.ceil(core_area / core_w / ROW_H)
     core_x1 = round(CORE_X0 + core_w, 3)
     core_y1 = round(CORE_Y0 + core_rows * ROW_H, 3)
     die_w = round(core_x1 + CORE_X0, 3)
     die_h = round(core_y1 + CORE_Y0, 3)
-    if abs(die_w - DIE_W) > 1e-6 or abs(die_h - DIE_H) > 1e-6:
-        fail(f"the fixed outline {DIE_W} x {DIE_H} um is not on whole sites and rows ({die_w} x {die_h})")
+    if args.die and (abs(die_w - args.die[0]) > 1e-6 or abs(die_h - args.die[1]) > 1e-6):
+        fail(f"the fixed outline {args.die[0]} x {args.die[1]} um is not on whole sites and rows ({die_w} x {die_h})")
     utilization = 100.0 * (cells + srams) / (core_w * core_rows * ROW_H)
     print(f"floorplan: {count} cells of {cells:.0f} um2 and SRAMs of {srams:.0f} um2 over a core of "
           f"{round(core_w / SITE_W)} sites by {core_rows} rows, {utilization:.1f} %")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Block power of a build against release 1.2's"""
+"""Block power of a build against an earlier release's, within a bound"""
 
 import argparse
 import json
@@ -8,7 +8,6 @@ import sys
 
 RUNS = ["top", "u_layer0", "u_layer1", "u_layer2", "u_layer3"]
 FIGURES = ["total_mw", "internal_mw", "switching_mw", "leakage_mw"]
-BOUND = 0.90
 
 
 class Unreadable(Exception):
@@ -48,13 +47,13 @@ def made_up(reference, factor, drop, path):
         json.dump(summary, handle, indent=2)
 
 
-def write_reference(summary_path, source, path):
-    """The committed figures of release 1.2, taken from its measurement."""
+def write_reference(summary_path, source, path, label):
+    """The committed figures of an earlier release, taken from its measurement."""
     with open(summary_path) as handle:
         summary = json.load(handle)
     run_totals(summary_path)
     reference = {
-        "release": "1.2",
+        "release": label.removeprefix("release "),
         "source": source,
         "window_ns": summary["window_ns"],
         "inputs": summary["inputs"],
@@ -70,7 +69,9 @@ def write_reference(summary_path, source, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--summary", required=True, help="summary.json of the build's power runs")
-    parser.add_argument("--reference", required=True, help="release 1.2's figures")
+    parser.add_argument("--reference", required=True, help="the earlier release's figures")
+    parser.add_argument("--label", default="release 1.2", help="the earlier release's name")
+    parser.add_argument("--bound", type=float, default=0.90, help="the largest ratio of the block's power to the reference's")
     parser.add_argument("--made-up", type=float, metavar="FACTOR",
                         help="write a summary of the reference's figures times FACTOR and stop")
     parser.add_argument("--drop", metavar="RUN.FIGURE", help="with --made-up, leave this field out")
@@ -82,7 +83,7 @@ def main():
         made_up(args.reference, args.made_up, args.drop, args.summary)
         return 0
     if args.write_reference:
-        write_reference(args.summary, args.write_reference, args.reference)
+        write_reference(args.summary, args.write_reference, args.reference, args.label)
         return 0
 
     # Read both sides
@@ -94,16 +95,16 @@ def main():
         return 2
 
     # Compare the blocks: the top's own logic and the four partition instances
-    print(f"{'run':<10} {'build':>10} {'release 1.2':>12}")
+    print(f"{'run':<10} {'build':>10} {args.label:>12}")
     for run in RUNS:
         print(f"{run:<10} {new[run]:10.3f} {old[run]:12.3f}")
     new_block = sum(new.values())
     old_block = sum(old.values())
     ratio = new_block / old_block
     print(f"{'block':<10} {new_block:10.3f} {old_block:12.3f}   mW")
-    print(f"block_power: {new_block:.3f} mW is {100 * ratio:.1f} % of release 1.2's {old_block:.3f} mW "
-          f"(bound {100 * BOUND:.0f} %)")
-    if ratio > BOUND:
+    print(f"block_power: {new_block:.3f} mW is {100 * ratio:.1f} % of {args.label}'s {old_block:.3f} mW "
+          f"(bound {100 * args.bound:.0f} %, {args.bound * old_block:.1f} mW)")
+    if ratio > args.bound:
         print("block_power: FAIL the block draws more than the bound")
         return 1
     print("block_power: pass")

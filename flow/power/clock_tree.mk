@@ -2,15 +2,6 @@
 
 .PHONY: clock-tree clock-tree-layer clock-tree-top
 
-# ECO=1 traces release 1.4's partition, whose tree is release 1.3's
-ifeq ($(ECO),1)
-CLOCK_TREE_DIR ?= build/eco/clock-tree
-CLOCK_TREE_LAYER_DEF ?= build/eco/layer/10_eco.def
-CLOCK_TREE_LAYER_SPEF ?= build/eco/layer/signoff/parasitics/typ_1p20V_25C.spef
-CLOCK_TREE_TOP_SPEF ?= build/eco/top/signoff/parasitics/typ_1p20V_25C.spef
-CLOCK_TREE_LAYER_LEF ?= build/eco/layer/views/dcb_layer.lef
-CLOCK_TREE_LAYER_VIEW ?= build/eco/layer/views/dcb_layer_typ.lib
-endif
 CLOCK_TREE_DIR ?= build/clock-tree/current
 CLOCK_TREE_LAYER_DEF ?= build/layer/9_final.def
 CLOCK_TREE_LAYER_SPEF ?= build/layer/signoff/parasitics/typ_1p20V_25C.spef

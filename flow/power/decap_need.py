@@ -14,7 +14,6 @@ import re
 import sys
 
 VOLTS = 1.2
-HERTZ = 100e6
 DROOP = 0.07
 
 
@@ -31,6 +30,7 @@ def main():
     parser.add_argument("--intrinsic-pf", type=float, required=True, help="capacitance of the nets at rest")
     parser.add_argument("--route-log", required=True, help="layout log whose decap line gives the placed decap")
     parser.add_argument("--setting-pf", type=float, required=True, help="the flow's decap target")
+    parser.add_argument("--period-ns", type=float, required=True, help="the core clock's period, one pixel a cycle")
     args = parser.parse_args()
 
     try:
@@ -53,10 +53,10 @@ def main():
     if placed is None:
         fail(f"{args.route_log} has no decap line")
 
-    switched_pf = (power - macros - leakage) * 1e-3 / (VOLTS ** 2 * HERTZ) * 1e12
+    switched_pf = (power - macros - leakage) * 1e-3 * args.period_ns * 1e-9 / VOLTS ** 2 * 1e12
     need_pf = switched_pf * (1.0 / DROOP - 1.0) - args.intrinsic_pf
     droop = switched_pf / (switched_pf + placed + args.intrinsic_pf)
-    print(f"decap: {args.level} window {window:.0f} ns, power {power - macros:.3f} mW, leakage {leakage:.3f} mW, "
+    print(f"decap: {args.level} window {window:.0f} ns ({window / args.period_ns:.0f} cycles), power {power - macros:.3f} mW, leakage {leakage:.3f} mW, "
           f"C_sw {switched_pf:.1f} pF")
     print(f"decap: {args.level} needs {need_pf:.0f} pF with C_i {args.intrinsic_pf:.0f} pF; "
           f"setting {args.setting_pf:.0f} pF, placed {placed:.0f} pF, droop {100 * droop:.2f} % (limit {100 * DROOP:.0f} %)")

@@ -2,19 +2,6 @@
 
 .PHONY: power-instances power-inputs power-analysis block-power block-power-selftest
 
-# ECO=1 measures release 1.4: the ECO partition, its views and parasitics, the ECO
-# sign-off runs' parasitics of the top, and the patched copy's bench and cases
-ifeq ($(ECO),1)
-POWER_DIR ?= build/eco/power
-POWER_LAYER_NETLIST ?= build/eco/layer/10_eco.v
-POWER_LAYER_SPEF ?= build/eco/layer/signoff/parasitics/typ_1p20V_25C.spef
-POWER_LAYER_DEF ?= build/eco/layer/10_eco.def
-POWER_LAYER_LEF ?= build/eco/layer/views/dcb_layer.lef
-POWER_LAYER_VIEW ?= build/eco/layer/views/dcb_layer_typ.lib
-POWER_TOP_SPEF ?= build/eco/top/signoff/parasitics/typ_1p20V_25C.spef
-POWER_CASES ?= build/eco/src/tests/cases
-POWER_DESIGN ?= build/eco/src/design.json
-endif
 POWER_DIR ?= build/power/current
 POWER_LAYER_NETLIST ?= build/layer/9_final.v
 POWER_LAYER_SPEF ?= build/layer/signoff/parasitics/typ_1p20V_25C.spef
@@ -25,15 +12,16 @@ POWER_TOP_NETLIST ?= build/top/results/final.v
 POWER_TOP_SPEF ?= build/top/signoff/parasitics/typ_1p20V_25C.spef
 POWER_TOP_DEF ?= build/top/results/final.def
 POWER_CASES ?= tests/cases
-POWER_REFERENCE ?= flow/power/release-1.2.json
+# Release 2.0's bound: release 1.4's energy per pixel, so 1.5 times its power at 150 MHz
+POWER_REFERENCE ?= flow/power/release-1.4.json
+POWER_BOUND := --label "release 1.4" --bound 1.5
 
 # Typical corner of the flow platform, which sign-off reads
 POWER_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SRAM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 POWER_KIT_LEFS := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-POWER_SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-	$(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+POWER_SRAM_MODELS := sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
 POWER_DESIGN ?= design.json
 POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 POWER_RUNS := top u_layer0 u_layer1 u_layer2 u_layer3
@@ -131,55 +119,57 @@ $(POWER_DIR)/analysis.txt: $(POWER_DIR)/summary.json flow/power/groups.py
 
 # Block power against release 1.2's
 block-power:
-	python3 flow/power/block_power.py --summary $(POWER_DIR)/summary.json --reference $(POWER_REFERENCE)
+	python3 flow/power/block_power.py --summary $(POWER_DIR)/summary.json --reference $(POWER_REFERENCE) $(POWER_BOUND)
 
 # The same check on made-up summaries: above the bound, below it and with a field lost
 POWER_SELFTEST := build/power/selftest
 block-power-selftest:
 	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
-	python3 flow/power/block_power.py --reference $(POWER_REFERENCE) --made-up 0.95 --summary $(POWER_SELFTEST)/above.json
-	python3 flow/power/block_power.py --reference $(POWER_REFERENCE) --made-up 0.85 --summary $(POWER_SELFTEST)/below.json
-	python3 flow/power/block_power.py --reference $(POWER_REFERENCE) --made-up 0.85 --drop u_layer2.switching_mw \
+	python3 flow/power/block_power.py --reference $(POWER_REFERENCE) $(POWER_BOUND) --made-up 1.55 --summary $(POWER_SELFTEST)/above.json
+	python3 flow/power/block_power.py --reference $(POWER_REFERENCE) $(POWER_BOUND) --made-up 1.45 --summary $(POWER_SELFTEST)/below.json
+	python3 flow/power/block_power.py --reference $(POWER_REFERENCE) $(POWER_BOUND) --made-up 1.45 --drop u_layer2.switching_mw \
 	  --summary $(POWER_SELFTEST)/lost.json
-	@python3 flow/power/block_power.py --summary $(POWER_SELFTEST)/above.json --reference $(POWER_REFERENCE); \
-	  test $$? -eq 1 || { echo "block-power-selftest: FAIL a block at 95 % was not refused"; exit 1; }
-	@echo "block-power-selftest: a block at 95 % failed, as it must"
-	@python3 flow/power/block_power.py --summary $(POWER_SELFTEST)/below.json --reference $(POWER_REFERENCE) \
-	  || { echo "block-power-selftest: FAIL a block at 85 % was refused"; exit 1; }
-	@echo "block-power-selftest: a block at 85 % passed"
-	@python3 flow/power/block_power.py --summary $(POWER_SELFTEST)/lost.json --reference $(POWER_REFERENCE); \
+	@python3 flow/power/block_power.py --summary $(POWER_SELFTEST)/above.json --reference $(POWER_REFERENCE) $(POWER_BOUND); \
+	  test $$? -eq 1 || { echo "block-power-selftest: FAIL a block at 155 % was not refused"; exit 1; }
+	@echo "block-power-selftest: a block at 155 % failed, as it must"
+	@python3 flow/power/block_power.py --summary $(POWER_SELFTEST)/below.json --reference $(POWER_REFERENCE) $(POWER_BOUND) \
+	  || { echo "block-power-selftest: FAIL a block at 145 % was refused"; exit 1; }
+	@echo "block-power-selftest: a block at 145 % passed"
+	@python3 flow/power/block_power.py --summary $(POWER_SELFTEST)/lost.json --reference $(POWER_REFERENCE) $(POWER_BOUND); \
 	  test $$? -eq 2 || { echo "block-power-selftest: FAIL a summary without a field was not refused"; exit 1; }
 	@echo "block-power-selftest: a summary without a field failed, as it must"
 
 # Power of each level over one line's pixels, apart from the release runs, and the
 # decap that such a cycle needs against the decap placed
+# The window runs from 20 cycles after the workload's fourth ref_sol for 1900
+# cycles of that line's 1920 pixels, so every partition carries a pixel in each
+# cycle; it is set in cycles and converted with the core clock's period.
 .PHONY: power-pixels decap-check
 POWER_PIXELS := build/power/pixels
-POWER_PIXELS_CONFIG := signoff/%_pixels.toml
 POWER_PIXELS_LAYER_GDS := $(LAYER_DIR)/9_final.gds
 POWER_PIXELS_TOP_GDS := $(TOP_RESULTS)/$(TOP_DESIGN).gds
 POWER_PIXELS_LAYER_RUN := $(LAYER_DIR)/signoff/report.json
-# ECO=1 measures release 1.4's layouts, whose decap is release 1.3's
-ifeq ($(ECO),1)
-POWER_PIXELS := build/eco/power/pixels
-POWER_PIXELS_CONFIG := signoff/%_eco_pixels.toml
-POWER_PIXELS_LAYER_GDS := build/eco/layer/10_eco.gds
-POWER_PIXELS_TOP_GDS := build/eco/top/$(TOP_DESIGN).gds
-POWER_PIXELS_LAYER_RUN := build/eco/layer/signoff/report.json
-endif
+CORE_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/dcb_layer_func.sdc)
+
+$(POWER_PIXELS)/%_pixels.toml: signoff/%.toml tests/cases/workload/raster.hex flow/power/pixel_window.py \
+		constraints/dcb_layer_func.sdc
+	@mkdir -p $(@D)
+	python3 flow/power/pixel_window.py --raster tests/cases/workload/raster.hex --sol 4 --skip 20 --cycles 1900 \
+	  --period-ns $(CORE_PERIOD_NS) --include $< --name $*_pixels --out $@
+
 # Capacitance of each level's nets at rest (design specification, section Decoupling)
 DECAP_INTRINSIC_PF_dcb_layer := 327
 DECAP_INTRINSIC_PF_pekan_dcb := 484
 
 power-pixels: $(POWER_PIXELS)/dcb_layer/report.json $(POWER_PIXELS)/pekan_dcb/report.json
 
-$(POWER_PIXELS)/dcb_layer/report.json: $(subst %,dcb_layer,$(POWER_PIXELS_CONFIG)) $(POWER_PIXELS_LAYER_GDS)
-	signoff run $(subst %,dcb_layer,$(POWER_PIXELS_CONFIG)) --only power -j 4 --out $(@D) > $(POWER_PIXELS)-dcb_layer.log 2>&1 \
+$(POWER_PIXELS)/dcb_layer/report.json: $(POWER_PIXELS)/dcb_layer_150_pixels.toml $(POWER_PIXELS_LAYER_GDS)
+	signoff run $< --only power -j 4 --out $(@D) > $(POWER_PIXELS)-dcb_layer.log 2>&1 \
 	  || { tail -5 $(POWER_PIXELS)-dcb_layer.log; exit 1; }
 	@grep "^figures" $(POWER_PIXELS)-dcb_layer.log
 
-$(POWER_PIXELS)/pekan_dcb/report.json: $(subst %,pekan_dcb,$(POWER_PIXELS_CONFIG)) $(POWER_PIXELS_TOP_GDS) $(POWER_PIXELS_LAYER_RUN)
-	signoff run $(subst %,pekan_dcb,$(POWER_PIXELS_CONFIG)) --only power -j 4 --out $(@D) > $(POWER_PIXELS)-pekan_dcb.log 2>&1 \
+$(POWER_PIXELS)/pekan_dcb/report.json: $(POWER_PIXELS)/pekan_dcb_150_pixels.toml $(POWER_PIXELS_TOP_GDS) $(POWER_PIXELS_LAYER_RUN)
+	signoff run $< --only power -j 4 --out $(@D) > $(POWER_PIXELS)-pekan_dcb.log 2>&1 \
 	  || { tail -5 $(POWER_PIXELS)-pekan_dcb.log; exit 1; }
 	@grep "^figures" $(POWER_PIXELS)-pekan_dcb.log
 
@@ -187,8 +177,8 @@ decap-check: power-pixels
 	@status=0; \
 	python3 flow/power/decap_need.py --level dcb_layer --report $(POWER_PIXELS)/dcb_layer/report.json \
 	  --intrinsic-pf $(DECAP_INTRINSIC_PF_dcb_layer) --route-log $(LAYER_DIR)/logs/route.log \
-	  --setting-pf $(LAYER_DECAP_TARGET_PF) || status=1; \
+	  --setting-pf $(LAYER_DECAP_TARGET_PF) --period-ns $(CORE_PERIOD_NS) || status=1; \
 	python3 flow/power/decap_need.py --level pekan_dcb --own --report $(POWER_PIXELS)/pekan_dcb/report.json \
 	  --intrinsic-pf $(DECAP_INTRINSIC_PF_pekan_dcb) --route-log $(TOP_DIR)/logs/route.log \
-	  --setting-pf $(TOP_ROUTE_DECAP_TARGET_PF) || status=1; \
+	  --setting-pf $(TOP_ROUTE_DECAP_TARGET_PF) --period-ns $(CORE_PERIOD_NS) || status=1; \
 	exit $$status

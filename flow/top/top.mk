@@ -307,7 +307,7 @@ top-route-equiv-fault: $(TOP_NETLIST) $(TOP_EQUIV_FAULTS)/route.v
 
 # Full sign-off of the routed top, after the partition's own run
 top-signoff: $(TOP_RESULTS)/$(TOP_DESIGN).gds $(TOP_RESULTS)/final.def
-	signoff run signoff/$(TOP_DESIGN).toml --out $(TOP_DIR)/signoff -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_DESIGN)_150.toml --out $(TOP_DIR)/signoff -j 8 $(SIGNOFF_FLAGS)
 
 # Picture of the placed top
 top-picture: $(TOP_REPORTS)/place.png

@@ -1,5 +1,5 @@
-include = "signoff/dcb_layer.limits.toml"
-design = "build/eco/src/designs/dcb_layer.json"
+include = "signoff/dcb_layer_150.limits.toml"
+design = "designs/dcb_layer.json"
 
 [[mode]]
 name = "func"
@@ -9,22 +9,23 @@ sdc = ["constraints/dcb_layer_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcb_layer_shift.sdc"]
 
+# The macro's own simulation model: the kit's sets A_DOUT at the access edge, so
+# only this one shows a capture one edge early or two accesses in a row
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
+model = ["sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 
 # The layout uses the kit's own technology LEF, whose via rules the grid needs
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# Partition port budgets, one set for all four instances
-# 6.0 ns outside at the late edge keeps 4.0 ns inside on each side of a
-# boundary; the early edge is the neighbour's fast clock-to-output less the
-# skew allowed between partitions, which comes to 0.0 ns.
+# Partition port budgets, one set for all four instances, as the partition's
+# port constraints derive them for the 6.667 ns period
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -34,20 +35,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan and the chains are stitched after placement"
 
-# The patched RTL's synthesis is the reference of the ECO netlist's equivalence
 [files]
-synth = "build/eco/synth/dcb_layer/netlist.v"
-def = "build/eco/layer/10_eco.def"
-gds = "build/eco/layer/10_eco.gds"
-
-# Release 1.3's routed partition, rebuilt and checked against its SHA-256
-# The ECO reconnects existing cells and two spare cells and routes their nets on
-# Metal1 to Metal3, so every cell, the clock tree, the pins and the upper masks stay.
-[frozen]
-start = "build/layer/9_final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.4 changes the partition's function by a metal-only ECO of release 1.3's routed partition, on Metal1 to Metal3 and Via1 to Via2"
+synth = "build/synth/dcb_layer/netlist.v"
+def = "build/layer/9_final.def"
+gds = "build/layer/9_final.gds"
 
 # Each scan chain ends in a lockup latch on the falling clock phase
 [[allow]]
@@ -88,69 +79,29 @@ from = ["u_ring.clear_mask"]
 to = ["u_ring.sticky"]
 reason = "the clear mask is held for a whole ring frame and read in clk only when the synchronized clear toggle changes"
 
-# The bench runs on the patched copy under build/eco/src, so each fault, planted
-# in the project's sources, makes that copy again.
 # A video writer that drops an early field start, which run lines must catch
 [[fault]]
 patch = "tests/faults/writer_lost_field_start.patch"
-build = "make eco-source"
 fails = "bench"
 
 # A merge that takes a layer only where it is strictly nearer, as release 1.1
 # did, which runs equal_depth and matte must catch
 [[fault]]
 patch = "tests/faults/strict_compare.patch"
-build = "make eco-source"
 fails = "bench"
 
-# The patch of release 1.4 with the writer's count of release 1.3, which run
-# pauses must catch
+# A capture of the read word one edge early, and a prefetch that reads a macro
+# on two edges running: the macro model's wrong words must fail the bench
 [[fault]]
-patch = "tests/faults/eco_count_without_beat.patch"
-build = "make eco-source"
+patch = "tests/faults/sram_capture_early.patch"
 fails = "bench"
 
-# Outline derived at RTL freeze, which the top's floorplan is built around
-[[goal]]
-figure = "die_width_um"
-max = 1317.12
+[[fault]]
+patch = "tests/faults/sram_back_to_back.patch"
+fails = "bench"
 
-[[goal]]
-figure = "die_height_um"
-max = 1969.38
-
-# Release 1.4 keeps release 1.3's goals: neither level's power on the workload rises above release 1.2's
-# (run 030), measured in the same window
+# Release 2.0: energy per pixel no higher than release 1.4's (26.80 mW at
+# 100 MHz), so at most 1.5 times its power at 150 MHz
 [[goal]]
 figure = "power_mw"
-max = 30.09
-
-[[goal]]
-figure = "workload_ns"
-min = 172471
-max = 172471
-
-# Bounds of the ECO, set before it was run
-# Nets rerouted: the three nets that the patch adds (eco_count_select,
-# eco_read_id1_capture and eco_read_id1), the five nets whose pins change (_08028_,
-# _00499_, _00678_, _00691_ and net14282) and the three tie nets whose spare inputs
-# it frees (spare8_low_1, spare7_low_1 and spare7_low_2).
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 11
+max = 40.2

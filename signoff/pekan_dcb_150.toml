@@ -1,5 +1,5 @@
-include = "signoff/pekan_dcb.limits.toml"
-design = "build/eco/src/design.json"
+include = "signoff/pekan_dcb_150.limits.toml"
+design = "design.json"
 
 [[mode]]
 name = "func"
@@ -9,9 +9,12 @@ sdc = ["constraints/pekan_dcb_func.sdc"]
 name = "shift"
 sdc = ["constraints/pekan_dcb_shift.sdc"]
 
+# The macro's own simulation model: the kit's sets A_DOUT at the access edge, so
+# only this one shows a capture one edge early or two accesses in a row
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
+model = ["sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 
 # The layout uses the kit's own technology LEF, whose via rules the grid needs
 [platform]
@@ -50,30 +53,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan, and the chains are stitched after placement from scan_in through the west region's flops, the four partitions and the east region's flops to scan_out"
 
-# The hardened partition after the ECO, placed four times, with its views and its own run
-# The ECO's LEF is checked equal to release 1.3's, which the top's layout was built on.
+# The hardened partition, placed four times, with its routed views and its own run
 [[macro]]
 name = "dcb_layer"
-lef = "build/eco/layer/views/dcb_layer.lef"
-gds = "build/eco/layer/10_eco.gds"
-lib = { slow = "build/eco/layer/views/dcb_layer_slow.lib", typical = "build/eco/layer/views/dcb_layer_typ.lib", fast = "build/eco/layer/views/dcb_layer_fast.lib" }
-report = "build/eco/layer/signoff/report.json"
+lef = "build/layer/views/dcb_layer.lef"
+gds = "build/layer/9_final.gds"
+lib = { slow = "build/layer/views/dcb_layer_slow.lib", typical = "build/layer/views/dcb_layer_typ.lib", fast = "build/layer/views/dcb_layer_fast.lib" }
+report = "build/layer/signoff/report.json"
 
-# The top's own layout is release 1.3's; only its GDS takes the ECO partition
 [files]
 synth = "build/synth/pekan_dcb/netlist.v"
 def = "build/top/results/final.def"
-gds = "build/eco/top/pekan_dcb.gds"
-
-# The top's database and DEF are release 1.3's byte for byte (make eco-top checks
-# their SHA-256). The frozen check refuses a DEF start that equals the final layout,
-# so it starts from release 1.3's final netlist, written from that database, and
-# holds ports, netlist, clock tree and logic; the checksum holds placement, pins,
-# outline and every layer.
-[frozen]
-start = "build/top/results/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.4 changes only the partition, by a metal-only ECO; the top takes its new views and GDS"
+gds = "build/top/results/pekan_dcb.gds"
 
 # Each scan chain leaves the top through a lockup latch on the low clock phase
 [[allow]]
@@ -113,33 +104,21 @@ from = ["u_west_node.shadow_*", "u_west_node.gen_layer[*].gen_word[*].word"]
 to = ["u_setup_engine.operand_x", "u_setup_engine.operand_y", "u_setup_engine.active_*", "u_setup_engine.gen_coef[*].coef"]
 reason = "the shadow registers refuse writes while a commit is pending, and clk copies them only after the synchronized commit request"
 
-# The bench runs on the patched copy under build/eco/src, so each fault, planted
-# in the project's sources, makes that copy again.
 # A video writer that drops an early field start, which run lines must catch
 [[fault]]
 patch = "tests/faults/writer_lost_field_start.patch"
-build = "make eco-source"
 fails = "bench"
 
 # An output valid flop without its reset, which run reset_test must catch
 # when rst_n is pulsed in test mode in the middle of a line
 [[fault]]
 patch = "tests/faults/reset_test_lost_valid_reset.patch"
-build = "make eco-source"
 fails = "bench"
 
 # A merge that takes a layer only where it is strictly nearer, as release 1.1
 # did, which runs equal_depth and matte must catch
 [[fault]]
 patch = "tests/faults/strict_compare.patch"
-build = "make eco-source"
-fails = "bench"
-
-# The patch of release 1.4 with the writer's count of release 1.3, which run
-# pauses must catch
-[[fault]]
-patch = "tests/faults/eco_count_without_beat.patch"
-build = "make eco-source"
 fails = "bench"
 
 # A chain source flag without its reset, which the four-state reset check must catch
@@ -149,35 +128,8 @@ patch = "tests/faults/xprop_lost_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
 
-# Die at RTL freeze
-[[goal]]
-figure = "die_width_um"
-max = 5852.64
-
-[[goal]]
-figure = "die_height_um"
-max = 2033.64
-
-# Release 1.4 keeps release 1.3's goals: neither level's power on the workload rises above release 1.2's
-# (run 030), measured in the same window
+# Release 2.0: energy per pixel no higher than release 1.4's (117.77 mW at
+# 100 MHz), so at most 1.5 times its power at 150 MHz
 [[goal]]
 figure = "power_mw"
-max = 130.88
-
-[[goal]]
-figure = "workload_ns"
-min = 172471
-max = 172471
-
-# Bounds of the ECO at the top, set before it was run
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+max = 176.7
