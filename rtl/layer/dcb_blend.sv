@@ -8,12 +8,12 @@ module dcb_blend
   input  logic                  scan_en,
 
   // C1 register
-  input  logic [CHAIN_W-1:0]    in_data,
-  input  logic [SUBSAMPLES-1:0] in_select,
-  input  logic signed [21:0]    layer_y_base,
-  input  logic signed [21:0]    layer_c_base,
-  input  logic [9:0]            layer_k,
-  input  logic [9:0]            layer_inv,
+  input  logic [SUBSAMPLES-1:0][15:0]      in_depth,
+  input  logic [SUBSAMPLES-1:0][2:0][19:0] in_scaled,
+  input  logic [SUBSAMPLES-1:0]            in_select,
+  input  logic signed [21:0]               layer_y_base,
+  input  logic signed [21:0]               layer_c_base,
+  input  logic [9:0]                       layer_k,
   input  logic                  in_valid,
   input  logic                  in_sof,
   input  logic                  in_sol,
@@ -29,28 +29,20 @@ module dcb_blend
 
   logic [CHAIN_W-1:0] blended;
 
-  // put the shaped layer over each selected subsample
+  // add the layer's part to each selected subsample and clip
   always_comb begin
-    logic [19:0]        y_product;
-    logic [19:0]        c_product;
-    logic [19:0]        k_product;
     logic signed [12:0] y_sum;
     logic signed [12:0] c_sum;
     logic [10:0]        k_sum;
 
-    blended = in_data;
     for (int s = 0; s < SUBSAMPLES; s++) begin
-      y_product = in_data[SUB_W*s + Y_LSB +: 10] * layer_inv;
-      c_product = in_data[SUB_W*s + C_LSB +: 10] * layer_inv;
-      k_product = in_data[SUB_W*s + K_LSB +: 10] * layer_inv;
-      y_sum = 13'((signed'({3'b000, y_product}) + 23'(layer_y_base)) >>> 10);
-      c_sum = 13'((signed'({3'b000, c_product}) + 23'(layer_c_base)) >>> 10);
-      k_sum = 11'(({1'b0, k_product} + {1'b0, layer_k, 10'd512}) >> 10);
-      if (in_select[s]) begin
-        blended[SUB_W*s + Y_LSB +: 10] = y_sum[12] ? 10'd0 : (y_sum[11:10] != 2'b00) ? 10'd1023 : y_sum[9:0];
-        blended[SUB_W*s + C_LSB +: 10] = c_sum[12] ? 10'd0 : (c_sum[11:10] != 2'b00) ? 10'd1023 : c_sum[9:0];
-        blended[SUB_W*s + K_LSB +: 10] = k_sum[10] ? 10'd1023 : k_sum[9:0];
-      end
+      y_sum = 13'((signed'({3'b000, in_scaled[s][0]}) + (in_select[s] ? 23'(layer_y_base) : 23'sd0)) >>> 10);
+      c_sum = 13'((signed'({3'b000, in_scaled[s][1]}) + (in_select[s] ? 23'(layer_c_base) : 23'sd0)) >>> 10);
+      k_sum = 11'(({1'b0, in_scaled[s][2]} + (in_select[s] ? {1'b0, layer_k, 10'd512} : 21'd0)) >> 10);
+      blended[SUB_W*s + Y_LSB +: 10] = y_sum[12] ? 10'd0 : (y_sum[11:10] != 2'b00) ? 10'd1023 : y_sum[9:0];
+      blended[SUB_W*s + C_LSB +: 10] = c_sum[12] ? 10'd0 : (c_sum[11:10] != 2'b00) ? 10'd1023 : c_sum[9:0];
+      blended[SUB_W*s + K_LSB +: 10] = k_sum[10] ? 10'd1023 : k_sum[9:0];
+      blended[SUB_W*s + Z_LSB +: 16] = in_depth[s];
     end
   end
 

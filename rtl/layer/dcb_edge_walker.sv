@@ -36,10 +36,11 @@ module dcb_edge_walker
 
   logic [EDGES-1:0][SUBSAMPLES-1:0] edge_sign;
   logic [31:0]                      depth_step;
-  logic [16:0]                      depth_step_high;
   logic [14:0]                      depth_low;
   logic [16:0]                      depth_high;
   logic                             depth_carry;
+  logic [17:0]                      depth_sum_low;
+  logic [17:0]                      depth_sum_high;
   logic                             walking;
   logic                             walk_lead;
   logic [10:0]                      pixel_x;
@@ -48,8 +49,21 @@ module dcb_edge_walker
   logic [15:0]                      pixel_z;
   logic                             last_pixel;
   logic                             header_clk;
+  logic                             stepping_high;
   logic                             depth_clk;
+  logic                             depth_high_clk;
   logic                             depth_step_clk;
+
+  // Add in two bytes, the upper one for both carries, to keep the carry chain short.
+  function automatic logic [17:0] split_add(input logic [16:0] a, input logic [16:0] b, input logic carry_in);
+    logic [8:0] low;
+    logic [9:0] high_zero;
+    logic [9:0] high_one;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]} + {8'd0, carry_in};
+    high_zero = {1'b0, a[16:8]} + {1'b0, b[16:8]};
+    high_one = {1'b0, a[16:8]} + {1'b0, b[16:8]} + 10'd1;
+    split_add = {low[8] ? high_one : high_zero, low[7:0]};
+  endfunction
 
   assign header_load = setup_valid && setup_index == SETUP_INDEX_W'(SETUP_HEADER);
   assign header_load_first = setup_data[26:16] == 11'd0;
@@ -76,11 +90,13 @@ module dcb_edge_walker
 
   // Step each 32-bit value as two 16-bit halves with the carry registered
   // between them. The upper half, which holds the sign, then runs one pixel
-  // behind, so the walk spends its first cycle on the lower halves alone.
+  // behind. It keeps its clock off in the lead cycle, in which it would add
+  // nothing, so that walk_lead stays out of the adders.
+  assign stepping_high = walking && (!walk_lead || setup_valid);
+
   for (genvar e = 0; e < EDGES; e++) begin : g_edge
     logic        step_clk;
     logic [31:0] step;
-    logic [15:0] step_high;
 
     dcb_clock_gate u_step_gate (
       .clk     (clk),
@@ -93,29 +109,49 @@ module dcb_edge_walker
       step <= setup_data;
     end
 
-    assign step_high = walk_lead ? 16'd0 : step[31:16];
-
     for (genvar s = 0; s < SUBSAMPLES; s++) begin : g_sub
+      logic        load;
       logic        value_clk;
+      logic        value_high_clk;
       logic [15:0] value_low;
       logic [15:0] value_high;
       logic        carry;
+      logic [17:0] sum_low;
+      logic [17:0] sum_high;
+
+      assign load = setup_valid && setup_index == SETUP_INDEX_W'(8 * e + s);
 
       dcb_clock_gate u_value_gate (
         .clk     (clk),
-        .enable  (walking || (setup_valid && setup_index == SETUP_INDEX_W'(8 * e + s))),
+        .enable  (walking || load),
         .scan_en (scan_en),
         .gclk    (value_clk)
       );
 
+      dcb_clock_gate u_value_high_gate (
+        .clk     (clk),
+        .enable  (stepping_high || load),
+        .scan_en (scan_en),
+        .gclk    (value_high_clk)
+      );
+
+      assign sum_low = split_add({1'b0, value_low}, {1'b0, step[15:0]}, 1'b0);
+      assign sum_high = split_add({1'b0, value_high}, {1'b0, step[31:16]}, carry);
+
       always_ff @(posedge value_clk) begin
         if (setup_valid) begin
           value_low <= setup_data[15:0];
-          value_high <= setup_data[31:16];
           carry <= 1'b0;
         end else begin
-          {carry, value_low} <= {1'b0, value_low} + {1'b0, step[15:0]};
-          value_high <= value_high + step_high + {15'd0, carry};
+          {carry, value_low} <= sum_low[16:0];
+        end
+      end
+
+      always_ff @(posedge value_high_clk) begin
+        if (setup_valid) begin
+          value_high <= setup_data[31:16];
+        end else begin
+          value_high <= sum_high[15:0];
         end
       end
 
@@ -135,8 +171,6 @@ module dcb_edge_walker
     depth_step <= setup_data;
   end
 
-  assign depth_step_high = walk_lead ? 17'd0 : depth_step[31:15];
-
   dcb_clock_gate u_depth_gate (
     .clk     (clk),
     .enable  (walking || (setup_valid && setup_index == SETUP_ZLINE)),
@@ -144,14 +178,30 @@ module dcb_edge_walker
     .gclk    (depth_clk)
   );
 
+  dcb_clock_gate u_depth_high_gate (
+    .clk     (clk),
+    .enable  (stepping_high || (setup_valid && setup_index == SETUP_ZLINE)),
+    .scan_en (scan_en),
+    .gclk    (depth_high_clk)
+  );
+
+  assign depth_sum_low = split_add({2'b00, depth_low}, {2'b00, depth_step[14:0]}, 1'b0);
+  assign depth_sum_high = split_add(depth_high, depth_step[31:15], depth_carry);
+
   always_ff @(posedge depth_clk) begin
     if (setup_valid) begin
       depth_low <= setup_data[14:0];
-      depth_high <= setup_data[31:15];
       depth_carry <= 1'b0;
     end else begin
-      {depth_carry, depth_low} <= {1'b0, depth_low} + {1'b0, depth_step[14:0]};
-      depth_high <= depth_high + depth_step_high + {16'd0, depth_carry};
+      {depth_carry, depth_low} <= depth_sum_low[15:0];
+    end
+  end
+
+  always_ff @(posedge depth_high_clk) begin
+    if (setup_valid) begin
+      depth_high <= setup_data[31:15];
+    end else begin
+      depth_high <= depth_sum_high[16:0];
     end
   end
 

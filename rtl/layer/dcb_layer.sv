@@ -61,12 +61,12 @@ module dcb_layer
   logic                           c0_sof;
   logic                           c0_sol;
   logic                           c0_eol;
-  logic [CHAIN_W-1:0]             c1_data;
+  logic [SUBSAMPLES-1:0][15:0]     c1_depth;
+  logic [SUBSAMPLES-1:0][2:0][19:0] c1_scaled;
   logic [SUBSAMPLES-1:0]          c1_select;
   logic signed [21:0]             c1_y_base;
   logic signed [21:0]             c1_c_base;
   logic [9:0]                     c1_k;
-  logic [9:0]                     c1_inv;
   logic                           c1_valid;
   logic                           c1_sof;
   logic                           c1_sol;
@@ -168,12 +168,12 @@ module dcb_layer
     .layer_mask (layer_mask),
     .layer_z    (layer_z),
     .layer_live (layer_live),
-    .out_data   (c1_data),
+    .out_depth  (c1_depth),
+    .out_scaled (c1_scaled),
     .out_select (c1_select),
     .out_y_base (c1_y_base),
     .out_c_base (c1_c_base),
     .out_k      (c1_k),
-    .out_inv    (c1_inv),
     .out_valid  (c1_valid),
     .out_sof    (c1_sof),
     .out_sol    (c1_sol),
@@ -185,12 +185,12 @@ module dcb_layer
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .in_data      (c1_data),
+    .in_depth     (c1_depth),
+    .in_scaled    (c1_scaled),
     .in_select    (c1_select),
     .layer_y_base (c1_y_base),
     .layer_c_base (c1_c_base),
     .layer_k      (c1_k),
-    .layer_inv    (c1_inv),
     .in_valid     (c1_valid),
     .in_sof       (c1_sof),
     .in_sol       (c1_sol),

@@ -24,30 +24,40 @@ module dcb_merge
   input  logic                  layer_live,
 
   // C1 register
-  output logic [CHAIN_W-1:0]    out_data,
-  output logic [SUBSAMPLES-1:0] out_select,
-  output logic signed [21:0]    out_y_base,
-  output logic signed [21:0]    out_c_base,
-  output logic [9:0]            out_k,
-  output logic [9:0]            out_inv,
+  output logic [SUBSAMPLES-1:0][15:0]     out_depth,
+  output logic [SUBSAMPLES-1:0][2:0][19:0] out_scaled,
+  output logic [SUBSAMPLES-1:0]           out_select,
+  output logic signed [21:0]              out_y_base,
+  output logic signed [21:0]              out_c_base,
+  output logic [9:0]                      out_k,
   output logic                  out_valid,
   output logic                  out_sof,
   output logic                  out_sol,
   output logic                  out_eol
 );
 
-  logic [SUBSAMPLES-1:0] select;
-  logic [CHAIN_W-1:0]    merged;
-  logic signed [21:0]    y_base;
-  logic signed [21:0]    c_base;
+  logic [SUBSAMPLES-1:0]            select;
+  logic [SUBSAMPLES-1:0][15:0]      depth;
+  logic [SUBSAMPLES-1:0][2:0][19:0] scaled;
+  logic signed [21:0]               y_base;
+  logic signed [21:0]               c_base;
 
   // select the subsamples where the layer is not behind, and take its depth there
   always_comb begin
-    merged = in_data;
     for (int s = 0; s < SUBSAMPLES; s++) begin
       select[s] = layer_live && layer_mask[s] && layer_z <= in_data[SUB_W*s + Z_LSB +: 16];
-      if (select[s]) begin
-        merged[SUB_W*s + Z_LSB +: 16] = layer_z;
+      depth[s] = select[s] ? layer_z : in_data[SUB_W*s + Z_LSB +: 16];
+    end
+  end
+
+  // Scale Y, C and K of each selected subsample by the layer's inverse key here,
+  // beside the depth compare, so that C2 only adds the layer's part and clips.
+  // A subsample that keeps the chain's value passes as value * 1024.
+  always_comb begin
+    for (int s = 0; s < SUBSAMPLES; s++) begin
+      for (int f = 0; f < 3; f++) begin
+        scaled[s][f] = select[s] ? in_data[SUB_W*s + 10*f +: 10] * layer_inv
+                                 : {in_data[SUB_W*s + 10*f +: 10], 10'd0};
       end
     end
   end
@@ -84,12 +94,12 @@ module dcb_merge
   );
 
   always_ff @(posedge data_clk) begin
-    out_data <= merged;
+    out_depth <= depth;
+    out_scaled <= scaled;
     out_select <= select;
     out_y_base <= y_base;
     out_c_base <= c_base;
     out_k <= layer_k;
-    out_inv <= layer_inv;
   end
 
 endmodule

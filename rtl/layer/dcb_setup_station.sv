@@ -19,17 +19,15 @@ module dcb_setup_station
   output logic [31:0]              local_data
 );
 
-  logic                     word_valid;
+  logic                     word_local;
+  logic                     word_pass;
   logic [1:0]               word_hop;
   logic [SETUP_INDEX_W-1:0] word_index;
   logic [31:0]              word_data;
-  logic                     pass;
   logic                     word_clk;
   logic                     out_clk;
 
   // clock each word register only for a valid word
-  assign pass = word_valid && word_hop != 2'd0;
-
   dcb_clock_gate u_word_gate (
     .clk     (clk),
     .enable  (in_valid),
@@ -39,17 +37,19 @@ module dcb_setup_station
 
   dcb_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (pass),
+    .enable  (word_pass),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
-  // register the word at the west pins
+  // register the word at the west pins, with its hop decoded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
+      word_local <= 1'b0;
+      word_pass <= 1'b0;
     end else begin
-      word_valid <= in_valid;
+      word_local <= in_valid && in_hop == 2'd0;
+      word_pass <= in_valid && in_hop != 2'd0;
     end
   end
 
@@ -60,7 +60,7 @@ module dcb_setup_station
   end
 
   // take words with hop 0
-  assign local_valid = word_valid && word_hop == 2'd0;
+  assign local_valid = word_local;
   assign local_index = word_index;
   assign local_data = word_data;
 
@@ -69,7 +69,7 @@ module dcb_setup_station
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= pass;
+      out_valid <= word_pass;
     end
   end
 

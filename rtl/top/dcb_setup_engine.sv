@@ -102,6 +102,12 @@ module dcb_setup_engine
   word_kind_t  product_kind;
   logic [1:0]  product_hop;
   logic [5:0]  product_index;
+  word_kind_t  sum_kind;
+  logic [1:0]  sum_hop;
+  logic [5:0]  sum_index;
+  word_kind_t  low_kind;
+  logic [1:0]  low_hop;
+  logic [5:0]  low_index;
   word_kind_t  result_kind;
   logic [31:0] result;
 
@@ -358,15 +364,18 @@ module dcb_setup_engine
     operand_scale <= next_scale;
   end
 
-  // multiply and add over two cycles
+  // multiply and add over four cycles
   dcb_multiply_add u_multiply_add (
-    .clk    (clk),
-    .x      (operand_x),
-    .y      (operand_y),
-    .addend (operand_addend),
-    .scaled (operand_scaled),
-    .scale  (operand_scale),
-    .result (result)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .valid   (operand_kind != WORD_NONE),
+    .x       (operand_x),
+    .y       (operand_y),
+    .addend  (operand_addend),
+    .scaled  (operand_scaled),
+    .scale   (operand_scale),
+    .result  (result)
   );
 
   // carry the word's destination alongside
@@ -375,6 +384,12 @@ module dcb_setup_engine
       product_kind <= WORD_NONE;
       product_hop <= 2'd0;
       product_index <= 6'd0;
+      sum_kind <= WORD_NONE;
+      sum_hop <= 2'd0;
+      sum_index <= 6'd0;
+      low_kind <= WORD_NONE;
+      low_hop <= 2'd0;
+      low_index <= 6'd0;
       result_kind <= WORD_NONE;
       setup_valid <= 1'b0;
       setup_hop <= 2'd0;
@@ -383,10 +398,16 @@ module dcb_setup_engine
       product_kind <= operand_kind;
       product_hop <= operand_hop;
       product_index <= operand_index;
-      result_kind <= product_kind;
-      setup_valid <= product_kind == WORD_SETUP;
-      setup_hop <= product_hop;
-      setup_index <= product_index;
+      sum_kind <= product_kind;
+      sum_hop <= product_hop;
+      sum_index <= product_index;
+      low_kind <= sum_kind;
+      low_hop <= sum_hop;
+      low_index <= sum_index;
+      result_kind <= low_kind;
+      setup_valid <= low_kind == WORD_SETUP;
+      setup_hop <= low_hop;
+      setup_index <= low_index;
     end
   end
 
