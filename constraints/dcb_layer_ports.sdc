@@ -3,12 +3,17 @@
 source /opt/signoff/sdc.tcl
 
 # Budget, one set for every instance
-# Late edge: 6.0 ns outside leaves 4.0 ns of the 10 ns period inside each partition.
+# Late edge: in release 1.4 the partition's deepest input path takes 2.47 ns of its
+# budget (rst_n, and 2.30 ns for the video inputs), its deepest output path 1.94 ns
+# (vid_in_tready), uncertainty and setup included. 4.0 ns outside leaves 2.667 ns of
+# the 6.667 ns period inside for each. A path from a register of one partition into
+# the next then keeps 6.667 - 2 x 2.667 = 1.333 ns for the top's channel, of which
+# release 1.4's takes at most 0.97 ns.
 # Early edge: the fastest sg13g2_dfrbpq_1 clock-to-Q of the fast Liberty is 0.106 ns
 # (1 fF, 19 ps clock slew), 0.100 ns after the 5 % early derate. Less the 0.100 ns
 # allowed for skew between partitions, the neighbour's data can come 0.0 ns after the
 # mean clock arrival, so every partition pads its own inputs for hold.
-set outside_max 6.0
+set outside_max 4.0
 set outside_min 0.0
 
 # Port environment

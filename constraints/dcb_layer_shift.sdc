@@ -22,9 +22,9 @@ source [file join [file dirname [info script]] dcb_layer_ports.sdc]
 
 # Clock domain crossings
 # Each chain stays in one domain, and the functional crossings stay asynchronous,
-# so they keep the 10 ns bound of the functional mode and lose their hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# so they keep the functional mode's bound of one core period and lose their hold check.
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
