@@ -25,11 +25,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source [file join [file dirname [info script]] pekan_dcb_ports.sdc]
 
 # Scan enable in the layout flow
-# scan_en and test_mode change only between shift cycles, whose clocks run at 40 ns,
-# and sign-off holds them by case analysis in both modes. The flow builds their
-# trees against the shift period, not the core clock's.
+# scan_en and test_mode change only between shift cycles, whose clocks run at
+# 40 ns, six core periods, and sign-off holds them by case analysis in both modes.
+# The flow builds their trees against the shift period, not the core clock's.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 6 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 5 -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Scan ports
