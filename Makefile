@@ -316,6 +316,7 @@ include tests/tests.mk
 include tests/checks.mk
 include tests/release.mk
 include flow/paths/paths.mk
+include tests/formal/formal.mk
 include flow/common/growth.mk
 include flow/common/correlate.mk
 include flow/power/power.mk

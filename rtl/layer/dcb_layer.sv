@@ -344,6 +344,7 @@ module dcb_layer
   dcb_line_banks u_banks (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .write_bank       (write_bank),
     .video_write      (video_write),
     .video_write_addr (video_write_addr),

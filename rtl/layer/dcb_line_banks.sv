@@ -7,6 +7,7 @@ module dcb_line_banks
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           write_bank,
 
   // write bank requests
@@ -24,7 +25,7 @@ module dcb_line_banks
   input  logic                           line_read_bank,
   input  logic [9:0]                     line_read_addr,
 
-  // read data, registered at the pins
+  // read data, taken at the second edge after the read
   output logic [1:0][59:0]               video_rdata,
   output logic [1:0][2*MASK_DEPTH_W-1:0] depth_rdata
 );
@@ -39,8 +40,22 @@ module dcb_line_banks
   logic [2*MASK_DEPTH_W-1:0] depth_wdata;
   logic [1:0][63:0]          video_dout;
   logic [1:0][63:0]          depth_dout;
+  logic [1:0]                video_request;
+  logic [1:0]                depth_request;
+  logic [1:0]                read_edge;
+  logic [1:0]                read_due;
+  logic                      video_wdata_clk;
+  logic                      depth_wdata_clk;
 
-  // register every memory input
+  // decode the requests of each bank
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      video_request[b] = (write_bank == b[0] && (video_write || prefetch_read)) || (line_read && line_read_bank == b[0]);
+      depth_request[b] = (write_bank == b[0] && (depth_write || prefetch_read)) || (line_read && line_read_bank == b[0]);
+    end
+  end
+
+  // register the enables at the pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       video_cs <= 2'b00;
@@ -49,25 +64,72 @@ module dcb_line_banks
       depth_we <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        video_cs[b] <= (write_bank == b[0] && (video_write || prefetch_read)) || (line_read && line_read_bank == b[0]);
+        video_cs[b] <= video_request[b];
         video_we[b] <= write_bank == b[0] && video_write;
-        depth_cs[b] <= (write_bank == b[0] && (depth_write || prefetch_read)) || (line_read && line_read_bank == b[0]);
+        depth_cs[b] <= depth_request[b];
         depth_we[b] <= write_bank == b[0] && depth_write;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (line_read && line_read_bank == b[0]) begin
+  // Load an address only for its own bank's request. Line reads of the write
+  // bank come only at the line start, when it is neither written nor
+  // prefetched, so the write bank's select needs no line read term.
+  for (genvar b = 0; b < 2; b++) begin : g_addr
+    logic video_addr_clk;
+    logic depth_addr_clk;
+
+    dcb_clock_gate u_video_addr_gate (
+      .clk     (clk),
+      .enable  (video_request[b]),
+      .scan_en (scan_en),
+      .gclk    (video_addr_clk)
+    );
+
+    dcb_clock_gate u_depth_addr_gate (
+      .clk     (clk),
+      .enable  (depth_request[b]),
+      .scan_en (scan_en),
+      .gclk    (depth_addr_clk)
+    );
+
+    always_ff @(posedge video_addr_clk) begin
+      if (write_bank != b[0] || !(video_write || prefetch_read)) begin
         video_addr[b] <= line_read_addr;
-        depth_addr[b] <= line_read_addr;
       end else begin
         video_addr[b] <= video_write ? video_write_addr : prefetch_addr;
+      end
+    end
+
+    always_ff @(posedge depth_addr_clk) begin
+      if (write_bank != b[0] || !(depth_write || prefetch_read)) begin
+        depth_addr[b] <= line_read_addr;
+      end else begin
         depth_addr[b] <= depth_write ? depth_write_addr : prefetch_addr;
       end
     end
+  end
+
+  // load the write data only for a write
+  dcb_clock_gate u_video_wdata_gate (
+    .clk     (clk),
+    .enable  (video_write),
+    .scan_en (scan_en),
+    .gclk    (video_wdata_clk)
+  );
+
+  dcb_clock_gate u_depth_wdata_gate (
+    .clk     (clk),
+    .enable  (depth_write),
+    .scan_en (scan_en),
+    .gclk    (depth_wdata_clk)
+  );
+
+  always_ff @(posedge video_wdata_clk) begin
     video_wdata <= video_write_data;
+  end
+
+  always_ff @(posedge depth_wdata_clk) begin
     depth_wdata <= depth_write_data;
   end
 
@@ -108,13 +170,64 @@ module dcb_line_banks
     .rdata (depth_dout[1])
   );
 
-  // The read data arrive late in the cycle at the slow corner, so they go
-  // straight into these registers.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  // Video and mask/depth are read together, so one delay line per bank
+  // times both captures: the access edge, then the capture edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_edge <= 2'b00;
+      read_due <= 2'b00;
+    end else begin
+      read_edge <= video_cs & ~video_we;
+      read_due <= read_edge;
+    end
+  end
+
+  // The read data are valid only after more than one period at the slow
+  // corner. They go straight into these registers at the second edge after
+  // the read, and the constraints give exactly these paths two cycles.
+  for (genvar b = 0; b < 2; b++) begin : g_capture
+    logic capture_clk;
+
+    dcb_clock_gate u_capture_gate (
+      .clk     (clk),
+      .enable  (read_due[b]),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       video_rdata[b] <= video_dout[b][59:0];
       depth_rdata[b] <= {depth_dout[b][32 +: MASK_DEPTH_W], depth_dout[b][0 +: MASK_DEPTH_W]};
     end
   end
+
+`ifndef SYNTHESIS
+`ifndef DCB_NO_ACCESS_CHECK
+  logic [1:0] video_cs_last;
+  logic [1:0] depth_cs_last;
+  logic       checking = 1'b0;
+
+  // Stop on a macro enabled in two consecutive cycles. The check starts with
+  // the first reset, since a run may start from random register values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      video_cs_last <= 2'b00;
+      depth_cs_last <= 2'b00;
+      checking <= 1'b1;
+    end else if (checking) begin
+      video_cs_last <= video_cs;
+      depth_cs_last <= depth_cs;
+      for (int b = 0; b < 2; b++) begin
+        if (video_cs[b] && video_cs_last[b]) begin
+          $fatal(1, "%m: u_vbuf%0d accessed in two consecutive cycles at %0t, which the macro's access time forbids", b, $time);
+        end
+        if (depth_cs[b] && depth_cs_last[b]) begin
+          $fatal(1, "%m: u_mdbuf%0d accessed in two consecutive cycles at %0t, which the macro's access time forbids", b, $time);
+        end
+      end
+    end
+  end
+`endif
+`endif
 
 endmodule

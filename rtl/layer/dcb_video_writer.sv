@@ -27,7 +27,7 @@ module dcb_video_writer (
   output logic        video_done,
   output logic [10:0] video_words,
 
-  // sticky status events
+  // sticky status events, a cycle after the beat
   output logic        short_event,
   output logic        long_event,
   output logic        tuser_event,
@@ -39,6 +39,10 @@ module dcb_video_writer (
   logic        bank_open;
   logic [10:0] stream_line;
   logic [10:0] written;
+  logic        rest;
+  logic        line_equal;
+  logic        line_above;
+  logic        words_left;
   logic        tracking;
   logic        ahead;
   logic        room;
@@ -48,24 +52,44 @@ module dcb_video_writer (
   logic        take;
   logic        line_end;
   logic [10:0] count_after;
+  logic        short_now;
+  logic        long_now;
+  logic        tuser_now;
+  logic        resync_now;
+
+  // Compare the counts a cycle ahead. They are stale only in the cycle after
+  // a write, a line change or a header, and the writer rests in that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rest <= 1'b0;
+      line_equal <= 1'b0;
+      line_above <= 1'b0;
+      words_left <= 1'b0;
+    end else begin
+      rest <= write_valid || header_load || (take && (first_beat || head_last));
+      line_equal <= stream_line == header_line;
+      line_above <= stream_line > header_line;
+      words_left <= written < header_words;
+    end
+  end
 
   assign tracking = synced && !awaiting_first;
-  assign ahead = tracking && stream_line > header_line;
-  assign room = bank_open && !video_done && written < header_words;
+  assign ahead = tracking && line_above;
+  assign room = bank_open && !video_done && words_left;
 
   // classify the beat at the head of slot 0
   always_comb begin
     hold = 1'b0;
     write = 1'b0;
     first_beat = 1'b0;
-    tuser_event = 1'b0;
-    resync_event = 1'b0;
-    long_event = 1'b0;
-    if (!open) begin
+    tuser_now = 1'b0;
+    resync_now = 1'b0;
+    long_now = 1'b0;
+    if (!open || rest) begin
       hold = 1'b1;
     end else if (head_user && header_line != 11'd0) begin
       hold = 1'b1;
-      tuser_event = head_valid && header_enable && !ahead;
+      tuser_now = head_valid && header_enable && !ahead;
     end else if (!header_enable) begin
       // drop every beat of a disabled line
     end else if (head_user && (!bank_open || video_done)) begin
@@ -75,10 +99,10 @@ module dcb_video_writer (
       first_beat = 1'b1;
       write = bank_open && !video_done && header_words != 11'd0;
     end else if (!tracking) begin
-      resync_event = head_valid;
-    end else if (stream_line == header_line) begin
+      resync_now = head_valid;
+    end else if (line_equal) begin
       write = room;
-      long_event = head_valid && written >= header_words;
+      long_now = head_valid && !words_left;
     end else if (ahead) begin
       hold = 1'b1;
     end
@@ -93,9 +117,24 @@ module dcb_video_writer (
   assign write_data = head_data;
 
   // close the line at TLAST and flag it when short
-  assign line_end = take && head_last && header_enable && (first_beat || (tracking && stream_line == header_line));
+  assign line_end = take && head_last && header_enable && (first_beat || (tracking && line_equal));
   assign count_after = write_valid ? {1'b0, write_addr} + 11'd1 : written;
-  assign short_event = line_end && room && count_after < header_words;
+  assign short_now = line_end && room && count_after < header_words;
+
+  // register the status events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_event <= 1'b0;
+      long_event <= 1'b0;
+      tuser_event <= 1'b0;
+      resync_event <= 1'b0;
+    end else begin
+      short_event <= short_now;
+      long_event <= long_now;
+      tuser_event <= tuser_now;
+      resync_event <= resync_now;
+    end
+  end
 
   // open the input after the first header
   always_ff @(posedge clk or negedge rst_n) begin
