@@ -15,8 +15,10 @@ module dcb_resolve
   output logic               pix_tlast
 );
 
-  localparam int SUM_W = 10 + $clog2(SUBSAMPLES);
-  localparam logic [SUM_W-1:0] ROUNDING = SUM_W'(SUBSAMPLES / 2);
+  localparam int PART_W = $clog2(1023 / SUBSAMPLES + 1);
+  localparam int REST_W = $clog2(SUBSAMPLES);
+  localparam int RESTS_W = REST_W + $clog2(SUBSAMPLES) + 1;
+  localparam logic [RESTS_W-1:0] ROUNDING = RESTS_W'(SUBSAMPLES / 2);
 
   logic [SUBSAMPLES-1:0][9:0] station_y;
   logic [SUBSAMPLES-1:0][9:0] station_c;
@@ -24,15 +26,18 @@ module dcb_resolve
   logic                       station_valid;
   logic                       station_sof;
   logic                       station_eol;
-  logic [SUM_W-1:0]           sum_y;
-  logic [SUM_W-1:0]           sum_c;
-  logic [SUM_W-1:0]           sum_k;
+  logic [SUBSAMPLES-1:0][PART_W-1:0] part_y;
+  logic [SUBSAMPLES-1:0][PART_W-1:0] part_c;
+  logic [SUBSAMPLES-1:0][PART_W-1:0] part_k;
+  logic [SUBSAMPLES-1:0][REST_W-1:0] rest_y;
+  logic [SUBSAMPLES-1:0][REST_W-1:0] rest_c;
+  logic [SUBSAMPLES-1:0][REST_W-1:0] rest_k;
   logic                       sum_valid;
   logic                       sum_sof;
   logic                       sum_eol;
-  logic [SUM_W-1:0]           total_y;
-  logic [SUM_W-1:0]           total_c;
-  logic [SUM_W-1:0]           total_k;
+  logic [RESTS_W-1:0]         rests_y;
+  logic [RESTS_W-1:0]         rests_c;
+  logic [RESTS_W-1:0]         rests_k;
   logic [9:0]                 mean_y;
   logic [9:0]                 mean_c;
   logic [9:0]                 mean_k;
@@ -58,22 +63,19 @@ module dcb_resolve
     end
   end
 
-  // add the subsamples with the rounding term (R1)
-  always_comb begin
-    total_y = ROUNDING;
-    total_c = ROUNDING;
-    total_k = ROUNDING;
-    for (int s = 0; s < SUBSAMPLES; s++) begin
-      total_y = total_y + SUM_W'(station_y[s]);
-      total_c = total_c + SUM_W'(station_c[s]);
-      total_k = total_k + SUM_W'(station_k[s]);
-    end
-  end
-
+  // divide each subsample apart, keeping quotient and remainder (R1)
+  // A divider of the whole sum is one long chain. The mean is the sum of the
+  // subsamples' quotients plus the quotient of their remainders with the rounding
+  // term, so each subsample is divided here on its own, on a shorter word.
   always_ff @(posedge clk) begin
-    sum_y <= total_y;
-    sum_c <= total_c;
-    sum_k <= total_k;
+    for (int s = 0; s < SUBSAMPLES; s++) begin
+      part_y[s] <= PART_W'(station_y[s] / 10'(SUBSAMPLES));
+      part_c[s] <= PART_W'(station_c[s] / 10'(SUBSAMPLES));
+      part_k[s] <= PART_W'(station_k[s] / 10'(SUBSAMPLES));
+      rest_y[s] <= REST_W'(station_y[s] % 10'(SUBSAMPLES));
+      rest_c[s] <= REST_W'(station_c[s] % 10'(SUBSAMPLES));
+      rest_k[s] <= REST_W'(station_k[s] % 10'(SUBSAMPLES));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,10 +90,26 @@ module dcb_resolve
     end
   end
 
-  // divide into the output pixel (R2)
-  assign mean_y = 10'(sum_y / SUM_W'(SUBSAMPLES));
-  assign mean_c = 10'(sum_c / SUM_W'(SUBSAMPLES));
-  assign mean_k = 10'(sum_k / SUM_W'(SUBSAMPLES));
+  // add the quotients and the remainders' share into the output pixel (R2)
+  always_comb begin
+    rests_y = ROUNDING;
+    rests_c = ROUNDING;
+    rests_k = ROUNDING;
+    mean_y = 10'(0);
+    mean_c = 10'(0);
+    mean_k = 10'(0);
+    for (int s = 0; s < SUBSAMPLES; s++) begin
+      rests_y = rests_y + RESTS_W'(rest_y[s]);
+      rests_c = rests_c + RESTS_W'(rest_c[s]);
+      rests_k = rests_k + RESTS_W'(rest_k[s]);
+      mean_y = mean_y + 10'(part_y[s]);
+      mean_c = mean_c + 10'(part_c[s]);
+      mean_k = mean_k + 10'(part_k[s]);
+    end
+    mean_y = mean_y + 10'(rests_y / RESTS_W'(SUBSAMPLES));
+    mean_c = mean_c + 10'(rests_c / RESTS_W'(SUBSAMPLES));
+    mean_k = mean_k + 10'(rests_k / RESTS_W'(SUBSAMPLES));
+  end
 
   always_ff @(posedge clk) begin
     pix_tdata <= {mean_k, mean_c, mean_y};

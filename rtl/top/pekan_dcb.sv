@@ -141,25 +141,115 @@ module pekan_dcb
   assign layer2_tready = layer_in_ready[2];
   assign layer3_tready = layer_in_ready[3];
 
-  // register each layer bus at the west edge, feeding slot n of the first partition
+  // register each layer bus at its pins and queue it for slot n of the first partition
+  // A beat that tready lets in waits a cycle in the pin registers, so the station holds
+  // three beats (the head and two skid entries) and counts that beat as taken when it
+  // sets tready. The stations keep a free clock: gated, they put the top's boundary
+  // registers outside the clock balance window.
   for (genvar n = 0; n < LAYERS; n++) begin : gen_station
-    // The top's stations keep a free clock: gated, they put the top's boundary
-    // registers outside the clock balance window.
-    dcb_skid_buffer #(
-      .WIDTH (66),
-      .GATED (1'b0)
-    ) u_station (
-      .clk       (clk),
-      .rst_n     (core_rst_n[TOP]),
-      .scan_en   (scan_en),
-      .in_data   (layer_in[n]),
-      .in_valid  (layer_in_valid[n]),
-      .in_ready  (layer_in_ready[n]),
-      .out_data  (station_out[n]),
-      .out_valid (vid_in_tvalid[0][n]),
-      .out_ready (vid_in_tready[0][n])
-    );
+    logic [65:0]      port_data;
+    logic             port_valid;
+    logic             port_ready;
+    logic             ready_copy;
+    logic             ready_seen;
+    logic             push;
+    logic             load_head;
+    logic             skid_any;
+    logic             to_skid;
+    logic [65:0]      head_data;
+    logic             head_valid;
+    logic [1:0][65:0] skid_data;
+    logic [1:0]       skid_valid;
+    logic [1:0]       skid_valid_next;
+    logic             head_valid_next;
+    logic             ready_next;
+    logic             read_entry;
+    logic             write_entry;
 
+    // register the pins, with no logic ahead
+    always_ff @(posedge clk) begin
+      port_data <= layer_in[n];
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n[TOP]) begin
+      if (!core_rst_n[TOP]) begin
+        port_valid <= 1'b0;
+        ready_seen <= 1'b0;
+      end else begin
+        port_valid <= layer_in_valid[n];
+        ready_seen <= ready_copy;
+      end
+    end
+
+    // a beat passed the pins if tready was high at that edge
+    assign push = port_valid && ready_seen;
+
+    // take the oldest skid entry, else the pin registers, into a free head
+    assign load_head = vid_in_tready[0][n] || !head_valid;
+    assign skid_any = |skid_valid;
+    assign to_skid = push && !(load_head && !skid_any);
+
+    always_comb begin
+      head_valid_next = head_valid;
+      skid_valid_next = skid_valid;
+      if (load_head) begin
+        head_valid_next = skid_any || push;
+        if (skid_any) begin
+          skid_valid_next[read_entry] = 1'b0;
+        end
+      end
+      if (to_skid) begin
+        skid_valid_next[write_entry] = 1'b1;
+      end
+    end
+
+    // Keep tready high only while the station has room for the beat in the pin
+    // registers and one more.
+    assign ready_next = !(head_valid_next && (&skid_valid_next || (|skid_valid_next && ready_copy)));
+
+    // Load the head on every free clock, and each free skid entry from the pin
+    // registers, as a plain register slice would.
+    always_ff @(posedge clk) begin
+      if (load_head) begin
+        head_data <= skid_any ? skid_data[read_entry] : port_data;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (!skid_valid[i]) begin
+          skid_data[i] <= port_data;
+        end
+      end
+    end
+
+    // hold the station's state, tready low in reset
+    // tready has a register of its own at the pin, and an equal copy serves the station.
+    always_ff @(posedge clk or negedge core_rst_n[TOP]) begin
+      if (!core_rst_n[TOP]) begin
+        head_valid <= 1'b0;
+        skid_valid <= 2'b00;
+        read_entry <= 1'b0;
+        write_entry <= 1'b0;
+        port_ready <= 1'b0;
+        ready_copy <= 1'b0;
+      end else begin
+        head_valid <= head_valid_next;
+        skid_valid <= skid_valid_next;
+        if (load_head && skid_any) begin
+          read_entry <= !read_entry;
+        end
+        if (to_skid) begin
+          write_entry <= !write_entry;
+        end
+        port_ready <= ready_next;
+        ready_copy <= ready_next;
+      end
+    end
+
+    // check that no beat is lost
+    no_overflow: assert property (@(posedge clk) disable iff (!core_rst_n[TOP]) to_skid |-> !skid_valid[write_entry]);
+
+    assign layer_in_ready[n] = port_ready;
+    assign station_out[n] = head_data;
+    assign vid_in_tvalid[0][n] = head_valid;
     assign vid_in_tdata[0][BEAT_W*n +: BEAT_W] = station_out[n][63:0];
     assign vid_in_tuser[0][n] = station_out[n][64];
     assign vid_in_tlast[0][n] = station_out[n][65];
