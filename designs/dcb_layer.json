@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "ring_clk",
@@ -85,15 +85,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_ring",
-      "+test=commit",
-      "+test=fields",
-      "+test=lines",
-      "+test=matte",
-      "+test=reset_test",
-      "+test=equal_depth"
+      "+test=workload +period_ns=6.667 +ring_ratio=6",
+      "+test=reset_clk +period_ns=6.667 +ring_ratio=6",
+      "+test=reset_ring +period_ns=6.667 +ring_ratio=6",
+      "+test=commit +period_ns=6.667 +ring_ratio=6",
+      "+test=fields +period_ns=6.667 +ring_ratio=6",
+      "+test=lines +period_ns=6.667 +ring_ratio=6",
+      "+test=matte +period_ns=6.667 +ring_ratio=6",
+      "+test=reset_test +period_ns=6.667 +ring_ratio=6",
+      "+test=equal_depth +period_ns=6.667 +ring_ratio=6",
+      "+test=pauses +period_ns=6.667 +ring_ratio=6",
+      "+test=raster1080p60 +period_ns=6.667 +ring_ratio=6",
+      "+test=min_line +period_ns=6.667 +ring_ratio=6"
     ],
     "instance": "dut.u_layer0",
     "timescale": "1ns/1ps"

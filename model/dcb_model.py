@@ -313,6 +313,64 @@ def prep_parity(prepared_line, interlace, field_now):
     return int(field_now)
 
 
+# Video port timing, in clk edges
+
+# A line merges if the writer of u_layer<n> takes its TLAST beat from slot 0 on
+# an edge E and the line's sol is registered at C0 of u_layer<n> on edge
+# E + PORT_DEADLINE or later.
+PORT_DEADLINE = 9
+CHAIN_START = 2
+STAGES_PER_LAYER = 4
+WEST_STAGES = 2
+WRITER_CYCLES = 2
+HEADER_BOUND = 200
+
+
+@dataclass(frozen=True)
+class PortTiming:
+    """Registers from a layer port to the first partition's slot, cycles per
+    word at the writer and the port deadline."""
+    west_stages: int = WEST_STAGES
+    writer_cycles: int = WRITER_CYCLES
+    deadline: int = PORT_DEADLINE
+
+
+# release 1.4 at 100 MHz
+PORT_TIMING_1_4 = PortTiming(west_stages=1, writer_cycles=1, deadline=6)
+
+
+def video_latency(layer, timing=PortTiming()):
+    """Edges from the port's take of a beat to the writer's, when no station holds it."""
+    return timing.west_stages + 1 + 2 * layer
+
+
+def chain_start(layer):
+    """Edges from the edge that samples ref_sol to its sol at C0 of u_layer<n>."""
+    return CHAIN_START + STAGES_PER_LAYER * layer
+
+
+def writer_last(first, beats, layer, timing=PortTiming()):
+    """Edge on which the writer takes the last of `beats` beats whose first the port takes on edge `first`.
+
+    The source must keep at least the writer's rate, which a faster source
+    does through the beats queued in the stations, and the header must be
+    in when the first beat reaches slot 0.
+    """
+    return first + video_latency(layer, timing) + timing.writer_cycles * (beats - 1)
+
+
+def first_beat_deadline(layer, beats, timing=PortTiming()):
+    """Latest edge, counted from the edge that samples the next ref_sol, on
+    which the port may take the first of `beats` beats for the line to merge."""
+    return chain_start(layer) - timing.deadline - video_latency(layer, timing) - timing.writer_cycles * (beats - 1)
+
+
+def pause_bound(period, length, layer, first=HEADER_BOUND, timing=PortTiming()):
+    """Cycles that a source may pause in a whole line whose first beat the port takes `first` edges after ref_sol."""
+    beats = (length & 0xFFE) // 2
+    return period + first_beat_deadline(layer, beats, timing) - first
+
+
 def writer_outcome(beats, length):
     """Word count and short/long status after a line of `beats` beats ends with TLAST."""
     words = (length & 0xFFE) // 2

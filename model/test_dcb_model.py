@@ -406,6 +406,40 @@ def test_writer_outcome():
     assert m.writer_outcome(1000, 1920) == (960, m.LONG_LINE)
 
 
+def test_port_deadline_release_1_4():
+    # the interface's table for release 1.4: TLAST at the port 6, 4, 2 and 0 cycles before R
+    timing = m.PORT_TIMING_1_4
+    assert [m.first_beat_deadline(n, 1, timing) for n in range(m.LAYERS)] == [-6, -4, -2, 0]
+    assert [m.video_latency(n, timing) for n in range(m.LAYERS)] == [2, 4, 6, 8]
+    assert m.writer_last(100, 64, 0, timing) == 100 + 2 + 63
+
+
+def test_writer_rate():
+    # one beat every two cycles at the writer, three edges from the port to the writer of u_layer0
+    assert [m.video_latency(n) for n in range(m.LAYERS)] == [3, 5, 7, 9]
+    assert [m.chain_start(n) for n in range(m.LAYERS)] == [2, 6, 10, 14]
+    assert m.writer_last(1000, 1, 0) == 1003
+    assert m.writer_last(1000, 960, 0) == 1003 + 2 * 959
+    assert m.writer_last(1000, 960, 3) == m.writer_last(1000, 960, 0) + 6
+
+    # a line merges if the writer takes TLAST D edges before C0
+    for n in range(m.LAYERS):
+        first = m.first_beat_deadline(n, 64)
+        assert m.writer_last(first, 64, n) + m.PORT_DEADLINE == m.chain_start(n)
+        assert m.writer_last(first + 1, 64, n) + m.PORT_DEADLINE == m.chain_start(n) + 1
+
+
+def test_pause_bound():
+    # 1920 pixels from edge 200: 2 + 4n - 9 - (3 + 2n) - 1918 - 200 = 2n - 2128 cycles against the period
+    assert [m.pause_bound(2176, 1920, n) for n in range(m.LAYERS)] == [48, 50, 52, 54]
+    assert [m.pause_bound(2222, 1920, n) for n in range(m.LAYERS)] == [94, 96, 98, 100]
+    assert m.pause_bound(2222, 1920, 0, first=150) == 144
+    assert m.pause_bound(2176, 1921, 0) == m.pause_bound(2176, 1920, 0)
+
+    # at release 1.4's rate the same line left about 1,000 cycles
+    assert m.pause_bound(2176, 1920, 0, first=m.HEADER_BOUND, timing=m.PORT_TIMING_1_4) == 1011
+
+
 def test_sequencing():
     assert m.prep_line(None, 540) == 0
     assert m.prep_line(538, 540) == 539

@@ -84,6 +84,12 @@ reason = "the clear mask is held for a whole ring frame and read in clk only whe
 patch = "tests/faults/writer_lost_field_start.patch"
 fails = "bench"
 
+# The video writer of releases 1.0 to 1.3, which counts a word toward closing its
+# bank in a cycle without a beat, which run pauses must catch
+[[fault]]
+patch = "tests/faults/writer_count_without_beat.patch"
+fails = "bench"
+
 # A merge that takes a layer only where it is strictly nearer, as release 1.1
 # did, which runs equal_depth and matte must catch
 [[fault]]

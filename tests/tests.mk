@@ -4,13 +4,14 @@
 	early-signoff floorplan-selftest
 
 CI_DIR := build/ci
-SRAM_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-	$(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_MODELS := sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
 XPROP_SOURCES = $(1)/rtl/dcb_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/layer/*.sv $(1)/rtl/top/*.sv \
 	tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) tests/xprop/pekan_dcb_xprop_tb.sv
 BENCH_SOURCES = $(1)/rtl/dcb_pkg.sv $(1)/rtl/common/*.sv $(1)/rtl/layer/*.sv $(1)/rtl/top/*.sv \
 	tb/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/tb_case_pkg.sv tb/tb_layer_engine.sv tb/tb_pixel_checker.sv \
 	tb/tb_raster_source.sv tb/tb_ring_host.sv tb/pekan_dcb_tb.sv
+# clk at 150 MHz, ring_clk at 40 ns
+BENCH_PLUSARGS := +period_ns=6.667 +ring_ratio=6
 WRITER_FAULT := tests/faults/writer_lost_field_start.patch
 RESET_FAULT := tests/faults/reset_test_lost_valid_reset.patch
 
@@ -43,7 +44,7 @@ bench-fault-writer:
 	@rm -rf $(CI_DIR)/bench-fault-writer && mkdir -p $(CI_DIR)/bench-fault-writer
 	cp -r rtl $(CI_DIR)/bench-fault-writer/
 	cd $(CI_DIR)/bench-fault-writer && patch -s -p1 < $(CURDIR)/$(WRITER_FAULT)
-	$(SIMULATE_4STATE) $(call BENCH_SOURCES,$(CI_DIR)/bench-fault-writer) --top pekan_dcb_tb +test=lines \
+	$(SIMULATE_4STATE) $(call BENCH_SOURCES,$(CI_DIR)/bench-fault-writer) --top pekan_dcb_tb +test=lines $(BENCH_PLUSARGS) \
 	  > $(CI_DIR)/bench-fault-writer.log 2>&1 || true
 	@if grep -q "BENCH PASS" $(CI_DIR)/bench-fault-writer.log; then \
 	  echo "bench-fault-writer: run lines passed a writer that drops an early field start"; exit 1; \
@@ -58,14 +59,14 @@ bench-fault-writer:
 # the design and fail one whose output valid flop lost its reset
 bench-fault-reset:
 	@rm -rf $(CI_DIR)/bench-fault-reset && mkdir -p $(CI_DIR)/bench-fault-reset
-	$(SIMULATE_4STATE) $(call BENCH_SOURCES,.) --top pekan_dcb_tb +test=reset_test \
+	$(SIMULATE_4STATE) $(call BENCH_SOURCES,.) --top pekan_dcb_tb +test=reset_test $(BENCH_PLUSARGS) \
 	  > $(CI_DIR)/bench-reset.log 2>&1 || true
 	@grep -q "BENCH PASS" $(CI_DIR)/bench-reset.log \
 	  || { tail -12 $(CI_DIR)/bench-reset.log; echo "bench-fault-reset: run reset_test failed on the design"; exit 1; }
 	@echo "bench-fault-reset: run reset_test passed the design"
 	cp -r rtl $(CI_DIR)/bench-fault-reset/
 	cd $(CI_DIR)/bench-fault-reset && patch -s -p1 < $(CURDIR)/$(RESET_FAULT)
-	$(SIMULATE_4STATE) $(call BENCH_SOURCES,$(CI_DIR)/bench-fault-reset) --top pekan_dcb_tb +test=reset_test \
+	$(SIMULATE_4STATE) $(call BENCH_SOURCES,$(CI_DIR)/bench-fault-reset) --top pekan_dcb_tb +test=reset_test $(BENCH_PLUSARGS) \
 	  > $(CI_DIR)/bench-fault-reset.log 2>&1 || true
 	@if grep -q "BENCH PASS" $(CI_DIR)/bench-fault-reset.log; then \
 	  echo "bench-fault-reset: run reset_test passed a design whose pix_tvalid lost its reset"; exit 1; \
@@ -104,10 +105,10 @@ mutant-proof:
 	  tail -5 $(MUTANT_DIR)/wide/sby.log; exit 1; \
 	fi
 
-# Testbench on release 1.3's RTL at both levels
+# Testbench at 150 MHz at both levels
 bench-signoff:
-	signoff run signoff/pekan_dcb.toml --only lock,design,bench -j 8 --out $(CI_DIR)/signoff-pekan_dcb
-	signoff run signoff/dcb_layer.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
+	signoff run signoff/pekan_dcb_150.toml --only lock,design,bench -j 8 --out $(CI_DIR)/signoff-pekan_dcb
+	signoff run signoff/dcb_layer_150.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
 
 # Testbench of release 1.4 on the patched copy at both levels, with run pauses,
 # the top's coverage and the mutants of both levels
