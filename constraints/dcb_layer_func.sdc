@@ -47,8 +47,8 @@ set_false_path -setup -to $core_scan_out
 # with no logic between. The RTL asserts this rule and the model checker proves it, so
 # each macro's read data get two cycles into their capture registers, and their hold
 # check stays at the read's edge.
-set video_capture [get_pins {u_banks.video_rdata\[*\]*/D}]
-set depth_capture [get_pins {u_banks.depth_rdata\[*\]*/D}]
+set video_capture [get_pins {u_banks.video_rdata*/D}]
+set depth_capture [get_pins {u_banks.depth_rdata*/D}]
 # Read data of video bank 0, two cycles
 set_multicycle_path 2 -setup -through [get_pins {u_banks.u_vbuf0.u_sram/A_DOUT[*]}] -to $video_capture
 # Read data of video bank 0, hold at the read's edge

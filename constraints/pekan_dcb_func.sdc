@@ -57,8 +57,8 @@ set_false_path -setup -through [get_pins {u_layer1/scan_in[2] u_layer1/scan_in[3
 # hides these paths, so the exceptions apply only where its cells are linked.
 foreach partition {u_layer0 u_layer1 u_layer2 u_layer3} {
   if {[get_cells -quiet $partition/*] eq ""} continue
-  set video_capture [get_pins [string cat $partition {/u_banks.video_rdata\[*\]*/D}]]
-  set depth_capture [get_pins [string cat $partition {/u_banks.depth_rdata\[*\]*/D}]]
+  set video_capture [get_pins [string cat $partition {/u_banks.video_rdata*/D}]]
+  set depth_capture [get_pins [string cat $partition {/u_banks.depth_rdata*/D}]]
   # Read data of video bank 0, two cycles
   set_multicycle_path 2 -setup -through [get_pins $partition/u_banks.u_vbuf0.u_sram/A_DOUT*] -to $video_capture
   # Read data of video bank 0, hold at the read's edge

@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci ci-scan-top ci-top-equiv ci-eco eco-bench-signoff model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff \
+.PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset bench-signoff \
 	early-signoff floorplan-selftest
 
 CI_DIR := build/ci
@@ -77,50 +77,10 @@ bench-fault-reset:
 	  tail -12 $(CI_DIR)/bench-fault-reset.log; exit 1; \
 	fi
 
-# Prove the partition's surviving writer mutant equivalent, and see the proof fail on a wider one
-MUTANT_DIR := $(CI_DIR)/mutant-proof
-MUTANT_FILES := tests/mutants
-
-define mutant_case
-	@mkdir -p $(MUTANT_DIR)/$(1)
-	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(MUTANT_DIR)/$(1)/writer_orig.sv
-	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(MUTANT_DIR)/$(1)/writer_mutant.sv
-	cd $(MUTANT_DIR)/$(1) && for fix in $(2); do patch -s writer_mutant.sv < $(CURDIR)/$(MUTANT_FILES)/$$fix.patch; done
-	cp $(MUTANT_FILES)/writer_miter.sv $(MUTANT_FILES)/writer_stream_line.sby $(MUTANT_DIR)/$(1)/
-endef
-
-mutant-proof:
-	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/orig
-	cp rtl/layer/dcb_video_writer.sv $(MUTANT_DIR)/orig/
-	patch -s $(MUTANT_DIR)/orig/dcb_video_writer.sv < $(MUTANT_FILES)/writer_probes.patch
-	$(call mutant_case,equal,writer_stream_line)
-	$(call mutant_case,wide,writer_stream_line writer_stream_line_wide)
-	cd $(MUTANT_DIR)/equal && sby -f writer_stream_line.sby > sby.log 2>&1 || { tail -5 sby.log; exit 1; }
-	@grep -q "DONE (PASS" $(MUTANT_DIR)/equal/sby.log && echo "mutant-proof: survivor 95 is equivalent (k-induction, depth 12)"
-	@if (cd $(MUTANT_DIR)/wide && sby -f writer_stream_line.sby > sby.log 2>&1); then \
-	  echo "mutant-proof: the proof passed a mutant that changes the outputs"; exit 1; \
-	elif grep -q "DONE (FAIL" $(MUTANT_DIR)/wide/sby.log; then \
-	  echo "mutant-proof: the wider mutant failed as it must"; \
-	else \
-	  tail -5 $(MUTANT_DIR)/wide/sby.log; exit 1; \
-	fi
-
-# Testbench at 150 MHz at both levels
+# Testbench at 150 MHz at both levels, with the top's coverage and both levels' mutants
 bench-signoff:
-	signoff run signoff/pekan_dcb_150.toml --only lock,design,bench -j 8 --out $(CI_DIR)/signoff-pekan_dcb
-	signoff run signoff/dcb_layer_150.toml --only lock,design,bench --out $(CI_DIR)/signoff-dcb_layer
-
-# Testbench of release 1.4 on the patched copy at both levels, with run pauses,
-# the top's coverage and the mutants of both levels
-eco-bench-signoff: eco-model-test
-	signoff run signoff/pekan_dcb_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb_eco
-	signoff run signoff/dcb_layer_eco.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-dcb_layer_eco
-
-# The ECO stage on the routed partition that CI builds, its netlist on run pauses,
-# its proofs against the patched RTL and release 1.3's netlist, and its spares
-ci-eco: layer-gds
-	$(MAKE) --no-print-directory eco-layer
-	$(MAKE) --no-print-directory eco-bench-fixed-netlist checks-equiv-eco checks-equiv-eco-fault layer-eco-chain-check
+	signoff run signoff/pekan_dcb_150.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
+	signoff run signoff/dcb_layer_150.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-dcb_layer
 
 # Constraints of each level before routing
 # The partition is judged once its chains are stitched, so that the scan ports'
@@ -129,8 +89,8 @@ $(LAYER_DIR)/5_stitch.def: $(LAYER_DIR)/5_stitch.odb
 	$(call layer_stage,write_def,$<,,DEF_OUT=$@,write_stitch_def)
 
 early-signoff: $(LAYER_DIR)/5_stitch.def $(LAYER_DIR)/views/dcb_layer.lef $(SYNTH_DIR)/pekan_dcb/netlist.v
-	signoff run signoff/dcb_layer.toml --early $(LAYER_DIR)/5_stitch.def --out $(CI_DIR)/early-dcb_layer
-	signoff run signoff/pekan_dcb.toml --early $(SYNTH_DIR)/pekan_dcb/netlist.v --out $(CI_DIR)/early-pekan_dcb
+	signoff run signoff/dcb_layer_150.toml --early $(LAYER_DIR)/5_stitch.def --out $(CI_DIR)/early-dcb_layer
+	signoff run signoff/pekan_dcb_150.toml --early $(SYNTH_DIR)/pekan_dcb/netlist.v --out $(CI_DIR)/early-pekan_dcb
 
 # Floorplan check, and its own test on broken inputs
 floorplan-selftest:
@@ -149,13 +109,12 @@ ci-top-equiv: layer-views
 	$(MAKE) --no-print-directory top-final-equiv TOP_EQUIV_STAGE=stitch
 
 # Every step, with a count of passes and failures at the end
-# The whole top's scan shift (ci-scan-top, about seven minutes) and the narrowness
-# proof of release 1.4's writer patch (about four) run in make checks alone, to keep
-# CI within its 20 minutes. The top's layout is release 1.3's.
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff eco-bench-signoff \
-	eco-bench-fault-rtl eco-bench-fixed-rtl eco-probe-pauses eco-probe-selftest layer-check layer-floorplan-check layer-chain-check \
-	floorplan-selftest checks-selftest synth-top early-signoff layer-final-equiv eco-bench-fault-netlist checks-scan-layer checks-scan-faults \
-	checks-scan-paths-layer ci-top-equiv block-power-selftest equiv-release-layer equiv-release-fault ci-eco
+# The whole top's scan shift (ci-scan-top, about seven minutes) runs in make checks
+# alone, to keep CI within its 20 minutes.
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset bench-signoff memory-rule-proof \
+	memory-rule-proof-fault layer-check layer-floorplan-check layer-chain-check floorplan-selftest checks-selftest \
+	synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer ci-top-equiv \
+	block-power-selftest
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -66,7 +66,7 @@ $(POWER_MODEL): $(POWER_DIR)/models/cells.v tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MO
 # The window is the whole run, as sign-off's activity takes it.
 $(POWER_DIR)/activity/workload.saif: $(POWER_MODEL) $(wildcard $(POWER_CASES)/workload/*)
 	@echo "power: running the workload"
-	@start=$$SECONDS; $(POWER_MODEL) +test=workload +saif=$@ $(ACTIVITY_RUN_OPTIONS) > $(@D)/run.log 2>&1; \
+	@start=$$SECONDS; $(POWER_MODEL) +test=workload $(BENCH_PLUSARGS) +saif=$@ $(ACTIVITY_RUN_OPTIONS) > $(@D)/run.log 2>&1; \
 	  status=$$?; echo "power: workload ran in $$((SECONDS - start)) s"; \
 	  grep -q "^BENCH PASS" $(@D)/run.log || { tail -20 $(@D)/run.log; echo "power: FAIL the workload run did not pass"; rm -f $@; exit 1; }; \
 	  test $$status -eq 0 || { rm -f $@; exit 1; }
