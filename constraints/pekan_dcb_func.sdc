@@ -28,9 +28,13 @@ source [file join [file dirname [info script]] pekan_dcb_ports.sdc]
 # scan_en and test_mode change only between shift cycles, whose clocks run at
 # 40 ns, six core periods, and sign-off holds them by case analysis in both modes.
 # The flow builds their trees against the shift period, not the core clock's.
+# Into ring_clk's registers, where test_mode selects the raw reset, the crossing
+# bound below would take precedence over the multicycle, so those paths lose their
+# setup check in the flow.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path 6 -setup -from [get_ports {scan_en test_mode}]
   set_multicycle_path 5 -hold -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
 
 # Scan ports

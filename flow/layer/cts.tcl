@@ -29,8 +29,10 @@ source $::env(COMMON_FLOW_DIR)/spares.tcl
 hold_spare_flops
 
 # Clock the SRAMs from a buffer of their own behind the tree's root buffer
-# Their clock comes about half a nanosecond before the registers', which gives
-# the read path its time and the write inputs their hold.
+# Their clock comes 0.35 ns (fast corner) to 0.85 ns (slow) before the
+# registers'. The reads have two cycles and need none of it; the lead is kept
+# for the inputs' hold (A_DIN asks 0.433 ns at the fast corner), which without
+# it would miss by about 0.07 ns on some 300 pins.
 set port_net [[$block findBTerm clk] getNet]
 set root_net {}
 foreach iterm [$port_net getITerms] {

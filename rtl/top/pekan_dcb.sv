@@ -244,8 +244,19 @@ module pekan_dcb
       end
     end
 
-    // check that no beat is lost
-    no_overflow: assert property (@(posedge clk) disable iff (!core_rst_n[TOP]) to_skid |-> !skid_valid[write_entry]);
+`ifndef SYNTHESIS
+    // Check that no beat is lost. The check starts with the first reset, since a
+    // run may start from random register values.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk or negedge core_rst_n[TOP]) begin
+      if (!core_rst_n[TOP]) begin
+        checking <= 1'b1;
+      end else if (checking && to_skid && skid_valid[write_entry]) begin
+        $fatal(1, "%m: a beat overwrote a full skid entry at %0t", $time);
+      end
+    end
+`endif
 
     assign layer_in_ready[n] = port_ready;
     assign station_out[n] = head_data;
