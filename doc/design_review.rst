@@ -21,8 +21,11 @@ release 1.4, the metal-only ECO of release 1.3's routed partition that
 fixes the video writer's count (design specification, section Release
 1.4), whose bench runs are those of the patched copy that ``make
 eco-source`` makes, and rows R70 to R74 (W1 to W5) are the faults found in review of
-that change. The Pekan-DCB design specification, interface specification
-and integration guide hold every fix.
+that change. Rows R75 to R86 are the steps of release 2.0, the 150 MHz
+speed grade (design specification, section 150 MHz speed grade), and rows
+R87 to R96 (X1 to X10) are the faults that the review of its plan found. A
+test or run marked planned has not been run yet. The Pekan-DCB design
+specification, interface specification and integration guide hold every fix.
 
 The test names are runs of the top-level testbench (``+test=NAME``). The
 floorplan check is ``tests/check_floorplan.py``, which runs in CI.
@@ -710,3 +713,211 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        its figure: 2.83 nF placed against 3.14 nF needed, 7.6 % droop at a
        pixel cycle.
      - ``make decap-check``, runs 041 and 042
+   * - R75
+     - A speed grade laid out before its documents has no clock, memory rule,
+       line budget, deadline, pause bound, latency or ID to be verified
+       against.
+     - Major
+     - The design specification, interface specification and integration guide
+       each have a section 150 MHz speed grade, and this table a row for each
+       step and finding, before any RTL or layout change for the grade.
+     - Sign-off's lock step on ``signoff/dcb_layer_150.toml`` and
+       ``signoff/pekan_dcb_150.toml`` against the locked limits (planned)
+   * - R76
+     - Paths fixed at 150 MHz by guess can miss a class that fails, or treat a
+       path whose cause lies in a constraint or the floorplan.
+     - Major
+     - Before any RTL change, release 1.4's routed netlists of both levels are
+       timed flat at 6.667 ns at the slow corner, and every failing path is
+       sorted by class.
+     - Run 043 (planned)
+   * - R77
+     - Release 1.4's writer fix lived in patches on release 1.3's sources, so a
+       full-layer revision would lay out the writer that drops a line's last
+       beat, with an ID that does not tell it apart.
+     - Major
+     - The count on ``write_valid`` is in the RTL, the testbench, the reference
+       model and the case generator, and ring nodes 1 to 4 read 0x0DCB2000.
+       Nodes 0 and 5 keep their IDs.
+     - ``pauses`` and the ID read at the start of every run, all ten runs on
+       the RTL at 100 MHz (commit 63d8302); the same at 6.667 ns (planned)
+   * - R78
+     - An SRAM read in one cycle, or accessed on two consecutive cycles, fails
+       in silicon at 6.667 ns but passes every simulation on the kit's model.
+     - Major
+     - The memory rule: every simulation on the project's own model of the
+       SRAM, an RTL assertion in every RTL run, and the rule proved on the RTL
+       by the model checker.
+     - Planned: the bench on the project's model with the assertion, the model
+       checker's proof, and the bench catching a mutant that takes ``A_DOUT``
+       one edge early and one that accesses an SRAM on consecutive edges
+   * - R79
+     - Each failing class needs a fix at its cause that keeps the function and
+       the latency, and a trial judged on placed slack reads up to its stage's
+       margin too much.
+     - Major
+     - Each class of run 043 is fixed at its cause. The scan half-cycle path is
+       a false path for setup in func, C1 stays one cycle, a fifth partition
+       stage comes only where a path demands it, and a trial passes when its
+       placed slack less its stage's setup margin is within 5 % of the period.
+     - Planned: ``make checks-flat`` in both modes, ``make layer-final-equiv
+       top-final-equiv`` with ``scan_en`` at 0, ``bench_chain_latency_cycles``
+       at most 24, and each trial's placed slack less its margin
+   * - R80
+     - At 1080p60 the write side takes about 2130 of the 2176 to 2222 cycles of
+       a line, so the line budget must be shown in a run.
+     - Moderate
+     - The line budget of the design specification and the deadline and pause
+       bound of the interface specification.
+     - Planned: ``workload`` at 6.667 ns (1920 pixels at the minimum line
+       period, 2176 cycles) and ``raster1080p60`` (2222 cycles, pauses up to
+       the bound)
+   * - R81
+     - Constraints at 10 ns, a blanket multicycle, or logic between a port and
+       its register would hide or fail paths at 6.667 ns.
+     - Major
+     - The SDC at 6.667 ns with a two-cycle exception for each SRAM's
+       ``A_DOUT`` pins and its reason, the partition's budgets (4.0 ns
+       outside), the west inputs registered next to the pins,
+       ``layer<n>_tready`` and ``pix_`` from registers, and the SRAM clock's
+       lead only as far as hold needs.
+     - Planned: sign-off's timing and budget checks of both _150
+       configurations, ``make checks-flat``, and the clock tree report at the
+       SRAM clock pins
+   * - R82
+     - At 52 % the rows hold about 2.85 nF of decap, which allows about 239 pF
+       switched per pixel cycle, 8 % below release 1.4, and windows in
+       nanoseconds measure other cycles at 6.667 ns.
+     - Major
+     - The outline from the first synthesis at 52 %, the charge budget and its
+       levers (half-rate memory side behind clock gates, gated idle stations
+       and feedthrough slots, fewer repair buffers), power goals at release
+       1.4's energy per pixel, and the windows in cycles.
+     - Planned: the floorplan check (CI), ``make decap-check`` and ``make
+       block-power`` at 150 MHz, and sign-off's power goals
+   * - R83
+     - Targets met one at a time can still fail together.
+     - Moderate
+     - A first full pass of both levels through sign-off at 150 MHz, with flat
+       timing and the project's scripts.
+     - Planned: full runs of ``signoff/dcb_layer_150.toml`` and
+       ``signoff/pekan_dcb_150.toml``
+   * - R84
+     - An RTL frozen before its routed timing is known must change after
+       freeze.
+     - Moderate
+     - The RTL is frozen when the first full pass gives routed setup at
+       sign-off within 5 % of the period at both levels and flat. The area
+       goals follow from the frozen netlist.
+     - Planned: the freeze commit, naming that pass
+   * - R85
+     - A new memory side and pipeline can leave lines and branches untested and
+       mutants alive, and CI can grow past 20 minutes.
+     - Moderate
+     - Coverage and mutants at both _150 configurations, survivors met by
+       better tests, and CI on every landing.
+     - Planned: sign-off's coverage and mutants steps of both _150
+       configurations, and CI on a fresh clone
+   * - R86
+     - Work on release 2.0 changes the sources from which release 1.4 was
+       built.
+     - Major
+     - Release 1.4 stays the current release until release 2.0 is signed off,
+       and is rebuilt from its own commit (01ec0a8) against the checksums of
+       run 042's clean build.
+     - ``make release-1.4-check`` against ``releases/release-1.4.sums``, and
+       ``make release-1.4-selftest`` stopping on a changed netlist
+   * - R87 (X1)
+     - The testbench toggles ``ring_clk`` after every second falling edge of
+       ``clk``, so the ring runs at four core periods, 26.7 ns at 6.667 ns.
+       Every run then clocks the ring faster than its SDC, sign-off's bench
+       check fails, and the 6 to 1 relation of the commit and status crossings
+       is never simulated.
+     - Serious
+     - The testbench takes the ratio as ``+ring_ratio``, 4 by default, the 150
+       MHz runs pass 6 (40.0 ns), and the case generator's ring phases follow
+       the ratio.
+     - Every run at 6.667 ns with the ring at 40 ns, and the testbench locked
+       again before closure (planned)
+   * - R88 (X2)
+     - At 52 % the partition's rows hold about 2.85 nF, while release 1.4
+       already needs 3.14 nF. With 10 % more energy per pixel the need grows to
+       about 3.49 nF, and no lever was named.
+     - Serious
+     - A charge budget of about 239 pF per pixel cycle against release 1.4's
+       261 pF, the levers of R82, and power goals at release 1.4's energy per
+       pixel (40.2 and 176.7 mW, block 171.1 mW).
+     - ``make decap-check`` at both levels and ``make block-power`` in the
+       first full pass (planned)
+   * - R89 (X3)
+     - The flow reads up to its stage's setup margin more slack before routing
+       than sign-off (0.68 ns at the partition's placement), so a trial placed
+       at -0.333 ns can end near -1.0 ns at sign-off, for RTL to fix after
+       freeze.
+     - Serious
+     - A trial passes when its placed slack less its stage's margin is within 5
+       % of the period, and RTL freeze waits for routed setup at sign-off
+       within 5 % at both levels and flat.
+     - The first full pass's sign-off timing before the freeze commit (planned)
+   * - R90 (X4)
+     - Release 1.4's worst flat path in func (+1.553 ns) runs from a
+       partition's lockup latch to the next partition's first scan flop in half
+       a cycle, with 3.15 ns of delay. At 6.667 ns half a cycle is 3.333 ns,
+       and the slack into ``u_layer1`` to ``u_layer3`` is about -0.11 ns.
+     - Serious
+     - The path carries data only in shift. In func it is a false path for
+       setup through the partitions' scan inputs, with its reason, and it stays
+       timed in shift.
+     - Flat timing in both modes and the equivalence proofs with ``scan_en`` at
+       0 (planned)
+   * - R91 (X5)
+     - The kit's SRAM model sets ``A_DOUT`` at the access edge, so an early
+       capture or reads on consecutive edges give the right pixels in
+       simulation, where silicon gives data only 7.35 ns after the edge at the
+       slow corner. Mutants and netlists run without assertions, so the rule's mutants
+       would survive.
+     - Serious
+     - Every simulation uses the project's own SRAM model, which drives the
+       inverse of the held word until the edge after an access and corrupts the
+       data on accesses at consecutive edges. The assertion and the proof stay.
+     - The two mutants of R78 caught by the bench (planned)
+   * - R92 (X6)
+     - The write side takes about 2130 of the 2176 cycles of the minimum line
+       period, so a source may pause for only about 45 cycles per line there
+       and about 90 at 2222, against about 1,800 at 1080i and 100 MHz, and
+       beats now queue in the stations at the writer's rate.
+     - Minor
+     - The interface specification gives the deadline as it now counts and the
+       pause bound per line.
+     - ``raster1080p60`` with its pauses within the bound (planned)
+   * - R93 (X7)
+     - The plan's fallback for a long write side, a bank started as soon as the
+       reader frees it, would need the write side two lines ahead with two
+       banks.
+     - Minor
+     - Removed. The write side fits in one line period, and the banks swap at
+       each line start as before.
+     - ``workload`` at the minimum line period, 6.667 ns (planned)
+   * - R94 (X8)
+     - The reason for two-cycle reads was given as timing, where a lead of
+       about 1.8 ns on the SRAM clock would time a one-cycle read.
+     - Minor
+     - The reason is that the datasheet states a 7.35 ns access and no cycle
+       time. The SRAM clock's lead is kept only as far as the SRAM inputs' hold
+       needs.
+     - The SDC's exception comments and the clock tree report at the SRAM clock
+       pins (planned)
+   * - R95 (X9)
+     - The power and decap windows are given in nanoseconds, so at 6.667 ns
+       they cover other cycles of the workload.
+     - Minor
+     - The windows are given in cycles of ``clk``.
+     - The inputs of ``make power-instances`` and ``make decap-check`` at 150
+       MHz (planned)
+   * - R96 (X10)
+     - A new ID on every node would change node 0's 0x0DCB0000 + S, which
+       software decodes, and node 5's, which every release keeps.
+     - Minor
+     - Only nodes 1 to 4 take a new ID, 0x0DCB2000.
+     - The ID read across the ring at the start of every run, all ten runs at
+       100 MHz (commit 63d8302)

@@ -9,7 +9,8 @@ output pixels and the ring on its east edge. Inside, one hardened partition
 gives what you need to place the block in a chip, connect it, time it and
 test it. The ports, registers and protocols are specified in the Pekan-DCB
 interface specification, and the design in the Pekan-DCB design
-specification.
+specification. Release 2.0 runs the block at 150 MHz (section 150 MHz speed
+grade).
 
 Every table in this guide that comes from the layout (outline, pins, supply
 shapes, currents, clock insertion delays, port budgets, scan chains and spare
@@ -160,6 +161,7 @@ Clocks
 Clock           Period   Notes
 =============== ======== ==================================================
 ``clk``         10 ns    core clock, every pixel, video and raster port
+                         (6.667 ns in release 2.0)
 ``ring_clk``    40 ns    register ring, asynchronous to ``clk``
 both, shift     40 ns    scan shift
 =============== ======== ==================================================
@@ -393,6 +395,52 @@ Top, all 38           none                  380
 The lines of the patch are in the hand-off folder
 (``eco/dcb_layer_patch.txt``).
 
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0 runs the block at 150 MHz, so that it takes a raster at
+148.5 MHz (1080p50 and 1080p60) at one pixel per clock. It is a full-layer
+revision of both levels with release 1.4's function, and it is not yet
+signed off. Release 1.4 stays the current release until it is, and the
+tables of this guide stay release 1.4's until release 2.0's hand-off folder
+replaces them. What changes for integration:
+
+- ``clk`` runs at 6.667 ns in mode func. ``ring_clk`` and the scan shift stay
+  at 40 ns, and the two clocks stay asynchronous.
+- The port budgets are the same in nanoseconds (5.0 ns west, 4.0 ns east,
+  18 ns on the ring), counted as before from the mean clock arrival at the
+  block's registers. Your side of each port keeps its budget, and the block
+  has less time inside. It registers every west input next to its pin and
+  drives ``layer<n>_tready`` and every ``pix_`` output from registers.
+- Inside each partition an SRAM is accessed in at most one of any two
+  consecutive cycles, and its read data are taken two cycles after the
+  read, because the SRAM's access time exceeds the period. You see this only
+  as the video writer's rate.
+- The video writer takes at most one beat every two cycles, which is one
+  pixel per clock. A source may send faster, and ``layer<n>_tready`` then
+  falls while the stations are full. No beat is lost.
+- The line period must still be at least the line length plus 256 cycles,
+  2176 cycles for 1920 pixels. A 1080p60 line is 2222 cycles.
+- The port deadline counts at the writer, so it depends on the beats that
+  are still to be written when TLAST arrives. A line's pauses have little
+  room. At the minimum line period a source may pause for about 45 cycles
+  per line in all, and at 2222 cycles about 90, where 1080i at 100 MHz
+  leaves about 1,800. The Pekan-DCB interface specification, section
+  150 MHz speed grade, gives the deadline and the exact bound.
+- The latency from ``ref_sol`` to the first pixel stays at most 24 cycles.
+  The Pekan-DCB design specification, section 150 MHz speed grade, gives
+  its count.
+- Ring nodes 1 to 4 read the layer ID 0x0DCB2000, which tells you the speed
+  grade (section Dies of earlier releases). Nodes 0 and 5 keep their IDs.
+- The block's power at 150 MHz is held to release 1.4's energy per pixel,
+  at most 171.1 mW for the block with each partition measured in its own
+  instance, which is about 143 mA at 1.2 V. Size your grid and the supply's
+  response for the figures of release 2.0's hand-off folder.
+- The outline, the pin positions, the clock insertion delays, the SRAM
+  clock lead, the decap and the spare cells follow release 2.0's layouts.
+  The ports and their edges are release 1.4's. Regenerate the tables of this
+  guide from release 2.0's hand-off folder.
+
 Release 1.4
 -----------
 
@@ -433,6 +481,8 @@ Layer ID    Releases     Video writer
 0x0DCB1000  1.0 and 1.1  drops a line's last beat at a pause
 0x0DCB1001  1.2 and 1.3  drops a line's last beat at a pause
 0x0DCB1002  1.4          a pause before any beat is safe
+0x0DCB2000  2.0          a pause before any beat is safe, within the
+                         pause bound of the 150 MHz speed grade
 =========== ============ ==============================================
 
 On a die whose layer ID is below 0x0DCB1002, the write bank of a partition
@@ -453,8 +503,8 @@ stations. On those dies a layer source must therefore:
 
 Pauses before any other beat and between lines are safe on every die, and
 so is a wait for ``tready``, since the stations then hold the beats. A
-source that cannot keep the rule should be paired only with dies that read
-0x0DCB1002.
+source that cannot keep the rule should be paired only with dies of release
+1.4 or later (0x0DCB1002 or 0x0DCB2000).
 
 Release 1.3
 -----------

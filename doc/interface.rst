@@ -15,7 +15,8 @@ Top ports
 ======================== ===== ===== ====== ===========================================
 Port                     Dir   Width Edge   Timing
 ======================== ===== ===== ====== ===========================================
-``clk``                  in    1     south  10 ns in mode func, 40 ns in mode shift
+``clk``                  in    1     south  10 ns in mode func (6.667 ns in release
+                                                2.0), 40 ns in mode shift
 ``ring_clk``             in    1     south  40 ns, asynchronous to ``clk``
 ``rst_n``                in    1     south  asynchronous, active low, 20 ns to every flop
 ``ring_rst_n``           in    1     south  asynchronous, active low, 20 ns to every flop
@@ -216,6 +217,10 @@ The testbench's run ``lines`` delivers TLAST on this deadline and one cycle
 after it for layers 0 to 2. It checks that a line on the deadline is merged
 and that a line one cycle late is transparent.
 
+These figures hold up to release 1.4 at 100 MHz. In release 2.0 beats can
+queue in the stations at the writer's rate, and the deadline counts as
+section 150 MHz speed grade gives.
+
 Raster reference
 ----------------
 
@@ -378,8 +383,7 @@ Nodes 1 to 4, one in each partition:
 ======== ============== ======== ===============================================
 Address  Name           Access   Fields
 ======== ============== ======== ===============================================
-0x00     ID             RO       0x0DCB1002 (0x0DCB1001 in releases 1.2 and
-                                 1.3, 0x0DCB1000 in releases 1.0 and 1.1)
+0x00     ID             RO       layer ID of the release, see the table below
 0x02     STATUS         RO       [0] ``late_line``, [1] ``short_line``,
                                  [2] ``long_line``, [3] ``tuser_misplaced``,
                                  [4] ``resync_discard``
@@ -387,9 +391,22 @@ Address  Name           Access   Fields
 0x07     SCRATCH        RW       no function, for ring tests
 ======== ============== ======== ===============================================
 
+============ ============ ==================================================
+Layer ID     Releases     Function
+============ ============ ==================================================
+0x0DCB1000   1.0, 1.1     selects Zl < inZ, drops a line's last beat at a
+                          pause (section Pauses)
+0x0DCB1001   1.2, 1.3     selects Zl <= inZ, drops a line's last beat at a
+                          pause
+0x0DCB1002   1.4          selects Zl <= inZ, counts a word only with a beat
+0x0DCB2000   2.0          release 1.4's function at 150 MHz (section 150 MHz
+                          speed grade)
+============ ============ ==================================================
+
 Node 5, the top's east node, has ID (0x00, RO, 0x0DCB5000) and SCRATCH
 (0x07, RW). The IDs of nodes 0 and 5 are the same in every release.
-Software tells the releases apart by the ID of nodes 1 to 4.
+Software tells the releases apart, and the speed grade, by the ID of nodes 1
+to 4.
 
 Shadow registers store only the fields in the tables above. A read returns
 those fields as last written and 0 in every other bit, RASTER bit 0
@@ -398,6 +415,109 @@ value until written after power-up, because they have no reset. The sticky bits 
 STATUS belong to the ``clk`` domain and are read through a synchronizer.
 A read of STATUS at least 8 ``ring_clk`` cycles after a STATUS_CLEAR shows
 the cleared bits at 0, unless their condition has occurred again since.
+
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0 runs ``clk`` at 6.667 ns (150 MHz) in mode func, for a raster at
+148.5 MHz (1080p50 and 1080p60). The ring clock and the scan shift stay at
+40 ns, and the ports, their widths and the port budgets in the table of
+section Top ports stay as they are, in nanoseconds. The top takes every west
+input into a register next to its pin, and drives ``layer<n>_tready`` and
+every ``pix_`` output from registers. Every rule of this document holds for
+release 2.0 except those that this section gives.
+
+Inside each partition an SRAM is accessed in at most one of any two
+consecutive cycles, and its read data are taken at the second edge after the
+read (design specification, section 150 MHz speed grade). At the ports this
+shows only as the writer's rate below. The line period from ``ref_sol`` to
+``ref_sol`` must still be at least the line length plus 256 cycles, 2176
+cycles for 1920 pixels, and a 1080p60 line at 148.5 MHz is 2222 cycles of
+``clk``. Ring nodes 1 to 4 read the layer ID 0x0DCB2000 (section Register
+map).
+
+========================================= ============== ==============
+Figure                                    Release 1.4    Release 2.0
+========================================= ============== ==============
+Port deadline D                           7 cycles       9 cycles
+Edges from ``layer<n>_`` to the writer    1 + 2n         3 + 2n
+``u_layer<n>``, L(n)
+Edges from ``ref_sol`` to C0 of           2 + 4n         2 + 4n
+``u_layer<n>``, C(n)
+========================================= ============== ==============
+
+In release 2.0, D and L(n) count to the edge that registers the writer's take
+of TLAST, one edge after slot 0 of ``u_layer<n>`` holds it. Counted to slot 0,
+as release 1.4 counts them, D is 10 cycles and L(n) is 2 + 2n.
+
+The latency from ``ref_sol`` to the first pixel stays at most 24 cycles, and
+the design specification gives its count (section 150 MHz speed grade).
+
+Video rate
+~~~~~~~~~~
+
+The video writer of each partition takes at most one beat from slot 0 every
+two cycles, and slot 0's station holds the next beat in between. A word holds
+two pixels, so this rate is one pixel per clock. A source that offers beats
+faster fills the stations between its port and slot 0, and
+``layer<n>_tready`` then falls until the writer has taken a beat. No beat is
+lost, and the sustained rate at ``layer<n>_`` is one beat every two cycles.
+
+Port deadline at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deadline counts at the writer. A TLAST beat that the writer of
+``u_layer<n>`` takes at slot 0 on edge E is merged if the ``sol`` of its line
+is registered at C0 of ``u_layer<n>`` on edge E + D or later. If ``sol`` is
+registered on edge E + D - 1, the line is transparent and ``late_line`` is
+set.
+
+At the port the deadline depends on the whole line, because the writer needs
+two cycles for each beat. Take a line of b beats for ``u_layer<n>``. The
+port takes its first beat on edge F, when the header of the line is already
+in (section Writer rules), and the source keeps at least the writer's rate,
+which a faster source does through the beats that queue in the stations.
+The writer then takes TLAST no later than edge::
+
+   W = F + L(n) + 2 (b - 1) + P
+
+where P is the total length of the line's pauses (a pause that queued beats
+cover costs less, so P is a safe bound). With R the edge that samples the
+``ref_sol`` at which the line is due, the line is merged if::
+
+   W + D <= R + C(n)
+
+The table above gives D, L(n) and C(n). Because W grows by two cycles for
+every beat, the last beats of a line still need two cycles each at the
+writer, and a TLAST that the port takes early is of no use while beats ahead
+of it wait in the stations.
+
+Pauses at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+The header of a line reaches the partition at most 200 cycles after the line
+start that prepares it, which comes one line period before the line is due.
+Take R0 as the edge that samples the ``ref_sol`` of that line start, and a
+line period of T cycles, so that R = R0 + T. A source whose first beat the
+port takes on edge R0 + 200, where the header is in at any rate, has its
+line merged if the line's pauses stay within::
+
+   P <= T - 200 + C(n) - D - L(n) - 2 (b - 1)
+
+The bound is tightest for layer 0, because C(n) grows faster than L(n). For
+1920 pixels (b = 960) it is T - 2128 + 2n cycles, summed over the line:
+
+============================== ======== =============================
+Line period                    Cycles   Pauses per line, layer 0
+============================== ======== =============================
+Minimum for 1920 pixels        2176     48
+1080p60                        2222     94
+============================== ======== =============================
+
+A source that starts a line earlier, once its header is in, gains the cycles
+by which it starts earlier. A pause before the line's first beat, between
+its beats or before its last beat leaves the layer as it would be without
+the pause (section Pauses) while the line meets the deadline above.
 
 Conflicts and special cases
 ---------------------------

@@ -12,7 +12,8 @@ The resolve at the east end averages the subsamples of each pixel into a
 The design is built in IHP SG13G2 at 100 MHz as a two-level hierarchy. The
 partition ``dcb_layer`` is hardened once and placed four times (``u_layer0``
 to ``u_layer3``, west to east) in the top ``pekan_dcb``. Each partition holds
-four SRAMs, so the design holds 16.
+four SRAMs, so the design holds 16. Release 2.0 is a speed grade of the
+same design at 150 MHz (section 150 MHz speed grade).
 
 The executable form of this specification is the reference model in
 ``model/dcb_model.py``. Where the two disagree, treat it as a fault in one of
@@ -221,7 +222,8 @@ and sets the sticky ``ref_overrun``. The line period, from ``ref_sol`` to
 ``ref_sol``, must be at least ``line_length + 256`` cycles, because the setup
 engine needs up to 200 cycles after each line start. A 1080-line raster at
 74.25 MHz has 2200 pixel clocks per line, which is 2963 core cycles, well
-above the 2176 that a 1920-pixel line needs.
+above the 2176 that a 1920-pixel line needs. A 1080p60 line is 2222 cycles of
+the 150 MHz clock, and section 150 MHz speed grade gives its budget.
 
 Partition units
 ---------------
@@ -325,7 +327,9 @@ The other bits are written as 0 and ignored on read.
 Read data are valid after the clock edge that reads them and hold until the
 next read. At the slow corner they arrive 7.3 to 7.5 ns after the clock, so
 ``A_DOUT`` feeds a register next to the pins with no logic between. The
-inputs need up to 1.05 ns of hold at the slow corner.
+inputs need up to 1.05 ns of hold at the slow corner. At 150 MHz each SRAM is
+accessed at most every other cycle and its read data are taken one cycle
+later (section 150 MHz speed grade).
 
 Register ring and commit
 ------------------------
@@ -365,7 +369,8 @@ clk      10 ns        40 ns
 ring_clk 40 ns        40 ns        asynchronous to clk in mode func
 ======== ============ ============ ==================================
 
-The setup uncertainty is 0.3 ns and the hold uncertainty 0.05 ns in both
+Release 2.0 runs ``clk`` at 6.667 ns in mode func (section 150 MHz speed
+grade). The setup uncertainty is 0.3 ns and the hold uncertainty 0.05 ns in both
 modes, with 5 % early and late derates. In mode ``shift`` both ``scan_en``
 and ``test_mode`` are 1.
 
@@ -445,7 +450,8 @@ measures it on every line of its workload run, and the sign-off run's bench
 check records it as ``bench_chain_latency_cycles`` = 20. A partition has
 exactly four stages, C0 at its west pins, C1 for the merge in one cycle, C2
 for the blend and C3 at its east pins. Its stage count may not grow, because
-four partitions multiply each added stage.
+four partitions multiply each added stage. Release 2.0 may add one stage
+where a path demands it (section 150 MHz speed grade).
 
 Throughput is one pixel per clock over each line, because the chain never
 stalls and each partition reads its layer from a bank that was filled during
@@ -735,7 +741,8 @@ Cells                          16,000 per partition (estimate). The first synthe
 ============================== ============================================================
 
 The top's own port budgets are listed in the interface specification,
-section Top ports.
+section Top ports. The partition's budgets and the SRAM read path of release
+2.0 are derived in section 150 MHz speed grade.
 
 Wire parasitics and repair margins
 ----------------------------------
@@ -1286,6 +1293,7 @@ bench, the reference model and the case generator are release 1.3's, and
 release 1.4's change is held in patches (``eco/rtl-writer.patch``,
 ``eco/rtl-id.patch`` and ``eco/bench.patch``), which ``make eco-source``
 applies to a copy under ``build/eco/src``. Each patch must apply exactly.
+Release 2.0 takes the change into the sources (section 150 MHz speed grade).
 
 The testbench's run ``pauses`` came with this change. It pauses the stream
 before a line's last beat while the bank lacks one word, before other beats
@@ -1310,3 +1318,288 @@ states that no run reaches. Under the assumption the two are equivalent
 finds the dropped beat (``make eco-narrow-unassumed``), and a wrong fix that
 closes the bank two words short at a pause is found different under it
 (``make eco-narrow-wrong-fix``, run 040).
+
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0 runs ``clk`` at 150 MHz (6.667 ns), so that one pixel per clock
+covers a raster at 148.5 MHz (1080p50 and 1080p60). It is a full-layer
+revision of both levels and carries release 1.4's function. The rest of this
+specification holds for release 2.0 as written, and where a section above
+gives a figure at 100 MHz, that figure is release 1.4's. Release 1.4 stays
+the current release until release 2.0 is signed off, and every release is
+rebuilt from its own commit (``make release-1.4-check`` for release 1.4,
+against the checksums of its clean build in run 042).
+
+=============================== ====================== ======================
+Item                            Release 1.4            Release 2.0
+=============================== ====================== ======================
+``clk`` in mode func            10 ns                  6.667 ns
+``ring_clk``, scan shift        40 ns                  40 ns
+Top port budgets                5.0 ns west, 4.0 ns    the same
+                                east, 18 ns ring
+Partition port budgets          6.0 ns outside,        4.0 ns outside,
+                                4.0 ns inside          2.667 ns inside
+Accesses of one SRAM            any cycle              at most one in any two
+                                                       consecutive cycles
+SRAM read data taken at         the edge after the     the second edge after
+                                read                   the read
+Beats taken by the writer       up to one a cycle      up to one in two cycles
+Line reader prefetch            two words a bank       three words a bank
+Latency, ``ref_sol`` to pixel   20 cycles              20 cycles
+ID of ring nodes 1 to 4         0x0DCB1002             0x0DCB2000
+Sign-off configurations         ``dcb_layer``,         ``dcb_layer_150``,
+                                ``pekan_dcb``          ``pekan_dcb_150``
+=============================== ====================== ======================
+
+The sources carry release 1.4's function. The video writer counts a word
+toward the bank's length only in a cycle in which it writes a beat, and the
+RTL, the testbench, the reference model and the case generator hold the
+change that release 1.4 held in patches, which release 1.4's own commit keeps
+for its rebuild.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring clock and the scan shift stay at 40 ns, with the uncertainties and
+derates of section Clocks, resets and modes. The testbench makes
+``ring_clk`` a whole number of core periods, 4 by default, and the runs at
+6.667 ns pass ``+ring_ratio=6``, which gives 40.0 ns. The case generator
+places its ring frames and clock holds by the same ratio.
+
+The top's port budgets stay in nanoseconds, because they are the engines'
+and the output processor's own delays and wires, which do not shrink with
+this block's clock. Less of the period is then left inside the block:
+
+========== ======== ==================== ====================================
+Edge       Outside  Inside, after 0.3 ns What the top does
+                    of uncertainty
+========== ======== ==================== ====================================
+West       5.0 ns   1.367 ns             takes every input into a register
+                                         next to its pin, and drives each
+                                         ``layer<n>_tready`` from a register
+East       4.0 ns   2.367 ns             drives every ``pix_`` output from a
+                                         register next to its pin
+Ring       18 ns    21.7 ns              nothing new
+========== ======== ==================== ====================================
+
+The partition's budget comes from its own inside delays. In release 1.4 the
+deepest input path took 2.47 ns (``rst_n``; 2.30 ns for the video inputs) and
+the deepest output path 1.94 ns (``vid_in_tready``), uncertainty and setup
+included. An outside delay of 4.0 ns at the late edge leaves 2.667 ns inside
+each partition, so a path from a register of one partition into the next
+keeps 6.667 - 2 x 2.667 = 1.333 ns for the top's channel, of which release
+1.4's takes at most 0.97 ns. The hold budget of 0.0 ns does not depend on the
+period and stays.
+
+Memories at 150 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM's datasheet gives a clock-to-data-out of 7.35 ns at the slow corner
+(section Timing Characteristics) and no cycle time, and its Liberty gives up
+to 7.58 ns. Both exceed the 6.667 ns period, so every SRAM keeps this rule:
+
+- An SRAM is accessed (``A_MEN`` high) in at most one of any two consecutive
+  cycles, for reads and writes alike.
+- ``A_DOUT`` is taken only at the second edge after the edge that reads, by
+  registers next to the pins with no logic between.
+- The SDC gives exactly these paths, from each SRAM's ``A_DOUT`` pins to
+  their capture registers, a multicycle of 2 for setup and 1 for hold, with
+  the reason beside the exception.
+
+The read path then has two periods, 13.334 - 7.58 data - 0.38 derate - 0.3
+uncertainty = 5.07 ns, less the capture register's setup time. In one period
+it would be 1.59 ns short. An SRAM clocked about 1.8 ns ahead of its capture
+registers could time a one-cycle read, but it would then be clocked every
+cycle against an access of 7.35 ns, which the datasheet does not allow. The
+SRAM clock's lead over the partition's registers (about 0.75 ns in release
+1.4, section Clocking) is therefore not needed for reads, and is kept only as
+far as the SRAM inputs' hold needs it.
+
+A word holds two pixels, so one read every two cycles in each bank still
+gives one pixel per clock. The units that access the SRAMs keep to the rule
+as follows.
+
+=============== ==============================================================
+Unit            Accesses in release 2.0
+=============== ==============================================================
+Line reader     one video and one mask/depth word every two cycles from the
+                read bank, with three words of each bank prefetched to cover
+                the two-cycle read
+Video writer    one word every two cycles. It takes at most one beat from slot
+                0 every two cycles, and slot 0's station holds the next beat
+                in between
+Edge walker     one mask/depth word every two cycles
+=============== ==============================================================
+
+The kit's simulation model sets ``A_DOUT`` at the edge of the access itself.
+Between reads it keeps the last word read, and a write leaves it unchanged,
+since the wrapper holds ``A_REN`` low while it writes (with ``A_REN`` high the
+model would pass the written word to ``A_DOUT``). With that model an early
+capture or two accesses on consecutive edges still give the right pixels.
+Every simulation of the RTL, the netlists and the mutants therefore uses the
+project's own model of the SRAM, with the kit macro's name and pins. From
+the edge of an access until the next edge it drives the inverse of the held
+word on ``A_DOUT``, which stands in for an unknown value in the two-state
+simulator, and it corrupts the read data when the SRAM is accessed on two
+consecutive edges. An assertion in the RTL checks the rule in every RTL run,
+and the model checker proves it on the RTL. The testbench must catch a
+mutant that takes ``A_DOUT`` one edge early and one that accesses an SRAM on
+two consecutive edges.
+
+Line budget
+~~~~~~~~~~~
+
+The minimum line period stays ``line_length`` + 256 cycles, 2176 cycles for
+1920 pixels. A 1080p60 line at 148.5 MHz is 2200 pixel clocks, which is 2222
+cycles of the 150 MHz ``clk``, and a 1080p50 line of 2640 pixel clocks is
+2667 cycles.
+
+The write side of line n + 1 can begin only when its header arrives, at most
+200 cycles after the line start of line n. The writer then takes one
+word every two cycles, 1,920 cycles for the 960 words of 1920 pixels, and the
+line's last word must be written the port deadline D before the line's
+``sol`` reaches C0 (interface specification, section 150 MHz speed grade).
+The write side therefore needs about 200 + 1,920 + D, or about 2130 cycles,
+of each line period. What is left is all the time that a source may lose to
+pauses in a line:
+
+============================== ======== ===============================
+Line period                    Cycles   Pauses per line, about
+============================== ======== ===============================
+Minimum for 1920 pixels        2176     45 cycles
+1080p60                        2222     90 cycles
+1080p50                        2667     535 cycles
+1080i at 100 MHz (release 1.4) 2963     1,800 cycles
+============================== ======== ===============================
+
+These figures are approximate. The exact bound follows from the case
+generator's timing of the header and the deadline, and the interface
+specification gives it (section 150 MHz speed grade). The write side fits
+within one line period, so the two banks swap at each line start as in
+release 1.4, and no other order of the banks is used.
+
+Chain, latency and scan paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain keeps C0 to C3 in each partition and its five stages in the top,
+and C1 stays one cycle for the depth compare, mask merge and sample select. A
+fifth stage in the partition costs four cycles, one in each instance, and
+brings the latency to the limit of 24 cycles. It is added only where a path
+demands it, and the run record that adds it names the path. The registers
+that the top adds next to its west and east pins (section Clocks and port
+budgets) may add cycles to the path from ``ref_sol`` to the first pixel.
+The latency stays at most 24 cycles (table at the head of this section), and
+the sign-off configurations hold it as the goal
+``bench_chain_latency_cycles``.
+
+The scan chain's half-cycle path from one partition's lockup latch to the
+next partition's first scan flop was release 1.4's worst flat path in mode
+func (+1.553 ns, with 3.15 ns of delay). At 6.667 ns half a cycle is
+3.333 ns, and the slack into ``u_layer1`` to ``u_layer3`` falls to about
+-0.11 ns. The path carries data only in mode shift. In mode func it is
+therefore a false path for setup through the partitions' scan inputs, with
+the reason in the SDC, and it stays timed in mode shift. The equivalence
+proofs of both levels hold ``scan_en`` at 0 and show that the scan inputs
+change nothing in mode func.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Before any change to the RTL, release 1.4's routed netlists of both levels
+are timed flat at 6.667 ns at the slow corner, and the failing paths are
+sorted by class (run 043). The SRAM read is expected to lead, since it is
+the worst register path at 100 MHz. Each class is fixed at its cause, in the
+RTL, the constraints or the floorplan.
+
+The flow's timing before routing reads more slack than sign-off, by up to
+the setup margins of section Wire parasitics and repair margins. A trial
+layout before RTL freeze therefore passes when its placed worst setup slack,
+less the setup margin of its stage, is within 5 % of the period (-0.333 ns)
+at both levels. The RTL is frozen when the first full pass gives routed setup
+at sign-off within 5 % of the period at both levels and flat. The area goals
+of both levels follow at RTL freeze from the frozen netlist.
+
+Floorplan, decoupling and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline is derived as in section Partition outline, at 52 %
+start utilization and 1.5 times as tall as wide, first from release 2.0's
+first synthesis and again from the frozen netlist. The die follows the
+partitions, with channels of at most 40 um. The floorplan keeps release
+1.4's data flow, with the SRAMs in the corners, the band and the spine.
+
+At 52 % start utilization a partition's free rows hold about 2.85 nF of
+decap (release 1.4 fills 99 % of them with 2.83 nF). The rule of section
+Decoupling, C_d >= 13.29 C_sw - C_i with C_i = 327 pF, then allows a switched
+capacitance of at most::
+
+   C_sw <= (2.85 nF + 0.327 nF) / 13.29 = 239 pF
+
+per cycle in the partition's pixel window, against 260.8 pF in release 1.4.
+The cycle's length does not change the need, but the charge per cycle does,
+so the partition must switch about 8 % less charge per pixel than release 1.4
+while it runs faster. At 150 MHz and 1.2 V, 239 pF is 51.6 mW in the pixel
+window with leakage left out, where release 1.4's charge would give
+56.3 mW. The outline gives no more room, so the savings come from the
+partition's logic. Each SRAM access costs about 100 pJ whatever is done. The
+levers are:
+
+- the half-rate memory side, whose address, write data and capture registers
+  load every other cycle behind clock gates,
+- clock gates on idle stations and feedthrough slots,
+- fewer repair and hold buffers.
+
+Power is held by goals in the sign-off configurations at release 1.4's
+energy per pixel, 1.5 times its figures, set before the first layout:
+
+================================================ ============= =============
+Figure                                           Release 1.4   Goal at
+                                                               150 MHz
+================================================ ============= =============
+Sign-off ``power_mw`` of the partition           26.80 mW      40.2 mW
+Sign-off ``power_mw`` of the top                 117.77 mW     176.7 mW
+Block power, each partition in its own instance  114.06 mW     171.1 mW
+================================================ ============= =============
+
+Each goal is a maximum.
+
+The power and decap runs give their windows in cycles of ``clk``, not in
+nanoseconds, so that they measure the same cycles of the workload at either
+period. If the partition's decap still falls short after three well-founded
+attempts, the miss stays listed with its best figure and what limits it.
+
+IDs
+~~~
+
+Ring nodes 1 to 4 read 0x0DCB2000, which no earlier release reads. Node 0
+keeps 0x0DCB0000 + S, from which software reads S, and node 5 keeps
+0x0DCB5000, as in every release. Software tells the speed grade by nodes 1
+to 4 (interface specification, section Register map).
+
+Targets at 150 MHz
+~~~~~~~~~~~~~~~~~~
+
+Every target of this specification holds for release 2.0, with these figures
+at 150 MHz:
+
+=============================== ============================================
+Target                          At 150 MHz
+=============================== ============================================
+Setup                           6.667 ns at the slow corner (1.08 V, 125 C)
+                                with OCV, at both levels and flat
+Hold                            slow and fast corners, at both levels and
+                                flat
+Mode shift                      setup and hold at 40 ns
+Throughput                      ``bench_pixels_per_kcycle`` = 1000
+Latency                         at most 24 cycles from ``ref_sol`` to the
+                                first pixel
+Decap                           at most 7 % droop at a pixel cycle of
+                                6.667 ns, at both levels
+Power                           the goals of section Floorplan, decoupling
+                                and power
+Skew                            at most 100 ps between the registers of any
+                                two partitions
+Scan chains                     at most 2,000 flops
+Spare cells                     1 % to 2 % of each level's other cells
+=============================== ============================================
