@@ -24,11 +24,11 @@ if {![info exists ::env(LAYER_CORNER)]} {
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# Scan chains 0 and 1 shift on ring_clk, chains 2 to 9 on clk
+# Scan chains 0 and 1 shift on ring_clk, chains 2 to 10 on clk
 set ring_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set ring_scan_out [get_ports {scan_out[0] scan_out[1]}]
-set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 
 # Core clock interfaces
 set core_clock [at_mean_arrival clk]

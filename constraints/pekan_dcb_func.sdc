@@ -52,7 +52,7 @@ set_false_path -setup -to $core_scan_out
 # equivalence proof with scan_en at 0 shows the scan inputs change nothing), so the
 # path carries data only in shift. It loses its setup check here and keeps its hold
 # check, and shift times it in full.
-set_false_path -setup -through [get_pins {u_layer1/scan_in[2] u_layer1/scan_in[3] u_layer1/scan_in[4] u_layer1/scan_in[5] u_layer1/scan_in[6] u_layer1/scan_in[7] u_layer1/scan_in[8] u_layer1/scan_in[9] u_layer2/scan_in[2] u_layer2/scan_in[3] u_layer2/scan_in[4] u_layer2/scan_in[5] u_layer2/scan_in[6] u_layer2/scan_in[7] u_layer2/scan_in[8] u_layer2/scan_in[9] u_layer3/scan_in[2] u_layer3/scan_in[3] u_layer3/scan_in[4] u_layer3/scan_in[5] u_layer3/scan_in[6] u_layer3/scan_in[7] u_layer3/scan_in[8] u_layer3/scan_in[9]}]
+set_false_path -setup -through [get_pins {u_layer1/scan_in[2] u_layer1/scan_in[3] u_layer1/scan_in[4] u_layer1/scan_in[5] u_layer1/scan_in[6] u_layer1/scan_in[7] u_layer1/scan_in[8] u_layer1/scan_in[9] u_layer1/scan_in[10] u_layer2/scan_in[2] u_layer2/scan_in[3] u_layer2/scan_in[4] u_layer2/scan_in[5] u_layer2/scan_in[6] u_layer2/scan_in[7] u_layer2/scan_in[8] u_layer2/scan_in[9] u_layer2/scan_in[10] u_layer3/scan_in[2] u_layer3/scan_in[3] u_layer3/scan_in[4] u_layer3/scan_in[5] u_layer3/scan_in[6] u_layer3/scan_in[7] u_layer3/scan_in[8] u_layer3/scan_in[9] u_layer3/scan_in[10]}]
 
 # SRAM reads inside the partitions, where they are read flat
 # The partitions' own constraints give each macro's read data two cycles into their

@@ -26,11 +26,11 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_in_*]
 set_output_delay {*}$ring_clock -max 18.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out_*]
 
-# Scan chains, chains 0 and 1 on ring_clk and chains 2 to 9 on clk
+# Scan chains, chains 0 and 1 on ring_clk and chains 2 to 10 on clk
 set ring_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set ring_scan_out [get_ports {scan_out[0] scan_out[1]}]
-set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$ring_clock -max 16.0 $ring_scan_in
 set_input_delay {*}$ring_clock -min 0.0 $ring_scan_in
 set_output_delay {*}$ring_clock -max 16.0 $ring_scan_out

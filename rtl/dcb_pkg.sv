@@ -8,7 +8,7 @@ package dcb_pkg;
   localparam int CHAIN_W = SUB_W * SUBSAMPLES;
   // scan chains, the ring_clk ones first
   localparam int SCAN_RING_CHAINS = 2;
-  localparam int SCAN_CORE_CHAINS = 8;
+  localparam int SCAN_CORE_CHAINS = 9;
   localparam int SCAN_CHAINS = SCAN_RING_CHAINS + SCAN_CORE_CHAINS;
 
   // subsample slice fields
