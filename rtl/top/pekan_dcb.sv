@@ -207,17 +207,31 @@ module pekan_dcb
     // registers and one more.
     assign ready_next = !(head_valid_next && (&skid_valid_next || (|skid_valid_next && ready_copy)));
 
-    // Load the head on every free clock, and each free skid entry from the pin
-    // registers, as a plain register slice would.
+    // Load the head on every free clock, as a plain register slice would.
     always_ff @(posedge clk) begin
       if (load_head) begin
         head_data <= skid_any ? skid_data[read_entry] : port_data;
       end
-      for (int i = 0; i < 2; i++) begin
-        if (!skid_valid[i]) begin
-          skid_data[i] <= port_data;
-        end
+    end
+
+    // Clock a skid entry only at the edge that writes it. The entries hold a beat
+    // only while the partition stalls, so a free clock would load them for nothing.
+    for (genvar i = 0; i < 2; i++) begin : gen_skid
+      logic        skid_clk;
+      logic [65:0] entry_data;
+
+      dcb_clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (to_skid && write_entry == 1'(i)),
+        .scan_en (scan_en),
+        .gclk    (skid_clk)
+      );
+
+      always_ff @(posedge skid_clk) begin
+        entry_data <= port_data;
       end
+
+      assign skid_data[i] = entry_data;
     end
 
     // hold the station's state, tready low in reset
