@@ -44,14 +44,14 @@ name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# Each chain enters u_layer0 from the last flop of the top's west region, so the
-# first partition's scan inputs are part of the inserted chain and read nothing
-# while scan_en is low.
+# The chains are stitched by location, so each partition's scan inputs come from
+# the top's last flop to the west of it, or from another partition. They are
+# part of the inserted chains and read nothing while scan_en is low.
 [[inserted]]
-hold = { scan_en = 0, "u_layer0/scan_in[0]" = 0, "u_layer0/scan_in[1]" = 0, "u_layer0/scan_in[2]" = 0, "u_layer0/scan_in[3]" = 0, "u_layer0/scan_in[4]" = 0, "u_layer0/scan_in[5]" = 0, "u_layer0/scan_in[6]" = 0, "u_layer0/scan_in[7]" = 0, "u_layer0/scan_in[8]" = 0, "u_layer0/scan_in[9]" = 0, "u_layer0/scan_in[10]" = 0 }
+hold = { scan_en = 0, "u_layer*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace every flop after the floorplan, and the chains are stitched after placement from scan_in through the west region's flops, the four partitions and the east region's flops to scan_out"
+reason = "scan flops replace every flop after the floorplan, and the chains are stitched after placement from scan_in through the top's flops and the four partitions, west to east, to scan_out"
 
 # The hardened partition, placed four times, with its routed views and its own run
 [[macro]]
