@@ -72,6 +72,9 @@ export TOP_ECO_ROUNDS = 8
 # layout tool reads clock wires some 7 % heavier than sign-off does.
 export TOP_ECO_CLOCK_SLEW = 0.2
 export TOP_ECO_WINDOW = 0.07
+# The last setup repair aims a little above zero, to cover the few picoseconds by
+# which the layout tool's timing and sign-off's differ.
+export TOP_ECO_SETUP_MARGIN = 0.03
 export TOP_ECO_CELLS = sg13g2_buf_16 0.118 0.31 sg13g2_buf_8 0.118 0.61 sg13g2_buf_4 0.145 1.27 \
 	sg13g2_buf_2 0.118 2.35 sg13g2_buf_1 0.105 4.4
 

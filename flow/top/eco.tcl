@@ -44,6 +44,24 @@ if {$hold < $::env(TOP_ROUTE_HOLD_MARGIN)} {
     {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
 }
 
+# Repair the last setup misses on the extracted wires
+# The clock changes and hold buffers can leave a few west inputs a few
+# picoseconds short of their budget. Hold is checked again behind the repair.
+stage_parasitics extracted
+set setup [worst_slack -max]
+puts [format "eco: setup WNS %.3f ns after the hold repair" $setup]
+if {$setup < $::env(TOP_ECO_SETUP_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+  puts "eco: [free_decaps] decap cells freed for new and resized cells"
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+    {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
+  stage_parasitics extracted
+  puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after the setup repair" [worst_slack -max] [worst_slack -min]]
+}
+
 # Check the antennas
 check_antennas -report_file $reports/eco_antenna.rpt
 
