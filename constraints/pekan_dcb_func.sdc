@@ -45,14 +45,20 @@ set_false_path -setup -from $core_scan_in
 # The paths from their lockup latches to scan_out likewise keep only their hold check.
 set_false_path -setup -to $core_scan_out
 
-# Scan links between partitions
+# Scan links out of the partitions
 # Each clk chain leaves a partition from a lockup latch that opens on the low phase of
-# clk, so the path into the next partition's first scan flop has half a period. That
-# flop takes it only at its SCD pin, which scan_en = 0 deselects in this mode (the
-# equivalence proof with scan_en at 0 shows the scan inputs change nothing), so the
-# path carries data only in shift. It loses its setup check here and keeps its hold
-# check, and shift times it in full.
-set_false_path -setup -through [get_pins {u_layer1/scan_in[2] u_layer1/scan_in[3] u_layer1/scan_in[4] u_layer1/scan_in[5] u_layer1/scan_in[6] u_layer1/scan_in[7] u_layer1/scan_in[8] u_layer1/scan_in[9] u_layer1/scan_in[10] u_layer2/scan_in[2] u_layer2/scan_in[3] u_layer2/scan_in[4] u_layer2/scan_in[5] u_layer2/scan_in[6] u_layer2/scan_in[7] u_layer2/scan_in[8] u_layer2/scan_in[9] u_layer2/scan_in[10] u_layer3/scan_in[2] u_layer3/scan_in[3] u_layer3/scan_in[4] u_layer3/scan_in[5] u_layer3/scan_in[6] u_layer3/scan_in[7] u_layer3/scan_in[8] u_layer3/scan_in[9] u_layer3/scan_in[10]}]
+# clk, so the path to the next element of the chain, a top flop or the next
+# partition's first scan flop, has half a period. That flop takes it only at its SCD
+# pin, which scan_en = 0 deselects in this mode (the equivalence proof with scan_en at
+# 0 shows the scan inputs change nothing), so the path carries data only in shift. It
+# loses its setup check here and keeps its hold check, and shift times it in full.
+set link_pins {}
+foreach layer {u_layer0 u_layer1 u_layer2 u_layer3} {
+  for {set chain 2} {$chain < 11} {incr chain} {
+    lappend link_pins $layer/scan_out\[$chain\]
+  }
+}
+set_false_path -setup -through [get_pins $link_pins]
 
 # SRAM reads inside the partitions, where they are read flat
 # The partitions' own constraints give each macro's read data two cycles into their
