@@ -1598,9 +1598,15 @@ def run_pauses():
 
 def layers_1080():
     """Four layers over 1920-pixel lines, layers 0 and 1 crossing in depth
-    at x = 857, with slanted edges over eight frame lines."""
+    at x = 857, with slanted edges over eight frame lines.
+
+    Layer 0 lists its corners from the south-east one, so that its edge 3 is
+    the east edge. The other layers' edge 3 is a west edge, whose value only
+    rises along the line, and only an east edge 3 steps the walker's upper
+    half down from positive values.
+    """
     return [
-        quad([(100.3, -1), (1500.6, -0.5), (1400.2, 9), (60.9, 8.5)], 2000, 3),
+        quad([(1400.2, 9), (60.9, 8.5), (100.3, -1), (1500.6, -0.5)], 2000, 3),
         quad([(500.5, -1), (1900.25, 0.5), (1850, 9), (450, 8)], 8000, -4),
         quad([(0, 0.6), (1900.5, 0.25), (1950, 6.75), (0, 7.3)], 5000, 0, 100),
         quad([(-8, -8), (2000, -8), (2000, 20), (-8, 20)], 50000, 1.5, -200),
