@@ -1,6 +1,6 @@
 # Checks of every landing
 
-.PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset bench-signoff \
+.PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff \
 	early-signoff floorplan-selftest
 
 CI_DIR := build/ci
@@ -77,6 +77,33 @@ bench-fault-reset:
 	  tail -12 $(CI_DIR)/bench-fault-reset.log; exit 1; \
 	fi
 
+# Prove the partition's surviving writer mutant equivalent, and the wider one
+# that also keeps synced unreachable under the setup bus rule. Without the rule
+# the wider one must change an output, which shows the miter failing.
+MUTANT_DIR := $(CI_DIR)/mutant-proof
+MUTANT_FILES := tests/mutants
+
+# One case: task, mutant patch, line that the proof's log must hold
+define mutant_case
+	@mkdir -p $(MUTANT_DIR)/$(1)
+	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(MUTANT_DIR)/$(1)/writer_orig.sv
+	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(MUTANT_DIR)/$(1)/writer_mutant.sv
+	patch -s $(MUTANT_DIR)/$(1)/writer_mutant.sv < $(MUTANT_FILES)/$(2).patch
+	cp $(MUTANT_FILES)/writer_miter.sv $(MUTANT_FILES)/writer_mutant.sby $(MUTANT_DIR)/$(1)/
+	@cd $(MUTANT_DIR)/$(1) && sby -f writer_mutant.sby $(1) > sby.log 2>&1; \
+	  grep -E "successful proof|failed assertion|DONE" sby.log | sed "s/^.*\] /mutant-proof: $(1): /"; \
+	  grep -q "$(3)" sby.log || { echo "mutant-proof: FAIL $(1) must give '$(3)'"; exit 1; }
+endef
+
+mutant-proof:
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/orig
+	cp rtl/layer/dcb_video_writer.sv $(MUTANT_DIR)/orig/
+	patch -s $(MUTANT_DIR)/orig/dcb_video_writer.sv < $(MUTANT_FILES)/writer_probes.patch
+	$(call mutant_case,stream_line,writer_stream_line,successful proof by k-induction)
+	$(call mutant_case,synced_rule,writer_synced,successful proof by k-induction)
+	$(call mutant_case,synced_free,writer_synced,failed assertion miter.outputs)
+	@echo "mutant-proof: survivor 96 is equivalent, and the wider mutant shows only without the setup bus rule"
+
 # Testbench at 150 MHz at both levels, with the top's coverage and both levels' mutants
 bench-signoff:
 	signoff run signoff/pekan_dcb_150.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
@@ -111,7 +138,7 @@ ci-top-equiv: layer-views
 # Every step, with a count of passes and failures at the end
 # The whole top's scan shift (ci-scan-top, about seven minutes) runs in make checks
 # alone, to keep CI within its 20 minutes.
-CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset bench-signoff memory-rule-proof \
+CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff memory-rule-proof \
 	memory-rule-proof-fault layer-check layer-floorplan-check layer-chain-check floorplan-selftest checks-selftest \
 	synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer ci-top-equiv \
 	block-power-selftest
