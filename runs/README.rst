@@ -109,6 +109,8 @@ Run   Subject                                              Result
       partition, sign-off, closure                         Metal3; SIGNOFF PASS, 114.06 mW
 042   Release 1.4 (01ec0a8), clean checkout: make          SIGNOFF PASS at both levels with
       signoff, release                                     --release; decap a listed miss
+045   Surviving mutants of the 150 MHz partition           30 of 30 all, 19 of 20 control;
+                                                           survivor 96 proved equivalent
 ===== ==================================================== ======================================
 
 Pictures
