@@ -109,8 +109,12 @@ Run   Subject                                              Result
       partition, sign-off, closure                         Metal3; SIGNOFF PASS, 114.06 mW
 042   Release 1.4 (01ec0a8), clean checkout: make          SIGNOFF PASS at both levels with
       signoff, release                                     --release; decap a listed miss
+043   Release 1.4 timed flat at 6.667 ns, paths first      2,042 endpoints fail in 8 classes;
+                                                           worst -1.561 ns (writer)
 045   Surviving mutants of the 150 MHz partition           30 of 30 all, 19 of 20 control;
                                                            survivor 96 proved equivalent
+046   The top's mutant survivors at 150 MHz                29 of 30 all, 19 of 20 control; both
+                                                           survivors out of reach, no run changed
 ===== ==================================================== ======================================
 
 Pictures
