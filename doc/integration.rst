@@ -315,10 +315,11 @@ Scan
 
 Every flop of the block is a scan flop, and every flop but the spare flops
 is on a chain. The chains are stitched by location after placement, one
-clock domain per chain. Chain m runs from
-``scan_in[m]`` on the west edge through the top's west region, the four
-partitions west to east and the top's east region to ``scan_out[m]`` on the
-east edge. Each partition's part of a chain, and the block's own, ends in a
+clock domain per chain. Release 2.0 has 11 chains, 2 on ``ring_clk``
+and 9 on ``clk`` (10 with 8 on ``clk`` before). Chain m runs from
+``scan_in[m]`` on the west edge through the top's flops and the four
+partitions, west to east, to ``scan_out[m]`` on the east edge. A ``clk``
+chain may pass top flops between two partitions. Each partition's part of a chain, and the block's own, ends in a
 lockup latch that opens while its clock is low, so the next stage gets half a
 period of hold. The order of every flop is in the chain files of the hand-off
 folder.

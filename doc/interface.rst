@@ -22,8 +22,10 @@ Port                     Dir   Width Edge   Timing
 ``ring_rst_n``           in    1     south  asynchronous, active low, 20 ns to every flop
 ``scan_en``              in    1     south  2.0 ns, 1 in mode shift
 ``test_mode``            in    1     south  2.0 ns, 1 in mode shift
-``scan_in``              in    10    west   16 ns in mode shift
-``scan_out``             out   10    east   16 ns in mode shift
+``scan_in``              in    11    west   16 ns in mode shift (10 before
+                                                release 2.0)
+``scan_out``             out   11    east   16 ns in mode shift (10 before
+                                                release 2.0)
 ``layer<n>_tdata``       in    64    west   5.0 ns, n = 0 to 3
 ``layer<n>_tvalid``      in    1     west   5.0 ns
 ``layer<n>_tuser``       in    1     west   5.0 ns
@@ -57,8 +59,8 @@ Port                        Dir   Width      Edge   Use
 ``clk``, ``ring_clk``       in    1          south  clocks
 ``rst_n``, ``ring_rst_n``   in    1          south  synchronized resets from the top
 ``scan_en``, ``test_mode``  in    1          south  test controls
-``scan_in``                 in    10         west   scan chain inputs
-``scan_out``                out   10         east   scan chain outputs, 0 in the RTL
+``scan_in``                 in    11         west   scan chain inputs (10 before release 2.0)
+``scan_out``                out   11         east   scan chain outputs, 0 in the RTL
 ``chain_in_data``           in    46S = 138  west   chain sample, ``[137:0]``
 ``chain_in_valid``          in    1          west   chain control
 ``chain_in_sof``            in    1          west   chain control

@@ -31,9 +31,10 @@ Parameter       Value   Meaning
 ``SUBSAMPLES``  3       subsamples per pixel (S), accepted from 2 to 6
 ``SUB_W``       46      bits per subsample
 ``CHAIN_W``     138     chain width, ``SUB_W * SUBSAMPLES``
-``SCAN_CHAINS`` 10      scan chains (M) at each level, 2 on ``ring_clk``
-                        (``SCAN_RING_CHAINS``) and 8 on ``clk``
-                        (``SCAN_CORE_CHAINS``)
+``SCAN_CHAINS`` 11      scan chains (M) at each level, 2 on ``ring_clk``
+                        (``SCAN_RING_CHAINS``) and 9 on ``clk``
+                        (``SCAN_CORE_CHAINS``), 10 with 8 on ``clk``
+                        before release 2.0
 =============== ======= ===================================================
 
 S sets the size of the partition and was chosen after the first synthesis
@@ -1498,10 +1499,18 @@ next partition's first scan flop was release 1.4's worst flat path in mode
 func (+1.553 ns, with 3.15 ns of delay). At 6.667 ns half a cycle is
 3.333 ns, and the slack into ``u_layer1`` to ``u_layer3`` falls to about
 -0.11 ns. The path carries data only in mode shift. In mode func it is
-therefore a false path for setup through the partitions' scan inputs, with
-the reason in the SDC, and it stays timed in mode shift. The equivalence
-proofs of both levels hold ``scan_en`` at 0 and show that the scan inputs
-change nothing in mode func.
+therefore a false path for setup through the partitions' ``clk`` chain scan
+outputs, with the reason in the SDC, and it stays timed for hold in mode
+func and in full in mode shift. The top's chains are stitched by location,
+so the path from a lockup latch may end at a top flop between two
+partitions as well as at the next partition's first scan flop, and the
+exception names the latch's side. The equivalence proofs of both levels hold
+``scan_en`` at 0 and show that the scan inputs change nothing in mode func.
+
+Release 2.0 has 11 scan chains at each level, 2 on ``ring_clk`` and 9 on
+``clk``. The top's pin registers, station entries and multiply-add stages
+gave its eight ``clk`` chains of release 1.4 up to 2,035 flops each, over
+the limit of 2,000, and nine hold at most about 1,810.
 
 Timing closure
 ~~~~~~~~~~~~~~
