@@ -66,6 +66,8 @@ export TOP_ROUTE_TRIM_CELLS = sg13g2_buf_16 0.118 0.31 sg13g2_buf_8 0.118 0.61 s
 # follows their pin slew. A leaf under an early branch may already have the
 # smallest buffer of two drives, so single-drive buffers slow such a leaf further.
 export TOP_ECO_ROUNDS = 8
+# Resize-only rounds after the last repairs, whose route moves some groups again
+export TOP_ECO_LATE_ROUNDS = 3
 
 # The clock check allows 150 ps of slew at the typical corner, which is about 230 ps
 # at the slow corner that the ECO times. Smaller drivers stop at 0.2 ns, since the

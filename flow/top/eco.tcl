@@ -4,7 +4,7 @@ source $::env(TOP_FLOW_DIR)/setup.tcl
 open_stage $::env(TOP_RESULTS)/route.odb extracted
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
-set reports $::env(TOP_REPORTS)
+set ::reports $::env(TOP_REPORTS)
 
 # Silence the legalizer's warning about the route stage's fixed decaps, which it counts as fill
 suppress_message DPL 37
@@ -12,23 +12,26 @@ suppress_message DPL 37
 # Resize the drivers of early and late clock groups on the routed wires
 # The route stage's trim buffers move a group by 0.12 ns or more, so some groups
 # overshoot. Each round changes drivers, routes the changed nets again and
-# extracts the wires for the next.
-for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
-  set ::balance_may_insert [expr {$round <= $::env(TOP_ECO_ROUNDS) - 3}]
-  global_route -start_incremental
-  set changed 0
-  foreach clock {clk ring_clk} {
-    incr changed [balance_drivers $clock $::env(PARTITION_SLOW_LIB) $::env(TOP_ECO_CELLS) $::env(TOP_ECO_WINDOW)]
+# extracts the wires for the next. Only the first rounds may add trim buffers.
+proc balance_rounds {rounds insert_rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ::balance_may_insert [expr {$round <= $insert_rounds}]
+    global_route -start_incremental
+    set changed 0
+    foreach clock {clk ring_clk} {
+      incr changed [balance_drivers $clock $::env(PARTITION_SLOW_LIB) $::env(TOP_ECO_CELLS) $::env(TOP_ECO_WINDOW)]
+    }
+    puts "eco: [free_decaps] decap cells freed for new and resized cells"
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    puts "eco: round $round, $changed clock drivers changed"
+    if {$changed == 0} break
+    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+      {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
+    stage_parasitics extracted
   }
-  puts "eco: [free_decaps] decap cells freed for new and resized cells"
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  puts "eco: round $round, $changed clock drivers changed"
-  if {$changed == 0} break
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
-    {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
-  stage_parasitics extracted
 }
+balance_rounds $::env(TOP_ECO_ROUNDS) [expr {$::env(TOP_ECO_ROUNDS) - 3}]
 
 # Repair hold that the new clock arrivals broke
 stage_parasitics extracted
@@ -40,7 +43,7 @@ if {$hold < $::env(TOP_ROUTE_HOLD_MARGIN)} {
   puts "eco: [free_decaps] decap cells freed for new and resized cells"
   detailed_placement
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+  detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
     {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
 }
 
@@ -56,13 +59,20 @@ if {$setup < $::env(TOP_ECO_SETUP_MARGIN)} {
   puts "eco: [free_decaps] decap cells freed for new and resized cells"
   detailed_placement
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+  detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
     {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
   stage_parasitics extracted
   puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after the setup repair" [worst_slack -max] [worst_slack -min]]
 }
 
+# Resize the clock drivers again on the repaired wires
+# The repairs and their route move some groups by 20 ps or more, past the window.
+stage_parasitics extracted
+balance_rounds $::env(TOP_ECO_LATE_ROUNDS) 0
+stage_parasitics extracted
+puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns at the end" [worst_slack -max] [worst_slack -min]]
+
 # Check the antennas
-check_antennas -report_file $reports/eco_antenna.rpt
+check_antennas -report_file $::reports/eco_antenna.rpt
 
 write_db $::env(TOP_RESULTS)/eco.odb
