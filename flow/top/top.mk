@@ -283,7 +283,7 @@ top-route-equiv: $(TOP_NETLIST) $(TOP_RESULTS)/$(TOP_EQUIV_STAGE)_equiv.v
 
 # Show both steps failing on a netlist with one gate changed in the multiply-add
 TOP_EQUIV_FAULTS := $(TOP_DIR)/equiv-faults
-TOP_EQUIV_FAULT_REGISTER := u_setup_engine.u_multiply_add.low_product[5]
+TOP_EQUIV_FAULT_REGISTER := u_setup_engine.u_multiply_add.product_0[5]
 top-synth-equiv-fault top-route-equiv-fault: EQ_EXPECT = different
 
 top-final-equiv-faults: top-synth-equiv-fault top-route-equiv-fault
