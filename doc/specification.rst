@@ -1573,6 +1573,12 @@ Block power, each partition in its own instance  114.06 mW     171.1 mW
 
 Each goal is a maximum.
 
+The top's own logic has room for more decap than it needs. In run 044's
+first pass it switched 90.6 pF in the pixel window at 6.667 ns (19.58 mW),
+so it needs 13.29 x 90.6 - 484 = 720 pF, more than the 610 pF of release
+1.4. Its target (``TOP_ROUTE_DECAP_TARGET_PF``) is 760 pF, about 5 % above
+the need, as release 1.1's targets were.
+
 The power and decap runs give their windows in cycles of ``clk``, not in
 nanoseconds, so that they measure the same cycles of the workload at either
 period. If the partition's decap still falls short after three well-founded

@@ -94,7 +94,7 @@ export TOP_SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nor2_1 
 
 # Decoupling
 # The target is the specification's, in pF, as are the cells' capacitances at 1.2 V.
-export TOP_ROUTE_DECAP_TARGET_PF = 610
+export TOP_ROUTE_DECAP_TARGET_PF = 760
 export TOP_ROUTE_DECAP_CELLS = sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792
 # Sites kept free of decap on each side of a clock buffer, about a buf_16's width
 export TOP_ROUTE_CLOCK_ROOM = 8
