@@ -339,11 +339,13 @@ python-check:
 # Both levels to GDS, both full sign-off runs, the block's power on the workload,
 # the cross-level checks and the hand-off, in that order
 # Each step is a make of its own, so that the checks read the finished layouts
-# and the hand-off reads the sign-off runs. The decap check comes last.
+# and the hand-off reads the sign-off runs. The top's clock balance report and the
+# decap check come last, since each has a listed miss: both run, and either fails
+# the target.
 .PHONY: signoff
 signoff: python-check
 	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
-	$(MAKE) top-gds top-balance top-views top-routed-picture
+	$(MAKE) top-gds top-views top-routed-picture
 	$(MAKE) layer-final-chain-check top-final-chain-check
 	$(MAKE) layer-signoff
 	$(MAKE) top-signoff
@@ -351,4 +353,7 @@ signoff: python-check
 	$(MAKE) block-power
 	$(MAKE) checks
 	$(MAKE) handoff
-	$(MAKE) decap-check
+	@status=0; \
+	$(MAKE) top-balance || status=1; \
+	$(MAKE) decap-check || status=1; \
+	exit $$status
