@@ -77,6 +77,12 @@ export TOP_ECO_WINDOW = 0.07
 # The last setup repair aims a little above zero, to cover the few picoseconds by
 # which the layout tool's timing and sign-off's differ.
 export TOP_ECO_SETUP_MARGIN = 0.03
+# Trade of hold for setup at the west inputs
+# On the extracted wires the flow's hold at these inputs came within 3 ps of
+# sign-off's, so the trade keeps 50 ps of the route's 95 ps hold margin. The
+# cells run from the longest delay to the shortest.
+export TOP_ECO_INPUT_HOLD_MARGIN = 0.05
+export TOP_ECO_INPUT_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
 export TOP_ECO_CELLS = sg13g2_buf_16 0.118 0.31 sg13g2_buf_8 0.118 0.61 sg13g2_buf_4 0.145 1.27 \
 	sg13g2_buf_2 0.118 2.35 sg13g2_buf_1 0.105 4.4
 
