@@ -340,8 +340,8 @@ python-check:
 # the cross-level checks and the hand-off, in that order
 # Each step is a make of its own, so that the checks read the finished layouts
 # and the hand-off reads the sign-off runs. The top's clock balance report and the
-# decap check come last, since each has a listed miss: both run, and either fails
-# the target.
+# decap check come last, so that a miss in either shows only after every other
+# result is built: both run, and either fails the target.
 .PHONY: signoff
 signoff: python-check
 	$(MAKE) layer-gds layer-views layer-final-report layer-final-netlist layer-routed-picture
