@@ -14,7 +14,9 @@ all         29 of 30         29 of 30         26
 control     19 of 20         19 of 20         14
 =========== ================ ================ =====
 
-The check's lines for the two survivors are::
+On the RTL of commit 9200c04, whose top station gates its skid entries, the
+same two mutants survive, the second numbered 105 (run 044). The check's
+lines for the two survivors on commit ae1676c are::
 
   survivor 6 (all): rtl/layer/dcb_chain_station.sv:22: u_layer0.u_c3.out_sol is never reset
   survivor 106 (control): rtl/top/dcb_setup_engine.sv:180: the case match for 'PHASE_LINE: begin' stuck at 1, in the logic of u_setup_engine.zero_parity
