@@ -101,7 +101,7 @@ Run   Subject                                              Result
                                                            --release; decap a listed miss
 038   Video stations' TUSER and TLAST on the free clock    masked proof against release 1.2
                                                            passes; 114.062 mW (87.1 %)
-039   Release 1.3 (d9541b3), clean checkout: make         SIGNOFF PASS at both levels with
+039   Release 1.3 (d9541b3), clean checkout: make          SIGNOFF PASS at both levels with
       signoff, release                                     --release; decap a listed miss
 040   Release 1.4's function: run pauses, the probe, the   fails on release 1.3, passes on 1.4;
       narrowness proof                                     proof equivalent in 88 s
@@ -111,6 +111,8 @@ Run   Subject                                              Result
       signoff, release                                     --release; decap a listed miss
 043   Release 1.4 timed flat at 6.667 ns, paths first      2,042 endpoints fail in 8 classes;
                                                            worst -1.561 ns (writer)
+044   Release 2.0's first full pass at 150 MHz, RTL        SIGNOFF PASS at both levels, flat
+      freeze                                               +0.350 ns; partition decap a miss
 045   Surviving mutants of the 150 MHz partition           30 of 30 all, 19 of 20 control;
                                                            survivor 96 proved equivalent
 046   The top's mutant survivors at 150 MHz                29 of 30 all, 19 of 20 control; both
@@ -128,5 +130,8 @@ top-routed-picture``.
 ``pictures/dcb_layer_eco.png`` is release 1.4's ECO partition of run 041 with
 the 11 rerouted nets drawn over it in white, by ``make eco-picture`` (rebuilt
 byte for byte in run 042): the ring
-node's patch on the left, the writer's on the right. All three are copies of
+node's patch on the left, the writer's on the right.
+``pictures/dcb_layer_150.png`` and ``pictures/pekan_dcb_150.png`` are release
+2.0's routed partition and flat GDS of run 044, drawn by ``make
+layer-routed-picture`` and ``make top-routed-picture``. All five are copies of
 the generated files under ``build/``.
