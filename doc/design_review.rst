@@ -24,7 +24,7 @@ eco-source`` makes, and rows R70 to R74 (W1 to W5) are the faults found in revie
 that change. Rows R75 to R86 are the steps of release 2.0, the 150 MHz
 speed grade (design specification, section 150 MHz speed grade), and rows
 R87 to R96 (X1 to X10) are the faults that the review of its plan found. A
-test or run marked planned has not been run yet. The Pekan-DCB design
+The Pekan-DCB design
 specification, interface specification and integration guide hold every fix.
 
 The test names are runs of the top-level testbench (``+test=NAME``). The
@@ -722,7 +722,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        each have a section 150 MHz speed grade, and this table a row for each
        step and finding, before any RTL or layout change for the grade.
      - Sign-off's lock step on ``signoff/dcb_layer_150.toml`` and
-       ``signoff/pekan_dcb_150.toml`` against the locked limits (planned)
+       ``signoff/pekan_dcb_150.toml`` against the locked limits, passed in
+       every run of run 044
    * - R76
      - Paths fixed at 150 MHz by guess can miss a class that fails, or treat a
        path whose cause lies in a constraint or the floorplan.
@@ -730,7 +731,7 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Before any RTL change, release 1.4's routed netlists of both levels are
        timed flat at 6.667 ns at the slow corner, and every failing path is
        sorted by class.
-     - Run 043 (planned)
+     - Run 043: 2,042 failing endpoints in eight classes, the work list
    * - R77
      - Release 1.4's writer fix lived in patches on release 1.3's sources, so a
        full-layer revision would lay out the writer that drops a line's last
@@ -740,7 +741,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        model and the case generator, and ring nodes 1 to 4 read 0x0DCB2000.
        Nodes 0 and 5 keep their IDs.
      - ``pauses`` and the ID read at the start of every run, all ten runs on
-       the RTL at 100 MHz (commit 63d8302); the same at 6.667 ns (planned)
+       the RTL at 100 MHz (commit 63d8302), and all twelve runs at 6.667 ns in
+       sign-off's bench and gatesim checks of both levels (run 044)
    * - R78
      - An SRAM read in one cycle, or accessed on two consecutive cycles, fails
        in silicon at 6.667 ns but passes every simulation on the kit's model.
@@ -748,9 +750,10 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - The memory rule: every simulation on the project's own model of the
        SRAM, an RTL assertion in every RTL run, and the rule proved on the RTL
        by the model checker.
-     - Planned: the bench on the project's model with the assertion, the model
-       checker's proof, and the bench catching a mutant that takes ``A_DOUT``
-       one edge early and one that accesses an SRAM on consecutive edges
+     - The bench on the project's model with the assertion (every run of run
+       044), ``make memory-rule-proof`` (a full proof) with its fault, and
+       sign-off's faults check catching ``sram_capture_early`` and
+       ``sram_back_to_back`` (run 044)
    * - R79
      - Each failing class needs a fix at its cause that keeps the function and
        the latency, and a trial judged on placed slack reads up to its stage's
@@ -760,18 +763,19 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        a false path for setup in func, C1 stays one cycle, a fifth partition
        stage comes only where a path demands it, and a trial passes when its
        placed slack less its stage's setup margin is within 5 % of the period.
-     - Planned: ``make checks-flat`` in both modes, ``make layer-final-equiv
-       top-final-equiv`` with ``scan_en`` at 0, ``bench_chain_latency_cycles``
-       at most 24, and each trial's placed slack less its margin
+     - ``make checks-flat`` in both modes, ``make layer-final-equiv
+       top-final-equiv`` with ``scan_en`` at 0 and ``bench_chain_latency_cycles``
+       of 20 (run 044). The trial measure read -1.132 ns at the partition, a
+       miss, and +0.192 ns at the top (run 044)
    * - R80
      - At 1080p60 the write side takes about 2130 of the 2176 to 2222 cycles of
        a line, so the line budget must be shown in a run.
      - Moderate
      - The line budget of the design specification and the deadline and pause
        bound of the interface specification.
-     - Planned: ``workload`` at 6.667 ns (1920 pixels at the minimum line
-       period, 2176 cycles) and ``raster1080p60`` (2222 cycles, pauses up to
-       the bound)
+     - ``workload``, ``min_line`` (1920 pixels at 2176 cycles) and
+       ``raster1080p60`` (2222 cycles, pauses up to the bound) at 6.667 ns, on
+       the RTL and the routed netlists of both levels (run 044)
    * - R81
      - Constraints at 10 ns, a blanket multicycle, or logic between a port and
        its register would hide or fail paths at 6.667 ns.
@@ -781,9 +785,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        outside), the west inputs registered next to the pins,
        ``layer<n>_tready`` and ``pix_`` from registers, and the SRAM clock's
        lead only as far as hold needs.
-     - Planned: sign-off's timing and budget checks of both _150
-       configurations, ``make checks-flat``, and the clock tree report at the
-       SRAM clock pins
+     - Sign-off's timing and budget checks of both _150 configurations,
+       ``make checks-flat`` and ``make clock-tree`` (run 044)
    * - R82
      - At 52 % the rows hold about 2.85 nF of decap, which allows about 239 pF
        switched per pixel cycle, 8 % below release 1.4, and windows in
@@ -793,15 +796,17 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        levers (half-rate memory side behind clock gates, gated idle stations
        and feedthrough slots, fewer repair buffers), power goals at release
        1.4's energy per pixel, and the windows in cycles.
-     - Planned: the floorplan check (CI), ``make decap-check`` and ``make
-       block-power`` at 150 MHz, and sign-off's power goals
+     - The floorplan check (CI, 51.9 %), sign-off's power goals, ``make
+       block-power`` and ``make decap-check`` at 150 MHz (run 044: the
+       partition misses at 7.78 % droop, the top covers its pixel cycle at
+       6.65 %)
    * - R83
      - Targets met one at a time can still fail together.
      - Moderate
      - A first full pass of both levels through sign-off at 150 MHz, with flat
        timing and the project's scripts.
-     - Planned: full runs of ``signoff/dcb_layer_150.toml`` and
-       ``signoff/pekan_dcb_150.toml``
+     - Full runs of ``signoff/dcb_layer_150.toml`` and
+       ``signoff/pekan_dcb_150.toml`` and ``make checks`` (run 044)
    * - R84
      - An RTL frozen before its routed timing is known must change after
        freeze.
@@ -809,15 +814,15 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - The RTL is frozen when the first full pass gives routed setup at
        sign-off within 5 % of the period at both levels and flat. The area
        goals follow from the frozen netlist.
-     - Planned: the freeze commit, naming that pass
+     - The freeze commit 9200c04, named in the README with run 044
    * - R85
      - A new memory side and pipeline can leave lines and branches untested and
        mutants alive, and CI can grow past 20 minutes.
      - Moderate
      - Coverage and mutants at both _150 configurations, survivors met by
        better tests, and CI on every landing.
-     - Planned: sign-off's coverage and mutants steps of both _150
-       configurations, and CI on a fresh clone
+     - Sign-off's coverage and mutants steps of both _150 configurations
+       (runs 044 to 046), and CI on a fresh clone (run 044)
    * - R86
      - Work on release 2.0 changes the sources from which release 1.4 was
        built.
@@ -837,8 +842,9 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - The testbench takes the ratio as ``+ring_ratio``, 4 by default, the 150
        MHz runs pass 6 (40.0 ns), and the case generator's ring phases follow
        the ratio.
-     - Every run at 6.667 ns with the ring at 40 ns, and the testbench locked
-       again before closure (planned)
+     - Every run at 6.667 ns with the ring at 40.008 ns in sign-off's bench,
+       gatesim and power checks (run 044). Locking the testbench again is
+       left to closure
    * - R88 (X2)
      - At 52 % the partition's rows hold about 2.85 nF, while release 1.4
        already needs 3.14 nF. With 10 % more energy per pixel the need grows to
@@ -848,7 +854,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        261 pF, the levers of R82, and power goals at release 1.4's energy per
        pixel (40.2 and 176.7 mW, block 171.1 mW).
      - ``make decap-check`` at both levels and ``make block-power`` in the
-       first full pass (planned)
+       first full pass (run 044: the partition misses at 7.78 % droop, the
+       top covers its pixel cycle at 6.65 %)
    * - R89 (X3)
      - The flow reads up to its stage's setup margin more slack before routing
        than sign-off (0.68 ns at the partition's placement), so a trial placed
@@ -858,7 +865,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - A trial passes when its placed slack less its stage's margin is within 5
        % of the period, and RTL freeze waits for routed setup at sign-off
        within 5 % at both levels and flat.
-     - The first full pass's sign-off timing before the freeze commit (planned)
+     - The first full pass's sign-off timing before the freeze commit (run
+       044)
    * - R90 (X4)
      - Release 1.4's worst flat path in func (+1.553 ns) runs from a
        partition's lockup latch to the next partition's first scan flop in half
@@ -869,7 +877,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
        setup through the partitions' scan inputs, with its reason, and it stays
        timed in shift.
      - Flat timing in both modes and the equivalence proofs with ``scan_en`` at
-       0 (planned)
+       0 (run 044). The exception was moved to the partitions' scan outputs,
+       since the top's chains pass top flops between partitions
    * - R91 (X5)
      - The kit's SRAM model sets ``A_DOUT`` at the access edge, so an early
        capture or reads on consecutive edges give the right pixels in
@@ -880,7 +889,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Every simulation uses the project's own SRAM model, which drives the
        inverse of the held word until the edge after an access and corrupts the
        data on accesses at consecutive edges. The assertion and the proof stay.
-     - The two mutants of R78 caught by the bench (planned)
+     - The two mutants of R78 caught by the bench in sign-off's faults check
+       (run 044)
    * - R92 (X6)
      - The write side takes about 2130 of the 2176 cycles of the minimum line
        period, so a source may pause for only about 45 cycles per line there
@@ -889,7 +899,7 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Minor
      - The interface specification gives the deadline as it now counts and the
        pause bound per line.
-     - ``raster1080p60`` with its pauses within the bound (planned)
+     - ``raster1080p60`` with its pauses within the bound (run 044)
    * - R93 (X7)
      - The plan's fallback for a long write side, a bank started as soon as the
        reader frees it, would need the write side two lines ahead with two
@@ -897,7 +907,8 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - Minor
      - Removed. The write side fits in one line period, and the banks swap at
        each line start as before.
-     - ``workload`` at the minimum line period, 6.667 ns (planned)
+     - ``workload`` and ``min_line`` at the minimum line period, 6.667 ns (run
+       044)
    * - R94 (X8)
      - The reason for two-cycle reads was given as timing, where a lead of
        about 1.8 ns on the SRAM clock would time a one-cycle read.
@@ -905,19 +916,18 @@ floorplan check is ``tests/check_floorplan.py``, which runs in CI.
      - The reason is that the datasheet states a 7.35 ns access and no cycle
        time. The SRAM clock's lead is kept only as far as the SRAM inputs' hold
        needs.
-     - The SDC's exception comments and the clock tree report at the SRAM clock
-       pins (planned)
+     - The SDC's exception comments and ``make clock-tree`` (run 044)
    * - R95 (X9)
      - The power and decap windows are given in nanoseconds, so at 6.667 ns
        they cover other cycles of the workload.
      - Minor
      - The windows are given in cycles of ``clk``.
-     - The inputs of ``make power-instances`` and ``make decap-check`` at 150
-       MHz (planned)
+     - The generated inputs of ``make power-instances`` and ``make
+       decap-check`` at 150 MHz (run 044)
    * - R96 (X10)
      - A new ID on every node would change node 0's 0x0DCB0000 + S, which
        software decodes, and node 5's, which every release keeps.
      - Minor
      - Only nodes 1 to 4 take a new ID, 0x0DCB2000.
      - The ID read across the ring at the start of every run, all ten runs at
-       100 MHz (commit 63d8302)
+       100 MHz (commit 63d8302) and all twelve at 6.667 ns (run 044)
