@@ -1529,6 +1529,13 @@ at both levels. The RTL is frozen when the first full pass gives routed setup
 at sign-off within 5 % of the period at both levels and flat. The area goals
 of both levels follow at RTL freeze from the frozen netlist.
 
+Release 2.0's RTL was frozen at commit 9200c04 after its first full pass
+(run 044), with routed setup at sign-off of +0.806 ns in the partition,
++0.031 ns in the top and +0.350 ns flat between registers. The frozen
+netlist gives a partition of 15,060 cells (270,911 um2 of standard cells)
+with an outline of 1323.84 x 1980.72 um at 52 % start utilization, and a top
+of 16,145 cells (402,244 um2) on a die of 5927.52 x 2044.98 um.
+
 Floorplan, decoupling and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
