@@ -104,10 +104,11 @@ mutant-proof:
 	$(call mutant_case,synced_free,writer_synced,failed assertion miter.outputs)
 	@echo "mutant-proof: survivor 96 is equivalent, and the wider mutant shows only without the setup bus rule"
 
-# Testbench at 150 MHz at both levels, with the top's coverage and both levels' mutants
+# Testbench at 150 MHz at both levels, with the top's coverage, both levels' mutants
+# and the partition's faults, the memory rule's two among them
 bench-signoff:
 	signoff run signoff/pekan_dcb_150.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff-pekan_dcb
-	signoff run signoff/dcb_layer_150.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff-dcb_layer
+	signoff run signoff/dcb_layer_150.toml --only lock,design,bench,mutants,faults -j 8 --out $(CI_DIR)/signoff-dcb_layer
 
 # Constraints of each level before routing
 # The partition is judged once its chains are stitched, so that the scan ports'
