@@ -137,7 +137,7 @@ Chain latency, pixels per kcycle   20, 1000          20, 1000          n/a
 
 Every figure meets its limit or goal except the partition's decap. The
 partition switches 263.3 pF in its pixel window (56.94 mW over 1900 cycles),
-against the plan's budget of 239 pF and release 1.4's 260.8 pF, so the half
+against the budget of 239 pF (specification, section 150 MHz speed grade) and release 1.4's 260.8 pF, so the half
 rate of its memory side and its gated stations did not lower its charge per
 pixel. The top's decap rose to 760 pF and covers its own 88.7 pF. Flat hold
 with ports (+0.039 ns at the fast corner) is the top's west inputs after the
@@ -181,8 +181,8 @@ beside a layout run: 22 of 22 steps passed in 6 min 45 s.
 Trial measure
 -------------
 
-The plan asked each trial's placed setup slack, less release 1.3's setup
-margins before routing (0.710 ns in the partition, 0.505 ns in the top), to
+The specification (section 150 MHz speed grade) asks each trial's placed
+setup slack, less release 1.3's setup margins before routing (0.710 ns in the partition, 0.505 ns in the top), to
 be within 5 % of the period (-0.333 ns):
 
 =========== ============ ========== ============= ====================
@@ -198,7 +198,20 @@ The partition misses the trial measure, yet its routed slack at sign-off is
 clocks before the tree and its repair) reads 1.23 ns less slack than
 sign-off. Release 1.3's margins were set for a flow that read more slack
 before routing than after, so they do not carry to this layout. The freeze
-therefore rests on routed sign-off, as the plan's RTL freeze rule gives it.
+therefore rests on routed sign-off, as the specification's rule for RTL
+freeze gives it.
+
+Release 1.4 rebuilt
+-------------------
+
+``make release-1.4-check`` rebuilt commit 01ec0a8 in a checkout of its own
+(209 s, four threads) and compared its layouts with
+``releases/release-1.4.sums``, and ``make release-1.4-selftest`` changed one
+byte of the rebuilt ECO netlist::
+
+   release_sums: PASS 12 files of build/release-1.4/src equal releases/release-1.4.sums
+   release_sums: FAIL build/eco/layer/10_eco.v differs (sha256 818613c1c14d..., listed 89baea70287b...)
+   release: the comparison stopped on the changed copy of release 1.4, as it must
 
 Not run
 -------
