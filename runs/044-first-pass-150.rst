@@ -176,7 +176,12 @@ CI
 --
 
 CI (``.ci/run``) ran on a fresh clone of commit 5185d5c with an empty HOME,
-beside a layout run: 22 of 22 steps passed in 6 min 45 s.
+beside a layout run: 22 of 22 steps passed in 6 min 45 s. With the
+partition's sign-off faults added to its bench step it ran again on commit
+a98e2f6, also beside a layout run: 22 of 22 passed in 6 min 32 s::
+
+   PASS  faults       5 of 5 items passed, 29 s
+   22 passed, 0 failed
 
 Trial measure
 -------------
