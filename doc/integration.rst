@@ -401,10 +401,10 @@ The lines of the patch are in the hand-off folder
 
 Release 2.0 runs the block at 150 MHz, so that it takes a raster at
 148.5 MHz (1080p50 and 1080p60) at one pixel per clock. It is a full-layer
-revision of both levels with release 1.4's function, and it is not yet
-signed off. Release 1.4 stays the current release until it is, and the
-tables of this guide stay release 1.4's until release 2.0's hand-off folder
-replaces them. What changes for integration:
+revision of both levels with release 1.4's function. Its first full pass
+gives SIGNOFF PASS at both levels (run 044), but it is not yet released.
+Release 1.4 stays the current release until it is, and the tables of this
+guide stay release 1.4's until release 2.0's hand-off folder replaces them. What changes for integration:
 
 - ``clk`` runs at 6.667 ns in mode func. ``ring_clk`` and the scan shift stay
   at 40 ns, and the two clocks stay asynchronous.
