@@ -126,7 +126,7 @@ floorplan-selftest:
 
 # Scan shift through the whole top, on its stitched netlist
 # The top is built through its scan stitch on the routed partition's views, which
-# takes seconds, and the shift of its ten chains takes about seven minutes.
+# takes seconds, and the shift of its eleven chains takes about five minutes.
 ci-scan-top: layer-views
 	$(MAKE) --no-print-directory top-stitch
 	$(MAKE) --no-print-directory checks-scan-top CHECK_TOP_ODB=$(TOP_RESULTS)/stitch.odb
@@ -137,7 +137,7 @@ ci-top-equiv: layer-views
 	$(MAKE) --no-print-directory top-final-equiv TOP_EQUIV_STAGE=stitch
 
 # Every step, with a count of passes and failures at the end
-# The whole top's scan shift (ci-scan-top, about seven minutes) runs in make checks
+# The whole top's scan shift (ci-scan-top, about five minutes) runs in make checks
 # alone, to keep CI within its 20 minutes.
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff memory-rule-proof \
 	memory-rule-proof-fault layer-check layer-floorplan-check layer-chain-check floorplan-selftest checks-selftest \
