@@ -218,6 +218,29 @@ byte of the rebuilt ECO netlist::
    release_sums: FAIL build/eco/layer/10_eco.v differs (sha256 818613c1c14d..., listed 89baea70287b...)
    release: the comparison stopped on the changed copy of release 1.4, as it must
 
+
+Clean build
+-----------
+
+A fresh clone with an empty build folder and HOME ran ``make signoff
+TOOL_THREADS=8`` from synthesis: on commit eced3fc it rebuilt both levels
+with final DEFs, netlists and the partition's slow view byte for byte equal
+to this run's, and the partition's sign-off failed only its record check,
+since that commit's ``runs/signoff.csv`` had no release 2.0 rows yet. The
+same clone, moved to commit e7aea5d, ran ``make signoff`` again in 60 min 53
+s on the built layouts::
+
+   SIGNOFF PASS dcb_layer_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS pekan_dcb_150: 31 passed; not applicable: lock, frozen, rebuilt
+   block_power: 167.736 mW is 147.1 % of release 1.4's 114.064 mW (bound 150 %, 171.1 mW)
+   flat: func slow setup worst slack 0.350 ns between registers, 0.029 ns with ports, total negative 0.000 ns
+   balance: 0 clocks over the limit at the slow corner
+   handoff-check: PASS
+   decap: FAIL dcb_layer placed 2793 pF is short of the 3171 pF that a pixel cycle needs
+
+It ended with exit 2 on the listed decap miss. The lock check was not
+applicable there, since the clone has no locked limits beside it.
+
 Not run
 -------
 
