@@ -629,9 +629,12 @@ bank or stream, and the order wherever it is free.
      - Whether the bit reads 1 or 0 afterwards is free.
    * - Access just after a reset
      - A reset ends for the logic 3 cycles of its clock after the port is
-       released. A ring frame that starts within 4 ``ring_clk`` cycles after
-       ``ring_rst_n`` rises can be lost, and so can a ``ref_sol`` within 4
-       ``clk`` cycles after ``rst_n`` rises. Video ports show the end of a
+       released. Hold ``ring_in_frame`` at 0 on the first 4 ``ring_clk``
+       edges after ``ring_rst_n`` rises, and do not continue a frame that
+       ``ring_rst_n`` cut, so that the first frame starts on the fifth edge or
+       later. A frame bit of 1 on those edges can make the nodes count the
+       frames that follow it from a wrong byte. A ``ref_sol`` within 4 ``clk``
+       cycles after ``rst_n`` rises can be lost. Video ports show the end of a
        reset by ``tready``. With ``test_mode`` at 1 the port drives the
        reset of every flop directly, so the reset ends when the port rises,
        and a ring frame or a ``ref_sol`` on the next edge of its clock is
