@@ -593,8 +593,10 @@ bank or stream, and the order wherever it is free.
        runs ahead at the end of a field, waits in the same way but sets no
        status bit.
    * - Stream resumes mid-field after a ``clk`` reset
-     - ``tready`` is 0 during the reset and until the first header. Until a
-       commit is taken every layer is disabled and all beats are discarded.
+     - ``layer<n>_tready`` is 0 during the reset. After it, the stations
+       between the port and slot 0 of ``u_layer<n>`` take beats until they are
+       full, and slot 0 takes none until the first header. Until a commit is
+       taken every layer is disabled and all beats are discarded.
        Then beats before the first accepted TUSER are discarded with
        ``resync_discard``. Until the first ``ref_sof``, every line start
        prepares line 0 again, and each new header of line 0 clears the write
