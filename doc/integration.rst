@@ -417,9 +417,10 @@ guide stay release 1.4's until release 2.0's hand-off folder replaces them. What
   consecutive cycles, and its read data are taken two cycles after the
   read, because the SRAM's access time exceeds the period. You see this only
   as the video writer's rate.
-- The video writer takes at most one beat every two cycles, which is one
-  pixel per clock. A source may send faster, and ``layer<n>_tready`` then
-  falls while the stations are full. No beat is lost.
+- The video writer writes at most one beat every two cycles, which is one
+  pixel per clock, and takes a beat that it discards in one cycle. A source
+  may send faster, and ``layer<n>_tready`` then falls while the stations are
+  full. No beat is lost.
 - The line period must still be at least the line length plus 256 cycles,
   2176 cycles for 1920 pixels. A 1080p60 line is 2222 cycles.
 - The port deadline counts at the writer, so it depends on the beats that

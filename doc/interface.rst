@@ -458,12 +458,16 @@ the design specification gives its count (section 150 MHz speed grade).
 Video rate
 ~~~~~~~~~~
 
-The video writer of each partition takes at most one beat from slot 0 every
+The video writer of each partition writes at most one beat from slot 0 every
 two cycles, and slot 0's station holds the next beat in between. A word holds
-two pixels, so this rate is one pixel per clock. A source that offers beats
-faster fills the stations between its port and slot 0, and
-``layer<n>_tready`` then falls until the writer has taken a beat. No beat is
-lost, and the sustained rate at ``layer<n>_`` is one beat every two cycles.
+two pixels, so this rate is one pixel per clock. A beat that the writer
+discards (rules 3, 5 and 8, and beats past length/2) is taken in one cycle.
+The writer rests for one cycle after every beat that it writes, every TLAST
+and every header, so a discarded stream passes at up to one beat a cycle. A
+source that offers beats faster than the writer takes them fills the
+stations between its port and slot 0, and ``layer<n>_tready`` then falls
+until the writer has taken a beat. No beat is lost, and the sustained rate
+at ``layer<n>_`` of a stream that is written is one beat every two cycles.
 
 Port deadline at 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,11 +479,11 @@ registered on edge E + D - 1, the line is transparent and ``late_line`` is
 set.
 
 At the port the deadline depends on the whole line, because the writer needs
-two cycles for each beat. Take a line of b beats for ``u_layer<n>``. The
-port takes its first beat on edge F, when the header of the line is already
-in (section Writer rules), and the source keeps at least the writer's rate,
-which a faster source does through the beats that queue in the stations.
-The writer then takes TLAST no later than edge::
+two cycles for each beat that it writes. Take a line of b beats for
+``u_layer<n>``. The port takes its first beat on edge F, when the header of
+the line is already in (section Writer rules), and the source keeps at least
+the writer's rate, which a faster source does through the beats that queue in
+the stations. The writer then takes TLAST no later than edge::
 
    W = F + L(n) + 2 (b - 1) + P
 

@@ -1345,7 +1345,7 @@ Accesses of one SRAM            any cycle              at most one in any two
                                                        consecutive cycles
 SRAM read data taken at         the edge after the     the second edge after
                                 read                   the read
-Beats taken by the writer       up to one a cycle      up to one in two cycles
+Beats written by the writer     up to one a cycle      up to one in two cycles
 Line reader prefetch            two words a bank       three words a bank
 Latency, ``ref_sol`` to pixel   20 cycles              20 cycles
 ID of ring nodes 1 to 4         0x0DCB1002             0x0DCB2000
@@ -1427,9 +1427,10 @@ Unit            Accesses in release 2.0
 Line reader     one video and one mask/depth word every two cycles from the
                 read bank, with three words of each bank prefetched to cover
                 the two-cycle read
-Video writer    one word every two cycles. It takes at most one beat from slot
-                0 every two cycles, and slot 0's station holds the next beat
-                in between
+Video writer    one word every two cycles. It writes at most one beat from
+                slot 0 every two cycles, and slot 0's station holds the next
+                beat in between. A beat that it discards is taken in one
+                cycle
 Edge walker     one mask/depth word every two cycles
 =============== ==============================================================
 
@@ -1457,7 +1458,7 @@ cycles of the 150 MHz ``clk``, and a 1080p50 line of 2640 pixel clocks is
 2667 cycles.
 
 The write side of line n + 1 can begin only when its header arrives, at most
-200 cycles after the line start of line n. The writer then takes one
+200 cycles after the line start of line n. The writer then writes one
 word every two cycles, 1,920 cycles for the 960 words of 1920 pixels, and the
 line's last word must be written the port deadline D before the line's
 ``sol`` reaches C0 (interface specification, section 150 MHz speed grade).
