@@ -1488,12 +1488,11 @@ The chain keeps C0 to C3 in each partition and its five stages in the top,
 and C1 stays one cycle for the depth compare, mask merge and sample select. A
 fifth stage in the partition costs four cycles, one in each instance, and
 brings the latency to the limit of 24 cycles. It is added only where a path
-demands it, and the run record that adds it names the path. The registers
-that the top adds next to its west and east pins (section Clocks and port
-budgets) may add cycles to the path from ``ref_sol`` to the first pixel.
-The latency stays at most 24 cycles (table at the head of this section), and
-the sign-off configurations hold it as the goal
-``bench_chain_latency_cycles``.
+demands it, and the run record that adds it names the path. The register
+next to the ``ref_sol`` pin is the reference register, and the ``pix_``
+registers are R2, so the latency is 20 cycles on every line (table at the
+head of this section). The sign-off configurations hold it to 24 cycles as
+the goal ``bench_chain_latency_cycles``.
 
 The scan chain's half-cycle path from one partition's lockup latch to the
 next partition's first scan flop was release 1.4's worst flat path in mode
