@@ -357,7 +357,7 @@ Address  Name           Access       Fields
 0x01     COMMIT         W, R         write [0] = 1 requests a commit, read [0] = commit pending
 0x02     STATUS         RO           [0] commit pending, [1] ``parity_error``, [2] ``ref_overrun``,
                                      [15:8] refused write count, saturating at 255
-0x03     STATUS_CLEAR   W            [1] and [2] clear those sticky bits, [8] clears the refused count
+0x03     STATUS_CLEAR   W, reads 0   [1] and [2] clear those sticky bits, [8] clears the refused count
 0x04     RASTER         RW shadow    [11:0] line length (even, 2 to 2048, [0] ignored),
                                      [26:16] line count (1 to 2047), [31] interlace
 0x05     MATTE_YK       RW shadow    [9:0] Y, [25:16] K
@@ -382,16 +382,16 @@ Offset i   Name                  Content
 
 Nodes 1 to 4, one in each partition:
 
-======== ============== ======== ===============================================
-Address  Name           Access   Fields
-======== ============== ======== ===============================================
-0x00     ID             RO       layer ID of the release, see the table below
-0x02     STATUS         RO       [0] ``late_line``, [1] ``short_line``,
-                                 [2] ``long_line``, [3] ``tuser_misplaced``,
-                                 [4] ``resync_discard``
-0x03     STATUS_CLEAR   W        [4:0] clear the matching sticky bits
-0x07     SCRATCH        RW       no function, for ring tests
-======== ============== ======== ===============================================
+======== ============== ========== ===============================================
+Address  Name           Access     Fields
+======== ============== ========== ===============================================
+0x00     ID             RO         layer ID of the release, see the table below
+0x02     STATUS         RO         [0] ``late_line``, [1] ``short_line``,
+                                   [2] ``long_line``, [3] ``tuser_misplaced``,
+                                   [4] ``resync_discard``
+0x03     STATUS_CLEAR   W, reads 0 [4:0] clear the matching sticky bits
+0x07     SCRATCH        RW         no function, for ring tests
+======== ============== ========== ===============================================
 
 ============ ============ ==================================================
 Layer ID     Releases     Function
@@ -632,7 +632,9 @@ bank or stream, and the order wherever it is free.
        layer pixel with K = 0 is never selected. Release 1.1 kept the
        subsample, so the earlier layer or the matte stayed in front.
    * - Status clear and status set meet
-     - Whether the bit reads 1 or 0 afterwards is free.
+     - Whether the bit reads 1 or 0 afterwards is free. A STATUS_CLEAR less
+       than 8 ``ring_clk`` cycles before ``ring_rst_n`` falls may have no
+       effect.
    * - Access just after a reset
      - A reset ends for the logic 3 cycles of its clock after the port is
        released. Hold ``ring_in_frame`` at 0 on the first 4 ``ring_clk``
