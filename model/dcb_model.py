@@ -307,6 +307,47 @@ def prep_line(chain_line, line_count):
     return 0 if chain_line + 1 >= line_count else chain_line + 1
 
 
+class LineSequencer:
+    """The setup engine's choice of line to prepare and of the line start that takes a commit.
+
+    A field start at which the last line start prepared another line than
+    line 0 is early. A request seen there is taken, and every line start up
+    to the next ref_sof then prepares line 0, as after a reset. counted is
+    the line number that the count follows, None while it does not.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.counted = None
+        self.zero_prepared = True
+
+    def early(self, sof):
+        """The coming line start is an early field start."""
+        return sof and not self.zero_prepared
+
+    def may_take(self, sof, line_count):
+        """The coming line start takes a request if it sees one."""
+        if self.early(sof):
+            return True
+        counted = 0 if sof else None if self.counted is None else self.counted + 1
+        return prep_line(counted, line_count) == 0
+
+    def start(self, sof, line_count, request=False):
+        """Prepared line and take at a chain line start, with line_count of the set before the take."""
+        restart = self.early(sof) and request
+        if restart:
+            self.counted = None
+        elif sof:
+            self.counted = 0
+        elif self.counted is not None:
+            self.counted += 1
+        prepared = prep_line(self.counted, line_count)
+        self.zero_prepared = prepared == 0
+        return prepared, request and prepared == 0
+
+
 def prep_parity(prepared_line, interlace, field_now):
     if prepared_line == 0:
         return int(not field_now) if interlace else 0

@@ -451,6 +451,43 @@ def test_sequencing():
     assert m.prep_parity(7, True, 1) == 1
 
 
+def test_commit_rule():
+    # until the first ref_sof every line start prepares line 0 and takes
+    seq = m.LineSequencer()
+    assert seq.start(False, 4, request=True) == (0, True)
+    assert not seq.early(True)
+
+    # a field of line_count lines takes at its last line start only
+    assert seq.start(True, 4, request=True) == (1, False)
+    assert seq.start(False, 4, request=True) == (2, False)
+    assert seq.start(False, 4) == (3, False)
+    assert seq.start(False, 4, request=True) == (0, True)
+
+    # a longer field prepares line 0 again at every line start past the count
+    assert seq.start(False, 4, request=True) == (0, True)
+    assert not seq.early(True)
+
+    # an early field start without a request counts on
+    seq = m.LineSequencer()
+    seq.start(False, 6)
+    assert [seq.start(line == 0, 6)[0] for line in range(3)] == [1, 2, 3]
+    assert seq.early(True)
+    assert [seq.start(line == 0, 6)[0] for line in range(3)] == [1, 2, 3]
+
+    # with a request it takes, then prepares line 0 up to the next ref_sof
+    assert seq.start(True, 6, request=True) == (0, True)
+    assert seq.counted is None
+    assert seq.start(False, 3) == (0, False)
+    assert seq.start(False, 3, request=True) == (0, True)
+    assert not seq.early(True)
+    assert [seq.start(line == 0, 3)[0] for line in range(3)] == [1, 2, 0]
+
+    # a request that misses the last line start of a field waits for the next one
+    assert seq.start(True, 3, request=True) == (1, False)
+    assert seq.start(False, 3, request=True) == (2, False)
+    assert seq.start(False, 3, request=True) == (0, True)
+
+
 def test_encodings():
     beat = m.encode_beat((1, 2, 3), (4, 5, 6))
     assert beat == 1 | 2 << 10 | 3 << 20 | 4 << 30 | 5 << 40 | 6 << 50

@@ -531,6 +531,7 @@ class Simulation:
         self.active = self.reset_set
         self.chain_set = self.reset_set
         self.chain_line = None
+        self.sequence = model.LineSequencer()
         self.field_now = 0
         self.line0_parity = None
         self.chain_busy_until = -1
@@ -590,23 +591,27 @@ class Simulation:
                                 f"{commit.taken}")
         return False
 
-    def take(self, edge):
+    def request(self, edge):
+        """Commit that a line start able to take sees at edge, or None."""
         for commit in self.commits:
             if commit.taken is not None:
                 continue
             visible = max(commit.execute, self.released or 0) + GRADE.crossing
             if commit.cancelled is not None:
                 if visible + GRADE.take_margin <= edge <= commit.cancelled + GRADE.crossing + GRADE.take_margin:
-                    raise CaseError(f"{self.sc.name}: P = 0 preparation at {edge} meets the ring reset at "
+                    raise CaseError(f"{self.sc.name}: line start that takes at {edge} meets the ring reset at "
                                     f"{commit.cancelled}")
                 continue
             if visible + GRADE.take_margin <= edge:
-                commit.taken = edge
-                self.active = model.ActiveSet.from_registers(self.shadows)
-                self.sc.log.append(f"cycle {edge}: commit taken")
-                return
+                return commit
             if visible - GRADE.take_margin < edge:
-                raise CaseError(f"{self.sc.name}: commit at {commit.execute} meets a P = 0 preparation at {edge}")
+                raise CaseError(f"{self.sc.name}: commit at {commit.execute} meets a line start that takes at {edge}")
+        return None
+
+    def take(self, commit, edge):
+        commit.taken = edge
+        self.active = model.ActiveSet.from_registers(self.shadows)
+        self.sc.log.append(f"cycle {edge}: commit taken")
 
     # ring
 
@@ -761,10 +766,12 @@ class Simulation:
             self.emit_line(index, ref, edge, length)
             self.chain_busy_until = edge + length
 
-        # preparation of the next line
-        prepare = model.prep_line(self.chain_line, self.active.line_count)
-        if prepare == 0:
-            self.take(edge)
+        # preparation of the next line, with a take at line 0 or at an early field start
+        count = self.active.line_count
+        commit = self.request(edge) if self.sequence.may_take(ref.sof, count) else None
+        prepare, taken = self.sequence.start(ref.sof, count, commit is not None)
+        if taken:
+            self.take(commit, edge)
         parity = model.prep_parity(prepare, self.active.interlace, self.field_now)
         if prepare == 0:
             self.line0_parity = parity
@@ -923,6 +930,7 @@ class Simulation:
 
 SMALL = 128
 NONE = {n: Delivery("none") for n in range(LAYERS)}
+NONE_LINES = {line: NONE for line in range(3)}
 
 
 def small_layers(shift=0.0):
@@ -1183,6 +1191,50 @@ def run_commit():
     sc.field(4, deliveries={line: disabled for line in range(4)})
     sc.field(2, deliveries={0: disabled, 1: NONE})
     sc.check_status(sc.refs[-1].cycle + 300)
+
+    # A set of six lines of 36 pixels, taken at the last line of a full
+    # field. The sources give up the cut field and restart at line 0.
+    six_lines = make_set(36, 6, small_layers(1.5), matte=(600, 300, 700, 1023))
+    three_lines = make_set(36, 3, small_layers(4.75), matte=(250, 650, 450, 1023))
+    three_lines.layers[2] = quad([(2, 0.5), (30.5, 1.25), (33, 8.75), (1, 7)], 1500, 20, -50)
+    sc.program(six_lines, None, third_set)
+    commit = sc.commit()
+    sc.field(4, deliveries=NONE_LINES)
+    while sc.refs[-1].cycle < commit + 30 * GRADE.ring_ratio:
+        sc.field(4, deliveries=NONE_LINES)
+
+    # Fields of three lines from here, a ref_sol every 352 cycles, so that
+    # no line start prepares line 0. The sources send lines 1 and 2 of the
+    # first such field and nothing more, since no header of line 0 comes.
+    sc.period = 352
+    sc.field(3, deliveries={2: NONE})
+    sc.field(3, deliveries=NONE_LINES)
+
+    # A whole set of three lines and its commit, which the next field start
+    # takes. That field shows the old matte alone, transparent with
+    # late_line, while every line start prepares the new set's line 0, and
+    # the field after it runs on the new set.
+    sc.program(three_lines, sc.refs[-1].cycle + sc.period + 100)
+    commit = sc.commit()
+    sc.read(0, model.REG_COMMIT)
+    while sc.refs[-1].cycle < commit:
+        sc.field(3, deliveries=NONE_LINES)
+    sc.field(3)
+    sc.read(0, model.REG_COMMIT, sc.refs[-2].cycle + 100)
+    sc.field(3)
+    sc.clear_status(sc.refs[-3].cycle + 100)
+    sc.field(3)
+    sc.check_status(sc.refs[-3].cycle + 100)
+
+    # A matte change whose commit reaches clk just after the line-0
+    # preparation of a full field waits through the next field start and is
+    # taken a field later.
+    sc.write(0, model.REG_MATTE_YK, (1023 << 16) | 900, sc.refs[-1].cycle + 40)
+    sc.commit()
+    sc.field(3)
+    sc.read(0, model.REG_COMMIT, sc.refs[-2].cycle + 100)
+    sc.field(3, deliveries={2: NONE})
+    sc.check_status(sc.refs[-3].cycle + 100)
     return sc
 
 
