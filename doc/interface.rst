@@ -543,9 +543,10 @@ bank or stream, and the order wherever it is free.
        registers and every read are executed.
    * - Commit that straddles ``ref_sof``
      - The set is taken at a line-0 preparation, which starts at the chain
-       start of the last line of a field. A request that reaches ``clk`` near
-       that point is taken there or one field later, so the order is free, but
-       every field runs with one whole set. Pending stays 1 until the set is
+       start of the last line of a field, or at an early ``ref_sof`` (row
+       Early ``ref_sof``). A request that reaches ``clk`` near that point is
+       taken there or one field later, so the order is free, but every field
+       runs with one whole set. Pending stays 1 until the set is
        taken. Shadow writes without a commit never change the running field.
    * - Full write bank
      - The writer holds ``tready`` at 0 (rule 7, or rule 2 for a TUSER beat)
@@ -614,11 +615,16 @@ bank or stream, and the order wherever it is free.
    * - Early ``ref_sof``
      - The line counter becomes 0 and the chain source loads its part of the
        active set. Line 0 is transparent in every enabled partition, with
-       ``late_line``, because its bank holds another line. The setup engine
-       prepares line 1 at this line start. A pending commit waits for the next
-       line-0 preparation. A stream that restarts its field with TUSER waits by
-       rule 2 until then, so its lines stay transparent for the rest of this
-       field.
+       ``late_line``, because its bank holds another line. Without a pending
+       commit, the setup engine prepares line 1 at this line start, and a
+       stream that restarts its field with TUSER waits by rule 2 for the next
+       line-0 preparation, so its lines stay transparent for the rest of this
+       field. A pending commit is taken at this line start, and every line
+       start up to the next ``ref_sof`` prepares line 0 of the new set. The
+       field then shows the old set's matte, transparent with ``late_line``,
+       and the new set runs from the next ``ref_sof``. Each of these headers
+       clears the write bank, so a line 0 delivered before the last of these
+       line starts is lost.
    * - Parity mismatch
      - ``parity_error`` is set. Line 0 of the field is merged as it was
        prepared, for the other parity. Lines from 1 on and the next field use

@@ -191,7 +191,11 @@ counts and still triggers a preparation.
 The write side follows the chain and has no line counter of its own. At each
 chain line start with line number L, the setup engine prepares line P, which
 is L + 1, or 0 when L + 1 reaches ``line_count``. Until the first
-``ref_sof`` after a reset, L counts as ``line_count - 1``, so P is 0.
+``ref_sof`` after a reset, L counts as ``line_count - 1``, so P is 0. A
+``ref_sof`` is early when the line start before it did not prepare line 0,
+because the field ended before ``line_count`` lines. With a commit pending,
+the early line start takes the set (section Register ring and commit), and L
+again counts as ``line_count - 1`` up to the next ``ref_sof``.
 
 ============================ =======================================
 Prepared line                Parity in the header
@@ -344,10 +348,10 @@ the interface specification, sections Register ring and Register map.
 The raster, matte and layer coefficients are written into shadow registers
 on the ring side. The host then writes COMMIT, which sets ``commit_req``.
 The request crosses into ``clk`` through ``dcb_sync``. At the next
-preparation of line 0, the setup engine copies the whole shadow set, the
-chain source's part included, into the active set and raises
-``commit_ack``. The acknowledge crosses back through ``dcb_sync``, the ring
-side then clears ``commit_req``, and the ``clk`` side drops
+preparation of line 0 or early ``ref_sof``, the setup engine copies the
+whole shadow set, the chain source's part included, into the active set and
+raises ``commit_ack``. The acknowledge crosses back through ``dcb_sync``,
+the ring side then clears ``commit_req``, and the ``clk`` side drops
 ``commit_ack`` when it sees the request low. The commit is pending while
 ``commit_req`` or the synchronized acknowledge is 1. Shadow and COMMIT
 writes are refused while a commit is pending, so the shadows are stable
@@ -355,10 +359,16 @@ while they are copied and the copy is a qualified crossing.
 
 The line-0 preparation starts at the chain line start of the last line of a
 field, so the new set prepares line 0, and the chain source loads its part
-at the ``ref_sof`` that follows. Every line of a field therefore uses one
-set. The sticky status bits cross to the ring side bit by bit through
-``dcb_sync``. A status clear crosses as a held mask with a toggle through
-``dcb_sync``.
+at the ``ref_sof`` that follows. A field shorter than ``line_count`` has no
+line-0 preparation, and the early ``ref_sof`` that ends it takes the set
+instead. The chain source has already loaded the old set at that
+``ref_sof``, so every line start of the new field prepares line 0 of the new
+set, the field shows the old set's matte with every enabled layer
+transparent and ``late_line`` set, and the new set runs from the next
+``ref_sof``. Every line of a field therefore uses one set, and a request is
+taken at the latest at the second ``ref_sof`` after it reaches ``clk``. The
+sticky status bits cross to the ring side bit by bit through ``dcb_sync``. A
+status clear crosses as a held mask with a toggle through ``dcb_sync``.
 
 Clocks, resets and modes
 ------------------------

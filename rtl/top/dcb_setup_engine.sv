@@ -63,6 +63,7 @@ module dcb_setup_engine
   logic        zero_parity;
   logic        field_now;
   logic        sof_seen;
+  logic        zero_prepared;
   logic        req_sync;
 
   logic              active_interlace;
@@ -71,6 +72,7 @@ module dcb_setup_engine
   logic [15:1][31:0] active_coef [4];
 
   logic [11:0] next_line;
+  logic        restart;
   logic        wrap;
   logic        take;
   logic        parity;
@@ -128,8 +130,12 @@ module dcb_setup_engine
   );
 
   // choose the line to prepare
+  // Take a pending set at a field start that no line-0 preparation came before,
+  // then prepare line 0 up to the next ref_sof. The chain source has already
+  // loaded the old set at that ref_sof, so no line of the field may merge the new one.
   assign next_line = {1'b0, line_number} + 12'd1;
-  assign wrap = !(sof_seen || line_sof) || next_line >= {1'b0, active_count};
+  assign restart = line_sof && !zero_prepared && req_sync && !commit_ack;
+  assign wrap = restart || !(sof_seen || line_sof) || next_line >= {1'b0, active_count};
   assign take = wrap && req_sync && !commit_ack;
 
   // follow the field and check its parity at each field start
@@ -139,7 +145,7 @@ module dcb_setup_engine
       sof_seen <= 1'b0;
     end else if (line_start && line_sof) begin
       field_now <= line_field;
-      sof_seen <= 1'b1;
+      sof_seen <= !restart;
     end
   end
 
@@ -156,6 +162,7 @@ module dcb_setup_engine
       edge_index <= 2'd0;
       item <= 3'd0;
       prepared_line <= 11'd0;
+      zero_prepared <= 1'b1;
       prepared_parity <= 1'b0;
       frame_line <= 12'd0;
       zero_parity <= 1'b0;
@@ -164,6 +171,7 @@ module dcb_setup_engine
         PHASE_IDLE: begin
           if (line_start) begin
             prepared_line <= wrap ? 11'd0 : next_line[10:0];
+            zero_prepared <= wrap;
             phase <= take ? PHASE_TAKE : PHASE_LINE;
           end
         end
