@@ -190,7 +190,7 @@ counts and still triggers a preparation.
 
 The write side follows the chain and has no line counter of its own. At each
 chain line start with line number L, the setup engine prepares line P, which
-is L + 1, or 0 when L + 1 reaches ``line_count``. Until the first
+is L + 1, or 0 when L + 1 is ``line_count`` or more. Until the first
 ``ref_sof`` after a reset, L counts as ``line_count - 1``, so P is 0. A
 ``ref_sof`` is early when the line start before it did not prepare line 0,
 because the field ended before ``line_count`` lines. With a commit pending,
