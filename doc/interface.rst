@@ -544,10 +544,12 @@ bank or stream, and the order wherever it is free.
    * - Commit that straddles ``ref_sof``
      - The set is taken at a line-0 preparation, which starts at the chain
        start of the last line of a field, or at an early ``ref_sof`` (row
-       Early ``ref_sof``). A request that reaches ``clk`` near that point is
-       taken there or one field later, so the order is free, but every field
-       runs with one whole set. Pending stays 1 until the set is
-       taken. Shadow writes without a commit never change the running field.
+       Early ``ref_sof``). A commit whose COMMIT frame node 0 takes at least
+       2 ``ring_clk`` cycles before the ``ref_sol`` of that line start is
+       taken there, one that node 0 takes after that ``ref_sol`` is taken a
+       field later, and in between the order is free. Every field runs with
+       one whole set. Pending stays 1 until the set is taken. Shadow writes
+       without a commit never change the running field.
    * - Full write bank
      - The writer holds ``tready`` at 0 (rule 7, or rule 2 for a TUSER beat)
        until the next header, which arrives within 200 cycles after the next
