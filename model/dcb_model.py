@@ -366,6 +366,12 @@ WEST_STAGES = 2
 WRITER_CYCLES = 2
 HEADER_BOUND = 200
 
+# The header word of layer n loads in u_layer<n> on edge R + HEADER_FIRST +
+# HEADER_STEP * n, R being the edge that samples ref_sol, and 4 edges later
+# at a line start that takes a set.
+HEADER_FIRST = 28
+HEADER_STEP = 21
+
 
 @dataclass(frozen=True)
 class PortTiming:
@@ -388,6 +394,11 @@ def video_latency(layer, timing=PortTiming()):
 def chain_start(layer):
     """Edges from the edge that samples ref_sol to its sol at C0 of u_layer<n>."""
     return CHAIN_START + STAGES_PER_LAYER * layer
+
+
+def header_edge(layer):
+    """Edges from the edge that samples ref_sol to the earliest one that loads the header of layer n."""
+    return HEADER_FIRST + HEADER_STEP * layer
 
 
 def writer_last(first, beats, layer, timing=PortTiming()):

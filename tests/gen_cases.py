@@ -538,6 +538,7 @@ class Simulation:
         self.banks = [[Bank(), Bank()] for _ in range(LAYERS)]
         self.write_bank = [0] * LAYERS
         self.due = [0] * LAYERS
+        self.header_enable = [None] * LAYERS
 
     # status
 
@@ -811,6 +812,8 @@ class Simulation:
     def prepare(self, n, ref, edge, line, parity):
         layer = self.active.layers[n]
         length = self.active.line_length & 0xFFE
+        previous = self.header_enable[n]
+        self.header_enable[n] = layer.enable
         bank = Bank(enable=layer.enable, line=line, length=length, parity=parity,
                     layer=layer, interlace=self.active.interlace)
         self.banks[n][self.write_bank[n]] = bank
@@ -859,6 +862,15 @@ class Simulation:
                 raise CaseError(f"{self.sc.name}: layer {n} line {line} at {start} reaches the writer "
                                 f"{slack} cycles before its deadline")
             self.slack[n] = slack if self.slack[n] is None else min(self.slack[n], slack)
+
+            # A held line that meets a disabled header is discarded, and its
+            # last beat must go before its own header comes.
+            if delivery.kind == "held" and previous is False:
+                gone = start + video_latency(n) + count + delivery.delay(count)
+                if gone >= edge + model.header_edge(n):
+                    raise CaseError(f"{self.sc.name}: layer {n} line {line} is discarded under a disabled "
+                                    f"header and still runs when its own header comes")
+                return
             bank.complete = True
             bank.word_count, bits = model.writer_outcome(count, length)
             if bits:
@@ -1381,6 +1393,62 @@ def run_lines():
         sc.field(1, deliveries={0: ahead})
     sc.field(1, deliveries={0: NONE})
     sc.check_status(sc.refs[-1].cycle + 300)
+
+    # Fields of one 38-pixel line at the shortest period, every layer over
+    # every pixel at depth 0, and layer 1 disabled. Every source offers its
+    # line 0 to 2 cycles after the ref_sol of the line start that prepares
+    # it, so that each TUSER beat comes before its header, and in u_layer1
+    # to u_layer3 before that line start's sol.
+    def plain(enable):
+        return model.LayerSet(enable=enable, a=[0] * 4, b=[0] * 4, c=[0] * 4)
+
+    short = make_set(38, 1, [plain(n != 1) for n in range(LAYERS)], matte=(300, 600, 400, 1023))
+    sc.program(short, sc.refs[-1].cycle + 700, single)
+    period = 38 + 356
+    cycle = ring_cycle(sc.ring_free) + 10 * period
+
+    # Draw these pixels apart, so that the run's earlier lines keep theirs.
+    rng = random.Random(29)
+
+    def offered(first):
+        return {n: Delivery("held", lead=1 - (first + n) % 3,
+                            pixels=[(rng.randint(64, 940), rng.randint(64, 960), rng.randint(1, 1022))
+                                    for _ in range(38)])
+                for n in range(LAYERS)}
+
+    # Commit the same set with layer 1 enabled in the middle of a line
+    # period. The first line after the take meets the disabled header and is
+    # transparent, and every later line of layer 1 is merged.
+    sc.commit(cycle - 8 * period)
+    for line in range(12):
+        sc.line(cycle, sof=True, deliveries=offered(line))
+        if line == 2:
+            sc.clear_status(cycle + 100)
+        if line == 4:
+            sc.program(replace(short, layers=[plain(True) for _ in range(LAYERS)]), cycle + period // 2, short)
+            sc.commit()
+        cycle += period
+    sc.line(cycle, sof=True, deliveries=NONE)
+    sc.check_status(cycle + 300)
+
+    # The same after a clk reset: the first header after it is disabled,
+    # because the commit comes after the first line start. The sources send
+    # on, the line that the take prepares meets the disabled header, and
+    # every later line is merged. The reset's set has no line length, so
+    # the first line is sent as it comes.
+    sc.clk_reset(cycle + 1200, 50)
+    cycle += 4 * period
+    for line in range(10):
+        deliveries = offered(line)
+        if line == 0:
+            deliveries = {n: Raw([(cycle + 1 - delivery.lead, model.line_beats(delivery.pixels, 0))])
+                          for n, delivery in deliveries.items()}
+        sc.line(cycle, sof=True, deliveries=deliveries)
+        if line == 0:
+            sc.commit(cycle + period // 2)
+        cycle += period
+    sc.line(cycle, sof=True, deliveries=NONE)
+    sc.check_status(cycle + 300)
     return sc
 
 
