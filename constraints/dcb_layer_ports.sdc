@@ -32,8 +32,8 @@ set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] sc
 
 # Core clock interfaces
 set core_clock [at_mean_arrival clk]
-set core_inputs [concat [get_ports {chain_in_* vid_in_tdata* vid_in_tvalid* vid_in_tuser* vid_in_tlast* vid_out_tready* setup_in_* rst_n}] $core_scan_in]
-set core_outputs [concat [get_ports {chain_out_* vid_out_tdata* vid_out_tvalid* vid_out_tuser* vid_out_tlast* vid_in_tready* setup_out_*}] $core_scan_out]
+set core_inputs [concat [get_ports {chain_in_* vid_in_tdata* vid_in_tvalid* vid_in_tuser* vid_in_tlast* vid_in_tag* vid_out_tready* setup_in_* rst_n}] $core_scan_in]
+set core_outputs [concat [get_ports {chain_out_* vid_out_tdata* vid_out_tvalid* vid_out_tuser* vid_out_tlast* vid_out_tag* vid_in_tready* setup_out_*}] $core_scan_out]
 set_input_delay {*}$core_clock -max $outside_max $core_inputs
 set_input_delay {*}$core_clock -min $outside_min $core_inputs
 set_output_delay {*}$core_clock -max $outside_max $core_outputs

@@ -71,11 +71,13 @@ Port                        Dir   Width      Edge   Use
 ``vid_in_tvalid``           in    4          west   one bit per input slot
 ``vid_in_tuser``            in    4          west   one bit per input slot
 ``vid_in_tlast``            in    4          west   one bit per input slot
+``vid_in_tag``              in    8          west   line-start tag, slot j at ``[2*j +: 2]``
 ``vid_in_tready``           out   4          west   one bit per input slot
 ``vid_out_tdata``           out   192        east   three output slots
 ``vid_out_tvalid``          out   3          east   one bit per output slot
 ``vid_out_tuser``           out   3          east   one bit per output slot
 ``vid_out_tlast``           out   3          east   one bit per output slot
+``vid_out_tag``             out   6          east   line-start tag, slot j at ``[2*j +: 2]``
 ``vid_out_tready``          in    3          east   one bit per output slot
 ``setup_in_valid``          in    1          west   setup word valid
 ``setup_in_hop``            in    2          west   partitions still to pass
@@ -124,11 +126,20 @@ Writer rules
 ~~~~~~~~~~~~
 
 The writer of each partition holds the header of its write bank (enable,
-line d, length), a ``synced`` flag, the stream's line number and a
+line d, length, tag), a ``synced`` flag, the stream's line number and a
 ``waiting`` flag. ``waiting`` is set when a header of line 0 arrives and
 cleared when a TUSER beat starts line 0. The bank is open from its header
-until the banks swap. For the beat at the head of slot 0, the first rule
-that applies decides.
+until the banks swap.
+
+The top counts line starts modulo 4. Every beat carries the count as it
+stands on the edge on which ``layer<n>_`` takes it, and a line start counts
+from the edge that samples its ``ref_sol``, so a beat taken on that edge
+already follows it. Every header carries the count of the line start that
+prepares it. A beat is early when its tag is one above the header's, modulo
+4, which means that the header of the line start it follows has not yet
+arrived. A beat that has waited at the head of slot 0 while a header arrived
+is never early. For the beat at the head of slot 0, the first rule that
+applies decides.
 
 ==== ======================================== =================================================
 Rule Condition                                Outcome
@@ -140,8 +151,8 @@ Rule Condition                                Outcome
                                               enabled, unless the stream has finished line d
                                               (``synced``, not ``waiting``, stream line above d)
 3    header disabled                          accepted and discarded, ``synced`` cleared
-4    TUSER, d = 0, bank closed or complete    not accepted until the next header opens a
-                                              fresh bank
+4    TUSER, d = 0, bank closed or complete,   not accepted until the next header opens a
+     or the beat early                        fresh bank
 4a   TUSER, d = 0, bank open                  starts line 0 with stream line 0, ``synced`` set
                                               and ``waiting`` cleared, written to word 0
 5    not ``synced``, or ``waiting``           accepted and discarded, ``resync_discard`` set
@@ -167,6 +178,13 @@ In normal operation slot 0 accepts the beats of line n + 1 only after the
 header of line n + 1 has arrived, which happens after the chain start of
 line n. Until the first header after a reset, ``tready`` of input slot 0
 stays 0, while the other slots pass beats as usual.
+
+A TUSER beat whose tag is below the header's, from a source that sends a
+line after the header of its line start, is not early. Rules 4 and 4a
+decide for it, so it waits while the bank is closed or complete and
+otherwise starts line 0 in the open bank. Because the tag wraps, a beat
+that queued behind the head of slot 0 through three line starts without
+reaching it counts as early and waits for one more header.
 
 Pauses
 ~~~~~~
@@ -280,6 +298,7 @@ Bits    Header field
 ======= =============================================
 [31]    layer enable
 [30]    parity of the prepared field
+[29:28] line-start tag, the top's count of line starts modulo 4
 [26:16] field line number l (0 to 2047)
 [11:0]  line length in pixels
 ======= =============================================
@@ -292,7 +311,8 @@ receiver must not read it in any other cycle: from release 1.3 the registers
 behind it load only on a beat, so it holds its last beat, or its power-up
 value before the first one, where release 1.2 passed on whatever came (on the
 chain, the matte that the chain source sends with valid at 0 in blanking).
-This is a change of release 1.3 for all four. The video stations' TUSER and
+This is a change of release 1.3 for the first four, and the line-start tag
+behaves so from its start in release 2.0. The video stations' TUSER and
 TLAST are not among them: inside the partition the video writer reads the
 head beat's TUSER and TLAST also in cycles without a beat, and in the top
 slot 0 of a partition is fed by output slot 0 of the one before, so every
@@ -305,6 +325,7 @@ Data                                           Valid                 Since
 ``pix_tdata``                                  ``pix_tvalid``        release 1.3
 ``chain_out_data`` (each partition)            ``chain_out_valid``   release 1.3
 ``vid_out_tdata`` of slot j (each partition)   ``vid_out_tvalid[j]`` release 1.3
+``vid_out_tag`` of slot j (each partition)     ``vid_out_tvalid[j]`` release 2.0
 ``setup_out_hop``, ``setup_out_index``,        ``setup_out_valid``   release 1.3
 ``setup_out_data`` (each partition)
 ============================================== ===================== ===============
@@ -556,9 +577,13 @@ bank or stream, and the order wherever it is free.
        chain line start. No beat is lost.
    * - Early TUSER for line 0
      - A TUSER beat is held while the bank is closed or already holds a
-       complete line, and is taken when the next line-0 header opens a fresh
-       bank. A source that sends the next field's first line early, or every
-       line of a one-line field, therefore loses nothing.
+       complete line, or while the header of the line start that it follows
+       has not arrived (rule 4), and is taken when the next line-0 header
+       opens a fresh bank. A source that sends the next field's first line
+       early, or every line of a one-line field at any time after the line
+       start that prepares it, therefore loses nothing. A line whose TUSER
+       beat meets a disabled header is discarded (rule 3), so after a commit
+       that enables a layer, its first line can be transparent.
    * - Ring access during a ``clk`` reset
      - Frames pass and execute as usual. STATUS of node 0 shows pending as
        before and its sticky bits at 0, and STATUS of nodes 1 to 4 reads 0. A

@@ -237,9 +237,11 @@ Partition units
 Unit               Function
 ================== ==========================================================
 Video stations     four input slots and three output slots, each a two-entry
-                   skid buffer with a registered ``tready``
+                   skid buffer with a registered ``tready`` that holds a beat's
+                   60 data bits, TUSER, TLAST and line-start tag
 Video writer       writes the slot 0 stream into the video write bank, one
-                   64-bit beat per word, and checks TUSER, TLAST and length
+                   64-bit beat per word, checks TUSER, TLAST and length, and
+                   holds a TUSER beat whose line start is ahead of its header
 Edge walker        takes its line's words from the setup bus and writes masks
                    and depths, two pixels per word, into the mask/depth bank
 Line reader        swaps the banks at the line start and prefetches the first
@@ -255,8 +257,8 @@ Each partition counts the chain's lines at its C0 stage. A sample with
 
 The write bank W and the read bank R each consist of one video SRAM and one
 mask/depth SRAM. Each bank keeps a copy of its header (enable, line number,
-length), a video word count and flags for complete video and complete
-depth. When the header word of a line arrives, it becomes the write bank's
+length, line-start tag), a video word count and flags for complete video and
+complete depth. When the header word of a line arrives, it becomes the write bank's
 header, and the walker starts to walk that line. Depth is complete after
 ``length/2`` words. Video is complete when the writer accepts the line's
 TLAST or has written ``length/2`` words. The word count advances only in a
@@ -286,7 +288,8 @@ Top units
 Unit                Function
 =================== =========================================================
 Reference register  registers ``ref_sol``, ``ref_sof`` and ``ref_field``
-Input stations      one skid buffer per layer bus at the west edge
+Input stations      one skid buffer per layer bus at the west edge, which tags
+                    each beat with the line-start count
 Edge setup engine   prepares each line for all four layers with one shared
                     multiply-add unit and sends the words east on the setup bus
 Chain source        raster counters and background matte, chain register next
@@ -299,7 +302,12 @@ Reset synchronizers one per clock domain, feeding every level
 
 The setup engine sends, for each layer, 4S intercepts, four steps, zline, zx
 and the header last, which is 4S + 7 words, or 19 at S = 3. A word for
-layer n leaves the top with hop count n.
+layer n leaves the top with hop count n. The chain source counts line
+starts modulo 4. The header carries the count of the line start that
+prepares it, and each input station tags a beat with the count that
+includes a line start sampled on the edge that takes the beat, so the writer
+can tell a TUSER beat that belongs to a header still on its way (interface
+specification, section Writer rules).
 
 Memories
 --------

@@ -245,14 +245,20 @@ def depth(layer, x, yf):
 
 # Setup engine words
 
-def header_word(enable, parity, line, length):
-    return (int(enable) << 31) | (int(parity) << 30) | ((line & 0x7FF) << 16) | (length & 0xFFF)
+# Line starts counted modulo LINE_TAGS tag the headers and the video beats.
+LINE_TAGS = 4
+
+
+def header_word(enable, parity, line, length, tag=0):
+    return (int(enable) << 31) | (int(parity) << 30) | ((tag % LINE_TAGS) << 28) | ((line & 0x7FF) << 16) | \
+        (length & 0xFFF)
 
 
 def decode_header(word):
     return {
         "enable": bool((word >> 31) & 1),
         "parity": (word >> 30) & 1,
+        "tag": (word >> 28) & (LINE_TAGS - 1),
         "line": (word >> 16) & 0x7FF,
         "length": word & 0xFFF,
     }
@@ -421,6 +427,30 @@ def pause_bound(period, length, layer, first=HEADER_BOUND, timing=PortTiming()):
     """Cycles that a source may pause in a whole line whose first beat the port takes `first` edges after ref_sol."""
     beats = (length & 0xFFE) // 2
     return period + first_beat_deadline(layer, beats, timing) - first
+
+
+def early_tuser(beat_tag, header_tag, waited=False):
+    """A beat is early when it follows the line start after the one that
+    prepared the write bank's header. A beat that has waited at slot 0
+    while a header came is never early."""
+    return not waited and (beat_tag - header_tag) % LINE_TAGS == 1
+
+
+def tuser_rule(header, fresh, early):
+    """What the writer does with a TUSER beat at slot 0: "wait" for the next
+    header, "discard" or "take".
+
+    header is the write bank's header as decode_header gives it, or None
+    before the first header after a reset. fresh says that the bank is open
+    and holds no complete line.
+    """
+    if header is None or header["line"] != 0:
+        return "wait"
+    if not header["enable"]:
+        return "discard"
+    if not fresh or early:
+        return "wait"
+    return "take"
 
 
 def writer_outcome(beats, length):

@@ -254,7 +254,9 @@ def test_setup_words_by_hand():
     words = dict(m.setup_words(layer, 2, 1, True, 1920, 4))
     assert words[0x00] == 3 * 2 + 5 * 42 + 7
     assert words[0x24] == 7 + 11 * 5
-    assert m.decode_header(words[0x26]) == {"enable": True, "parity": 1, "line": 2, "length": 1920}
+    assert m.decode_header(words[0x26]) == {"enable": True, "parity": 1, "tag": 0, "line": 2, "length": 1920}
+    assert m.decode_header(m.header_word(True, 0, 5, 38, 7)) == \
+        {"enable": True, "parity": 0, "tag": 3, "line": 5, "length": 38}
 
     # three intercepts per edge at S = 3, offsets (1,2) (5,1) (3,6)
     words = dict(m.setup_words(layer, 2, 0, False, 1920, 3))
@@ -404,6 +406,25 @@ def test_writer_outcome():
     assert m.writer_outcome(960, 1920) == (960, 0)
     assert m.writer_outcome(700, 1920) == (700, m.SHORT_LINE)
     assert m.writer_outcome(1000, 1920) == (960, m.LONG_LINE)
+
+
+def test_tuser_rule():
+    line0 = m.decode_header(m.header_word(True, 0, 0, 38, 2))
+    # a beat after the next line start is early, also across the wrap
+    assert m.early_tuser(3, 2)
+    assert m.early_tuser(0, 3)
+    assert not m.early_tuser(2, 2)
+    assert not m.early_tuser(1, 2)
+    assert not m.early_tuser(0, 2)
+    # one that waited through a header never is
+    assert not m.early_tuser(3, 2, waited=True)
+    # rules 2, 3, 4 and 4a
+    assert m.tuser_rule(None, True, False) == "wait"
+    assert m.tuser_rule(m.decode_header(m.header_word(True, 0, 3, 38)), True, False) == "wait"
+    assert m.tuser_rule(m.decode_header(m.header_word(False, 0, 0, 38)), True, True) == "discard"
+    assert m.tuser_rule(line0, False, False) == "wait"
+    assert m.tuser_rule(line0, True, True) == "wait"
+    assert m.tuser_rule(line0, True, False) == "take"
 
 
 def test_port_deadline_release_1_4():

@@ -23,6 +23,7 @@ package dcb_pkg;
   localparam int OUT_SLOTS = 3;
   localparam int SETUP_INDEX_W = 6;
   localparam int SETUP_HEADER = 38;
+  localparam int LINE_TAG_W = 2;
 
   // subsample offsets in eighths of a pixel, row-major
   function automatic logic [2:0] sub_dx(input int s);

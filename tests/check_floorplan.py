@@ -565,6 +565,9 @@ def partition_partner(name):
     if match:
         slot = int(match.group(2))
         return f"vid_out_{match.group(1)}[{slot}]" if slot < 3 else None
+    match = re.fullmatch(r"vid_in_tag\[(\d+)\]", name)
+    if match:
+        return f"vid_out_tag[{match.group(1)}]" if int(match.group(1)) < 6 else None
     for west, east in (("chain_in_", "chain_out_"), ("setup_in_", "setup_out_"), ("ring_in_", "ring_out_"),
                        ("scan_in", "scan_out")):
         if name.startswith(west):

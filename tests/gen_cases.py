@@ -538,7 +538,9 @@ class Simulation:
         self.banks = [[Bank(), Bank()] for _ in range(LAYERS)]
         self.write_bank = [0] * LAYERS
         self.due = [0] * LAYERS
-        self.header_enable = [None] * LAYERS
+        self.line_starts = 0
+        self.headers = [None] * LAYERS
+        self.prepared = [None] * LAYERS
 
     # status
 
@@ -751,6 +753,7 @@ class Simulation:
             return
         if ref.stray:
             raise CaseError(f"{self.sc.name}: stray ref_sol at {edge} would start a line")
+        self.line_starts += 1
 
         # chain source
         if ref.sof:
@@ -812,11 +815,13 @@ class Simulation:
     def prepare(self, n, ref, edge, line, parity):
         layer = self.active.layers[n]
         length = self.active.line_length & 0xFFE
-        previous = self.header_enable[n]
-        self.header_enable[n] = layer.enable
+        previous = self.headers[n]
+        previous_bank = self.prepared[n]
+        self.headers[n] = model.decode_header(model.header_word(layer.enable, parity, line, length, self.line_starts))
         bank = Bank(enable=layer.enable, line=line, length=length, parity=parity,
                     layer=layer, interlace=self.active.interlace)
         self.banks[n][self.write_bank[n]] = bank
+        self.prepared[n] = bank
         delivery = ref.deliveries.get(n, Delivery() if layer.enable and length else Delivery("none"))
         if isinstance(delivery, Raw):
             for start, beats, *paced in delivery.lines:
@@ -863,14 +868,27 @@ class Simulation:
                                 f"{slack} cycles before its deadline")
             self.slack[n] = slack if self.slack[n] is None else min(self.slack[n], slack)
 
-            # A held line that meets a disabled header is discarded, and its
-            # last beat must go before its own header comes.
-            if delivery.kind == "held" and previous is False:
-                gone = start + video_latency(n) + count + delivery.delay(count)
-                if gone >= edge + model.header_edge(n):
-                    raise CaseError(f"{self.sc.name}: layer {n} line {line} is discarded under a disabled "
-                                    f"header and still runs when its own header comes")
-                return
+            # A held line meets the previous header. Its TUSER beat follows
+            # that header's line start if the port takes it before this
+            # line start's ref_sol is sampled, else it comes early.
+            if delivery.kind == "held":
+                if line == 0 and previous is not None:
+                    tag = self.line_starts if start + 1 >= edge else self.line_starts - 1
+                    fresh = previous_bank is not None and not previous_bank.complete
+                    outcome = model.tuser_rule(previous, fresh, model.early_tuser(tag, previous["tag"]))
+                else:
+                    outcome = "discard" if previous is not None and not previous["enable"] else "wait"
+                if outcome == "take":
+                    raise CaseError(f"{self.sc.name}: layer {n} line {line} would be written under the "
+                                    f"previous header, which the cases do not model")
+
+                # A discarded line's last beat must go before its own header comes.
+                if outcome == "discard":
+                    gone = start + video_latency(n) + count + delivery.delay(count)
+                    if gone >= edge + model.header_edge(n):
+                        raise CaseError(f"{self.sc.name}: layer {n} line {line} is discarded under a disabled "
+                                        f"header and still runs when its own header comes")
+                    return
             bank.complete = True
             bank.word_count, bits = model.writer_outcome(count, length)
             if bits:
@@ -1449,6 +1467,32 @@ def run_lines():
         cycle += period
     sc.line(cycle, sof=True, deliveries=NONE)
     sc.check_status(cycle + 300)
+
+    # Fields of four lines. Every source restarts its field just after line 0
+    # has started, and the TUSER beat waits at slot 0 for three line starts,
+    # after which its tag looks early against the line-0 header. Having
+    # waited through the headers, it must be taken there.
+    enabled = replace(short, layers=[plain(True) for _ in range(LAYERS)])
+    sc.program(replace(enabled, line_count=4), cycle + 500, enabled)
+    sc.commit()
+    cycle += 6 * period
+    sc.line(cycle, sof=True)
+    restart = [random_pixels(rng, 38) for _ in range(LAYERS)]
+    waiting = {n: Raw([(cycle + period + 10 + 2 * n, model.line_beats(restart[n], 0))]) for n in range(LAYERS)}
+    for line in range(8):
+        cycle += period
+        deliveries = {}
+        if line == 0:
+            deliveries = waiting
+        elif line < 3:
+            deliveries = {n: Raw([]) for n in range(LAYERS)}
+        elif line == 3:
+            deliveries = {n: Raw([], complete=True, pixels=restart[n]) for n in range(LAYERS)}
+        sc.line(cycle, sof=line % 4 == 0, deliveries=deliveries)
+    for n in range(LAYERS):
+        sc.expect_event(n, TUSER, sc.refs[-8].cycle, sc.refs[-5].cycle + GRADE.header_done)
+    sc.line(cycle + period, sof=True, deliveries=NONE)
+    sc.check_status(cycle + period + 300)
     return sc
 
 

@@ -108,8 +108,8 @@ def band_order(port):
     if group == "vid_in":
         # Slot 0 goes nearest the video SRAMs, at the north end of the band.
         field = base[len("vid_in_"):]
-        slot = bit // 64 if field == "tdata" else bit
-        fields = ["tdata", "tvalid", "tuser", "tlast", "tready"]
+        slot = bit // 64 if field == "tdata" else bit // 2 if field == "tag" else bit
+        fields = ["tdata", "tvalid", "tuser", "tlast", "tag", "tready"]
         return (WEST_GROUPS.index(group), -slot, fields.index(field), bit)
     return (WEST_GROUPS.index(group), base, bit)
 

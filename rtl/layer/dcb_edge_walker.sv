@@ -18,6 +18,7 @@ module dcb_edge_walker
   output logic                      header_load,
   output logic                      header_load_first,
   output logic                      header_enable,
+  output logic [LINE_TAG_W-1:0]     header_tag,
   output logic [10:0]               header_line,
   output logic [10:0]               header_words,
   input  logic                      swap,
@@ -79,10 +80,12 @@ module dcb_edge_walker
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_enable <= 1'b0;
+      header_tag <= '0;
       header_line <= 11'd0;
       header_words <= 11'd0;
     end else begin
       header_enable <= setup_data[31];
+      header_tag <= setup_data[29:28];
       header_line <= setup_data[26:16];
       header_words <= setup_data[11:1];
     end

@@ -29,11 +29,13 @@ module dcb_layer
   input  logic [IN_SLOTS-1:0]         vid_in_tvalid,
   input  logic [IN_SLOTS-1:0]         vid_in_tuser,
   input  logic [IN_SLOTS-1:0]         vid_in_tlast,
+  input  logic [LINE_TAG_W*IN_SLOTS-1:0] vid_in_tag,
   output logic [IN_SLOTS-1:0]         vid_in_tready,
   output logic [BEAT_W*OUT_SLOTS-1:0] vid_out_tdata,
   output logic [OUT_SLOTS-1:0]        vid_out_tvalid,
   output logic [OUT_SLOTS-1:0]        vid_out_tuser,
   output logic [OUT_SLOTS-1:0]        vid_out_tlast,
+  output logic [LINE_TAG_W*OUT_SLOTS-1:0] vid_out_tag,
   input  logic [OUT_SLOTS-1:0]        vid_out_tready,
 
   // setup bus
@@ -90,6 +92,7 @@ module dcb_layer
   logic [59:0]                    head_data;
   logic                           head_user;
   logic                           head_last;
+  logic [LINE_TAG_W-1:0]          head_tag;
   logic                           head_valid;
   logic                           head_ready;
   logic                           open;
@@ -101,6 +104,7 @@ module dcb_layer
   logic                           header_load;
   logic                           header_load_first;
   logic                           header_enable;
+  logic [LINE_TAG_W-1:0]          header_tag;
   logic [10:0]                    header_line;
   logic [10:0]                    header_words;
   logic                           swap;
@@ -228,16 +232,19 @@ module dcb_layer
     .vid_in_tvalid  (vid_in_tvalid),
     .vid_in_tuser   (vid_in_tuser),
     .vid_in_tlast   (vid_in_tlast),
+    .vid_in_tag     (vid_in_tag),
     .vid_in_tready  (vid_in_tready),
     .vid_out_tdata  (vid_out_tdata),
     .vid_out_tvalid (vid_out_tvalid),
     .vid_out_tuser  (vid_out_tuser),
     .vid_out_tlast  (vid_out_tlast),
+    .vid_out_tag    (vid_out_tag),
     .vid_out_tready (vid_out_tready),
     .open           (open),
     .head_data      (head_data),
     .head_user      (head_user),
     .head_last      (head_last),
+    .head_tag       (head_tag),
     .head_valid     (head_valid),
     .head_ready     (head_ready)
   );
@@ -267,12 +274,14 @@ module dcb_layer
     .head_data         (head_data),
     .head_user         (head_user),
     .head_last         (head_last),
+    .head_tag          (head_tag),
     .head_valid        (head_valid),
     .head_ready        (head_ready),
     .open              (open),
     .header_load       (header_load),
     .header_load_first (header_load_first),
     .header_enable     (header_enable),
+    .header_tag        (header_tag),
     .header_line       (header_line),
     .header_words      (header_words),
     .swap              (swap),
@@ -298,6 +307,7 @@ module dcb_layer
     .header_load       (header_load),
     .header_load_first (header_load_first),
     .header_enable     (header_enable),
+    .header_tag        (header_tag),
     .header_line       (header_line),
     .header_words      (header_words),
     .swap              (swap),

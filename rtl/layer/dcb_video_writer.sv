@@ -8,6 +8,7 @@ module dcb_video_writer (
   input  logic [59:0] head_data,
   input  logic        head_user,
   input  logic        head_last,
+  input  logic [1:0]  head_tag,
   input  logic        head_valid,
   output logic        head_ready,
   output logic        open,
@@ -16,6 +17,7 @@ module dcb_video_writer (
   input  logic        header_load,
   input  logic        header_load_first,
   input  logic        header_enable,
+  input  logic [1:0]  header_tag,
   input  logic [10:0] header_line,
   input  logic [10:0] header_words,
   input  logic        swap,
@@ -36,6 +38,8 @@ module dcb_video_writer (
 
   logic        synced;
   logic        awaiting_first;
+  logic        waited;
+  logic        early;
   logic        bank_open;
   logic [10:0] stream_line;
   logic [10:0] written;
@@ -73,6 +77,11 @@ module dcb_video_writer (
     end
   end
 
+  // A beat that follows the line start after its header's comes early. One
+  // that has waited at slot 0 through a header is never early, however far
+  // its tag has wrapped.
+  assign early = !waited && head_tag == header_tag + 1'b1;
+
   assign tracking = synced && !awaiting_first;
   assign ahead = tracking && line_above;
   assign room = bank_open && !video_done && words_left;
@@ -94,6 +103,9 @@ module dcb_video_writer (
       // drop every beat of a disabled line
     end else if (head_user && (!bank_open || video_done)) begin
       // hold a field start until a fresh line-0 bank is open
+      hold = 1'b1;
+    end else if (head_user && early) begin
+      // hold a field start that follows a later line start until its header
       hold = 1'b1;
     end else if (head_user) begin
       first_beat = 1'b1;
@@ -133,6 +145,17 @@ module dcb_video_writer (
       long_event <= long_now;
       tuser_event <= tuser_now;
       resync_event <= resync_now;
+    end
+  end
+
+  // note a beat that waits at slot 0 through a header
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waited <= 1'b0;
+    end else if (take || !head_valid) begin
+      waited <= 1'b0;
+    end else if (header_load) begin
+      waited <= 1'b1;
     end
   end
 

@@ -10,6 +10,7 @@ module dcb_setup_engine
   input  logic                    line_sof,
   input  logic                    line_field,
   input  logic [10:0]             line_number,
+  input  logic [LINE_TAG_W-1:0]   line_tag,
   input  logic                    commit_req,
   output logic                    commit_ack,
   input  logic                    shadow_interlace,
@@ -59,6 +60,7 @@ module dcb_setup_engine
   logic [2:0]  item;
   logic [10:0] prepared_line;
   logic        prepared_parity;
+  logic [LINE_TAG_W-1:0] prepared_tag;
   logic [11:0] frame_line;
   logic        zero_parity;
   logic        field_now;
@@ -302,8 +304,17 @@ module dcb_setup_engine
   assign edge_b = active_coef[layer][coef_base + 4'd2];
   assign edge_c = active_coef[layer][coef_base + 4'd3];
 
+  // tag each header with its line start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepared_tag <= '0;
+    end else if (phase == PHASE_IDLE && line_start) begin
+      prepared_tag <= line_tag;
+    end
+  end
+
   // build the line header
-  assign header = {active_enable[layer], prepared_parity, 3'd0, prepared_line, 4'd0, active_pairs, 1'b0};
+  assign header = {active_enable[layer], prepared_parity, prepared_tag, 1'd0, prepared_line, 4'd0, active_pairs, 1'b0};
 
   // form the operands of the next word
   // Shaped matte values come out as bits [19:10] because the offset is folded into the addend.

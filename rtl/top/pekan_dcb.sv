@@ -55,7 +55,7 @@ module pekan_dcb
   logic [LAYERS-1:0][65:0] layer_in;
   logic [LAYERS-1:0]       layer_in_valid;
   logic [LAYERS-1:0]       layer_in_ready;
-  logic [LAYERS-1:0][65:0] station_out;
+  logic [LAYERS-1:0][67:0] station_out;
 
   // links between partitions
   logic [CHAIN_W-1:0]          chain_data [LAYERS+1];
@@ -67,11 +67,13 @@ module pekan_dcb
   logic [IN_SLOTS-1:0]         vid_in_tvalid [LAYERS];
   logic [IN_SLOTS-1:0]         vid_in_tuser [LAYERS];
   logic [IN_SLOTS-1:0]         vid_in_tlast [LAYERS];
+  logic [IN_SLOTS-1:0][LINE_TAG_W-1:0] vid_in_tag [LAYERS];
   logic [IN_SLOTS-1:0]         vid_in_tready [LAYERS];
   logic [OUT_SLOTS*BEAT_W-1:0] vid_out_tdata [LAYERS];
   logic [OUT_SLOTS-1:0]        vid_out_tvalid [LAYERS];
   logic [OUT_SLOTS-1:0]        vid_out_tuser [LAYERS];
   logic [OUT_SLOTS-1:0]        vid_out_tlast [LAYERS];
+  logic [OUT_SLOTS-1:0][LINE_TAG_W-1:0] vid_out_tag [LAYERS];
   logic [OUT_SLOTS-1:0]        vid_out_tready [LAYERS];
   logic                        setup_valid [LAYERS+1];
   logic [1:0]                  setup_hop [LAYERS+1];
@@ -86,6 +88,8 @@ module pekan_dcb
   logic        line_sof;
   logic        line_field;
   logic [10:0] line_number;
+  logic [LINE_TAG_W-1:0] line_tag;
+  logic [LINE_TAG_W-1:0] beat_tag;
   logic        overrun_event;
   logic        parity_event;
   logic [10:0] active_pairs;
@@ -148,6 +152,7 @@ module pekan_dcb
   // registers outside the clock balance window.
   for (genvar n = 0; n < LAYERS; n++) begin : gen_station
     logic [65:0]      port_data;
+    logic [67:0]      port_beat;
     logic             port_valid;
     logic             port_ready;
     logic             ready_copy;
@@ -156,9 +161,9 @@ module pekan_dcb
     logic             load_head;
     logic             skid_any;
     logic             to_skid;
-    logic [65:0]      head_data;
+    logic [67:0]      head_data;
     logic             head_valid;
-    logic [1:0][65:0] skid_data;
+    logic [1:0][67:0] skid_data;
     logic [1:0]       skid_valid;
     logic [1:0]       skid_valid_next;
     logic             head_valid_next;
@@ -170,6 +175,9 @@ module pekan_dcb
     always_ff @(posedge clk) begin
       port_data <= layer_in[n];
     end
+
+    // tag the beat in the pin registers with its line start
+    assign port_beat = {beat_tag, port_data};
 
     always_ff @(posedge clk or negedge core_rst_n[TOP]) begin
       if (!core_rst_n[TOP]) begin
@@ -210,7 +218,7 @@ module pekan_dcb
     // Load the head on every free clock, as a plain register slice would.
     always_ff @(posedge clk) begin
       if (load_head) begin
-        head_data <= skid_any ? skid_data[read_entry] : port_data;
+        head_data <= skid_any ? skid_data[read_entry] : port_beat;
       end
     end
 
@@ -218,7 +226,7 @@ module pekan_dcb
     // only while the partition stalls, so a free clock would load them for nothing.
     for (genvar i = 0; i < 2; i++) begin : gen_skid
       logic        skid_clk;
-      logic [65:0] entry_data;
+      logic [67:0] entry_data;
 
       dcb_clock_gate u_skid_gate (
         .clk     (clk),
@@ -228,7 +236,7 @@ module pekan_dcb
       );
 
       always_ff @(posedge skid_clk) begin
-        entry_data <= port_data;
+        entry_data <= port_beat;
       end
 
       assign skid_data[i] = entry_data;
@@ -278,6 +286,7 @@ module pekan_dcb
     assign vid_in_tdata[0][BEAT_W*n +: BEAT_W] = station_out[n][63:0];
     assign vid_in_tuser[0][n] = station_out[n][64];
     assign vid_in_tlast[0][n] = station_out[n][65];
+    assign vid_in_tag[0][n] = station_out[n][67:66];
   end
 
   // pass output slot j of each partition to input slot j of the next, idle the top slot
@@ -286,6 +295,7 @@ module pekan_dcb
     assign vid_in_tvalid[k] = {1'b0, vid_out_tvalid[k-1]};
     assign vid_in_tuser[k] = {1'b0, vid_out_tuser[k-1]};
     assign vid_in_tlast[k] = {1'b0, vid_out_tlast[k-1]};
+    assign vid_in_tag[k] = {2'b00, vid_out_tag[k-1]};
     assign vid_out_tready[k-1] = vid_in_tready[k][OUT_SLOTS-1:0];
   end
 
@@ -313,6 +323,8 @@ module pekan_dcb
     .line_sof      (line_sof),
     .line_field    (line_field),
     .line_number   (line_number),
+    .line_tag      (line_tag),
+    .beat_tag      (beat_tag),
     .overrun_event (overrun_event)
   );
 
@@ -325,6 +337,7 @@ module pekan_dcb
     .line_sof         (line_sof),
     .line_field       (line_field),
     .line_number      (line_number),
+    .line_tag         (line_tag),
     .commit_req       (commit_req),
     .commit_ack       (commit_ack),
     .shadow_interlace (shadow_interlace),
@@ -415,11 +428,13 @@ module pekan_dcb
     .vid_in_tvalid   (vid_in_tvalid[0]),
     .vid_in_tuser    (vid_in_tuser[0]),
     .vid_in_tlast    (vid_in_tlast[0]),
+    .vid_in_tag      (vid_in_tag[0]),
     .vid_in_tready   (vid_in_tready[0]),
     .vid_out_tdata   (vid_out_tdata[0]),
     .vid_out_tvalid  (vid_out_tvalid[0]),
     .vid_out_tuser   (vid_out_tuser[0]),
     .vid_out_tlast   (vid_out_tlast[0]),
+    .vid_out_tag     (vid_out_tag[0]),
     .vid_out_tready  (vid_out_tready[0]),
     .setup_in_valid  (setup_valid[0]),
     .setup_in_hop    (setup_hop[0]),
@@ -458,11 +473,13 @@ module pekan_dcb
     .vid_in_tvalid   (vid_in_tvalid[1]),
     .vid_in_tuser    (vid_in_tuser[1]),
     .vid_in_tlast    (vid_in_tlast[1]),
+    .vid_in_tag      (vid_in_tag[1]),
     .vid_in_tready   (vid_in_tready[1]),
     .vid_out_tdata   (vid_out_tdata[1]),
     .vid_out_tvalid  (vid_out_tvalid[1]),
     .vid_out_tuser   (vid_out_tuser[1]),
     .vid_out_tlast   (vid_out_tlast[1]),
+    .vid_out_tag     (vid_out_tag[1]),
     .vid_out_tready  (vid_out_tready[1]),
     .setup_in_valid  (setup_valid[1]),
     .setup_in_hop    (setup_hop[1]),
@@ -501,11 +518,13 @@ module pekan_dcb
     .vid_in_tvalid   (vid_in_tvalid[2]),
     .vid_in_tuser    (vid_in_tuser[2]),
     .vid_in_tlast    (vid_in_tlast[2]),
+    .vid_in_tag      (vid_in_tag[2]),
     .vid_in_tready   (vid_in_tready[2]),
     .vid_out_tdata   (vid_out_tdata[2]),
     .vid_out_tvalid  (vid_out_tvalid[2]),
     .vid_out_tuser   (vid_out_tuser[2]),
     .vid_out_tlast   (vid_out_tlast[2]),
+    .vid_out_tag     (vid_out_tag[2]),
     .vid_out_tready  (vid_out_tready[2]),
     .setup_in_valid  (setup_valid[2]),
     .setup_in_hop    (setup_hop[2]),
@@ -544,11 +563,13 @@ module pekan_dcb
     .vid_in_tvalid   (vid_in_tvalid[3]),
     .vid_in_tuser    (vid_in_tuser[3]),
     .vid_in_tlast    (vid_in_tlast[3]),
+    .vid_in_tag      (vid_in_tag[3]),
     .vid_in_tready   (vid_in_tready[3]),
     .vid_out_tdata   (vid_out_tdata[3]),
     .vid_out_tvalid  (vid_out_tvalid[3]),
     .vid_out_tuser   (vid_out_tuser[3]),
     .vid_out_tlast   (vid_out_tlast[3]),
+    .vid_out_tag     (vid_out_tag[3]),
     .vid_out_tready  (vid_out_tready[3]),
     .setup_in_valid  (setup_valid[3]),
     .setup_in_hop    (setup_hop[3]),
