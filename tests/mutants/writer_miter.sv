@@ -6,10 +6,12 @@ module miter (
   input logic [59:0] head_data,
   input logic        head_user,
   input logic        head_last,
+  input logic [1:0]  head_tag,
   input logic        head_valid,
   input logic        header_load,
   input logic        header_load_first,
   input logic        header_enable_in,
+  input logic [1:0]  header_tag,
   input logic [10:0] header_line,
   input logic [10:0] header_words,
   input logic        swap
@@ -25,6 +27,8 @@ module miter (
   logic [10:0] line_b;
   logic        bank_a;
   logic        bank_b;
+  logic        waited_a;
+  logic        waited_b;
   logic        header_enable;
   logic        init = 1'b1;
 
@@ -48,23 +52,25 @@ module miter (
 `endif
 
   dcb_video_writer_orig u_orig (
-    .clk, .rst_n, .head_data, .head_user, .head_last, .head_valid,
+    .clk, .rst_n, .head_data, .head_user, .head_last, .head_tag, .head_valid,
     .head_ready (out_a[0]), .open (out_a[1]),
-    .header_load, .header_load_first, .header_enable, .header_line, .header_words, .swap,
+    .header_load, .header_load_first, .header_enable, .header_tag, .header_line, .header_words, .swap,
     .write_valid (out_a[2]), .write_addr (out_a[12:3]), .write_data (out_a[72:13]),
     .video_done (out_a[73]), .video_words (out_a[84:74]),
     .short_event (out_a[85]), .long_event (out_a[86]), .tuser_event (out_a[87]), .resync_event (out_a[88]),
-    .probe_synced (synced_a), .probe_awaiting (awaiting_a), .probe_line (line_a), .probe_bank (bank_a)
+    .probe_synced (synced_a), .probe_awaiting (awaiting_a), .probe_line (line_a), .probe_bank (bank_a),
+    .probe_waited (waited_a)
   );
 
   dcb_video_writer_mutant u_mutant (
-    .clk, .rst_n, .head_data, .head_user, .head_last, .head_valid,
+    .clk, .rst_n, .head_data, .head_user, .head_last, .head_tag, .head_valid,
     .head_ready (out_b[0]), .open (out_b[1]),
-    .header_load, .header_load_first, .header_enable, .header_line, .header_words, .swap,
+    .header_load, .header_load_first, .header_enable, .header_tag, .header_line, .header_words, .swap,
     .write_valid (out_b[2]), .write_addr (out_b[12:3]), .write_data (out_b[72:13]),
     .video_done (out_b[73]), .video_words (out_b[84:74]),
     .short_event (out_b[85]), .long_event (out_b[86]), .tuser_event (out_b[87]), .resync_event (out_b[88]),
-    .probe_synced (synced_b), .probe_awaiting (awaiting_b), .probe_line (line_b), .probe_bank (bank_b)
+    .probe_synced (synced_b), .probe_awaiting (awaiting_b), .probe_line (line_b), .probe_bank (bank_b),
+    .probe_waited (waited_b)
   );
 
   // start both in reset
@@ -79,7 +85,7 @@ module miter (
     if (!init) begin
       outputs: assert (out_a == out_b);
 `ifndef OUTPUTS_ONLY
-      state: assert (awaiting_a == awaiting_b && bank_a == bank_b);
+      state: assert (awaiting_a == awaiting_b && bank_a == bank_b && waited_a == waited_b);
 `ifdef SETUP_RULE
       // The mutant stays synced through a disabled line, which only a
       // line-0 header ends, and that header sets awaiting in both.
