@@ -129,7 +129,9 @@ The writer of each partition holds the header of its write bank (enable,
 line d, length, tag), a ``synced`` flag, the stream's line number and a
 ``waiting`` flag. ``waiting`` is set when a header of line 0 arrives and
 cleared when a TUSER beat starts line 0. The bank is open from its header
-until the banks swap.
+until the banks swap. From a swap until the next header the writer keeps the
+header of the line that the swap passed to the read bank, with its bank
+closed.
 
 The top counts line starts modulo 4. Every beat carries the count as it
 stands on the edge on which ``layer<n>_`` takes it, and a line start counts
@@ -147,9 +149,12 @@ Rule Condition                                Outcome
 1    in reset, or no header since the reset   not accepted (``tready`` 0)
 2    TUSER, d not 0                           not accepted until a header with line 0 arrives,
                                               also when the header is disabled.
-                                              ``tuser_misplaced`` is set if the header is
-                                              enabled, unless the stream has finished line d
-                                              (``synced``, not ``waiting``, stream line above d)
+                                              ``tuser_misplaced`` is set in every cycle of the
+                                              wait but the one after a header arrives, while
+                                              the header is enabled, unless the stream has
+                                              finished line d (``synced``, not ``waiting``,
+                                              stream line above d), so a STATUS_CLEAR during
+                                              the wait does not keep it at 0
 3    header disabled                          accepted and discarded, ``synced`` cleared
 4    TUSER, d = 0, bank closed or complete,   not accepted until the next header opens a
      or the beat early                        fresh bank
@@ -175,9 +180,11 @@ bank. Only the header word clears the bank's word count and flags. The other
 words of a line only load the edge walker, so they leave the bank's state
 alone whenever they arrive.
 In normal operation slot 0 accepts the beats of line n + 1 only after the
-header of line n + 1 has arrived, which happens after the chain start of
-line n. Until the first header after a reset, ``tready`` of input slot 0
-stays 0, while the other slots pass beats as usual.
+header of line n + 1 has arrived, which happens after the ``sol`` of line n
+reaches the partition's C0 and at most 200 cycles after the line start.
+Where a beat meets the header in that window, the order is free. Until the
+first header after a reset, ``tready`` of input slot 0 stays 0, while the
+other slots pass beats as usual.
 
 A TUSER beat whose tag is below the header's, from a source that sends a
 line after the header of its line start, is not early. Rules 4 and 4a
