@@ -739,6 +739,20 @@ def trace_clock(design, macros, drivers, net, seen=None):
             raise ParseError(f"clock input of {instance} is not connected")
 
 
+def clock_path(design, drivers, net):
+    """Clock nets from a sink's net up to the clock port, through buffers, inverters and clock gates."""
+    path = []
+    while net is not None and net not in path:
+        path.append(net)
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "PIN":
+            break
+        master = design["components"][driver[0]]["master"]
+        pin = "CLK" if re.match(r"sg13g2_s?lgcp", master) else "A"
+        net = design["input_nets"][driver[0]].get(pin)
+    return path
+
+
 def read_block_chains(path):
     """Flops of each chain inside the partition, from its chain order file."""
     lengths = {}
@@ -832,12 +846,15 @@ def check_scan(level, design, macros, report, scan_clocks, block_chains):
     if len(chains) != len(scan_clocks):
         problems.append(f"{len(chains)} scan inputs, but the scan domains give {len(scan_clocks)} chains")
     lengths = {}
+    lockups = 0
+    after_partition = 0
     for index, port in chains:
         clock = scan_clocks[index] if index < len(scan_clocks) else None
         net = next((n for n, d in drivers.items() if d == ("PIN", port)), None)
         length = 0
         inside = 0
         ended = False
+        last_flop = None
         visited = set()
         while net is not None and net not in visited:
             visited.add(net)
@@ -870,12 +887,26 @@ def check_scan(level, design, macros, report, scan_clocks, block_chains):
                                 f"({len(candidates)} next elements)")
                 break
             kind, name, net = candidates[0]
+            if kind == "block":
+                last_flop = None
+            if kind == "latch" and last_flop is None:
+                after_partition += 1
+            elif kind == "latch":
+                # A lockup latch must hang on its last flop's clock path, so that it opens half a cycle after it
+                latch_clock = input_nets.get(name, {}).get("GATE_N")
+                flop_path = clock_path(design, drivers, input_nets[last_flop].get("CLK"))
+                if latch_clock not in flop_path:
+                    problems.append(f"lockup {name} of chain {index} is clocked from {latch_clock}, "
+                                    f"off the clock path of its last flop {last_flop} ({' < '.join(flop_path[:3])})")
+                else:
+                    lockups += 1
             if kind == "end":
                 ended = bus_index(name) == index
                 if not ended:
                     problems.append(f"chain {index} ends at {name}")
                 break
             if kind == "flop":
+                last_flop = name
                 length += 1
                 if name in on_chain:
                     problems.append(f"{name} is on chains {on_chain[name]} and {index}")
@@ -896,7 +927,9 @@ def check_scan(level, design, macros, report, scan_clocks, block_chains):
     problems.extend(f"{n} is on no chain" for n in missing)
     problems.extend(chain_length_problems(lengths))
     report.result("scan", not problems, f"{len(chains)} chains hold {len(on_chain)} of {len(flops)} flops, "
-                  f"one clock each, at most {max([l for _, l in lengths.values()] or [0])} flops a chain, "
+                  f"one clock each, {lockups} lockup latches on their last flop's clock path"
+                  f"{f' and {after_partition} after a partition' if after_partition else ''}, "
+                  f"at most {max([l for _, l in lengths.values()] or [0])} flops a chain, "
                   f"balanced within {100 * CHAIN_BALANCE:.0f} % in each clock", problems)
 
 

@@ -49,6 +49,16 @@ BREAKS = {
         (' ( u_writer.f2 SCE )',
          ''),
     ], 'scan'),
+    'partition_lockup_off_leaf': ('partition', 'def', [
+        ('    - u_clkbuf sg13g2_buf_4 + PLACED ( 740000 808920 ) N ;\n',
+         '    - u_clkbuf sg13g2_buf_4 + PLACED ( 740000 808920 ) N ;\n'
+         '    - u_clkbuf2 sg13g2_buf_4 + PLACED ( 760000 808920 ) N ;\n'),
+        ('COMPONENTS 11 ;', 'COMPONENTS 12 ;'),
+        ('- clk ( PIN clk ) ( u_clkbuf A ) ( u_lockup1 GATE_N ) + USE CLOCK ;',
+         '- clk ( PIN clk ) ( u_clkbuf A ) ( u_clkbuf2 A ) + USE CLOCK ;\n'
+         '    - clk_buf2 ( u_clkbuf2 X ) ( u_lockup1 GATE_N ) + USE CLOCK ;'),
+        ('NETS 13 ;', 'NETS 14 ;'),
+    ], 'scan'),
     'partition_chain_split': ('partition', 'def', [
         ('( u_writer.f2 Q ) ( u_lockup1 D )',
          '( u_writer.f2 Q ) ( u_lockup1 D ) ( u_ring_node.f0 SCD )'),

@@ -280,3 +280,70 @@ proc finish_stitch {} {
   detailed_placement
   check_placement -verbose
 }
+
+# Clock each lockup latch from the clock net of the last flop of its chain
+# The latch must open half a cycle after that flop, and a leaf that the tree builder
+# chose for it elsewhere can give it more or less than that. The net is the flop's
+# leaf, or the nearest one up its tree that is under the fanout limit. A latch that
+# follows a partition keeps its tree, since its chain's last flop lies inside it.
+proc hang_lockups {block} {
+  set lockups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_lockup_[0-9]+$} [$inst getName]]} {
+      lappend lockups $inst
+    }
+  }
+  set chains [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_out*}]]
+  if {[llength $lockups] != $chains} {
+    error "cts: [llength $lockups] lockup latches for $chains scan chains"
+  }
+
+  foreach lockup $lockups {
+    set name [$lockup getName]
+
+    # Find the last flop behind the latch's data input
+    set last $lockup
+    set pin D
+    while {1} {
+      set driver {}
+      foreach iterm [[[$last findITerm $pin] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "cts: $name is not fed by a scan flop"
+      }
+      set last $driver
+      set master [[$last getMaster] getName]
+      set partition [string match BLOCK* [[$last getMaster] getType]]
+      if {[string match sg13g2_sdf* $master] || $partition} break
+      if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+        error "cts: $name is fed by [$last getName] ($master), not a scan flop"
+      }
+      set pin A
+    }
+    if {$partition} {
+      puts "cts: $name follows the partition [$last getName] and keeps its tree"
+      continue
+    }
+
+    # Climb the tree until a net has room under the fanout limit
+    set clock_net [[$last findITerm CLK] getNet]
+    while {[llength [$clock_net getITerms]] > 8} {
+      set driver {}
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "cts: no clock net near [$last getName] has room for $name"
+      }
+      set clock_net [[$driver findITerm A] getNet]
+    }
+    [$lockup findITerm GATE_N] disconnect
+    [$lockup findITerm GATE_N] connect $clock_net
+    puts "cts: $name on [$clock_net getName] beside [$last getName]"
+  }
+}

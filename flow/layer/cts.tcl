@@ -62,46 +62,8 @@ foreach pin $sram_clocks {
 }
 
 # Clock each lockup latch from the leaf of the last flop of its chain
-foreach name {scan_lockup_0 scan_lockup_1} {
-  set lockup [$block findInst $name]
-  set last $lockup
-  set pin D
-  while {1} {
-    set driver {}
-    foreach iterm [[[$last findITerm $pin] getNet] getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "$name is not fed by a scan flop"
-    }
-    set last $driver
-    set master [[$last getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} break
-    if {![string match sg13g2_buf_* $master]} {
-      error "$name is fed by [$last getName] ($master), not a scan flop"
-    }
-    set pin A
-  }
-  # Climb the tree until a net has room under the fanout limit
-  set clock_net [[$last findITerm CLK] getNet]
-  while {[llength [$clock_net getITerms]] > 8} {
-    set driver {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "no clock net near [$last getName] has room for $name"
-    }
-    set clock_net [[$driver findITerm A] getNet]
-  }
-  [$lockup findITerm GATE_N] disconnect
-  [$lockup findITerm GATE_N] connect $clock_net
-  puts "cts: $name on [$clock_net getName] beside [$last getName]"
-}
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+hang_lockups $block
 detailed_placement
 
 # Time against the built tree

@@ -105,6 +105,10 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -root_buf sg13g2_buf_16
 source $::env(COMMON_FLOW_DIR)/spares.tcl
 hold_spare_flops
+
+# Clock each lockup latch from the leaf of the last flop of its chain
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+hang_lockups $block
 detailed_placement
 
 # Time against the built tree

@@ -107,7 +107,7 @@ $(TOP_RESULTS)/stitch.odb: $(TOP_DIR)/stamps/stitch.sha
 
 # Clock tree, then setup and hold repair at both corners
 TOP_VIEWS := $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_TYP_LIB) $(PARTITION_FAST_LIB)
-TOP_CTS_INPUTS := flow/top/cts.tcl flow/common/spares.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/stitch.odb
+TOP_CTS_INPUTS := flow/top/cts.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SETUP) $(TOP_SDC_FILES) $(TOP_VIEWS) $(TOP_RESULTS)/stitch.odb
 $(TOP_DIR)/stamps/cts.sha: private STAMP_SETTINGS = $(call top_settings,CTS)
 $(TOP_DIR)/stamps/cts.sha: $(TOP_CTS_INPUTS) FORCE
 	$(stamp)
