@@ -41,10 +41,10 @@ set_output_delay {*}$core_clock -max 16.0 $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 
 # Test controls, south edge
-# scan_en and test_mode are timed against clk. Arriving at 1.5 ns, they leave 2.5 ns
-# for their trees along the south channel ahead of the partitions' 4.0 ns budget.
-# Release 1.4's scan_en tree takes 2.08 ns to u_layer3.
-set_input_delay {*}$core_clock -max 1.5 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are timed against clk from 2.0 ns, so that they get buffer
+# trees. They change only between shift cycles, so the layout flow gives them the
+# 40 ns shift period, and their trees may take longer than a core period.
+set_input_delay {*}$core_clock -max 2.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
 
 # Asynchronous resets, south edge

@@ -1,7 +1,7 @@
 # Checks of every landing
 
 .PHONY: ci ci-scan-top ci-top-equiv model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff \
-	early-signoff floorplan-selftest
+	early-signoff floorplan-selftest port-budgets
 
 CI_DIR := build/ci
 SRAM_MODELS := sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
@@ -124,6 +124,10 @@ early-signoff: $(LAYER_DIR)/5_stitch.def $(LAYER_DIR)/views/dcb_layer.lef $(SYNT
 floorplan-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
 
+# Top port budgets of the constraints against the interface specification
+port-budgets:
+	python3 -m pytest -q -s tests/test_port_budgets.py
+
 # Scan shift through the whole top, on its stitched netlist
 # The top is built through its scan stitch on the routed partition's views, which
 # takes seconds, and the shift of its eleven chains takes about five minutes.
@@ -140,7 +144,7 @@ ci-top-equiv: layer-views
 # The whole top's scan shift (ci-scan-top, about five minutes) runs in make checks
 # alone, to keep CI within its 20 minutes.
 CI_STEPS := model-test xprop xprop-fault bench-fault-writer bench-fault-reset mutant-proof bench-signoff memory-rule-proof \
-	memory-rule-proof-fault layer-check layer-floorplan-check layer-chain-check floorplan-selftest checks-selftest \
+	memory-rule-proof-fault layer-check layer-floorplan-check layer-chain-check floorplan-selftest port-budgets checks-selftest \
 	synth-top early-signoff layer-final-equiv checks-scan-layer checks-scan-faults checks-scan-paths-layer ci-top-equiv \
 	block-power-selftest
 
