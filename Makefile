@@ -183,11 +183,11 @@ $(LAYER_DIR)/stamps/stitch.sha: flow/layer/scan_stitch.tcl flow/common/scan.tcl 
 	$(stamp)
 
 $(LAYER_DIR)/stamps/cts.sha: private STAMP_SETTINGS = skew $(LAYER_CTS_SKEW) cluster $(LAYER_CTS_CLUSTER_UM) setup $(LAYER_CTS_SETUP_MARGIN) hold $(LAYER_CTS_HOLD_MARGIN)
-$(LAYER_DIR)/stamps/cts.sha: flow/layer/cts.tcl flow/common/scan.tcl flow/common/spares.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_stitch.odb FORCE
+$(LAYER_DIR)/stamps/cts.sha: flow/layer/cts.tcl flow/common/ports.tcl flow/common/scan.tcl flow/common/spares.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_stitch.odb FORCE
 	$(stamp)
 
 $(LAYER_DIR)/stamps/groute.sha: private STAMP_SETTINGS = setup $(LAYER_GROUTE_SETUP_MARGIN) hold $(LAYER_GROUTE_HOLD_MARGIN) setup limit $(LAYER_GROUTE_SETUP_LIMIT)
-$(LAYER_DIR)/stamps/groute.sha: flow/layer/groute.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb FORCE
+$(LAYER_DIR)/stamps/groute.sha: flow/layer/groute.tcl flow/common/ports.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb FORCE
 	$(stamp)
 
 $(LAYER_DIR)/stamps/route.sha: private STAMP_SETTINGS = time $(LAYER_ROUTE_SECONDS) decap $(LAYER_DECAP_TARGET_PF) $(LAYER_DECAP_CELLS)

@@ -79,6 +79,8 @@ foreach pin $sram_clocks {
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::env(LAYER_CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(LAYER_CTS_HOLD_MARGIN)
+source $::env(COMMON_FLOW_DIR)/ports.tcl
+buffer_bare_ports [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

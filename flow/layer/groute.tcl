@@ -43,6 +43,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(LAYER_GROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(LAYER_GROUTE_HOLD_MARGIN)
+source $::env(COMMON_FLOW_DIR)/ports.tcl
+buffer_bare_ports [ord::get_db_block]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 repair_antennas sg13g2_antennanp -ratio_margin 10
