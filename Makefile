@@ -4,7 +4,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all ci synth synth-layer synth-top layer-floorplan layer-scan layer-pdn layer-lef \
 	layer-views layer-place layer-def layer-picture layer-equiv layer-check layer-floorplan-check \
-	layer-chain-check layer-final-chain-check layer-stitch layer-cts layer-groute layer-route layer-final layer-gds layer-final-report \
+	layer-chain-check layer-final-chain-check layer-stitch layer-cts layer-groute layer-route layer-eco layer-final layer-gds layer-final-report \
 	layer-routed-picture layer-final-netlist layer-signoff signoff-early FORCE
 FORCE:
 
@@ -171,6 +171,7 @@ layer-stitch: $(LAYER_DIR)/5_stitch.odb
 layer-cts: $(LAYER_DIR)/6_cts.odb
 layer-groute: $(LAYER_DIR)/7_groute.odb
 layer-route: $(LAYER_DIR)/8_route.odb
+layer-eco: $(LAYER_DIR)/8_eco.odb
 layer-final: $(LAYER_DIR)/9_final.odb
 layer-gds: $(LAYER_DIR)/9_final.gds
 layer-final-report: $(LAYER_DIR)/reports/final.rpt
@@ -194,7 +195,11 @@ $(LAYER_DIR)/stamps/route.sha: private STAMP_SETTINGS = time $(LAYER_ROUTE_SECON
 $(LAYER_DIR)/stamps/route.sha: flow/layer/route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_groute.odb FORCE
 	$(stamp)
 
-$(LAYER_DIR)/stamps/final.sha: flow/layer/final.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb FORCE
+$(LAYER_DIR)/stamps/eco.sha: private STAMP_SETTINGS = nets $(LAYER_ECO_NETS) time $(LAYER_ROUTE_SECONDS)
+$(LAYER_DIR)/stamps/eco.sha: flow/layer/eco.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb FORCE
+	$(stamp)
+
+$(LAYER_DIR)/stamps/final.sha: flow/layer/final.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_eco.odb FORCE
 	$(stamp)
 
 $(LAYER_DIR)/stamps/gds.sha: flow/common/gds.py $(LAYER_DIR)/9_final.def $(KIT_GDS) $(KIT_LEFS) FORCE
@@ -224,8 +229,13 @@ $(LAYER_DIR)/8_route.odb: $(LAYER_DIR)/stamps/route.sha
 	$(call layer_stage,route,$(LAYER_DIR)/7_groute.odb,$@,REPORT_DIR=$(LAYER_DIR)/reports)
 	@grep -E "Number of violations|net violations" $(LAYER_DIR)/logs/route.log | tail -2
 
+# Routing ECO on the routed partition
+$(LAYER_DIR)/8_eco.odb: $(LAYER_DIR)/stamps/eco.sha
+	$(call layer_stage,eco,$(LAYER_DIR)/8_route.odb,$@,REPORT_DIR=$(LAYER_DIR)/reports)
+	@grep "^eco:" $(LAYER_DIR)/logs/eco.log
+
 $(LAYER_DIR)/9_final.odb: $(LAYER_DIR)/stamps/final.sha
-	$(call layer_stage,final,$(LAYER_DIR)/8_route.odb,$@,DEF_OUT=$(LAYER_DIR)/9_final.def)
+	$(call layer_stage,final,$(LAYER_DIR)/8_eco.odb,$@,DEF_OUT=$(LAYER_DIR)/9_final.def)
 
 $(LAYER_DIR)/9_final.def: $(LAYER_DIR)/9_final.odb ;
 

@@ -29,6 +29,11 @@ export LAYER_GROUTE_HOLD_MARGIN = 0.09
 export LAYER_GROUTE_SETUP_LIMIT = -0.2
 export LAYER_ROUTE_SECONDS = 3600
 
+# Routing ECO
+# Nets that sign-off's routing check marked on the routed partition (run 047). The
+# ECO stage routes them again from Metal2 up, with every other wire kept.
+export LAYER_ECO_NETS = net832
+
 # Spare cells
 # One cluster stands at the centre of each tile of at most 300 um square over the
 # spine and the band, which puts about 1.1 % of the cells in spares. At 260 and
