@@ -71,63 +71,71 @@ if {$setup < $::env(TOP_ECO_SETUP_MARGIN)} {
 # tens of picoseconds while hold at the fast corner keeps about twice its margin,
 # so each input buffer and hold buffer on such a path takes the longest shorter
 # cell that keeps the trade's own hold margin, until the path meets setup.
-stage_parasitics extracted
-global_route -start_incremental
-set ladder $::env(TOP_ECO_INPUT_CELLS)
-set shortened 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $::env(TOP_ECO_SETUP_MARGIN)] {
-  # The path's pins run from the endpoint back to the startpoint
-  set pins [lreverse [[$path_end path] pins]]
-  if {![[lindex $pins 0] is_top_level_port]} continue
-  set endpoint [$path_end pin]
-  set insts {}
-  foreach pin $pins {
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {[string match input* $name] || [string match hold* $name]} {
-      if {$name ni $insts} { lappend insts $name }
-    }
-  }
-  foreach name $insts {
-    if {[get_property $endpoint slack_max] >= $::env(TOP_ECO_SETUP_MARGIN)} break
-    set inst [get_cells $name]
-    set cell [get_property $inst ref_name]
-    set step [lsearch $ladder $cell]
-    if {$step < 0} continue
-    set out [get_pins -of_objects $inst -filter "direction == output"]
-    foreach shorter [lrange $ladder [expr {$step + 1}] end] {
-      replace_cell $inst $shorter
-      if {[get_property $out slack_min] < $::env(TOP_ECO_INPUT_HOLD_MARGIN)} {
-        replace_cell $inst $cell
-        break
+proc shorten_input_paths {} {
+  stage_parasitics extracted
+  global_route -start_incremental
+  set ladder $::env(TOP_ECO_INPUT_CELLS)
+  set shortened 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $::env(TOP_ECO_SETUP_MARGIN)] {
+    # The path's pins run from the endpoint back to the startpoint
+    set pins [lreverse [[$path_end path] pins]]
+    if {![[lindex $pins 0] is_top_level_port]} continue
+    set endpoint [$path_end pin]
+    set insts {}
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[string match input* $name] || [string match hold* $name]} {
+        if {$name ni $insts} { lappend insts $name }
       }
-      set cell $shorter
+    }
+    foreach name $insts {
       if {[get_property $endpoint slack_max] >= $::env(TOP_ECO_SETUP_MARGIN)} break
-    }
-    if {$cell ne [get_property $inst ref_name]} {
-      error "eco: $name is [get_property $inst ref_name], expected $cell"
-    }
-    if {[lsearch $ladder $cell] != $step} {
-      incr shortened
-      puts [format "eco: %s %s, setup %.3f ns at %s, hold %.3f ns" $name $cell \
-        [get_property $endpoint slack_max] [get_full_name $endpoint] [get_property $out slack_min]]
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set step [lsearch $ladder $cell]
+      if {$step < 0} continue
+      set out [get_pins -of_objects $inst -filter "direction == output"]
+      foreach shorter [lrange $ladder [expr {$step + 1}] end] {
+        replace_cell $inst $shorter
+        if {[get_property $out slack_min] < $::env(TOP_ECO_INPUT_HOLD_MARGIN)} {
+          replace_cell $inst $cell
+          break
+        }
+        set cell $shorter
+        if {[get_property $endpoint slack_max] >= $::env(TOP_ECO_SETUP_MARGIN)} break
+      }
+      if {$cell ne [get_property $inst ref_name]} {
+        error "eco: $name is [get_property $inst ref_name], expected $cell"
+      }
+      if {[lsearch $ladder $cell] != $step} {
+        incr shortened
+        puts [format "eco: %s %s, setup %.3f ns at %s, hold %.3f ns" $name $cell \
+          [get_property $endpoint slack_max] [get_full_name $endpoint] [get_property $out slack_min]]
+      }
     }
   }
+  puts "eco: [free_decaps] decap cells freed for new and resized cells"
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  puts "eco: $shortened delay cells on input paths shortened"
+  if {$shortened > 0} {
+    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+      {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
+  }
 }
-puts "eco: [free_decaps] decap cells freed for new and resized cells"
-detailed_placement
-global_route -end_incremental -allow_congestion
-puts "eco: $shortened delay cells on input paths shortened"
-if {$shortened > 0} {
-  detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_MAX_LAYER) \
-    {*}[route_options $::env(TOP_ROUTE_SECONDS)] -verbose 1
-}
+shorten_input_paths
 
 # Resize the clock drivers again on the repaired wires
 # The repairs and their route move some groups by 20 ps or more, past the window.
 stage_parasitics extracted
 balance_rounds $::env(TOP_ECO_LATE_ROUNDS) 0
+
+# Shorten the input paths again
+# The late rounds move the west stations' clock by up to tens of picoseconds, which
+# can take an input path that met setup below its budget.
+shorten_input_paths
 stage_parasitics extracted
 puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns at the end" [worst_slack -max] [worst_slack -min]]
 
