@@ -102,7 +102,7 @@ mutant-proof:
 	$(call mutant_case,stream_line,writer_stream_line,successful proof by k-induction)
 	$(call mutant_case,synced_rule,writer_synced,successful proof by k-induction)
 	$(call mutant_case,synced_free,writer_synced,failed assertion miter.outputs)
-	@echo "mutant-proof: survivor 96 is equivalent, and the wider mutant shows only without the setup bus rule"
+	@echo "mutant-proof: survivor 98 is equivalent, and the wider mutant shows only without the setup bus rule"
 
 # Testbench at 150 MHz at both levels, with the top's coverage, both levels' mutants
 # and the partition's faults, the memory rule's two among them
