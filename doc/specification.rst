@@ -545,19 +545,19 @@ Metal2 at a 4.8 um pitch.
 ================ ======================================= ================
 Edge             Pins                                    Count
 ================ ======================================= ================
-West             chain 46S + 4 = 142, video 272,         46S + 336 = 474
-                 setup 41, ring 9, scan 10
-East             chain 46S + 4 = 142, video 204,         46S + 268 = 406
-                 setup 41, ring 9, scan 10
+West             chain 46S + 4 = 142, video 280,         46S + 345 = 483
+                 setup 41, ring 9, scan 11
+East             chain 46S + 4 = 142, video 210,         46S + 275 = 413
+                 setup 41, ring 9, scan 11
 South            clocks, resets and test controls        6
 ================ ======================================= ================
 
 The horizontal layers Metal3 and Metal5 have a track pitch of 0.42 um, so
 each offers about 847 tracks across the 356.0 um of the band inside the
 keep-outs. The edge pins alternate between the two layers, two pins to a slot
-of three tracks (1.26 um), so the 474 west pins take 298 um of the band, from
-y = 834.54 um to 1132.74 um. Video slot 0 lies at the north end of the group, nearest the
-video SRAMs.
+of three tracks (1.26 um), so the 483 west pins take 304 um of the band, with
+their centres from y = 837.06 um to 1140.72 um. Video slot 0 lies at the north
+end of the group, nearest the video SRAMs.
 
 Signals route on Metal2 to Metal5. The power grid consists of Metal1 rails,
 Metal5 straps over the SRAMs and TopMetal1 straps, and the TopMetal1 straps
@@ -1547,19 +1547,20 @@ at both levels. The RTL is frozen when the first full pass gives routed setup
 at sign-off within 5 % of the period at both levels and flat. The area goals
 of both levels follow at RTL freeze from the frozen netlist.
 
-Release 2.0's RTL was frozen at commit 9200c04 after its first full pass
-(run 044), with routed setup at sign-off of +0.806 ns in the partition,
-+0.031 ns in the top and +0.350 ns flat between registers. The frozen
-netlist gives a partition of 15,060 cells (270,911 um2 of standard cells)
-with an outline of 1323.84 x 1980.72 um at 52 % start utilization, and a top
-of 16,145 cells (402,244 um2) on a die of 5927.52 x 2044.98 um.
+Release 2.0's RTL was frozen after its first full pass (run 044). Its last
+change is commit 64ae617, with routed setup at sign-off of +0.817 ns in the
+partition, +0.016 ns in the top and +0.557 ns flat between registers
+(run 047). Its netlist gives a partition of 15,268 cells (272,604 um2 of
+standard cells) with an outline of 1324.32 x 1980.72 um at 52 % start
+utilization, and a top of 16,265 cells (404,378 um2) on a die of
+5931.36 x 2044.98 um.
 
 Floorplan, decoupling and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's outline is derived as in section Partition outline, at 52 %
-start utilization and 1.5 times as tall as wide, first from release 2.0's
-first synthesis and again from the frozen netlist. The die follows the
+start utilization and 1.5 times as tall as wide, from each synthesis of
+release 2.0's netlist. The die follows the
 partitions, with channels of at most 40 um. The floorplan keeps release
 1.4's data flow, with the SRAMs in the corners, the band and the spine.
 
