@@ -50,6 +50,12 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
                          off                                                           used
 041   pekan_dcb          signed off   +1.540   0        +0.126     0         0     23,643 / 554,751 um2, as 038
 041   both, flat         flat timing  +1.553   0        +0.107     n/a       n/a   four partitions and the top
+047   dcb_layer_150      signed off   +0.817   0        +0.082     0         0     21,859 / 392,498 um2, ECO
+                                                                                       of 1 net
+047   pekan_dcb_150      signed off   +0.016   0        +0.051     0         0     24,911 / 615,221 um2
+047   both, flat         flat timing  +0.557,  0        +0.097,    n/a       n/a   four partitions and the top
+                                      +0.011            +0.051
+                                      ports             ports
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -117,6 +123,8 @@ Run   Subject                                              Result
                                                            survivor 96 proved equivalent
 046   The top's mutant survivors at 150 MHz                29 of 30 all, 19 of 20 control; both
                                                            survivors out of reach, no run changed
+047   Release 2.0 after two RTL and two flow faults,       SIGNOFF PASS at both levels, flat
+      second full pass                                     +0.557 ns; partition decap a miss
 ===== ==================================================== ======================================
 
 Pictures
@@ -132,6 +140,6 @@ the 11 rerouted nets drawn over it in white, by ``make eco-picture`` (rebuilt
 byte for byte in run 042): the ring
 node's patch on the left, the writer's on the right.
 ``pictures/dcb_layer_150.png`` and ``pictures/pekan_dcb_150.png`` are release
-2.0's routed partition and flat GDS of run 044, drawn by ``make
+2.0's routed partition and flat GDS of run 047, drawn by ``make
 layer-routed-picture`` and ``make top-routed-picture``. All five are copies of
 the generated files under ``build/``.

@@ -16,20 +16,20 @@ dcb_layer,timed_endpoints,13800
 dcb_layer,wire_length_um,1.42304e+06
 dcb_layer_150,bench_chain_latency_cycles,20
 dcb_layer_150,bench_pixels_per_kcycle,1000
-dcb_layer_150,cell_area_um2,392310
-dcb_layer_150,core_area_um2,2.55454e+06
-dcb_layer_150,die_area_um2,2.62216e+06
+dcb_layer_150,cell_area_um2,392498
+dcb_layer_150,core_area_um2,2.55548e+06
+dcb_layer_150,die_area_um2,2.62311e+06
 dcb_layer_150,excepted_endpoints,445
 dcb_layer_150,exceptions,21
-dcb_layer_150,hold_slack_ns,0.09482
+dcb_layer_150,hold_slack_ns,0.082037
 dcb_layer_150,max_delays_ns,6.667
 dcb_layer_150,multicycles,3
 dcb_layer_150,period_ns,6.667
-dcb_layer_150,power_mw,39.2513
-dcb_layer_150,setup_slack_ns,0.805644
-dcb_layer_150,synth_cells,15060
-dcb_layer_150,timed_endpoints,14887
-dcb_layer_150,wire_length_um,1.50455e+06
+dcb_layer_150,power_mw,38.888
+dcb_layer_150,setup_slack_ns,0.81653
+dcb_layer_150,synth_cells,15268
+dcb_layer_150,timed_endpoints,15029
+dcb_layer_150,wire_length_um,1.49534e+06
 dcb_layer_eco,bench_chain_latency_cycles,20
 dcb_layer_eco,bench_pixels_per_kcycle,1000
 dcb_layer_eco,cell_area_um2,349998
@@ -62,19 +62,19 @@ pekan_dcb,timed_endpoints,27326
 pekan_dcb,wire_length_um,1.75363e+06
 pekan_dcb_150,bench_chain_latency_cycles,20
 pekan_dcb_150,bench_pixels_per_kcycle,1000
-pekan_dcb_150,cell_area_um2,609629
-pekan_dcb_150,core_area_um2,1.19542e+07
-pekan_dcb_150,die_area_um2,1.21217e+07
-pekan_dcb_150,excepted_endpoints,9286
+pekan_dcb_150,cell_area_um2,615221
+pekan_dcb_150,core_area_um2,1.1962e+07
+pekan_dcb_150,die_area_um2,1.21295e+07
+pekan_dcb_150,excepted_endpoints,9296
 pekan_dcb_150,exceptions,18
-pekan_dcb_150,hold_slack_ns,0.050236
+pekan_dcb_150,hold_slack_ns,0.051427
 pekan_dcb_150,max_delays_ns,26.667
 pekan_dcb_150,period_ns,6.667
-pekan_dcb_150,power_mw,174.15
-pekan_dcb_150,setup_slack_ns,0.030665
-pekan_dcb_150,synth_cells,16145
-pekan_dcb_150,timed_endpoints,30584
-pekan_dcb_150,wire_length_um,1.97042e+06
+pekan_dcb_150,power_mw,173.24
+pekan_dcb_150,setup_slack_ns,0.016009
+pekan_dcb_150,synth_cells,16265
+pekan_dcb_150,timed_endpoints,30750
+pekan_dcb_150,wire_length_um,1.92049e+06
 pekan_dcb_eco,bench_chain_latency_cycles,20
 pekan_dcb_eco,bench_pixels_per_kcycle,1000
 pekan_dcb_eco,cell_area_um2,554751
