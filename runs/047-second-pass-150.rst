@@ -146,6 +146,16 @@ period, and sign-off holds them constant, so both meet their constraints;
 within one core period they would reach ``u_layer3`` past the partitions'
 own 4.0 ns budget.
 
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit d455cae with an empty HOME, alone
+on the machine: 23 of 23 steps passed in 7 min 53 s, the new port budget
+check among them::
+
+   ci: failed steps: none
+   23 passed, 0 failed
+
 Not run
 -------
 
