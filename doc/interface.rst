@@ -48,7 +48,7 @@ The timing column is the external input or output delay in mode func,
 except for the scan ports. The reset bound applies in test mode, where the
 raw port drives every flop's reset while the clocks run at 40 ns. Every port
 is driven by an ``sg13g2_buf_2`` and loaded with 20 fF. Scan chains 0 and 1
-hold the ``ring_clk`` flops, chains 2 to 9 the ``clk`` flops.
+hold the ``ring_clk`` flops, chains 2 to 10 the ``clk`` flops.
 
 Partition ports
 ---------------

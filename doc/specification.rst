@@ -418,12 +418,15 @@ Scan
 
 Every flop becomes a scan flop after the floorplan, and the chains are
 stitched by location after a first global placement, one clock domain per
-chain. Chains 0 and 1 hold the ``ring_clk`` flops and chains 2 to 9 the
+chain. Chains 0 and 1 hold the ``ring_clk`` flops and chains 2 to 10 the
 ``clk`` flops. Each clock's flops are cut into strips of equal count from
 south to north, one strip to a chain, in each level and in each of the top's
 own regions. Each chain crosses the partitions west to east, from
 ``scan_in[m]`` to ``scan_out[m]``, and ends in a lockup latch at each
-partition's ``scan_out`` and at the top's. No chain holds more than 2,000
+partition's ``scan_out`` and at the top's. Each latch is clocked from the
+clock net of its chain's last flop, or the nearest net above it in the tree
+with room under the fanout limit, so that it opens half a cycle after that
+flop. No chain holds more than 2,000
 flops, and the chains of one clock differ by less than 10 %, so one load
 takes at most 2,000 shift cycles (80 us at 25 MHz). In the RTL ``scan_out``
 is tied to 0.
