@@ -156,11 +156,28 @@ check among them::
    ci: failed steps: none
    23 passed, 0 failed
 
+Clean build
+-----------
+
+A fresh clone of commit 7a4371c, in a build folder that started empty, ran
+``make signoff TOOL_THREADS=8`` in 69 min 40 s. Both levels' final DEFs and
+routed netlists and both synthesized netlists equal this run's byte for
+byte, and both GDS files equal it as layouts (``tests/release_sums.py``,
+which leaves out the time that a GDS carries). It ended as this run did::
+
+   SIGNOFF PASS dcb_layer_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS pekan_dcb_150: 31 passed; not applicable: lock, frozen, rebuilt
+   block_power: 166.480 mW is 146.0 % of release 1.4's 114.064 mW (bound 150 %, 171.1 mW)
+   decap: FAIL dcb_layer placed 2796 pF is short of the 3135 pF that a pixel cycle needs
+
+The clone's runs gave the lock check as not applicable; the runs of this
+record compared the lock and passed it.
+
 Not run
 -------
 
 - ``make correlate`` and the trial measure were not run again; the README's
   figures for them are run 044's.
-- No ``--release`` run, no clean-checkout rebuild of this layout, and neither
-  the stricter antenna deck nor the density rules on its GDS.
+- No ``--release`` run, and neither the stricter antenna deck nor the
+  density rules on its GDS.
 - ``make release-1.4-check`` was not run again.
