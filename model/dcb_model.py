@@ -245,7 +245,8 @@ def depth(layer, x, yf):
 
 # Setup engine words
 
-# Line starts counted modulo LINE_TAGS tag the headers and the video beats.
+# The line starts that prepare line 0, counted modulo LINE_TAGS, tag the
+# headers and the video beats (the line-start tag).
 LINE_TAGS = 4
 
 
@@ -319,7 +320,10 @@ class LineSequencer:
     A field start at which the last line start prepared another line than
     line 0 is early. A request seen there is taken, and every line start up
     to the next ref_sof then prepares line 0, as after a reset. counted is
-    the line number that the count follows, None while it does not.
+    the line number that the count follows, None while it does not. tag is
+    the line-start tag: the count of line starts that prepared line 0,
+    modulo LINE_TAGS, which a header carries and a beat taken from the edge
+    that samples the next line start's ref_sol on carries too.
     """
 
     def __init__(self):
@@ -328,6 +332,7 @@ class LineSequencer:
     def reset(self):
         self.counted = None
         self.zero_prepared = True
+        self.tag = 0
 
     def early(self, sof):
         """The coming line start is an early field start."""
@@ -351,6 +356,8 @@ class LineSequencer:
             self.counted += 1
         prepared = prep_line(self.counted, line_count)
         self.zero_prepared = prepared == 0
+        if self.zero_prepared:
+            self.tag = (self.tag + 1) % LINE_TAGS
         return prepared, request and prepared == 0
 
 
@@ -430,9 +437,10 @@ def pause_bound(period, length, layer, first=HEADER_BOUND, timing=PortTiming()):
 
 
 def early_tuser(beat_tag, header_tag, waited=False):
-    """A beat is early when it follows the line start after the one that
-    prepared the write bank's header. A beat that has waited at slot 0
-    while a header came is never early."""
+    """A beat is early when its line-start tag is one above the write bank's
+    header's: a line start that prepares line 0 came after the header's own,
+    and its header has not arrived. A beat that has waited at slot 0 while a
+    header came is never early."""
     return not waited and (beat_tag - header_tag) % LINE_TAGS == 1
 
 

@@ -410,7 +410,7 @@ def test_writer_outcome():
 
 def test_tuser_rule():
     line0 = m.decode_header(m.header_word(True, 0, 0, 38, 2))
-    # a beat after the next line start is early, also across the wrap
+    # a beat after the next line-0 preparation is early, also across the wrap
     assert m.early_tuser(3, 2)
     assert m.early_tuser(0, 3)
     assert not m.early_tuser(2, 2)
@@ -507,6 +507,39 @@ def test_commit_rule():
     assert seq.start(True, 3, request=True) == (1, False)
     assert seq.start(False, 3, request=True) == (2, False)
     assert seq.start(False, 3, request=True) == (0, True)
+
+
+def test_line_start_tag():
+    # the tag counts only the line starts that prepare line 0
+    seq = m.LineSequencer()
+    assert seq.tag == 0
+    seq.start(False, 3)
+    assert seq.tag == 1
+    tags = []
+    for line in range(6):
+        seq.start(line % 3 == 0, 3)
+        tags.append(seq.tag)
+    assert tags == [1, 1, 2, 2, 2, 3]
+
+    # so a late line 0 taken at its own field start is not early against its
+    # header, while in fields of one line every line start counts
+    header = seq.tag
+    seq.start(True, 3)
+    assert not m.early_tuser(seq.tag, header)
+    seq.start(False, 3)
+    seq.start(False, 3)
+    header = seq.tag
+    seq.start(True, 1)
+    assert m.early_tuser(seq.tag, header)
+    tags = []
+    for _ in range(3):
+        seq.start(True, 1)
+        tags.append(seq.tag)
+    assert tags == [2, 3, 0]
+
+    # a reset starts the count again
+    seq.reset()
+    assert seq.tag == 0
 
 
 def test_encodings():

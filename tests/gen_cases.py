@@ -215,7 +215,9 @@ class Delivery:
     cycles before the port deadline, so a negative margin is late), held
     (sent `lead` cycles before the line start that prepares it, or after
     that start for a negative lead, but before its header, so that it is
-    written as soon as the header comes) or none.
+    written as soon as the header comes), overdue (a line 0 whose first beat
+    the port takes `lag` edges after the edge that samples the ref_sol at
+    which it is due, then one beat a cycle while tready is 1) or none.
 
     A paced line is sent at the writer's rate, so that no beat queues in
     the stations. pauses lists (beat, cycles) of further pauses, each
@@ -232,6 +234,7 @@ class Delivery:
     pause_cycles: int = 0
     paced: bool = False
     pauses: tuple = ()
+    lag: int = 0
 
     def gaps(self):
         if self.paced and GRADE.port.writer_cycles > 1:
@@ -538,9 +541,10 @@ class Simulation:
         self.banks = [[Bank(), Bank()] for _ in range(LAYERS)]
         self.write_bank = [0] * LAYERS
         self.due = [0] * LAYERS
-        self.line_starts = 0
         self.headers = [None] * LAYERS
         self.prepared = [None] * LAYERS
+        self.overdue = {}
+        self.overdue_gone = [None] * LAYERS
 
     # status
 
@@ -753,7 +757,6 @@ class Simulation:
             return
         if ref.stray:
             raise CaseError(f"{self.sc.name}: stray ref_sol at {edge} would start a line")
-        self.line_starts += 1
 
         # chain source
         if ref.sof:
@@ -780,8 +783,30 @@ class Simulation:
         if prepare == 0:
             self.line0_parity = parity
         self.sc.log.append(f"cycle {edge}: prepare line {prepare} parity {parity}")
+        self.judge_overdue(edge)
         for n in range(LAYERS):
             self.prepare(n, ref, edge, prepare, parity)
+
+    def judge_overdue(self, edge):
+        """An overdue line 0 must meet its own open bank and be taken there.
+
+        The port takes its TUSER beat on the edge that samples the ref_sol at
+        which the line is due, or later, so the beat's tag counts the line
+        start of that edge. Only if that line start prepares another line than
+        line 0 is the beat not early, and rule 4a takes it before the header
+        of line 1 comes.
+        """
+        for n, (due, header, lag) in list(self.overdue.items()):
+            if due != edge:
+                raise CaseError(f"{self.sc.name}: layer {n}: overdue line 0 due at {due} meets a line start at {edge}")
+            outcome = model.tuser_rule(header, True, model.early_tuser(self.sequence.tag, header["tag"]))
+            if outcome != "take":
+                raise CaseError(f"{self.sc.name}: layer {n}: overdue line 0 at {edge} would {outcome}, "
+                                f"not start in its own bank")
+            if lag + video_latency(n) >= model.header_edge(n):
+                raise CaseError(f"{self.sc.name}: layer {n}: overdue line 0 at {edge} reaches the writer after the "
+                                f"header of line 1")
+            del self.overdue[n]
 
     def emit_line(self, index, ref, edge, length):
         chain = model.chain_source_line(replace(self.chain_set, line_length=length))
@@ -817,7 +842,7 @@ class Simulation:
         length = self.active.line_length & 0xFFE
         previous = self.headers[n]
         previous_bank = self.prepared[n]
-        self.headers[n] = model.decode_header(model.header_word(layer.enable, parity, line, length, self.line_starts))
+        self.headers[n] = model.decode_header(model.header_word(layer.enable, parity, line, length, self.sequence.tag))
         bank = Bank(enable=layer.enable, line=line, length=length, parity=parity,
                     layer=layer, interlace=self.active.interlace)
         self.banks[n][self.write_bank[n]] = bank
@@ -834,6 +859,8 @@ class Simulation:
             return
         if delivery.kind == "late" and line == 0:
             raise CaseError(f"{self.sc.name}: a late line 0 would carry TUSER into line 1")
+        if delivery.kind == "overdue" and (line != 0 or not layer.enable):
+            raise CaseError(f"{self.sc.name}: layer {n}: only an enabled line 0 is sent overdue")
 
         # the line's beats and when they are sent
         count = delivery.beats or length // 2
@@ -843,6 +870,7 @@ class Simulation:
             "late": next_edge + 300,
             "deadline": next_edge + first_beat_deadline(n, count) - delivery.margin - 1,
             "held": edge - delivery.lead,
+            "overdue": next_edge - 1 + delivery.lag,
         }.get(delivery.kind, edge + GRADE.engine_lead)
         if start < edge + GRADE.header_done and delivery.kind != "held":
             raise CaseError(f"{self.sc.name}: layer {n} line {line} starts before its header")
@@ -853,6 +881,20 @@ class Simulation:
         # writer_cycles.
         first = max(start + 1, edge + GRADE.header_done + 2 - video_latency(n))
         last = writer_last(first, count, n) + delivery.delay(count)
+        if self.overdue_gone[n] is not None and first + video_latency(n) <= self.overdue_gone[n]:
+            raise CaseError(f"{self.sc.name}: layer {n} line {line} at {start} meets the overdue line before it")
+        self.overdue_gone[n] = None
+
+        # An overdue line 0 is transparent with late_line. The header of line
+        # 1 ends it, or it ends first, and its last beat has gone before the
+        # next line's first comes.
+        if delivery.kind == "overdue":
+            if not 0 <= delivery.lag <= 2 or delivery.delay(count):
+                raise CaseError(f"{self.sc.name}: layer {n}: an overdue line starts 0 to 2 edges after its "
+                                f"ref_sol, without pauses")
+            self.overdue[n] = (next_edge, self.headers[n], delivery.lag)
+            self.overdue_gone[n] = last + 2
+            return
         if delivery.kind == "deadline" and delivery.delay(count):
             raise CaseError(f"{self.sc.name}: layer {n} line {line} on its deadline may not pause")
 
@@ -873,7 +915,7 @@ class Simulation:
             # line start's ref_sol is sampled, else it comes early.
             if delivery.kind == "held":
                 if line == 0 and previous is not None:
-                    tag = self.line_starts if start + 1 >= edge else self.line_starts - 1
+                    tag = self.sequence.tag if start + 1 >= edge else self.sequence.tag - 1
                     fresh = previous_bank is not None and not previous_bank.complete
                     outcome = model.tuser_rule(previous, fresh, model.early_tuser(tag, previous["tag"]))
                 else:
@@ -1308,6 +1350,51 @@ def run_fields():
     sc.write(0, model.REG_STATUS_CLEAR, PARITY)
     sc.field(4, ref_field=1, deliveries={3: NONE})
     sc.check_status(sc.refs[-3].cycle + 100)
+
+    # Fields of 74-pixel lines every 572 cycles: three lines progressive,
+    # five interlaced, then four progressive. In the first field of each set
+    # every line comes in time. In each of the four after it, one layer's
+    # source offers line 0 late: the port takes its TUSER beat on the edge
+    # that samples the field's first ref_sol, or one or two edges later, and
+    # the rest at one a cycle while tready is 1. That line 0 is transparent
+    # with late_line, the header of line 1 ends it, and the field's later
+    # lines are merged. No source sets tuser_misplaced. Over the three sets
+    # each layer is late with each of the three edges.
+    period = 572
+    cycle = max(ring_cycle(sc.ring_free), sc.refs[-1].cycle) + sc.period
+    late_sets = [replace(third_set, line_length=74, line_count=3, interlace=False),
+                 replace(third_set, line_length=74, line_count=5, interlace=True),
+                 replace(third_set, line_length=74, line_count=4, interlace=False)]
+
+    # A field of the running set. The following set is committed in its
+    # first line, so that its last line start takes it.
+    def field_with_commit(running, following, deliveries=None):
+        nonlocal cycle, ref_field
+        if following is not None:
+            sc.program(following, cycle + 100, running)
+            sc.commit()
+        deliveries = deliveries or {}
+        for line in range(running.line_count):
+            sc.line(cycle, line == 0, ref_field, deliveries.get(line))
+            cycle += period
+        ref_field ^= 1
+
+    # No source sent line 0 of the field before the first set, so every
+    # writer waits for a TUSER beat, and the sources send only the next
+    # field's line 0.
+    ref_field = 0
+    field_with_commit(third_set, late_sets[0], NONE_LINES)
+    sc.clear_status(cycle - period // 2)
+    for number, late_set in enumerate(late_sets):
+        following = late_sets[number + 1] if number + 1 < len(late_sets) else None
+        for late in range(LAYERS):
+            # this field's last line start prepares the late line 0 of the next
+            late_line = {late: Delivery("overdue", lag=(number + late) % 3)}
+            field_with_commit(late_set, None, {late_set.line_count - 1: late_line})
+        field_with_commit(late_set, following)
+        sc.check_status(cycle - period + 300)
+        sc.clear_status()
+    sc.line(cycle, sof=True, ref_field=ref_field, deliveries=NONE)
     return sc
 
 
