@@ -23,8 +23,8 @@ module dcb_chain_source
   output logic               line_sof,
   output logic               line_field,
   output logic [10:0]        line_number,
-  output logic [LINE_TAG_W-1:0] line_tag,
-  output logic [LINE_TAG_W-1:0] beat_tag,
+  output logic               start,
+  output logic               start_sof,
   output logic               overrun_event
 );
 
@@ -39,8 +39,6 @@ module dcb_chain_source
   logic [9:0]  matte_cr;
   logic [9:0]  matte_k;
   logic [9:0]  matte_c;
-  logic        start;
-  logic        start_sof;
   logic        start_line;
   logic [10:0] start_pairs;
   logic [9:0]  last_pair;
@@ -164,17 +162,5 @@ module dcb_chain_source
       end
     end
   end
-
-  // Count line starts for the video tags. A beat in the ports' registers
-  // follows the line start whose ref_sol was sampled on the same edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_tag <= '0;
-    end else if (start) begin
-      line_tag <= line_tag + 1'b1;
-    end
-  end
-
-  assign beat_tag = line_tag + LINE_TAG_W'(start);
 
 endmodule

@@ -6,11 +6,13 @@ module dcb_setup_engine
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    start,
+  input  logic                    start_sof,
   input  logic                    line_start,
   input  logic                    line_sof,
   input  logic                    line_field,
   input  logic [10:0]             line_number,
-  input  logic [LINE_TAG_W-1:0]   line_tag,
+  output logic [LINE_TAG_W-1:0]   beat_tag,
   input  logic                    commit_req,
   output logic                    commit_ack,
   input  logic                    shadow_interlace,
@@ -61,6 +63,7 @@ module dcb_setup_engine
   logic [10:0] prepared_line;
   logic        prepared_parity;
   logic [LINE_TAG_W-1:0] prepared_tag;
+  logic [LINE_TAG_W-1:0] zero_tag;
   logic [11:0] frame_line;
   logic        zero_parity;
   logic        field_now;
@@ -74,6 +77,9 @@ module dcb_setup_engine
   logic [15:1][31:0] active_coef [4];
 
   logic [11:0] next_line;
+  logic        count_reached;
+  logic        start_restart;
+  logic        start_wrap;
   logic        restart;
   logic        wrap;
   logic        take;
@@ -131,14 +137,53 @@ module dcb_setup_engine
     .q     (req_sync)
   );
 
-  // choose the line to prepare
+  // Choose the line to prepare, and whether to take a pending set, in the
+  // cycle in which the chain source starts the line, one ahead of line_start,
+  // so that a beat taken on the edge that samples ref_sol is already counted.
   // Take a pending set at a field start that no line-0 preparation came before,
   // then prepare line 0 up to the next ref_sof. The chain source has already
   // loaded the old set at that ref_sof, so no line of the field may merge the new one.
+  // A line start that is not a field start reaches the count when the line
+  // number after it, plus one, does. Both change only at a line start or at
+  // the take a few cycles after it, and line starts come at least 256 cycles
+  // apart, so the comparison is registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_reached <= 1'b1;
+    end else begin
+      count_reached <= {1'b0, line_number} + 12'd2 >= {1'b0, active_count};
+    end
+  end
+
+  assign start_restart = start_sof && !zero_prepared && req_sync && !commit_ack;
+  assign start_wrap = start_restart || !(sof_seen || start_sof) || (start_sof ? active_count <= 11'd1 : count_reached);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+      wrap <= 1'b0;
+      take <= 1'b0;
+    end else begin
+      restart <= start && start_restart;
+      wrap <= start && start_wrap;
+      take <= start && start_wrap && req_sync && !commit_ack;
+    end
+  end
+
   assign next_line = {1'b0, line_number} + 12'd1;
-  assign restart = line_sof && !zero_prepared && req_sync && !commit_ack;
-  assign wrap = restart || !(sof_seen || line_sof) || next_line >= {1'b0, active_count};
-  assign take = wrap && req_sync && !commit_ack;
+
+  // Count the line starts that prepare line 0 for the video tags. A beat in
+  // the ports' registers follows the line start whose ref_sol was sampled on
+  // the same edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_tag <= '0;
+    end else if (start && start_wrap) begin
+      zero_tag <= zero_tag + 1'b1;
+    end
+  end
+
+  assign beat_tag = zero_tag + LINE_TAG_W'(start && start_wrap);
 
   // follow the field and check its parity at each field start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,12 +349,12 @@ module dcb_setup_engine
   assign edge_b = active_coef[layer][coef_base + 4'd2];
   assign edge_c = active_coef[layer][coef_base + 4'd3];
 
-  // tag each header with its line start
+  // tag each header with the count of line-0 preparations up to its line start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepared_tag <= '0;
     end else if (phase == PHASE_IDLE && line_start) begin
-      prepared_tag <= line_tag;
+      prepared_tag <= zero_tag;
     end
   end
 

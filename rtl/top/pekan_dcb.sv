@@ -88,7 +88,8 @@ module pekan_dcb
   logic        line_sof;
   logic        line_field;
   logic [10:0] line_number;
-  logic [LINE_TAG_W-1:0] line_tag;
+  logic        chain_start;
+  logic        chain_start_sof;
   logic [LINE_TAG_W-1:0] beat_tag;
   logic        overrun_event;
   logic        parity_event;
@@ -176,7 +177,7 @@ module pekan_dcb
       port_data <= layer_in[n];
     end
 
-    // tag the beat in the pin registers with its line start
+    // tag the beat in the pin registers with the count of line-0 preparations
     assign port_beat = {beat_tag, port_data};
 
     always_ff @(posedge clk or negedge core_rst_n[TOP]) begin
@@ -323,8 +324,8 @@ module pekan_dcb
     .line_sof      (line_sof),
     .line_field    (line_field),
     .line_number   (line_number),
-    .line_tag      (line_tag),
-    .beat_tag      (beat_tag),
+    .start         (chain_start),
+    .start_sof     (chain_start_sof),
     .overrun_event (overrun_event)
   );
 
@@ -333,11 +334,13 @@ module pekan_dcb
     .clk              (clk),
     .rst_n            (core_rst_n[TOP]),
     .scan_en          (scan_en),
+    .start            (chain_start),
+    .start_sof        (chain_start_sof),
     .line_start       (line_start),
     .line_sof         (line_sof),
     .line_field       (line_field),
     .line_number      (line_number),
-    .line_tag         (line_tag),
+    .beat_tag         (beat_tag),
     .commit_req       (commit_req),
     .commit_ack       (commit_ack),
     .shadow_interlace (shadow_interlace),
