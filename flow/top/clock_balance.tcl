@@ -380,8 +380,20 @@ proc balance_drivers {clock view cells window} {
 # Take out the decap cells that a new or resized cell overlaps
 # The decaps are fixed and fill most free sites near the clock buffers, so without this
 # the legalizer moves cells by 50 um on the routed layout. Fill takes the freed sites.
+# A new buffer stands where the resizer put it, often between two rows, so every row
+# that its box reaches counts: with only the row of its lower edge, two buffers in the
+# full south strip freed nothing and left the legalizer 47 sites short.
 proc free_decaps {} {
   set block [ord::get_db_block]
+  set row_height 0
+  set row_base {}
+  foreach row [$block getRows] {
+    set row_height [[$row getSite] getHeight]
+    set y [[$row getBBox] yMin]
+    if {$row_base eq {} || $y < $row_base} {
+      set row_base $y
+    }
+  }
   set rows [dict create]
   set cells {}
   foreach inst [$block getInsts] {
@@ -395,19 +407,23 @@ proc free_decaps {} {
   set removed 0
   foreach inst $cells {
     set box [$inst getBBox]
-    set y [$box yMin]
-    if {![dict exists $rows $y]} continue
-    set kept {}
-    foreach decap [dict get $rows $y] {
-      set decap_box [$decap getBBox]
-      if {[$decap_box xMax] > [$box xMin] && [$decap_box xMin] < [$box xMax]} {
-        odb::dbInst_destroy $decap
-        incr removed
-      } else {
-        lappend kept $decap
+    set first [expr {int(floor(double([$box yMin] - $row_base) / $row_height))}]
+    set last [expr {int(floor(double([$box yMax] - 1 - $row_base) / $row_height))}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set y [expr {$row_base + $index * $row_height}]
+      if {![dict exists $rows $y]} continue
+      set kept {}
+      foreach decap [dict get $rows $y] {
+        set decap_box [$decap getBBox]
+        if {[$decap_box xMax] > [$box xMin] && [$decap_box xMin] < [$box xMax]} {
+          odb::dbInst_destroy $decap
+          incr removed
+        } else {
+          lappend kept $decap
+        }
       }
+      dict set rows $y $kept
     }
-    dict set rows $y $kept
   }
   return $removed
 }

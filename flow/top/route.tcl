@@ -21,11 +21,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_placement_padding -instances [get_cells $clock_buffers] -left $::env(TOP_ROUTE_CLOCK_ROOM) -right $::env(TOP_ROUTE_CLOCK_ROOM)
+# Keep decap out of the reset units' fence as well
+# The fence is closed to other cells, and the buffers that the clock trim and hold repair
+# below put ahead of its registers join it. Filled with decap to the last site, it left
+# the legalizer 47 sites short for two trim buffers. The target is met outside it.
+set fence_blockages {}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fence_blockages [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set_pdnsim_net_voltage -net VDD -voltage 1.2
 analyze_power_grid -net VDD -corner slow
 insert_decap -target_cap $::env(TOP_ROUTE_DECAP_TARGET_PF) -cells $::env(TOP_ROUTE_DECAP_CELLS) -net VDD
 global_connect
 set_placement_padding -instances [get_cells $clock_buffers] -left 0 -right 0
+foreach blockage $fence_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Fix the decaps in place and count them
 set decap_caps [dict create {*}$::env(TOP_ROUTE_DECAP_CELLS)]
