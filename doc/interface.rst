@@ -133,15 +133,19 @@ until the banks swap. From a swap until the next header the writer keeps the
 header of the line that the swap passed to the read bank, with its bank
 closed.
 
-The top counts line starts modulo 4. Every beat carries the count as it
-stands on the edge on which ``layer<n>_`` takes it, and a line start counts
-from the edge that samples its ``ref_sol``, so a beat taken on that edge
-already follows it. Every header carries the count of the line start that
+The top counts the line starts that prepare line 0 (design specification,
+section Raster and line sequencing), modulo 4, and this count is the
+line-start tag. Every beat carries the count as it stands on the edge on
+which ``layer<n>_`` takes it, and a line start counts from the edge that
+samples its ``ref_sol``, so a beat taken on that edge already follows it.
+Every header carries the count as it stands after the line start that
 prepares it. A beat is early when its tag is one above the header's, modulo
-4, which means that the header of the line start it follows has not yet
-arrived. A beat that has waited at the head of slot 0 while a header arrived
-is never early. For the beat at the head of slot 0, the first rule that
-applies decides.
+4, which means that a line start after the header's own prepared line 0 and
+that header has not yet arrived. A line start that prepares another line,
+such as the field start of a field of two or more lines, leaves the count,
+so a beat that follows it is not early. A beat that has waited at the head
+of slot 0 while a header arrived is never early. For the beat at the head of
+slot 0, the first rule that applies decides.
 
 ==== ======================================== =================================================
 Rule Condition                                Outcome
@@ -186,12 +190,14 @@ Where a beat meets the header in that window, the order is free. Until the
 first header after a reset, ``tready`` of input slot 0 stays 0, while the
 other slots pass beats as usual.
 
-A TUSER beat whose tag is below the header's, from a source that sends a
-line after the header of its line start, is not early. Rules 4 and 4a
-decide for it, so it waits while the bank is closed or complete and
-otherwise starts line 0 in the open bank. Because the tag wraps, a beat
-that queued behind the head of slot 0 through three line starts without
-reaching it counts as early and waits for one more header.
+A TUSER beat whose tag is the header's or below it is not early: it comes
+from a source that sends line 0 after its header has arrived, up to its
+field start or later. Rules 4 and 4a decide for it, so it waits while the
+bank is closed or complete and otherwise starts line 0 in the open bank,
+and a line 0 that misses its ``sol`` there is a late line (section Conflicts
+and special cases, row Late line). Because the tag wraps, a beat that
+queued behind the head of slot 0 through three line starts that prepare
+line 0 without reaching it counts as early and waits for one more header.
 
 Pauses
 ~~~~~~
@@ -305,7 +311,8 @@ Bits    Header field
 ======= =============================================
 [31]    layer enable
 [30]    parity of the prepared field
-[29:28] line-start tag, the top's count of line starts modulo 4
+[29:28] line-start tag, the top's count of line starts that prepare line 0,
+        modulo 4
 [26:16] field line number l (0 to 2047)
 [11:0]  line length in pixels
 ======= =============================================
@@ -584,13 +591,17 @@ bank or stream, and the order wherever it is free.
        chain line start. No beat is lost.
    * - Early TUSER for line 0
      - A TUSER beat is held while the bank is closed or already holds a
-       complete line, or while the header of the line start that it follows
-       has not arrived (rule 4), and is taken when the next line-0 header
-       opens a fresh bank. A source that sends the next field's first line
-       early, or every line of a one-line field at any time after the line
-       start that prepares it, therefore loses nothing. A line whose TUSER
-       beat meets a disabled header is discarded (rule 3), so after a commit
-       that enables a layer, its first line can be transparent.
+       complete line, or while the header of the line-0 preparation that it
+       follows has not arrived (rule 4), and is taken when the next line-0
+       header opens a fresh bank. A source that sends the next field's first
+       line early, or every line of a one-line field at any time after the
+       line start that prepares it, therefore loses nothing. A beat that
+       follows only line starts that prepare other lines is not early, so a
+       line 0 sent at or after its own field start, while its bank is open,
+       starts there (rule 4a), as a late line if it misses its ``sol``. A
+       line whose TUSER beat meets a disabled header is discarded (rule 3),
+       so after a commit that enables a layer, its first line can be
+       transparent.
    * - Ring access during a ``clk`` reset
      - Frames pass and execute as usual. STATUS of node 0 shows pending as
        before and its sticky bits at 0, and STATUS of nodes 1 to 4 reads 0. A
@@ -608,10 +619,13 @@ bank or stream, and the order wherever it is free.
      - At its ``sol`` the line is merged as transparent, the banks do not swap
        and ``late_line`` is set. When the next header arrives, the rest of the
        late stream is discarded through TLAST (rule 8) and the bank takes the
-       next line. If the late line is the last of its field, the next header
-       is of line 0, and the rest of the stream is discarded up to the next
-       TUSER with ``resync_discard`` set (rule 5). Video and masks always
-       belong to one line.
+       next line. This holds for line 0 too, whose TUSER beat starts the
+       stream in its open bank (rule 4a) if the writer takes it before the
+       header of line 1 arrives; one that comes only after that header waits
+       for the next line-0 header (rule 2). If the late line is the last of
+       its field, the next header is of line 0, and the rest of the stream is
+       discarded up to the next TUSER with ``resync_discard`` set (rule 5).
+       Video and masks always belong to one line.
    * - Early TLAST
      - The word count is the number of beats written and ``short_line`` is set.
        Pixels from word count times 2 on are merged as transparent.

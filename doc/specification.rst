@@ -241,7 +241,8 @@ Video stations     four input slots and three output slots, each a two-entry
                    60 data bits, TUSER, TLAST and line-start tag
 Video writer       writes the slot 0 stream into the video write bank, one
                    64-bit beat per word, checks TUSER, TLAST and length, and
-                   holds a TUSER beat whose line start is ahead of its header
+                   holds a TUSER beat that follows a line-0 preparation whose
+                   header has not arrived
 Edge walker        takes its line's words from the setup bus and writes masks
                    and depths, two pixels per word, into the mask/depth bank
 Line reader        swaps the banks at the line start and prefetches the first
@@ -289,7 +290,7 @@ Unit                Function
 =================== =========================================================
 Reference register  registers ``ref_sol``, ``ref_sof`` and ``ref_field``
 Input stations      one skid buffer per layer bus at the west edge, which tags
-                    each beat with the line-start count
+                    each beat with the line-start tag
 Edge setup engine   prepares each line for all four layers with one shared
                     multiply-add unit and sends the words east on the setup bus
 Chain source        raster counters and background matte, chain register next
@@ -302,12 +303,15 @@ Reset synchronizers one per clock domain, feeding every level
 
 The setup engine sends, for each layer, 4S intercepts, four steps, zline, zx
 and the header last, which is 4S + 7 words, or 19 at S = 3. A word for
-layer n leaves the top with hop count n. The chain source counts line
-starts modulo 4. The header carries the count of the line start that
-prepares it, and each input station tags a beat with the count that
-includes a line start sampled on the edge that takes the beat, so the writer
-can tell a TUSER beat that belongs to a header still on its way (interface
-specification, section Writer rules).
+layer n leaves the top with hop count n. The setup engine counts the line
+starts that prepare line 0, modulo 4. In the cycle in which the chain
+source starts a line, one cycle before the preparation begins, it decides
+which line the line start prepares and whether it takes a pending set, and
+registers both for the preparation. The header carries the count as it
+stands after its line start, and each input station tags a beat with the
+count that includes a line start sampled on the edge that takes the beat,
+so the writer can tell a TUSER beat that belongs to a line-0 header still on
+its way (interface specification, section Writer rules).
 
 Memories
 --------
