@@ -1556,9 +1556,8 @@ def run_lines():
     sc.check_status(cycle + 300)
 
     # Fields of four lines. Every source restarts its field just after line 0
-    # has started, and the TUSER beat waits at slot 0 for three line starts,
-    # after which its tag looks early against the line-0 header. Having
-    # waited through the headers, it must be taken there.
+    # has started, and the TUSER beat waits at slot 0 through the headers of
+    # lines 1 to 3 and is taken at the next line-0 header.
     enabled = replace(short, layers=[plain(True) for _ in range(LAYERS)])
     sc.program(replace(enabled, line_count=4), cycle + 500, enabled)
     sc.commit()
@@ -1578,8 +1577,41 @@ def run_lines():
         sc.line(cycle, sof=line % 4 == 0, deliveries=deliveries)
     for n in range(LAYERS):
         sc.expect_event(n, TUSER, sc.refs[-8].cycle, sc.refs[-5].cycle + GRADE.header_done)
-    sc.line(cycle + period, sof=True, deliveries=NONE)
-    sc.check_status(cycle + period + 300)
+    cycle += period
+    sc.line(cycle, sof=True, deliveries=NONE)
+    sc.check_status(cycle + 300)
+
+    # Fields of one line of length 0, whose headers leave the bank complete
+    # at once, so that a TUSER beat waits at slot 0 through every header
+    # (rule 4). Each source sends a 38-pixel line 0 after the first of them,
+    # and the set of 38-pixel fields of one line is taken at the third line
+    # start after it. Every line start prepares line 0, so against the
+    # header of that take the beat's tag looks early, three line-0
+    # preparations old. Having waited through headers, it starts line 0
+    # there, and the line is merged.
+    four = replace(enabled, line_count=4)
+    empty = replace(enabled, line_length=0, line_count=1)
+    sc.program(empty, cycle + 100, four)
+    sc.commit()
+    cycle += period
+    for _ in range(3):
+        cycle += period
+        sc.line(cycle, deliveries=NONE)
+    held = [random_pixels(rng, 38) for _ in range(LAYERS)]
+    for line in range(5):
+        cycle += period
+        deliveries = None
+        if line == 0:
+            deliveries = {n: Raw([(cycle + 300, model.line_beats(held[n], 0))]) for n in range(LAYERS)}
+        elif line == 2:
+            sc.program(replace(enabled, line_count=1), cycle + 20, empty)
+            sc.commit()
+        elif line == 3:
+            deliveries = {n: Raw([], complete=True, pixels=held[n]) for n in range(LAYERS)}
+        elif line == 4:
+            deliveries = NONE
+        sc.line(cycle, sof=True, deliveries=deliveries)
+    sc.check_status(cycle + 300)
     return sc
 
 
