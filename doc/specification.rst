@@ -833,7 +833,10 @@ Each level holds decap cells in its own rows, placed before detailed routing
 where the static grid analysis finds the largest drop. In the partition that
 is the spine, the SRAMs' pin edges and the band. In the top it is mostly the
 south strip below the partitions, which carries the clock trunk on a sparser
-grid, then the channels and the west and east regions. The amount follows
+grid, then the channels and the west and east regions. The box that holds
+the reset synchronizers by their pins gets none, so that the clock and hold
+buffers that the route stage puts ahead of their registers, and that join
+the box, find free sites there. The amount follows
 from the charge that one clock cycle draws and the supply droop that timing
 allows.
 
@@ -1555,12 +1558,12 @@ at sign-off within 5 % of the period at both levels and flat. The area goals
 of both levels follow at RTL freeze from the frozen netlist.
 
 Release 2.0's RTL was frozen after its first full pass (run 044). Its last
-change is commit 64ae617, with routed setup at sign-off of +0.817 ns in the
-partition, +0.016 ns in the top and +0.557 ns flat between registers
-(run 047). Its netlist gives a partition of 15,268 cells (272,604 um2 of
-standard cells) with an outline of 1324.32 x 1980.72 um at 52 % start
-utilization, and a top of 16,265 cells (404,378 um2) on a die of
-5931.36 x 2044.98 um.
+change is commit 03b693f, in the top alone, with routed setup at sign-off
+of +0.817 ns in the partition, +0.034 ns in the top and +0.535 ns flat
+between registers (run 048). Its netlist gives a partition of 15,268 cells
+(272,604 um2 of standard cells) with an outline of 1324.32 x 1980.72 um at
+52 % start utilization, and a top of 16,297 cells (404,900 um2) on a die of
+5931.84 x 2044.98 um.
 
 Floorplan, decoupling and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,6 +56,12 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 047   both, flat         flat timing  +0.557,  0        +0.097,    n/a       n/a   four partitions and the top
                                       +0.011            +0.051
                                       ports             ports
+048   dcb_layer_150      signed off   +0.817   0        +0.082     0         0     21,859 / 392,498 um2, run
+                                                                                       047's layout
+048   pekan_dcb_150      signed off   +0.034   0        +0.063     0         0     25,100 / 615,994 um2
+048   both, flat         flat timing  +0.535,  0        +0.114,    n/a       n/a   four partitions and the top
+                                      +0.033            +0.027
+                                      ports             ports
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -125,6 +131,8 @@ Run   Subject                                              Result
                                                            survivors out of reach, no run changed
 047   Release 2.0 after two RTL and two flow faults,       SIGNOFF PASS at both levels, flat
       second full pass                                     +0.557 ns; partition decap a miss
+048   A line 0 sent at its own field start: the top's      SIGNOFF PASS at both levels, flat
+      line-start tag, top laid out again                   +0.535 ns; partition decap a miss
 ===== ==================================================== ======================================
 
 Pictures
@@ -140,6 +148,6 @@ the 11 rerouted nets drawn over it in white, by ``make eco-picture`` (rebuilt
 byte for byte in run 042): the ring
 node's patch on the left, the writer's on the right.
 ``pictures/dcb_layer_150.png`` and ``pictures/pekan_dcb_150.png`` are release
-2.0's routed partition and flat GDS of run 047, drawn by ``make
-layer-routed-picture`` and ``make top-routed-picture``. All five are copies of
+2.0's routed partition of run 047 (unchanged in run 048) and flat GDS of run
+048, drawn by ``make layer-routed-picture`` and ``make top-routed-picture``. All five are copies of
 the generated files under ``build/``.
