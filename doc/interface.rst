@@ -140,12 +140,13 @@ which ``layer<n>_`` takes it, and a line start counts from the edge that
 samples its ``ref_sol``, so a beat taken on that edge already follows it.
 Every header carries the count as it stands after the line start that
 prepares it. A beat is early when its tag is one above the header's, modulo
-4, which means that a line start after the header's own prepared line 0 and
-that header has not yet arrived. A line start that prepares another line,
-such as the field start of a field of two or more lines, leaves the count,
-so a beat that follows it is not early. A beat that has waited at the head
-of slot 0 while a header arrived is never early. For the beat at the head of
-slot 0, the first rule that applies decides.
+4, which means that a line start after the header's own has prepared line 0
+and the header of that line start has not yet arrived. A line start that
+prepares another line, such as the field start of a field of two or more
+lines, leaves the count, so a beat that follows only such line starts since
+the header's own is not early. A beat that has waited at the head of slot 0
+while a header arrived is never early. For the beat at the head of slot 0,
+the first rule that applies decides.
 
 ==== ======================================== =================================================
 Rule Condition                                Outcome

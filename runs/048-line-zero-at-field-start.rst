@@ -171,6 +171,16 @@ changes when it is made, but neither changes when those three registers
 load or the engine's phases, so the argument stands. It is reasoning, not a
 proof, and no probe was run for it here.
 
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit e45700c with an empty HOME, alone
+on the machine: 23 of 23 steps passed in 10 min 36 s (7 min 53 s in run 047,
+before runs ``fields`` and ``lines`` grew)::
+
+   ci: failed steps: none
+   23 passed, 0 failed
+
 Not run
 -------
 
