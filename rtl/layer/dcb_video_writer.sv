@@ -77,9 +77,9 @@ module dcb_video_writer (
     end
   end
 
-  // A beat that follows the line start after its header's comes early. One
-  // that has waited at slot 0 through a header is never early, however far
-  // its tag has wrapped.
+  // A beat that follows a line-0 preparation after its header's comes early.
+  // One that has waited at slot 0 through a header is never early, however
+  // far its tag has wrapped.
   assign early = !waited && head_tag == header_tag + 1'b1;
 
   assign tracking = synced && !awaiting_first;
@@ -105,7 +105,7 @@ module dcb_video_writer (
       // hold a field start until a fresh line-0 bank is open
       hold = 1'b1;
     end else if (head_user && early) begin
-      // hold a field start that follows a later line start until its header
+      // hold a field start that follows a later line-0 preparation until its header
       hold = 1'b1;
     end else if (head_user) begin
       first_beat = 1'b1;
