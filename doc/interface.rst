@@ -191,13 +191,15 @@ Where a beat meets the header in that window, the order is free. Until the
 first header after a reset, ``tready`` of input slot 0 stays 0, while the
 other slots pass beats as usual.
 
-A TUSER beat whose tag is the header's or below it is not early: it comes
-from a source that sends line 0 after its header has arrived, up to its
-field start or later. Rules 4 and 4a decide for it, so it waits while the
-bank is closed or complete and otherwise starts line 0 in the open bank,
-and a line 0 that misses its ``sol`` there is a late line (section Conflicts
-and special cases, row Late line). Because the tag wraps, a beat that
-queued behind the head of slot 0 through three line starts that prepare
+A TUSER beat whose tag is the header's is not early: the line start that
+prepared the header is the last line-0 preparation that the beat follows,
+as for a line 0 sent at or after its own field start in a field of two or
+more lines. One whose tag is below the header's was taken before that line
+start and is not early either. Rules 4 and 4a decide for both, so each waits
+while the bank is closed or complete and otherwise starts line 0 in the open
+bank, and a line 0 that misses its ``sol`` there is a late line (section
+Conflicts and special cases, row Late line). Because the tag wraps, a beat
+that queued behind the head of slot 0 through three line starts that prepare
 line 0 without reaching it counts as early and waits for one more header.
 
 Pauses
@@ -597,12 +599,12 @@ bank or stream, and the order wherever it is free.
        header opens a fresh bank. A source that sends the next field's first
        line early, or every line of a one-line field at any time after the
        line start that prepares it, therefore loses nothing. A beat that
-       follows only line starts that prepare other lines is not early, so a
-       line 0 sent at or after its own field start, while its bank is open,
-       starts there (rule 4a), as a late line if it misses its ``sol``. A
-       line whose TUSER beat meets a disabled header is discarded (rule 3),
-       so after a commit that enables a layer, its first line can be
-       transparent.
+       follows only line starts that prepare other lines since its header's
+       own is not early, so a line 0 sent at or after its own field start,
+       while its bank is open, starts there (rule 4a), as a late line if it
+       misses its ``sol``. A line whose TUSER beat meets a disabled header is
+       discarded (rule 3), so after a commit that enables a layer, its first
+       line can be transparent.
    * - Ring access during a ``clk`` reset
      - Frames pass and execute as usual. STATUS of node 0 shows pending as
        before and its sticky bits at 0, and STATUS of nodes 1 to 4 reads 0. A
