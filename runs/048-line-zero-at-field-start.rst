@@ -181,11 +181,28 @@ before runs ``fields`` and ``lines`` grew)::
    ci: failed steps: none
    23 passed, 0 failed
 
+Clean build
+-----------
+
+A fresh clone of commit 7abf847 (the writer's comments brought up to date,
+with a byte-identical synthesized netlist), in a build folder that started
+empty, ran ``make signoff TOOL_THREADS=8`` in 69 min 27 s. Both levels' final
+DEFs, the partition's routed netlist and views and both synthesized netlists
+equal this run's byte for byte, and both GDS files equal it as layouts
+(``tests/release_sums.py``'s layout digest). It ended as this run did::
+
+   SIGNOFF PASS dcb_layer_150: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS pekan_dcb_150: 31 passed; not applicable: lock, frozen, rebuilt
+   block_power: 166.200 mW is 145.7 % of release 1.4's 114.064 mW (bound 150 %, 171.1 mW)
+   flat: func slow setup worst slack 0.535 ns between registers, 0.033 ns with ports, total negative 0.000 ns
+   decap: FAIL dcb_layer placed 2796 pF is short of the 3135 pF that a pixel cycle needs
+
+The clone's runs gave the lock check as not applicable; the runs of this
+record compared the lock and passed it.
+
 Not run
 -------
 
-- No clean checkout rebuilt this tree; run 047's clean build is of its own
-  tree.
 - ``make correlate`` and the trial measure; no ``--release`` run; neither
   the stricter antenna deck nor the density rules on the GDS;
   ``make release-1.4-check``.
