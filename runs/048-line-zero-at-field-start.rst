@@ -181,6 +181,10 @@ before runs ``fields`` and ``lines`` grew)::
    ci: failed steps: none
    23 passed, 0 failed
 
+After the writer's comments and the fault patch's context were brought up
+to date, it ran again on a fresh clone of commit 126c707: 23 of 23 in
+8 min 45 s.
+
 Clean build
 -----------
 
