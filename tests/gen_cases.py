@@ -604,12 +604,15 @@ class Simulation:
             if commit.taken is not None:
                 continue
             visible = max(commit.execute, self.released or 0) + GRADE.crossing
+            held = self.released is not None and commit.execute + GRADE.crossing + GRADE.take_margin <= self.released
             if commit.cancelled is not None:
                 if visible + GRADE.take_margin <= edge <= commit.cancelled + GRADE.crossing + GRADE.take_margin:
                     raise CaseError(f"{self.sc.name}: line start that takes at {edge} meets the ring reset at "
                                     f"{commit.cancelled}")
                 continue
-            if visible + GRADE.take_margin <= edge:
+            # A commit pending before a clk reset ends is taken at the first
+            # line start after it, even on the first edge.
+            if held or visible + GRADE.take_margin <= edge:
                 return commit
             if visible - GRADE.take_margin < edge:
                 raise CaseError(f"{self.sc.name}: commit at {commit.execute} meets a line start that takes at {edge}")
@@ -1713,6 +1716,17 @@ def run_reset_test():
     sc.commit(zero + 100)
     sc.line(zero + sc.period)
     sc.field(4, deliveries={3: NONE})
+    sc.check_status(sc.refs[-1].cycle + 300)
+
+    # A commit waits through an rst_n pulse between lines, and the line start
+    # on the first edge after it prepares line 0 and takes the set, so that
+    # the next field runs with every layer enabled.
+    pulse = hold_aligned(sc.refs[-1].cycle + sc.period)
+    sc.commit(pulse - 300)
+    sc.hold(pulse, "core")
+    take = sc.line(pulse)
+    sc.read(0, model.REG_COMMIT, take + 300)
+    sc.field(4)
     sc.check_status(sc.refs[-1].cycle + 300)
     return sc
 
