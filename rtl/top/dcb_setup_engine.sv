@@ -137,12 +137,13 @@ module dcb_setup_engine
     .q     (req_sync)
   );
 
-  // Choose the line to prepare, and whether to take a pending set, in the
-  // cycle in which the chain source starts the line, one ahead of line_start,
-  // so that a beat taken on the edge that samples ref_sol is already counted.
-  // Take a pending set at a field start that no line-0 preparation came before,
-  // then prepare line 0 up to the next ref_sof. The chain source has already
-  // loaded the old set at that ref_sof, so no line of the field may merge the new one.
+  // Choose the line to prepare in the cycle in which the chain source starts
+  // the line, one ahead of line_start, so that a beat taken on the edge that
+  // samples ref_sol is already counted. A field start that no line-0
+  // preparation came before prepares line 0 if a set is pending then, and
+  // takes it; every line start up to the next ref_sof then prepares line 0.
+  // The chain source has already loaded the old set at that ref_sof, so no
+  // line of the field may merge the new one.
   // A line start that is not a field start reaches the count when the line
   // number after it, plus one, does. Both change only at a line start or at
   // the take a few cycles after it, and line starts come at least 256 cycles
@@ -162,13 +163,17 @@ module dcb_setup_engine
     if (!rst_n) begin
       restart <= 1'b0;
       wrap <= 1'b0;
-      take <= 1'b0;
     end else begin
       restart <= start && start_restart;
       wrap <= start && start_wrap;
-      take <= start && start_wrap && req_sync && !commit_ack;
     end
   end
+
+  // Any other line start that prepares line 0 takes a pending set if the
+  // request shows in the line_start cycle, one after the choice, so that a
+  // set held through a clk reset has passed the synchronizer by the first
+  // line start after it, even one whose ref_sol comes on the first edge.
+  assign take = restart || (wrap && req_sync && !commit_ack);
 
   assign next_line = {1'b0, line_number} + 12'd1;
 
