@@ -384,6 +384,7 @@ proc balance_drivers {clock view cells window} {
 # that its box reaches counts: with only the row of its lower edge, two buffers in the
 # full south strip freed nothing and left the legalizer 47 sites short.
 proc free_decaps {} {
+  move_overlapping_cells
   set block [ord::get_db_block]
   set row_height 0
   set row_base {}
@@ -426,4 +427,162 @@ proc free_decaps {} {
     }
   }
   return $removed
+}
+
+# Move each cell that stands off the rows or over another cell to the nearest free place
+# A driver resized in place grows over its neighbour. The legalizer re-places such cells
+# one by one, each on the nearest free sites, and shifts no other cell, so with decap in
+# every free site near them it carried a hold buffer 48 um away over 12 rows; with the
+# decap around each overlap freed, a second resized driver took that room and the hold
+# buffer went 24 um. Here decap sites count as free, the wider cell of each overlapping
+# pair and every cell off the rows move, widest first, to the nearest place within three
+# rows that fits them and keeps them in or out of the fence as they were, and
+# free_decaps then takes out the decaps under them.
+proc move_overlapping_cells {} {
+  set block [ord::get_db_block]
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set row_height [$site getHeight]
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [lindex [$row getOrigin] 0] [$site getWidth] [$row getOrient]]
+  }
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # the cells in each row, and the hard blockages as cells without an instance
+  set occupied [dict create]
+  set movers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master getType] eq "BLOCK" || [string match sg13g2_decap_* $name] || [string match sg13g2_fill_* $name]} continue
+    set box [$inst getBBox]
+    if {[dict exists $segments [$box yMin]]} {
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    } else {
+      dict set movers $inst 1
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach y [dict keys $segments] {
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend occupied $y [list [$box xMin] [$box xMax] {}]
+      }
+    }
+  }
+  dict for {y items} $occupied {
+    set last {}
+    foreach item [lsort -integer -index 0 $items] {
+      lassign $item x0 x1 inst
+      if {$last ne {} && $x0 < [lindex $last 1]} {
+        set other [lindex $last 2]
+        set pick $inst
+        if {$inst eq {} || ($other ne {} && [expr {[lindex $last 1] - [lindex $last 0]}] > $x1 - $x0)} {
+          set pick $other
+        }
+        if {$pick ne {}} {
+          dict set movers $pick 1
+        }
+      }
+      if {$last eq {} || $x1 > [lindex $last 1]} {
+        set last $item
+      }
+    }
+  }
+  if {[dict size $movers] == 0} {
+    return 0
+  }
+  dict for {y items} $occupied {
+    set kept {}
+    foreach item $items {
+      if {![dict exists $movers [lindex $item 2]]} {
+        lappend kept $item
+      }
+    }
+    dict set occupied $y $kept
+  }
+
+  set order {}
+  foreach inst [dict keys $movers] {
+    set box [$inst getBBox]
+    lappend order [list [expr {[$box xMax] - [$box xMin]}] [$inst getName] $inst]
+  }
+  set moved 0
+  foreach entry [lsort -decreasing -integer -index 0 [lsort -index 1 $order]] {
+    lassign $entry width name inst
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set region {}
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      set region [$group getRegion]
+    }
+    set best {}
+    foreach row_y [dict keys $segments] {
+      set dy [expr {abs($row_y - $y)}]
+      if {$dy > 3 * $height + $height / 2} continue
+      set items [lsort -integer -index 0 [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]]
+      foreach segment [dict get $segments $row_y] {
+        lassign $segment low high origin pitch orient
+        set edge $low
+        foreach item [concat $items [list [list $high $high {}]]] {
+          lassign $item x0 x1
+          if {$x1 <= $edge} continue
+          set gap_high [expr {min($x0, $high)}]
+          if {$gap_high - $edge >= $width} {
+            set want [expr {max($edge, min($x, $gap_high - $width))}]
+            set site [expr {$origin + int(ceil(double($want - $origin) / $pitch)) * $pitch}]
+            if {$site + $width > $gap_high} {
+              set site [expr {$origin + int(floor(double($want - $origin) / $pitch)) * $pitch}]
+            }
+            if {$site >= $edge && $site + $width <= $gap_high} {
+              set cost [expr {abs($site - $x) + $dy}]
+              if {($best eq {} || $cost < [lindex $best 0]) && [fence_allows $fences $region $site $row_y [expr {$site + $width}] [expr {$row_y + $height}]]} {
+                set best [list $cost $site $row_y $orient]
+              }
+            }
+          }
+          set edge [expr {max($edge, $x1)}]
+          if {$edge >= $high} break
+        }
+      }
+    }
+    if {$best eq {}} {
+      puts "move: no free place within three rows of $name"
+      continue
+    }
+    lassign $best cost site row_y orient
+    $inst setOrient $orient
+    $inst setLocation $site $row_y
+    dict lappend occupied $row_y [list $site [expr {$site + $width}] $inst]
+    incr moved
+  }
+  puts "move: $moved of [dict size $movers] cells off the rows or over another cell moved"
+  return $moved
+}
+
+# A place suits a cell of a fence only inside that fence, and any other cell only outside
+# every fence
+proc fence_allows {fences region x0 y0 x1 y1} {
+  foreach fence $fences {
+    lassign $fence owner fx0 fy0 fx1 fy1
+    set inside [expr {$x0 >= $fx0 && $x1 <= $fx1 && $y0 >= $fy0 && $y1 <= $fy1}]
+    set touches [expr {$x1 > $fx0 && $x0 < $fx1 && $y1 > $fy0 && $y0 < $fy1}]
+    if {$region ne {} && $owner eq $region && $inside} {
+      return 1
+    }
+    if {$region eq {} && $touches} {
+      return 0
+    }
+  }
+  return [expr {$region eq {}}]
 }
