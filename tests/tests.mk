@@ -95,6 +95,20 @@ define mutant_case
 	  grep -q "$(3)" sby.log || { echo "mutant-proof: FAIL $(1) must give '$(3)'"; exit 1; }
 endef
 
+# The top's survivor 114, u_layer0's video_done never reset, in two proofs by abc
+# pdr: the writer's other outputs are equal at all times and video_done once a
+# header has come since the reset, and the edge walker's depth_done, which the
+# line reader ANDs with video_done, stays low until that header. Each proof
+# without its guard must fail.
+DONE_DIR := $(MUTANT_DIR)/video_done
+
+# One task of the video_done proofs: task, two lines that its log must hold
+define done_case
+	@cd $(DONE_DIR) && sby -f writer_done.sby $(1) > $(1).log 2>&1; \
+	  grep -E "returned PASS|failed assertion|DONE" $(1).log | sed "s/^.*\] /mutant-proof: $(1): /"; \
+	  grep -q "$(2)" $(1).log && grep -q "$(3)" $(1).log || { echo "mutant-proof: FAIL $(1) must give '$(2)' and '$(3)'"; exit 1; }
+endef
+
 mutant-proof:
 	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/orig
 	cp rtl/layer/dcb_video_writer.sv $(MUTANT_DIR)/orig/
@@ -103,6 +117,23 @@ mutant-proof:
 	$(call mutant_case,synced_rule,writer_synced,successful proof by k-induction)
 	$(call mutant_case,synced_free,writer_synced,failed assertion miter.outputs)
 	@echo "mutant-proof: survivor 98 is equivalent, and the wider mutant shows only without the setup bus rule"
+	@mkdir -p $(DONE_DIR)
+	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(DONE_DIR)/writer_orig.sv
+	cp $(MUTANT_DIR)/orig/dcb_video_writer.sv $(DONE_DIR)/writer_mutant.sv
+	patch -s $(DONE_DIR)/writer_mutant.sv < $(MUTANT_FILES)/writer_video_done.patch
+	cp $(MUTANT_FILES)/writer_done_miter.sv $(MUTANT_FILES)/writer_done.sby $(DONE_DIR)/
+	@yosys -q -l $(DONE_DIR)/flatten.log -p "read_liberty -lib $(KIT_SLOW_LIBS); \
+	  read_slang -D SYNTHESIS --ignore-assertions --top dcb_edge_walker rtl/dcb_pkg.sv rtl/common/dcb_clock_gate.sv \
+	  rtl/layer/dcb_edge_walker.sv; hierarchy -top dcb_edge_walker; proc; flatten; setundef -undriven -anyseq; \
+	  opt_clean; write_json $(DONE_DIR)/flat.json" > /dev/null \
+	  || { tail -5 $(DONE_DIR)/flatten.log; echo "mutant-proof: FAIL the edge walker does not flatten"; exit 1; }
+	@python3 tests/formal/step_clock.py --input $(DONE_DIR)/flat.json --top dcb_edge_walker --name walker --clocks clk \
+	  --output $(DONE_DIR)/walker.json
+	$(call done_case,done_guarded,engine_0 (abc pdr) returned PASS,DONE .PASS, rc=0)
+	$(call done_case,done_free,failed assertion done_miter.done,DONE .FAIL, rc=2)
+	$(call done_case,walker_guarded,engine_0 (abc pdr) returned PASS,DONE .PASS, rc=0)
+	$(call done_case,walker_free,failed assertion walker_rule.depth,DONE .FAIL, rc=2)
+	@echo "mutant-proof: survivor 114 differs only in video_done before the first header after a reset, while depth_done is low"
 
 # Testbench at 150 MHz at both levels, with the top's coverage, both levels' mutants
 # and the partition's faults, the memory rule's two among them

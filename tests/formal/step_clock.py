@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--name", required=True, help="name of the module written")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--clocks", nargs="+", default=list(CLOCKS), help="clock ports, each a free edge of step")
     args = parser.parse_args()
 
     design = json.load(open(args.input))
@@ -77,7 +78,7 @@ def main():
 
     # find the clock ports
     clock_of = {}
-    for name in CLOCKS:
+    for name in args.clocks:
         if name not in module["ports"]:
             fail(f"{args.top} has no port {name}")
         clock_of[module["ports"][name]["bits"][0]] = name
@@ -105,7 +106,7 @@ def main():
     # clock every flip-flop by step, with its clock and gates as enables
     step = netlist.new_bit()
     module["ports"]["step"] = {"direction": "input", "bits": [step]}
-    counts = {name: 0 for name in CLOCKS}
+    counts = {name: 0 for name in args.clocks}
     gated = 0
     for name, cell in list(cells.items()):
         kind = cell["type"]
@@ -157,8 +158,8 @@ def main():
 
     design["modules"] = {args.name: module}
     json.dump(design, open(args.output, "w"))
-    print(f"step_clock: {args.name}: {counts['clk']} flip-flops on clk and {counts['ring_clk']} on ring_clk, "
-          f"{gated} of them behind clock gates, {macros} macros as ports")
+    on_clocks = " and ".join(f"{count} on {name}" for name, count in counts.items())
+    print(f"step_clock: {args.name}: flip-flops {on_clocks}, {gated} of them behind clock gates, {macros} macros as ports")
 
 
 if __name__ == "__main__":
