@@ -374,6 +374,96 @@ proc balance_drivers {clock view cells window} {
   }
   puts [format "balance: %s window %.3f to %.3f ns holds %d of %d groups, %d groups changed" \
     $clock $low [expr {$low + $window}] $best_count [llength $groups] $changed]
+  return [expr {$changed + [balance_branches $clock $view $cells $low $window]}]
+}
+
+# Resize the shared clock buffers whose groups all lie past the window on one side
+# A group's own drivers cannot bring in a group whose branch arrives late: at one
+# top a buf_2 of the tree drove two buffers of 6 and 7 leaves across 230 um, and
+# those 13 groups stayed up to 130 ps past the window on leaves of buf_16. Each
+# buffer above the groups' own drivers that feeds two or more groups, all outside
+# the window on the same side, tries each cell, from the buffers with the most
+# groups down, and keeps the one that brings the farthest of its groups nearest
+# the window, with the slew at its loads and at its groups' loads within the limit.
+# A buffer whose groups an earlier one has brought in keeps its cell.
+proc balance_branches {clock view cells low window} {
+  set names [lmap {cell intrinsic slope} $cells {set cell}]
+  set high [expr {$low + $window}]
+  set groups [latency_groups $clock $view]
+  set sides [dict create]
+  set under [dict create]
+  set level [dict create]
+  set index 0
+  foreach group $groups {
+    lassign $group name latency net loads
+    dict set sides $index [expr {$latency > $high ? 1 : ($latency < $low ? -1 : 0)}]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set depth 0
+    while {[llength $driver] == 1} {
+      set inst [get_property $driver instance]
+      if {[get_property $inst ref_name] ni $names} break
+      set inst_name [get_full_name $inst]
+      dict lappend under $inst_name $index
+      if {![dict exists $level $inst_name] || [dict get $level $inst_name] < $depth} {
+        dict set level $inst_name $depth
+      }
+      incr depth
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $inst_name/A]] -filter "direction == output"]
+    }
+    incr index
+  }
+
+  # the buffers whose groups all lie on one side, those with the most groups first
+  set order {}
+  dict for {inst_name members} $under {
+    set members [lsort -unique -integer $members]
+    set members_sides [lsort -unique [lmap member $members {dict get $sides $member}]]
+    if {[llength $members] < 2 || [llength $members_sides] != 1 || $members_sides == 0} continue
+    lappend order [list [llength $members] [dict get $level $inst_name] $inst_name $members]
+  }
+  set order [lsort -decreasing -integer -index 0 [lsort -decreasing -integer -index 1 [lsort -index 2 $order]]]
+  set changed 0
+  foreach entry $order {
+    lassign $entry - - inst_name members
+    set loads {}
+    foreach member $members {
+      lappend loads {*}[lindex $groups $member 3]
+    }
+    set inst [get_cells $inst_name]
+    set out_loads [get_pins -of_objects [get_nets -of_objects [get_pins $inst_name/X]] -filter "direction == input"]
+    set db_inst [[ord::get_db_block] findInst $inst_name]
+    set flag [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
+    set start [get_property $inst ref_name]
+    set best $start
+    set best_miss 1e9
+    foreach cell [linsert [lsearch -all -inline -not -exact $names $start] 0 $start] {
+      if {[get_property $inst ref_name] ne $cell} {
+        replace_cell $inst $cell
+      }
+      if {$cell ne $start && ([load_slew $out_loads] > $::env(TOP_ECO_CLOCK_SLEW) || [load_slew $loads] > $::env(TOP_ECO_CLOCK_SLEW))} continue
+      set miss 0.0
+      foreach member $members {
+        set latency [group_latency $view $clock [lindex $groups $member 3]]
+        set miss [expr {max($miss, $latency - $high, $low - $latency)}]
+      }
+      if {$cell eq $start} {
+        set start_miss $miss
+      }
+      if {$miss < $best_miss} {
+        set best $cell
+        set best_miss $miss
+      }
+    }
+    if {[get_property $inst ref_name] ne $best} {
+      replace_cell $inst $best
+    }
+    $db_inst setDoNotTouch $flag
+    if {$best eq $start} continue
+    puts [format "balance: %s branch %s of %d groups, %s to %s, %.3f ns past the window, %.3f ns timed" \
+      $clock $inst_name [llength $members] $start $best $start_miss $best_miss]
+    incr changed
+  }
   return $changed
 }
 
