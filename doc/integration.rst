@@ -401,7 +401,7 @@ The lines of the patch are in the hand-off folder
 
 Release 2.0 runs the block at 150 MHz, so that it takes a raster at
 148.5 MHz (1080p50 and 1080p60) at one pixel per clock. It is a full-layer
-revision of both levels with release 1.4's function. Its layout of run 048
+revision of both levels with release 1.4's function. Its layout of run 049
 gives SIGNOFF PASS at both levels, but it is not yet released.
 Release 1.4 stays the current release until it is, and the tables of this
 guide stay release 1.4's until release 2.0's hand-off folder replaces them. What changes for integration:

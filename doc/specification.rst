@@ -302,16 +302,21 @@ Reset synchronizers one per clock domain, feeding every level
 =================== =========================================================
 
 The setup engine sends, for each layer, 4S intercepts, four steps, zline, zx
-and the header last, which is 4S + 7 words, or 19 at S = 3. A word for
-layer n leaves the top with hop count n. The setup engine counts the line
-starts that prepare line 0, modulo 4. In the cycle in which the chain
-source starts a line, one cycle before the preparation begins, it decides
-which line the line start prepares and whether it takes a pending set, and
-registers both for the preparation. The header carries the count as it
-stands after its line start, and each input station tags a beat with the
-count that includes a line start sampled on the edge that takes the beat,
-so the writer can tell a TUSER beat that belongs to a line-0 header still on
-its way (interface specification, section Writer rules).
+and the header last, which is 4S + 7 words, or 19 at S = 3. A word for layer
+n leaves the top with hop count n. The setup engine counts the line starts
+that prepare line 0, modulo 4. In the cycle in which the chain source starts
+a line, one cycle before the preparation begins, it decides which line the
+line start prepares, and registers that for the preparation. An early
+``ref_sof`` prepares line 0 if the request shows in that cycle, and takes
+the set. Any other line start that prepares line 0 takes a pending set if
+the request shows in the first cycle of the preparation, so a set that was
+pending through a ``clk`` reset is taken at the first line start after it,
+even where that ``ref_sol`` comes on the first edge after the reset ends.
+The header carries the count as it stands after its line start, and each
+input station tags a beat with the count that includes a line start sampled
+on the edge that takes the beat, so the writer can tell a TUSER beat that
+belongs to a line-0 header still on its way (interface specification,
+section Writer rules).
 
 Memories
 --------
@@ -650,32 +655,36 @@ top's boundary registers, must be clocked within 100 ps of each other at
 every corner.
 
 The tree builder alone leaves the top's boundary registers and the
-partitions' pins spread by about 130 ps at the slow corner, because gated and
-free branches are balanced only coarsely. Two steps close the gap on the
-routed wires. The route stage puts a trim buffer ahead of each group that runs
-early by a buffer's delay or more, and an ECO stage (``make top-eco``) then
-times every early or late group with each buffer size on its last two drivers,
-keeps the size that brings it nearest the window holding most groups, and
-takes out trim buffers that overshoot. A group that has no buffer of its own
-to resize (behind a clock gate copy), or that stays early at its slowest
-drivers, gets a trim buffer in the ECO's first rounds, of the size whose
-timed latency comes nearest the window. No choice may leave a group's clock
-pins over 0.2 ns of slew at the slow corner, which is about 130 ps at the
-typical corner where the clock check allows 150 ps, and a group over that
-bound is resized even inside the window. The spread of the group latencies
-that the balance report gives (``make top-balance``) is then as follows (run
-026).
+partitions' pins spread by about 130 ps at the slow corner, because gated
+and free branches are balanced only coarsely. Two steps close the gap on the
+routed wires. The route stage puts a trim buffer ahead of each group that
+runs early by a buffer's delay or more, and an ECO stage (``make top-eco``)
+then times every early or late group with each buffer size on its last two
+drivers, keeps the size that brings it nearest the window holding most
+groups, and takes out trim buffers that overshoot. Where a group's branch
+runs late or early whatever its own drivers are, each shared buffer above it
+whose groups all lie outside the window on the same side tries each size,
+from the buffers with the most groups down, and keeps the one that brings
+the farthest of its groups nearest the window. A group that has no buffer of
+its own to resize (behind a clock gate copy), or that stays early at its
+slowest drivers, gets a trim buffer in the ECO's first rounds, of the size
+whose timed latency comes nearest the window. No choice may leave a group's
+clock pins over 0.2 ns of slew at the slow corner, which is about 130 ps at
+the typical corner where the clock check allows 150 ps, and a group over
+that bound is resized even inside the window. The spread of the group
+latencies that the balance report gives (``make top-balance``) is then as
+follows (run 049).
 
 ======== ========== ========== ==========
 Clock    Slow       Typical    Fast
 ======== ========== ========== ==========
-clk      89 ps      80 ps      80 ps
-ring_clk 65 ps      48 ps      59 ps
+clk      88 ps      80 ps      90 ps
+ring_clk 66 ps      37 ps      29 ps
 ======== ========== ========== ==========
 
-Flat timing of both levels (``make checks-skew``, run 026) gives at most 49 ps
+Flat timing of both levels (``make checks-skew``, run 049) gives at most 28 ps
 between the mean register arrivals of any two partitions or the top at the
-slow corner, and 52 ps at the fast corner.
+slow corner, and 30 ps at the fast corner.
 
 Inside a partition the SRAM clock pins hang on a buffer of their own at the
 clock root, apart from the register tree. On the routed partition at the slow
@@ -836,9 +845,13 @@ south strip below the partitions, which carries the clock trunk on a sparser
 grid, then the channels and the west and east regions. The box that holds
 the reset synchronizers by their pins gets none, so that the clock and hold
 buffers that the route stage puts ahead of their registers, and that join
-the box, find free sites there. The amount follows
-from the charge that one clock cycle draws and the supply droop that timing
-allows.
+the box, find free sites there. Before each later legalization at the top, a
+cell that stands off the rows or over another cell, such as a clock driver
+resized in place, moves to the nearest place within three rows whose sites
+hold only decap or nothing, and the decaps under it are taken out, since the
+legalizer shifts no other cell and would carry it to the nearest free site.
+The amount follows from the charge that one clock cycle draws and the supply
+droop that timing allows.
 
 Timing is signed off at the slow corner, whose 1.08 V lies 10 % below the
 nominal 1.2 V. The static drop takes 3 % of that (section Budgets), which
@@ -1558,11 +1571,11 @@ at sign-off within 5 % of the period at both levels and flat. The area goals
 of both levels follow at RTL freeze from the frozen netlist.
 
 Release 2.0's RTL was frozen after its first full pass (run 044). Its last
-change is commit 03b693f, in the top alone, with routed setup at sign-off
-of +0.817 ns in the partition, +0.034 ns in the top and +0.535 ns flat
-between registers (run 048). Its netlist gives a partition of 15,268 cells
+change is commit 6f067bf, in the top alone, with routed setup at sign-off
+of +0.817 ns in the partition, +0.030 ns in the top and +0.537 ns flat
+between registers (run 049). Its netlist gives a partition of 15,268 cells
 (272,604 um2 of standard cells) with an outline of 1324.32 x 1980.72 um at
-52 % start utilization, and a top of 16,297 cells (404,900 um2) on a die of
+52 % start utilization, and a top of 16,290 cells (404,941 um2) on a die of
 5931.84 x 2044.98 um.
 
 Floorplan, decoupling and power

@@ -62,6 +62,12 @@ Run   Level              Stage        WNS (ns) TNS (ns) Hold (ns)  Overflow  DRC
 048   both, flat         flat timing  +0.535,  0        +0.114,    n/a       n/a   four partitions and the top
                                       +0.033            +0.027
                                       ports             ports
+049   dcb_layer_150      signed off   +0.817   0        +0.082     0         0     21,859 / 392,498 um2, run
+                                                                                       047's layout
+049   pekan_dcb_150      signed off   +0.030   0        +0.074     0         0     24,913 / 622,913 um2
+049   both, flat         flat timing  +0.537,  0        +0.114,    n/a       n/a   four partitions and the top
+                                      +0.027            +0.058
+                                      ports             ports
 ===== ================== ============ ======== ======== ========== ========= ===== ============================
 
 [1] Before the clock tree, at the SRAM data inputs. From run 004 on, timing
@@ -133,6 +139,8 @@ Run   Subject                                              Result
       second full pass                                     +0.557 ns; partition decap a miss
 048   A line 0 sent at its own field start: the top's      SIGNOFF PASS at both levels, flat
       line-start tag, top laid out again                   +0.535 ns; partition decap a miss
+049   A commit held through a clk reset: the take in the   SIGNOFF PASS at both levels, flat
+      line-start cycle, top laid out again                 +0.537 ns; partition decap a miss
 ===== ==================================================== ======================================
 
 Pictures
@@ -148,6 +156,6 @@ the 11 rerouted nets drawn over it in white, by ``make eco-picture`` (rebuilt
 byte for byte in run 042): the ring
 node's patch on the left, the writer's on the right.
 ``pictures/dcb_layer_150.png`` and ``pictures/pekan_dcb_150.png`` are release
-2.0's routed partition of run 047 (unchanged in run 048) and flat GDS of run
-048, drawn by ``make layer-routed-picture`` and ``make top-routed-picture``. All five are copies of
+2.0's routed partition of run 047 (unchanged in runs 048 and 049) and flat GDS
+of run 049, drawn by ``make layer-routed-picture`` and ``make top-routed-picture``. All five are copies of
 the generated files under ``build/``.

@@ -62,19 +62,19 @@ pekan_dcb,timed_endpoints,27326
 pekan_dcb,wire_length_um,1.75363e+06
 pekan_dcb_150,bench_chain_latency_cycles,20
 pekan_dcb_150,bench_pixels_per_kcycle,1000
-pekan_dcb_150,cell_area_um2,615994
+pekan_dcb_150,cell_area_um2,622913
 pekan_dcb_150,core_area_um2,1.1963e+07
 pekan_dcb_150,die_area_um2,1.21305e+07
-pekan_dcb_150,excepted_endpoints,9304
+pekan_dcb_150,excepted_endpoints,9302
 pekan_dcb_150,exceptions,18
-pekan_dcb_150,hold_slack_ns,0.062657
+pekan_dcb_150,hold_slack_ns,0.074095
 pekan_dcb_150,max_delays_ns,26.667
 pekan_dcb_150,period_ns,6.667
-pekan_dcb_150,power_mw,172.995
-pekan_dcb_150,setup_slack_ns,0.033772
-pekan_dcb_150,synth_cells,16297
-pekan_dcb_150,timed_endpoints,30782
-pekan_dcb_150,wire_length_um,1.91473e+06
+pekan_dcb_150,power_mw,173.485
+pekan_dcb_150,setup_slack_ns,0.029706
+pekan_dcb_150,synth_cells,16290
+pekan_dcb_150,timed_endpoints,31146
+pekan_dcb_150,wire_length_um,2.0321e+06
 pekan_dcb_eco,bench_chain_latency_cycles,20
 pekan_dcb_eco,bench_pixels_per_kcycle,1000
 pekan_dcb_eco,cell_area_um2,554751
