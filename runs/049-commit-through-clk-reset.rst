@@ -32,8 +32,8 @@ Commit      Change                                                       Test th
             start cycle; the take is decided in the line-start cycle     other eleven runs pass on their
             from the request as it shows there, and an early             unchanged case files
             ``ref_sof`` that chose line 0 for a pending set takes it
-fc57358     Flow (top): before each legalization after decap             the top's eco stage: DPL-9537, hold7464
-            insertion, cells off the rows or over another cell move to   carried 48.2 um over 12 rows, before; a
+fc57358     Flow (top): before each legalization after decap             the top's eco stage: the legalizer
+            insertion, cells off the rows or over another cell move to   carried hold7464 48.2 um, before; a
             the nearest place within three rows whose sites hold only    total displacement of 0.0 um in the
             decap or nothing                                             first round after
 a114fa8     Proof: ``make mutant-proof`` takes the top's new survivor    survivor 114 of the top's sign-off on
@@ -64,9 +64,10 @@ First attempt
 
 The top's synthesis gave 16,290 cells and 404,941 um2 (16,297 and 404,900 in
 run 048), the floorplan gave the same die, and the top ran to its route stage
-without a fault. Its eco stage stopped on the log check::
-
-   [WARNING DPL-9537] On the routed layout 1 cell(s) moved over 12 rows, hold7464 by 48.2 um, since no place was free nearer.
+without a fault. Its eco stage stopped on the log check, whose pattern for
+an illegal placement met the legalizer's warning that on the routed layout
+it had carried one cell, ``hold7464``, 48.2 um over 12 rows, since no place
+was free nearer.
 
 In the first clock balance round ``clkbuf_leaf_2__01661_`` went from buf_4 to
 buf_16 in place and grew over ``hold7464``, and decap filled every free site
@@ -203,12 +204,43 @@ CI
 
 ``.ci/run`` ran on a fresh clone of commit fc57358 with an empty HOME, beside
 the second attempt's ``make signoff``: 23 of 23 steps passed in 10 min 6 s.
-It was not run again on the later commits here.
+On a fresh clone of commit fcae699 (this run's record, the mutant proof of
+survivor 114 in it), beside the clean build below, it passed 23 of 23 steps
+in 10 min 5 s::
+
+   ci: failed steps: none
+   23 passed, 0 failed
 
 Clean build
 -----------
 
-No clean build of this run was made here.
+A fresh clone of commit f01446a, in a build folder that started empty, ran
+``make signoff TOOL_THREADS=8``. It rebuilt both levels in 55 min 24 s up to
+the end of the top's sign-off run: both levels' final DEFs, the partition's
+views, both synthesized netlists and the top's LEF and slow view equal this
+run's byte for byte, and both GDS files equal it as layouts
+(``tests/release_sums.py``'s layout digest). The partition gave SIGNOFF
+PASS; the top's run failed only its record check, since that clone held run
+048's recorded figures, which this run's record replaced in commit fcae699::
+
+   fail excepted_endpoints: 9302, recorded as 9304 (within 0.02)
+   fail wire_length_um: 2.0321e+06, recorded as 1.9147e+06 (within 3.83e+04)
+
+The clone was brought to commit fcae699, which changes no build input but
+``runs/signoff.csv``, and the steps from the top's sign-off on ran again in
+it (``make top-signoff``, then the power, clock tree, block power, checks,
+hand-off, balance and decap steps of ``make signoff``)::
+
+   SIGNOFF PASS pekan_dcb_150: 31 passed; not applicable: lock, frozen, rebuilt
+   block_power: 166.713 mW is 146.2 % of release 1.4's 114.064 mW (bound 150 %, 171.1 mW)
+   flat: func slow setup worst slack 0.537 ns between registers, 0.027 ns with ports, total negative 0.000 ns
+   handoff-check: 8 passed, 0 failed
+   balance: slow clk spread 88 ps (limit 100) met
+   decap: FAIL dcb_layer placed 2796 pF is short of the 3135 pF that a pixel cycle needs
+
+These steps took 51 min 19 s. The hand-off's routed netlists of both levels
+then also equal this run's byte for byte. The partition's sign-off was not
+run again in the clone at commit fcae699.
 
 Not run
 -------
